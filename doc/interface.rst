@@ -60,7 +60,9 @@ The clock and reset ports are listed in the table below.
    ===============  ===  =====================================================
 
 Each reset passes a two-flop synchronizer in its own domain and then acts
-synchronously. While the core domain is in reset, ``rn_ready``,
+synchronously, so it must be asserted for at least two periods of its own
+clock. A domain leaves reset at the third rising edge of its clock after
+the release. While the core domain is in reset, ``rn_ready``,
 ``rn_recover_ready``, ``ld0_ready``, ``ld1_ready``, ``st_ready``,
 ``cm_ready`` and ``l1_reexec_rsp_ready`` are low, and ``rn_rsp_valid``,
 ``cm_rsp_valid``, ``ld0_rsp_valid``, ``ld1_rsp_valid``, ``l1_drain_valid``
@@ -74,7 +76,8 @@ ends, and every load then gets status 2 because the store queue is empty.
 
 A core reset alone empties the store queue, the load record, the verify
 window and the training queue, sets the SSN tail to 1 and the epoch to 0,
-and clears the event counters and the control register. A store that had
+clears the event counters and returns the control register to its reset
+value. A store that had
 not completed its drain handshake is lost, so the core must reset the L1
 interface with it.
 
@@ -82,7 +85,8 @@ An APB reset alone resets the APB end of the register crossing and, by the
 reset handshake, its core end. The core datapath, the control register and
 the counters keep their state. An APB access in progress when either reset
 is asserted is abandoned, and the first access after both ends have left
-reset is served normally.
+reset is served normally. Section 8 gives the timing of APB accesses around
+a reset.
 
 3. Rename interface (north edge)
 ================================
@@ -150,7 +154,7 @@ group accepted with the current epoch. A group with at most two loads is
 accepted in one cycle. A group with three or four loads is taken over two
 cycles, and ``rn_ready`` is low in the cycle after its transfer. Rename
 also stalls when the store queue lacks room for the group's stores or the
-load record lacks room for its loads, when the SSN tail would wrap, and
+load record lacks room for its loads (it holds at most 255 loads), when the SSN tail would wrap, and
 while the response output is full.
 
 Every load gets a load record entry. A load is predicted when a table entry
@@ -223,9 +227,9 @@ the entry's state at that time.
 
 With status 0 the data is the store's doubleword shifted right by the load's
 offset and cut to the load's size, then sign- or zero-extended. The store's
-byte mask is not checked, so a load that the store does not cover gets the
-doubleword's other bytes, and its re-execution at commit finds the wrong
-value. With status 1 or 2 the data is 0.
+byte mask is not checked. The store's row holds zero outside its own bytes,
+so a load that the store does not cover gets zero in those bytes, and its
+re-execution at commit finds the wrong value. With status 1 or 2 the data is 0.
 
 5. Store execute and drain pointer (east edge)
 ==============================================
@@ -295,7 +299,8 @@ ports are listed below.
    ``cm_rsp_ready``      in   1      Core accepts the verdict
    ``cm_rsp_flush``      out  1      A load of the group was wrong
    ``cm_rsp_lr_index``   out  8      The flushed load's record index
-   ``cm_rsp_epoch``      out  1      Epoch after this verdict
+   ``cm_rsp_epoch``      out  1      The group's epoch for a pass, the toggled
+                                     epoch for a flush
    ====================  ===  =====  ================================================
 
 6.2 Operation
@@ -382,10 +387,25 @@ The APB port is a 32-bit APB3 slave on ``apb_pclk``.
    ===============  ===  =====  ======================================
 
 The ID register is served in the APB domain with no wait state. Every other
-register is in the core domain and is reached over the crossing, with wait
-states. An access completes with ``apb_pslverr`` when its address is not in
-the map, or when the core domain is in reset. A write to a read-only
-register is ignored without an error.
+register is in the core domain and is reached over the crossing, which adds
+three wait states at the clock periods of section 2. An access completes
+with ``apb_pslverr`` when its address is not in the map, which includes every
+address with bit 1 or 0 set, or when the core domain is in reset. A write to
+a read-only register is ignored without an error. ``apb_prdata`` is 0 for a
+write and for an access that ends with an error.
+
+The APB end sees the core reset through a synchronizer, up to three
+``apb_pclk`` periods after ``rst_n`` changes. An access to a core register
+that starts while the core reset is seen completes at once with
+``apb_pslverr``. An access in progress when the core reset is seen also
+completes with ``apb_pslverr``, and a write of it took effect before the
+reset or not at all. After either reset is released, the two ends of the
+crossing finish a reset handshake, and an access to a core register that
+starts before it ends gets wait states until then. An access to a core
+register that starts three or more ``apb_pclk`` periods after either reset
+is released is served normally, and completes at most 13 ``apb_pclk``
+periods after the release. ``ID`` and unmapped addresses are answered as
+usual during the handshake.
 
 .. table:: Register map
 
@@ -403,7 +423,7 @@ register is ignored without an error.
    0x024    ``FLUSHES``            RO    Verifier flushes
    0x028    ``STORES_DRAINED``     RO    Drain handshakes
    0x02C    ``TRAININGS``          RO    Table writes by training
-   0x030    ``TRAININGS_DROPPED``  RO    Trainings dropped, queue full
+   0x030    ``TRAININGS_DROPPED``  RO    Trainings dropped for lack of room
    0x034    ``FORWARD_RETRIES``    RO    Load results with status 1
    =======  =====================  ====  ====================================
 
@@ -432,8 +452,69 @@ The counters are 32 bits wide and wrap.
    24:16   ``LR_USED``        Load record entries in use
    ======  =================  ===========================================
 
-9. Scan
-=======
+9. Requests that meet
+=====================
+
+The outcome of each pair of requests that can meet on one entry, row or
+resource is given in the table below. Where the outcome is not fixed, the
+order is free and either result is correct.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Store execute and a load on the same entry
+     - The store is accepted at edge t. A load that names this store and is
+       accepted at edge t or t + 1 has its F1 in S0 or S1 and gets status 1.
+       A load accepted at edge t + 2 or later finds the data written.
+   * - Drain and re-execution
+     - The unit sends a store to the L1 only once every older load has its
+       verdict, and a re-execution only once every older store has
+       completed its drain handshake. Its own drains and re-executions
+       therefore never pass each other.
+   * - Drain and the core's own L1 reads
+     - A read that the L1 accepts after a drain handshake returns data that
+       includes that drain (section 7.2). For a read accepted at the same
+       edge as the handshake the order is free. A delayed load is never in
+       that case, because the drain pointer moves only after the handshake.
+   * - Verifier flush and core recovery
+     - A recovery accepted in the same cycle as a flush is dropped, and so is
+       any later recovery that carries the old epoch. A recovery accepted
+       before the flush takes effect, and the flush then sets the tails.
+   * - Two loads on one table set
+     - Lookup 0 reads copy A and lookup 1 reads copy B, so both loads read
+       the set in the same cycle, see the same contents and get the same
+       prediction from it.
+   * - Training and lookup on one row
+     - A lookup in the same cycle as a training write to its row sees the
+       row as it was before the write. Lookups from the next cycle on see
+       the training. Both copies are written in the same cycle.
+   * - APB access during a core reset
+     - An access to any register other than ``ID`` completes with
+       ``apb_pslverr`` and has no effect. ``ID`` and unmapped addresses are
+       answered as usual (section 8).
+   * - APB access during an APB reset
+     - ``apb_pready`` is low, and no access completes.
+   * - APB access in progress when either reset is asserted
+     - An access in progress when the core reset is seen completes with
+       ``apb_pslverr``, and one in progress when the APB reset is asserted
+       is abandoned. A write of either took effect before the reset or not
+       at all, never after it.
+   * - APB access to a core register after a reset is released
+     - The access gets wait states until the two ends of the crossing have
+       finished their reset handshake, and is then served normally
+       (section 8).
+   * - Transfers during the table sweep after a core reset
+     - ``rn_ready`` and ``cm_ready`` stay low for the 128 cycles of the
+       sweep, and ``STATUS.SWEEP_BUSY`` reads 1. The first rename group
+       accepted after the sweep finds no valid table entry, so none of its
+       loads is predicted. The load and store ports accept requests during
+       the sweep, and every load gets status 2. APB accesses are served.
+
+10. Scan
+========
 
 Scan is full, muxed-D, with eight chains.
 

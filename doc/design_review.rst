@@ -1,0 +1,180 @@
+.. ============================================================================
+.. design_review.rst : review findings on the plan and their cover
+.. ============================================================================
+
+==========================
+Aarau-STLF Design Review
+==========================
+
+1. Findings
+===========
+
+Before any design work the plan was reviewed by reviewers who had no part
+in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults that they could show.
+Every finding was settled before the RTL, either by a change that is now
+part of Aarau-STLF Specification or by a written reason for keeping the
+plan. Section numbers in the table refer to that specification.
+
+The findings are listed in the table below with the test or run that
+covers each.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Store P to address A and load L from address B share a last-writer
+       hash. L learns to bypass from P, and at commit the bucket's last
+       writer equals the predicted SSN, so the value of A commits for B
+       without a flush.
+     - Serious
+     - Every bypassed load is re-executed at the L1. The table only
+       filters delayed and unpredicted loads, where an alias can only add a
+       re-execution (section 3.3).
+     - Testbench run ``hazards`` (a load from B trained on a store to A, then
+       bypassed, must flush). Message model of ``make model``.
+   * - R2
+     - A commit group holds a store S and a later unpredicted load L to one
+       address. L is suspect and waits in C3 for every older store to
+       drain, while S waits in C3 behind it. Commit hangs, and a group of
+       load, store, load hangs the same way.
+     - Serious
+     - Verify window with two ordering rules, neither of which waits for a
+       younger slot (section 2.6).
+     - Testbench run ``hazards`` (each order of a store and suspect loads in
+       one group). Deadlock check of the commit pipeline model.
+   * - R3
+     - One suspect load held C3 for about 7 cycles, giving 2 / (1 + 14p)
+       loads a cycle. 1.98 loads a cycle needs a suspect share p under
+       0.07%, while hash aliasing alone gives about 1.5%.
+     - Serious
+     - Re-executions are pipelined on the L1 port, one a cycle, in a window
+       of 16 groups that does not stall younger verification (sections 2.6
+       and 10.4).
+     - Testbench run ``workload``, figures ``bench_verify_rate``,
+       ``bench_store_rate`` and the share of loads re-executed.
+   * - R4
+     - A group of four loads needs four lookups and two writes to one load
+       record bank, while each table copy and each bank has one port.
+     - Moderate
+     - Rename takes at most two loads a cycle and splits a larger group
+       over two cycles (section 2.3).
+     - Testbench run ``predictor`` (24 groups of three and four loads).
+   * - R5
+     - A delayed load reads the L1 as soon as the drain pointer passes its
+       store, but only re-executions were ordered behind drains. An L1 that
+       writes late returns the old value, and the check passes.
+     - Moderate
+     - The ordering rule covers every L1 read after a drain handshake, and
+       the drain pointer moves only after the handshake (section 2.7).
+     - Testbench run ``predictor`` (delayed loads with drains held back), and
+       the check in every run that the drain pointer never passes a store
+       before its handshake, with an L1 that shows a write only at its
+       handshake. Commit pipeline model.
+   * - R6
+     - Confidence rose only on a correct bypass. After one wrong bypass an
+       entry stays at 0 and its loads are delayed for good. With ECO (b) at
+       2 or 3, no new entry ever bypasses.
+     - Serious
+     - Confidence starts at 0, rises on every confirmed predicted load,
+       bypassed or delayed, and clears on a flush (section 3.6).
+     - Testbench run ``predictor`` (new entry delays, bypasses, flushes once,
+       then delays and bypasses again, with the counters read over APB).
+   * - R7
+     - The verifier flushes at load L in the cycle in which the core sends a
+       recovery for a younger branch. The recovery restores tails four
+       entries past the flush, and every later drain is four entries off.
+     - Serious
+     - Each flush toggles an epoch carried by rename transfers, a transfer
+       with an old epoch is dropped, and the checkpoint includes the SSN
+       tail (sections 2.3 and 3.5).
+     - Testbench run ``flush_recovery`` (recovery from 6 cycles before to 4
+       cycles after a flush verdict). Both models.
+   * - R8
+     - The twelve table macros have no reset and scan fills them at random.
+       The first lookups read unwritten rows, so rename flags and
+       re-execution requests are unknown, and random SSNs cause
+       re-executions until the next wrap.
+     - Serious
+     - The predictor and last-writer macros are cleared in 128 cycles after
+       every core reset, with rename and commit not ready, and SSN 0 means
+       no store (section 4.3).
+     - Testbench run ``reset_core`` (first rename after the sweep is not
+       predicted), and the four-state check of every run that no control
+       output is unknown after reset. Runs from random starts of the flops
+       and memories are not yet covered.
+   * - R9
+     - A core reset of 10 ns arrives during an APB write. The core end of
+       the crossing leaves reset before the APB end has seen it and performs
+       the stale write, while the APB side returns an error.
+     - Serious
+     - The two ends of the crossing reset by handshake, and neither leaves
+       reset before the other is clear (section 4.1).
+     - Testbench run ``reset_apb`` (core reset pulse of 4.3 ns at four points
+       of an APB write, and an APB reset in mid-transfer).
+   * - R10
+     - ECO (b) was built on the database of ECO (a), which tied it to the
+       separate approval of ECO (a).
+     - Moderate
+     - Each ECO is a script on the frozen base database (sections 1 and
+       11).
+     - Not yet covered. Sign-off of each ECO configuration from the frozen
+       base is planned.
+   * - R11
+     - The locked ceiling of 100,000 cells lets synthesis reach 150,000
+       cells, far beyond the 50,000 planned.
+     - Serious
+     - None. The ceiling is twice the estimate because synthesis settings
+       alone move the count by half. The planned size stays 50,000,
+       ``SQ_ENTRIES`` is set at the first synthesis to come nearest it, and
+       the outline is fixed at 46% from the frozen netlist (section 10.6).
+     - ``make synth``, whose first synthesis gave 22,239 cells at
+       ``SQ_ENTRIES`` of 64.
+   * - R12
+     - The two clock pins of a macro (50 fF, estimate) on a leaf buffer
+       raise its slew to about 144 ps at the typical corner against a limit
+       of 60 ps, and delay the other flops on that leaf by about 65 ps at SS.
+     - Serious
+     - Each macro has its own clock buffer one level above the leaves, and
+       the macros count as sinks in balancing (section 7).
+     - Not yet covered. The clock tree, the project's skew and insertion
+       script over every sink and the sign-off clock slew check are planned.
+   * - R13
+     - Sign-off holds port registers to 53 ps of the mean arrival. A tree
+       inside the 80 ps skew target can still leave north and east port
+       registers 66 ps late.
+     - Moderate
+     - Port registers lie within 40 ps of the mean at SS and FF (section 7).
+     - Not yet covered. The sign-off ``clocks`` check on port registers is
+       planned.
+   * - R14
+     - The limits set no bar on clock skew or insertion delay, so a tree
+       that misses 80 ps or 350 ps can pass.
+     - Moderate
+     - None. The sign-off clock figures count only the level's own
+       registers, not the macro clock pins. A script of the project
+       measures skew and insertion over every sink, and a miss stands on
+       the pending list (section 7).
+     - Not yet covered. The project's skew and insertion script, seen to fail
+       once on a bad tree, is planned.
+   * - R15
+     - The clock was planned on M5 and above, while the top signal layer is
+       M7 and the power mesh lies on M8 and M9.
+     - Moderate
+     - The clock trunk runs on M5 to M7 with double width and double
+       spacing (section 7).
+     - ``make check-floorplan`` (signal layers M1 to M7, clock layers M5 to
+       M7, no signal wire above M7). The sign-off ``routing`` check is not
+       yet run.
+   * - R16
+     - The commit input budget was given as 475 ps, which leaves out setup
+       and OCV. With them it is 447 ps.
+     - Minor
+     - Corrected (section 10.2).
+     - ``make place`` (placed timing, every endpoint met with ideal clocks).
