@@ -1,0 +1,3465 @@
+// ============================================================================
+// stlf_tb.sv : self-checking top-level testbench of stlf
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module stlf_tb;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  period_ns;
+  logic clk;
+  logic apb_pclk;
+  logic rst_n;
+  logic apb_presetn;
+
+  initial begin
+    period_ns = 1.066667;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // APB clock, 10 ns, with a phase unrelated to clk
+  initial begin
+    apb_pclk = 1'b0;
+    #3.3;
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  // ==========================================================================
+  // Ports of the unit
+  // ==========================================================================
+
+  logic         rn_valid;
+  logic         rn_ready;
+  logic         rn_epoch;
+  logic [3:0]   rn_load;
+  logic [3:0]   rn_store;
+  logic [47:0]  rn_pc_hash;
+  logic [15:0]  rn_path;
+  logic         rn_rsp_valid;
+  logic         rn_rsp_ready;
+  logic [3:0]   rn_rsp_bypass;
+  logic [3:0]   rn_rsp_delay;
+  logic [23:0]  rn_rsp_sq_index;
+  logic [3:0]   rn_rsp_sq_color;
+  logic [31:0]  rn_rsp_lr_index;
+  logic [6:0]   rn_rsp_sq_tail;
+  logic [7:0]   rn_rsp_lr_tail;
+  logic [15:0]  rn_rsp_ssn_tail;
+  logic         rn_rsp_epoch;
+  logic         rn_recover_valid;
+  logic         rn_recover_ready;
+  logic         rn_recover_epoch;
+  logic [6:0]   rn_recover_sq_tail;
+  logic [7:0]   rn_recover_lr_tail;
+  logic [15:0]  rn_recover_ssn_tail;
+
+  logic         ld0_valid;
+  logic         ld0_ready;
+  logic [5:0]   ld0_sq_index;
+  logic         ld0_sq_color;
+  logic [2:0]   ld0_offset;
+  logic [1:0]   ld0_size;
+  logic         ld0_signed;
+  logic         ld0_rsp_valid;
+  logic [63:0]  ld0_rsp_data;
+  logic [1:0]   ld0_rsp_status;
+  logic         ld1_valid;
+  logic         ld1_ready;
+  logic [5:0]   ld1_sq_index;
+  logic         ld1_sq_color;
+  logic [2:0]   ld1_offset;
+  logic [1:0]   ld1_size;
+  logic         ld1_signed;
+  logic         ld1_rsp_valid;
+  logic [63:0]  ld1_rsp_data;
+  logic [1:0]   ld1_rsp_status;
+
+  logic         st_valid;
+  logic         st_ready;
+  logic [5:0]   st_sq_index;
+  logic [47:0]  st_addr;
+  logic [63:0]  st_data;
+  logic [1:0]   st_size;
+  logic [5:0]   st_drain_index;
+  logic         st_drain_color;
+
+  logic         cm_valid;
+  logic         cm_ready;
+  logic         cm_epoch;
+  logic [1:0]   cm_load;
+  logic [15:0]  cm_lr_index;
+  logic [95:0]  cm_addr;
+  logic [3:0]   cm_size;
+  logic [127:0] cm_value;
+  logic         cm_store;
+  logic [1:0]   cm_store_order;
+  logic         cm_rsp_valid;
+  logic         cm_rsp_ready;
+  logic         cm_rsp_flush;
+  logic [7:0]   cm_rsp_lr_index;
+  logic         cm_rsp_epoch;
+
+  logic         l1_drain_valid;
+  logic         l1_drain_ready;
+  logic [47:0]  l1_drain_addr;
+  logic [63:0]  l1_drain_data;
+  logic [7:0]   l1_drain_mask;
+  logic         l1_reexec_valid;
+  logic         l1_reexec_ready;
+  logic [47:0]  l1_reexec_addr;
+  logic         l1_reexec_rsp_valid;
+  logic         l1_reexec_rsp_ready;
+  logic [63:0]  l1_reexec_rsp_data;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  stlf dut (.*);
+
+  stlf_ref_model model ();
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam bit [11:0] R_ID          = 12'h000;
+  localparam bit [11:0] R_CONTROL     = 12'h004;
+  localparam bit [11:0] R_STATUS      = 12'h008;
+  localparam bit [11:0] R_PREDICTED   = 12'h010;
+  localparam bit [11:0] R_BYPASSED    = 12'h014;
+  localparam bit [11:0] R_DELAYED     = 12'h018;
+  localparam bit [11:0] R_VERIFIED    = 12'h01C;
+  localparam bit [11:0] R_REEXECS     = 12'h020;
+  localparam bit [11:0] R_FLUSHES     = 12'h024;
+  localparam bit [11:0] R_DRAINED     = 12'h028;
+  localparam bit [11:0] R_TRAININGS   = 12'h02C;
+  localparam bit [11:0] R_DROPPED     = 12'h030;
+  localparam bit [11:0] R_RETRIES     = 12'h034;
+  localparam bit [31:0] ID_VALUE      = 32'h5354_4C46;
+
+  // ==========================================================================
+  // Run control, random numbers, failures
+  // ==========================================================================
+
+  string     test_name;
+  int        seed;
+  int        now_edge;
+  int        fail_count;
+  int        stop_edge;
+  int        max_edges;
+  bit [63:0] rng_state;
+
+  always @(posedge clk)
+    now_edge = now_edge + 1;
+
+  function automatic bit [31:0] rnd32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int rnd(int n);
+    if (n <= 1)
+      return 0;
+    return int'(rnd32() % n);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return rnd(100) < percent;
+  endfunction
+
+  function automatic bit [63:0] rnd64();
+    return {rnd32(), rnd32()};
+  endfunction
+
+  function automatic void fail(string why);
+    fail_count++;
+    if (fail_count <= 12)
+      $display("BENCH FAIL cycle %0d: %s", now_edge, why);
+    if (stop_edge == 0)
+      stop_edge = now_edge + 20;
+  endfunction
+
+  function automatic void note(string what);
+    $display("[%0d] %s", now_edge, what);
+  endfunction
+
+  // ==========================================================================
+  // Generator modes and knobs of the core and L1 models
+  // ==========================================================================
+
+  localparam int GEN_OFF     = 0;
+  localparam int GEN_RANDOM  = 1;
+  localparam int GEN_WL_B    = 2;
+  localparam int GEN_WL_A    = 3;
+  localparam int GEN_STORES  = 4;
+  localparam int GEN_LOADS   = 5;
+  localparam int GEN_ALIAS   = 6;
+
+  int k_gen;
+  int k_max_slots;
+  bit k_wide;
+  int k_rn_idle;
+  int k_rn_rsp_ready;
+  int k_cm_rsp_ready;
+  int k_drain_ready;
+  int k_reexec_ready;
+  bit k_rn_rsp_block;
+  bit k_cm_rsp_block;
+  bit k_drain_block;
+  bit k_reexec_block;
+  int k_rx_lat_min;
+  int k_rx_lat_max;
+  int k_rx_rsp_idle;
+  int k_st_delay;
+  bit k_st_hold;
+  int k_ld_delay;
+  bit k_ld_wait_store;
+  int k_retry_delay;
+  int k_np_delay;
+  bit k_np_conservative;
+  int k_dly_delay;
+  int k_cm_idle;
+  bit k_cm_hold;
+  bit k_cm_full;
+  bit k_cm_exact;
+  int k_cm_min_lat;
+  int k_recover;
+  bit k_reset_probe;
+  int k_verdict_hold;
+
+  function automatic void knobs_full_rate();
+    k_max_slots       = 4;
+    k_wide            = 1'b1;
+    k_rn_idle         = 0;
+    k_rn_rsp_ready    = 100;
+    k_cm_rsp_ready    = 100;
+    k_drain_ready     = 100;
+    k_reexec_ready    = 100;
+    k_rn_rsp_block    = 1'b0;
+    k_cm_rsp_block    = 1'b0;
+    k_drain_block     = 1'b0;
+    k_reexec_block    = 1'b0;
+    k_rx_lat_min      = 5;
+    k_rx_lat_max      = 5;
+    k_rx_rsp_idle     = 0;
+    k_st_delay        = 0;
+    k_st_hold         = 1'b0;
+    k_ld_delay        = 0;
+    k_ld_wait_store   = 1'b1;
+    k_retry_delay     = 1;
+    k_np_delay        = 0;
+    k_np_conservative = 1'b0;
+    k_dly_delay       = 0;
+    k_cm_idle         = 0;
+    k_cm_hold         = 1'b0;
+    k_cm_full         = 1'b0;
+    k_cm_exact        = 1'b0;
+    k_cm_min_lat      = 0;
+    k_recover         = 0;
+  endfunction
+
+  function automatic void knobs_random(bit heavy);
+    knobs_full_rate();
+    k_max_slots     = 1 + rnd(4);
+    k_rn_idle       = rnd(15);
+    k_rn_rsp_ready  = heavy ? 40 + rnd(40) : 70 + rnd(31);
+    k_cm_rsp_ready  = heavy ? 40 + rnd(40) : 70 + rnd(31);
+    k_drain_ready   = heavy ? 30 + rnd(50) : 60 + rnd(41);
+    k_reexec_ready  = heavy ? 30 + rnd(50) : 60 + rnd(41);
+    k_rx_lat_min    = 1 + rnd(5);
+    k_rx_lat_max    = k_rx_lat_min + rnd(heavy ? 12 : 5);
+    k_rx_rsp_idle   = heavy ? rnd(40) : rnd(10);
+    k_st_delay      = rnd(8);
+    k_ld_delay      = rnd(6);
+    k_ld_wait_store = chance(50);
+    k_retry_delay   = 1 + rnd(4);
+    k_np_delay      = rnd(5);
+    k_dly_delay     = rnd(4);
+    k_cm_idle       = rnd(heavy ? 30 : 10);
+    k_cm_min_lat    = rnd(12);
+    k_recover       = heavy ? 40 : 15;
+  endfunction
+
+  // ==========================================================================
+  // Program: instructions in fetch order, indexed by sequence number
+  // ==========================================================================
+
+  localparam int RING  = 4096;
+  localparam int RMASK = RING - 1;
+
+  localparam int K_NONE  = 0;
+  localparam int K_LOAD  = 1;
+  localparam int K_STORE = 2;
+
+  localparam int S_NEW       = 0;
+  localparam int S_SENT      = 1;
+  localparam int S_RENAMED   = 2;
+  localparam int S_DONE      = 3;
+  localparam int S_COMMITTED = 4;
+  localparam int S_RETIRED   = 5;
+
+  int        in_kind       [RING];
+  bit [47:0] in_addr       [RING];
+  bit [1:0]  in_size       [RING];
+  bit        in_sign       [RING];
+  bit [63:0] in_data       [RING];
+  bit [11:0] in_pc         [RING];
+  bit [15:0] in_path       [RING];
+  bit        in_eog        [RING];
+  bit        in_ecg        [RING];
+  bit        in_junk       [RING];
+  bit        in_dead       [RING];
+  int        in_state      [RING];
+  int        in_token      [RING];
+  int        in_accept     [RING];
+  int        in_rsp_edge   [RING];
+  bit [6:0]  in_pos        [RING];
+  int        in_ssn        [RING];
+  bit [7:0]  in_lr         [RING];
+  bit        in_byp        [RING];
+  bit        in_dly        [RING];
+  bit [6:0]  in_pred_pos   [RING];
+  int        in_pred_seq   [RING];
+  bit [6:0]  in_tail_pos   [RING];
+  int        in_tail_ssn   [RING];
+  int        in_renames    [RING];
+  bit        in_first_byp  [RING];
+  bit        in_first_dly  [RING];
+  int        in_first_pred [RING];
+  bit [63:0] in_value      [RING];
+  bit        in_has_value  [RING];
+  int        in_ready_at   [RING];
+  int        in_wait_from  [RING];
+  int        in_exec_edge  [RING];
+  int        in_drain_edge [RING];
+  int        in_pass_edge  [RING];
+  int        in_commit_edge[RING];
+  int        in_read_edge  [RING];
+  int        in_forwards   [RING];
+  string     in_why        [RING];
+
+  int        frontier;
+  int        rn_cursor;
+  int        cm_cursor;
+  int        core_gen;
+  int        flush_gen;
+  bit        core_epoch;
+  bit [15:0] gen_path;
+
+  function automatic int ri(int seq);
+    return seq & RMASK;
+  endfunction
+
+  function automatic int push(int kind, bit [47:0] addr, bit [1:0] size, bit sign, bit [63:0] data,
+                              bit [11:0] pc, bit eog, bit ecg, bit junk);
+    int s;
+    int r;
+    s = frontier;
+    r = ri(s);
+    in_kind[r]        = kind;
+    in_addr[r]        = addr;
+    in_size[r]        = size;
+    in_sign[r]        = (kind == K_LOAD) ? sign : 1'b0;
+    in_data[r]        = (kind == K_STORE) ? (data & model.size_mask(size)) : 64'd0;
+    in_pc[r]          = (kind == K_NONE) ? 12'd0 : pc;
+    in_path[r]        = gen_path;
+    in_eog[r]         = eog;
+    in_ecg[r]         = ecg;
+    in_junk[r]        = junk;
+    in_dead[r]        = 1'b0;
+    in_state[r]       = S_NEW;
+    in_token[r]       = in_token[r] + 1;
+    in_renames[r]     = 0;
+    in_first_pred[r]  = -1;
+    in_first_byp[r]   = 1'b0;
+    in_first_dly[r]   = 1'b0;
+    in_has_value[r]   = 1'b0;
+    in_exec_edge[r]   = -1;
+    in_drain_edge[r]  = -1;
+    in_pass_edge[r]   = -1;
+    in_commit_edge[r] = -1;
+    in_read_edge[r]   = -1;
+    in_forwards[r]    = 0;
+    in_why[r]         = "";
+    in_pred_seq[r]    = -1;
+    frontier++;
+    return s;
+  endfunction
+
+  // Back to the state before rename, for a squashed instruction
+  function automatic void unrename(int seq);
+    int r;
+    r = ri(seq);
+    in_state[r]       = S_NEW;
+    in_token[r]       = in_token[r] + 1;
+    in_has_value[r]   = 1'b0;
+    in_exec_edge[r]   = -1;
+    in_drain_edge[r]  = -1;
+    in_pass_edge[r]   = -1;
+    in_commit_edge[r] = -1;
+    in_why[r]         = "";
+    in_byp[r]         = 1'b0;
+    in_dly[r]         = 1'b0;
+    in_pred_seq[r]    = -1;
+  endfunction
+
+  // ==========================================================================
+  // Queue positions
+  // ==========================================================================
+
+  int        sq_n;
+  bit        sq_n_known;
+  int        sq_full_seen;
+  bit [6:0]  m_sq_tail;
+  int        m_ssn_tail;
+  bit [7:0]  m_lr_tail;
+  bit [6:0]  m_drained_pos;
+  int        pos_owner [128];
+  bit        lr_busy   [256];
+  int        ssn_wraps;
+
+  function automatic int pos_lin(bit [6:0] p);
+    return (p[6] ? sq_n : 0) + int'(p[5:0]);
+  endfunction
+
+  function automatic bit [6:0] pos_next(bit [6:0] p);
+    if (int'(p[5:0]) >= sq_n - 1)
+      return {~p[6], 6'd0};
+    return {p[6], p[5:0] + 6'd1};
+  endfunction
+
+  // (a - b) modulo twice the queue size
+  function automatic int pos_diff(bit [6:0] a, bit [6:0] b);
+    int d;
+    d = pos_lin(a) - pos_lin(b);
+    if (d < 0)
+      d = d + 2 * sq_n;
+    return d;
+  endfunction
+
+  // A pointer has passed a store at position p
+  function automatic bit pos_passed(bit [6:0] pointer, bit [6:0] p);
+    int d;
+    d = pos_diff(pointer, p);
+    return d >= 1 && d <= sq_n;
+  endfunction
+
+  // ==========================================================================
+  // Work lists of the core model (sequence number and token pairs)
+  // ==========================================================================
+
+  int exec_seq  [$];
+  int exec_tok  [$];
+  int issue_seq [$];
+  int issue_tok [$];
+  int read_seq  [$];
+  int read_tok  [$];
+  int live_stores [$];
+  int pass_list [$];
+
+  function automatic bit token_ok(int seq, int token);
+    return in_token[ri(seq)] == token && !in_dead[ri(seq)];
+  endfunction
+
+  // ==========================================================================
+  // Pending rename groups and outstanding commit groups
+  // ==========================================================================
+
+  localparam int PEND = 64;
+  int pend_seq   [PEND][4];
+  int pend_n     [PEND];
+  int pend_gen   [PEND];
+  bit pend_epoch [PEND];
+  int pend_edge  [PEND];
+  int pend_loads [PEND];
+  int pend_head;
+  int pend_tail;
+
+  localparam int VQ = 512;
+  int       vq_seq   [VQ][3];
+  int       vq_n     [VQ];
+  bit       vq_flush [VQ];
+  bit [7:0] vq_lr    [VQ];
+  int       vq_fseq  [VQ];
+  int       vq_edge  [VQ];
+  int       vq_head;
+  int       vq_tail;
+
+  // ==========================================================================
+  // Offers held on the request ports
+  // ==========================================================================
+
+  bit rn_offer;
+  int rn_offer_seq [4];
+  int rn_offer_n;
+  int rn_offer_fgen;
+  int rn_offer_loads;
+  int wide_accept_edge;
+
+  bit cm_offer;
+  int cm_offer_seq [3];
+  int cm_offer_n;
+  int cm_offer_fgen;
+  int cm_offer_end;
+  int cm_wait;
+
+  bit rec_offer;
+  int rec_offer_fgen;
+  int rec_force_edge;
+  int rec_edge;
+
+  // Last answered group, the checkpoint for a recovery
+  bit        ck_valid;
+  int        ck_gen;
+  int        ck_last;
+  bit [6:0]  ck_sq;
+  bit [7:0]  ck_lr;
+  int        ck_ssn;
+
+  // Wrong path after the checkpoint
+  bit wp_active;
+  int wp_last_good;
+  int wp_end;
+  int wp_wait;
+  bit [6:0] wp_sq;
+  bit [7:0] wp_lr;
+  int wp_ssn;
+
+  // ==========================================================================
+  // L1 model state
+  // ==========================================================================
+
+  bit [63:0] rx_data [$];
+  int        rx_time [$];
+  bit        rx_offer;
+  int        rx_valid_since;
+  bit [44:0] squashed_dw [$];
+  int        squashed_at [$];
+  bit [44:0] rx_done_dw [$];
+  int        rx_done_edge [$];
+
+  // ==========================================================================
+  // Load ports: requests in flight and directed probes
+  // ==========================================================================
+
+  bit        lf_valid [2][8];
+  int        lf_seq   [2][8];
+  int        lf_token [2][8];
+  bit        lf_probe [2][8];
+  bit [5:0]  lf_index [2][8];
+  bit        lf_color [2][8];
+  bit [2:0]  lf_off   [2][8];
+  bit [1:0]  lf_size  [2][8];
+  bit        lf_sign  [2][8];
+  int        lf_t     [2][8];
+  bit [2:0]  lf_allow [2][8];
+
+  int        pr_edge  [$];
+  int        pr_port  [$];
+  bit [5:0]  pr_index [$];
+  bit        pr_color [$];
+  bit [2:0]  pr_off   [$];
+  bit [1:0]  pr_size  [$];
+  bit        pr_sign  [$];
+  bit [2:0]  pr_expect[$];
+  int        probe_done;
+
+  int        st_force_seq;
+  int        st_force_edge;
+
+  // Reset probe: one load request held across the end of a core reset
+  bit        rp_active;
+  int        rp_accept;
+
+  // ==========================================================================
+  // Control register as the bench knows it, and event counts
+  // ==========================================================================
+
+  bit [31:0] ctrl_value;
+  int        ctrl_stable;
+
+  int c_pred;
+  int c_byp;
+  int c_dly;
+  int c_drop_loads;
+  int c_ver_lo;
+  int c_ver_hi;
+  int c_reexec;
+  int c_flush;
+  int c_drained;
+  int c_retry;
+  int c_forward;
+  int c_cm_loads;
+  int c_stale_rsp;
+  int c_recoveries;
+  int c_recoveries_dropped;
+
+  int w_start;
+  int w_pred;
+  int w_loads;
+  int w_ver;
+  int w_drained;
+  int w_reexec;
+  int w_byp;
+
+  int stat_groups;
+  int stat_wide;
+  int stat_status [4];
+  int stat_flush_wrong;
+  int stat_verdicts;
+
+  function automatic void counts_clear();
+    c_pred      = 0;
+    c_byp       = 0;
+    c_dly       = 0;
+    c_drop_loads = 0;
+    c_ver_lo    = 0;
+    c_ver_hi    = 0;
+    c_reexec    = 0;
+    c_flush     = 0;
+    c_drained   = 0;
+    c_retry     = 0;
+    c_forward   = 0;
+    c_cm_loads  = 0;
+  endfunction
+
+  function automatic void window_start();
+    w_start   = now_edge;
+    w_pred    = 0;
+    w_loads   = 0;
+    w_ver     = 0;
+    w_drained = 0;
+    w_reexec  = 0;
+    w_byp     = 0;
+  endfunction
+
+  // ==========================================================================
+  // Reset bookkeeping
+  // ==========================================================================
+
+  bit prev_rst_n;
+  int rst_low;
+  int rst_high;
+  int rst_last_low;
+  bit x_armed;
+  int sweep_rise;
+  int cm_rise;
+  bit first_group_check;
+  int last_progress;
+
+  function automatic bit unit_in_reset();
+    if (rst_n !== 1'b1)
+      return rst_low >= 5;
+    return rst_last_low >= 3 && rst_high <= 2;
+  endfunction
+
+  function automatic bit unit_out_of_reset();
+    return rst_n === 1'b1 && rst_high >= 6;
+  endfunction
+
+  // ==========================================================================
+  // Core model reset: everything in flight is lost
+  // ==========================================================================
+
+  function automatic void core_state_reset();
+    for (int s = cm_cursor - 600; s < frontier; s++)
+      if (s >= 0)
+        in_dead[ri(s)] = 1'b1;
+    rn_cursor = frontier;
+    cm_cursor = frontier;
+    core_gen++;
+    flush_gen++;
+    core_epoch = 1'b0;
+    m_sq_tail  = 7'd0;
+    m_ssn_tail = 1;
+    m_lr_tail  = 8'd0;
+    m_drained_pos = 7'd0;
+    for (int i = 0; i < 128; i++)
+      pos_owner[i] = -1;
+    for (int i = 0; i < 256; i++)
+      lr_busy[i] = 1'b0;
+    exec_seq.delete();
+    exec_tok.delete();
+    issue_seq.delete();
+    issue_tok.delete();
+    read_seq.delete();
+    read_tok.delete();
+    live_stores.delete();
+    pass_list.delete();
+    pend_head = 0;
+    pend_tail = 0;
+    vq_head = 0;
+    vq_tail = 0;
+    rn_offer  = 1'b0;
+    cm_offer  = 1'b0;
+    rec_offer = 1'b0;
+    ck_valid  = 1'b0;
+    wp_active = 1'b0;
+    rx_data.delete();
+    rx_time.delete();
+    rx_offer = 1'b0;
+    squashed_dw.delete();
+    squashed_at.delete();
+    rx_done_dw.delete();
+    rx_done_edge.delete();
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 8; i++)
+        lf_valid[p][i] = 1'b0;
+    model.core_reset();
+    counts_clear();
+    ctrl_value = 32'h3;
+    ctrl_stable = 0;
+    first_group_check = 1'b1;
+    sweep_rise = -1;
+    cm_rise = -1;
+    st_force_seq = -1;
+  endfunction
+
+  // ==========================================================================
+  // Squash from a sequence number on (flush or recovery)
+  // ==========================================================================
+
+  function automatic void squash_from(int cut);
+    for (int s = cut; s < frontier; s++) begin
+      int r;
+      r = ri(s);
+      if (in_dead[r])
+        continue;
+      if (in_state[r] >= S_RENAMED) begin
+        if (in_kind[r] == K_STORE)
+          model.entry_free(int'(in_pos[r][5:0]), s);
+        if (in_kind[r] == K_LOAD)
+          lr_busy[in_lr[r]] = 1'b0;
+      end
+      if (in_junk[r])
+        in_dead[r] = 1'b1;
+      else
+        unrename(s);
+    end
+    while (live_stores.size() > 0 && live_stores[live_stores.size() - 1] >= cut)
+      void'(live_stores.pop_back());
+    while (pass_list.size() > 0 && pass_list[pass_list.size() - 1] >= cut)
+      void'(pass_list.pop_back());
+  endfunction
+
+  function automatic int next_live(int s);
+    while (s < frontier && in_dead[ri(s)])
+      s++;
+    return s;
+  endfunction
+
+  // ==========================================================================
+  // Program generators
+  // ==========================================================================
+
+  localparam bit [47:0] WL_BASE = 48'h0000_0010_0000;
+  localparam bit [47:0] RO_BASE = 48'h0000_0010_0800;
+  localparam bit [47:0] RP_BASE = 48'h0000_0020_0000;
+
+  int wl_iter;
+  int wl_dist_a;
+  int wl_dist_b;
+
+  int        rb_n;
+  int        rb_kind [32];
+  bit [11:0] rb_pc   [32];
+  bit [1:0]  rb_size [32];
+  bit [2:0]  rb_off  [32];
+  int        rb_slot [32];
+  int        rb_step [32];
+  bit        rb_sign [32];
+  bit        rb_eog  [32];
+  int        rb_pool;
+  int        rb_alias;
+  int        rb_pos;
+  int        rb_iter;
+  int        gen_count;
+
+  function automatic bit [47:0] wl_addr(int i);
+    int slot;
+    slot = ((i % 256) + 256) % 256;
+    return WL_BASE + 48'(8 * slot);
+  endfunction
+
+  function automatic bit [47:0] ro_addr(int i);
+    int slot;
+    slot = i % 64;
+    return RO_BASE + 48'(8 * slot);
+  endfunction
+
+  function automatic bit [47:0] pool_addr(int slot);
+    return RP_BASE + 48'(64 * slot);
+  endfunction
+
+  // Same hash, other doubleword
+  function automatic bit [47:0] alias_of(bit [47:0] a);
+    return a ^ 48'h2008;
+  endfunction
+
+  function automatic void random_body(int pool);
+    rb_n     = 12 + rnd(20);
+    rb_pool  = pool;
+    rb_alias = 4;
+    rb_pos   = 0;
+    rb_iter  = 0;
+    for (int k = 0; k < rb_n; k++) begin
+      int draw;
+      draw = rnd(100);
+      rb_kind[k] = draw < 45 ? K_LOAD : (draw < 82 ? K_STORE : K_NONE);
+      rb_pc[k]   = 12'h400 + 12'(4 * k);
+      rb_size[k] = 2'(rnd(4));
+      rb_off[k]  = 3'(rnd(8 >> rb_size[k]) << rb_size[k]);
+      rb_slot[k] = rnd(pool);
+      rb_step[k] = chance(70) ? 0 : rnd(pool);
+      rb_sign[k] = chance(50);
+      rb_eog[k]  = chance(35);
+    end
+  endfunction
+
+  function automatic void gen_random_group();
+    for (int n = 0; n < 4; n++) begin
+      int        k;
+      int        kind;
+      int        slot;
+      bit [47:0] addr;
+      bit        eog;
+      k    = rb_pos;
+      kind = rb_kind[k];
+      if (chance(3))
+        kind = rnd(3);
+      slot = (rb_slot[k] + rb_iter * rb_step[k]) % rb_pool;
+      addr = pool_addr(slot) + 48'(rb_off[k]);
+      if (chance(rb_alias))
+        addr = alias_of(addr);
+      gen_path = 16'h1000 + 16'(k);
+      rb_pos++;
+      if (rb_pos == rb_n) begin
+        rb_pos = 0;
+        rb_iter++;
+      end
+      eog = rb_eog[k] || n == 3;
+      void'(push(kind, addr, rb_size[k], rb_sign[k], rnd64(), rb_pc[k], eog, 1'b0, 1'b0));
+      if (eog)
+        break;
+    end
+  endfunction
+
+  // Sustained workload: a store and two loads each iteration, the loads
+  // reading what stores wl_dist_a and wl_dist_b iterations back wrote
+  function automatic void gen_workload(bit mixed);
+    gen_path = 16'h5A5A;
+    void'(push(K_STORE, wl_addr(wl_iter), 2'd3, 1'b0, rnd64(), 12'h210, 1'b0, 1'b0, 1'b0));
+    void'(push(K_LOAD, wl_addr(wl_iter - wl_dist_a), 2'd3, 1'b0, 64'd0, 12'h214, 1'b0, 1'b0, 1'b0));
+    if (mixed)
+      void'(push(K_LOAD, ro_addr(wl_iter), 2'd3, 1'b0, 64'd0, 12'h21C, 1'b1, 1'b1, 1'b0));
+    else
+      void'(push(K_LOAD, wl_addr(wl_iter - wl_dist_b), 2'd3, 1'b0, 64'd0, 12'h218, 1'b1, 1'b1, 1'b0));
+    wl_iter++;
+  endfunction
+
+  function automatic void gen_stores_group();
+    gen_path = 16'h0F0F;
+    for (int n = 0; n < 4; n++) begin
+      void'(push(K_STORE, wl_addr(gen_count) + 48'(8 * 512), 2'(rnd(4) == 0 ? 2 : 3), 1'b0, rnd64(),
+                 12'h300 + 12'(n), n == 3, 1'b1, 1'b0));
+      gen_count++;
+    end
+  endfunction
+
+  function automatic void gen_loads_group();
+    gen_path = 16'h0E0E;
+    void'(push(K_LOAD, ro_addr(gen_count), 2'd3, 1'b0, 64'd0, 12'h320, 1'b0, 1'b0, 1'b0));
+    void'(push(K_LOAD, ro_addr(gen_count + 1), 2'(rnd(4)), chance(50), 64'd0, 12'h324, 1'b1, 1'b0, 1'b0));
+    gen_count += 2;
+  endfunction
+
+  // A store and a load from another doubleword with the same hash: the
+  // load is suspect, its value right, and it needs a re-execution
+  function automatic void gen_alias_group();
+    bit [47:0] a;
+    gen_path = 16'h0D0D;
+    a = pool_addr(gen_count % 48);
+    void'(push(K_STORE, a, 2'd3, 1'b0, rnd64(), 12'h330, 1'b0, 1'b0, 1'b0));
+    void'(push(K_LOAD, alias_of(a), 2'd3, 1'b0, 64'd0, 12'h334, 1'b1, 1'b1, 1'b0));
+    gen_count++;
+  endfunction
+
+  function automatic int oldest_needed();
+    int o;
+    o = cm_cursor;
+    if (live_stores.size() > 0 && live_stores[0] < o)
+      o = live_stores[0];
+    if (pass_list.size() > 0 && pass_list[0] < o)
+      o = pass_list[0];
+    if (vq_head != vq_tail && vq_seq[vq_head % VQ][0] < o)
+      o = vq_seq[vq_head % VQ][0];
+    return o;
+  endfunction
+
+  function automatic bit gen_more();
+    if (frontier - oldest_needed() > RING - 1024)
+      return 1'b0;
+    case (k_gen)
+      GEN_RANDOM: gen_random_group();
+      GEN_WL_B:   gen_workload(1'b0);
+      GEN_WL_A:   gen_workload(1'b1);
+      GEN_STORES: gen_stores_group();
+      GEN_LOADS:  gen_loads_group();
+      GEN_ALIAS:  gen_alias_group();
+      default:    return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Output checks: unknown values and reset behaviour
+  // ==========================================================================
+
+  function automatic void check_known();
+    if ($isunknown({rn_ready, rn_recover_ready, rn_rsp_valid, ld0_ready, ld1_ready, ld0_rsp_valid,
+                    ld1_rsp_valid, st_ready, st_drain_index, st_drain_color, cm_ready, cm_rsp_valid,
+                    l1_drain_valid, l1_reexec_valid, l1_reexec_rsp_ready, scan_out}))
+      fail("control output unknown after reset");
+    if (rn_rsp_valid === 1'b1 && $isunknown({rn_rsp_bypass, rn_rsp_delay, rn_rsp_sq_tail, rn_rsp_lr_tail,
+                                             rn_rsp_ssn_tail, rn_rsp_epoch}))
+      fail("rename response fields unknown");
+    if (cm_rsp_valid === 1'b1 && $isunknown({cm_rsp_flush, cm_rsp_lr_index, cm_rsp_epoch}))
+      fail("commit verdict unknown");
+    if (l1_drain_valid === 1'b1 && $isunknown({l1_drain_addr, l1_drain_mask}))
+      fail("drain address or mask unknown");
+    if (l1_reexec_valid === 1'b1 && $isunknown(l1_reexec_addr))
+      fail("re-execution address unknown");
+    if (ld0_rsp_valid === 1'b1 && $isunknown(ld0_rsp_status))
+      fail("ld0 status unknown");
+    if (ld1_rsp_valid === 1'b1 && $isunknown(ld1_rsp_status))
+      fail("ld1 status unknown");
+  endfunction
+
+  function automatic void check_reset_ports(int e);
+    if (unit_in_reset()) begin
+      if (rn_ready === 1'b1 || rn_recover_ready === 1'b1 || ld0_ready === 1'b1 || ld1_ready === 1'b1 ||
+          st_ready === 1'b1 || cm_ready === 1'b1 || l1_reexec_rsp_ready === 1'b1)
+        fail("a ready output is high while the core domain is in reset");
+      if (rn_rsp_valid === 1'b1 || cm_rsp_valid === 1'b1 || ld0_rsp_valid === 1'b1 || ld1_rsp_valid === 1'b1 ||
+          l1_drain_valid === 1'b1 || l1_reexec_valid === 1'b1)
+        fail("a valid output is high while the core domain is in reset");
+    end
+    if (rst_n === 1'b1 && rst_last_low >= 3) begin
+      if (rst_high >= 6 && (ld0_ready !== 1'b1 || ld1_ready !== 1'b1 || st_ready !== 1'b1))
+        fail("load or store port not ready out of reset");
+      if (rst_high >= 6 && l1_reexec_rsp_ready !== 1'b1)
+        fail("l1_reexec_rsp_ready low out of reset");
+      if (rst_high <= 128 && (rn_ready === 1'b1 || cm_ready === 1'b1))
+        fail($sformatf("rn_ready or cm_ready high %0d cycles after reset, before the sweep ends", rst_high));
+      if (sweep_rise < 0 && rn_ready === 1'b1)
+        sweep_rise = rst_high;
+      if (cm_rise < 0 && cm_ready === 1'b1)
+        cm_rise = rst_high;
+      if ((sweep_rise < 0 || cm_rise < 0) && rst_high == 150)
+        fail("rn_ready or cm_ready still low 150 cycles after reset");
+    end
+  endfunction
+
+  // ==========================================================================
+  // Load results
+  // ==========================================================================
+
+  function automatic void load_results(int e);
+    for (int p = 0; p < 2; p++) begin
+      int        slot;
+      logic      valid;
+      logic [1:0] status;
+      logic [63:0] data;
+      slot   = (e - 5) & 7;
+      valid  = p == 0 ? ld0_rsp_valid : ld1_rsp_valid;
+      status = p == 0 ? ld0_rsp_status : ld1_rsp_status;
+      data   = p == 0 ? ld0_rsp_data : ld1_rsp_data;
+      if (lf_valid[p][slot] && lf_t[p][slot] != e - 5)
+        lf_valid[p][slot] = 1'b0;
+      if (valid === 1'b1 && !lf_valid[p][slot]) begin
+        fail($sformatf("ld%0d result with no request 5 cycles before", p));
+        continue;
+      end
+      if (valid !== 1'b1 && lf_valid[p][slot]) begin
+        fail($sformatf("ld%0d request accepted at edge %0d gave no result at edge %0d", p, e - 5, e));
+        lf_valid[p][slot] = 1'b0;
+        continue;
+      end
+      if (!lf_valid[p][slot])
+        continue;
+      lf_valid[p][slot] = 1'b0;
+      stat_status[status]++;
+      if (status == 2'd1)
+        c_retry++;
+      if (status == 2'd3) begin
+        fail($sformatf("ld%0d returned reserved status 3", p));
+        continue;
+      end
+      if (status != 2'd0 && data !== 64'd0)
+        fail($sformatf("ld%0d data %h with status %0d, expected 0", p, data, status));
+      if (lf_probe[p][slot]) begin
+        bit [2:0] allow;
+        string    why;
+        allow = lf_allow[p][slot];
+        probe_done++;
+        if (!allow[status])
+          fail($sformatf("ld%0d probe of entry %0d color %0d at edge %0d: status %0d, allowed mask %b",
+                         p, lf_index[p][slot], lf_color[p][slot], lf_t[p][slot], status, allow));
+        if (status == 2'd0 && !model.entry_forward_ok(int'(lf_index[p][slot]), lf_off[p][slot], lf_size[p][slot],
+                                                      lf_sign[p][slot], data, why))
+          fail($sformatf("ld%0d probe of entry %0d: %s", p, lf_index[p][slot], why));
+        if (lf_seq[p][slot] == -2)
+          rp_accept = lf_t[p][slot];
+        continue;
+      end
+      begin
+        int       s;
+        int       r;
+        int       pr;
+        bit [2:0] allow;
+        string    why;
+        s  = lf_seq[p][slot];
+        r  = ri(s);
+        if (!token_ok(s, lf_token[p][slot]) || in_state[r] != S_RENAMED)
+          continue;
+        // A flush that the core has not seen yet may have freed the entry, so
+        // a mismatch stands only if the load reaches its verdict.
+        pr = ri(in_pred_seq[r]);
+        allow = model.status_allowed(in_exec_edge[pr], in_drain_edge[pr], in_pass_edge[pr], lf_t[p][slot]);
+        if (!allow[status] && in_why[r] == "")
+          in_why[r] = $sformatf("ld%0d load seq %0d on store seq %0d (entry %0d) at edge %0d: status %0d, allowed mask %b (store executed %0d, drained %0d, pointer passed %0d)",
+                                p, s, in_pred_seq[r], in_pred_pos[r][5:0], lf_t[p][slot], status, allow,
+                                in_exec_edge[pr], in_drain_edge[pr], in_pass_edge[pr]);
+        if (status == 2'd0) begin
+          if (!model.forward_ok(in_addr[pr], in_size[pr], in_data[pr], in_addr[r][2:0], in_size[r], in_sign[r], data, why) &&
+              in_why[r] == "")
+            in_why[r] = $sformatf("ld%0d load seq %0d from store seq %0d: %s", p, s, in_pred_seq[r], why);
+          in_value[r]     = data;
+          in_has_value[r] = 1'b1;
+          in_state[r]     = S_DONE;
+          in_forwards[r]++;
+          c_forward++;
+        end
+        else if (status == 2'd1) begin
+          in_ready_at[r] = e + 1 + rnd(k_retry_delay);
+          issue_seq.push_back(s);
+          issue_tok.push_back(in_token[r]);
+        end
+        else begin
+          in_value[r]     = model.l1_load(in_addr[r], in_size[r], in_sign[r]);
+          in_has_value[r] = 1'b1;
+          in_read_edge[r] = e;
+          in_state[r]     = S_DONE;
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Drain pointer
+  // ==========================================================================
+
+  function automatic void pointer_observe(int e);
+    bit [6:0] pointer;
+    pointer = {st_drain_color, st_drain_index};
+    if (pos_passed(pointer, m_drained_pos))
+      fail($sformatf("drain pointer %h has passed position %h before its drain handshake", pointer, m_drained_pos));
+    while (pass_list.size() > 0) begin
+      int s;
+      s = pass_list[0];
+      if (!pos_passed(pointer, in_pos[ri(s)])) begin
+        if (e - in_drain_edge[ri(s)] > 12)
+          fail($sformatf("drain pointer %h stuck %0d cycles after the drain of store seq %0d at position %h",
+                         pointer, e - in_drain_edge[ri(s)], s, in_pos[ri(s)]));
+        break;
+      end
+      in_pass_edge[ri(s)] = e;
+      model.entry_passed(int'(in_pos[ri(s)][5:0]), s, e);
+      void'(pass_list.pop_front());
+    end
+  endfunction
+
+  // ==========================================================================
+  // L1: re-execution reads, drains and re-execution data
+  // ==========================================================================
+
+  // The port carries only an address, so a re-execution is checked against
+  // every committed load of its doubleword
+  function automatic void reexec_accept(int e, bit [47:0] addr);
+    bit eligible;
+    int t;
+    eligible = 1'b0;
+    c_reexec++;
+    w_reexec++;
+    if (addr[2:0] != 3'd0)
+      fail($sformatf("re-execution address %h not doubleword aligned", addr));
+    for (int v = vq_head; v != vq_tail && !eligible; v++)
+      for (int k = 0; k < vq_n[v % VQ]; k++) begin
+        int s;
+        s = vq_seq[v % VQ][k];
+        if (in_kind[ri(s)] == K_LOAD && in_addr[ri(s)][47:3] == addr[47:3] &&
+            (live_stores.size() == 0 || live_stores[0] > s))
+          eligible = 1'b1;
+      end
+
+    // a request presented before a flush may complete after it
+    for (int i = 0; i < squashed_dw.size() && !eligible; i++)
+      if (squashed_dw[i] == addr[47:3] && rx_valid_since <= squashed_at[i]) begin
+        squashed_dw.delete(i);
+        squashed_at.delete(i);
+        eligible = 1'b1;
+      end
+    if (!eligible) begin
+      string seen;
+      seen = "";
+      for (int v = vq_head; v != vq_tail; v++)
+        for (int k = 0; k < vq_n[v % VQ]; k++)
+          if (in_kind[ri(vq_seq[v % VQ][k])] == K_LOAD && in_addr[ri(vq_seq[v % VQ][k])][47:3] == addr[47:3])
+            seen = {seen, $sformatf(" load seq %0d", vq_seq[v % VQ][k])};
+      fail($sformatf("re-execution of %h before the older stores of its load drained; oldest undrained store seq %0d; committed loads of that doubleword:%s",
+                     addr, live_stores.size() > 0 ? live_stores[0] : -1, seen));
+    end
+    rx_done_dw.push_back(addr[47:3]);
+    rx_done_edge.push_back(e);
+    t = e + k_rx_lat_min + rnd(k_rx_lat_max - k_rx_lat_min + 1);
+    if (rx_time.size() > 0 && rx_time[rx_time.size() - 1] > t)
+      t = rx_time[rx_time.size() - 1];
+    rx_time.push_back(t);
+    rx_data.push_back(model.l1_read(addr[47:3]));
+  endfunction
+
+  // A bypassed load takes one re-execution of its doubleword after its commit
+  function automatic bit reexec_take(int seq);
+    int r;
+    r = ri(seq);
+    for (int i = 0; i < rx_done_dw.size(); i++)
+      if (rx_done_dw[i] == in_addr[r][47:3] && rx_done_edge[i] > in_commit_edge[r]) begin
+        rx_done_dw.delete(i);
+        rx_done_edge.delete(i);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic void drain_accept(int e);
+    string why;
+    int    s;
+    int    r;
+    s = model.drain_take(l1_drain_addr, l1_drain_data, l1_drain_mask, why);
+    if (s < 0) begin
+      fail(why);
+      return;
+    end
+    r = ri(s);
+    c_drained++;
+    w_drained++;
+    last_progress = e;
+    if (live_stores.size() == 0 || live_stores[0] != s)
+      fail($sformatf("drained store seq %0d is not the oldest undrained store", s));
+    else
+      void'(live_stores.pop_front());
+    in_drain_edge[r] = e;
+    model.entry_drained(int'(in_pos[r][5:0]), s, e);
+    m_drained_pos = pos_next(in_pos[r]);
+    pass_list.push_back(s);
+    if (in_state[r] == S_COMMITTED)
+      in_state[r] = S_RETIRED;
+  endfunction
+
+  function automatic void l1_step(int e);
+    bit reexec_go;
+    bit drain_go;
+    l1_reexec_ready = !k_reexec_block && chance(k_reexec_ready);
+    l1_drain_ready  = !k_drain_block && chance(k_drain_ready);
+    reexec_go = l1_reexec_valid === 1'b1 && l1_reexec_ready === 1'b1;
+    drain_go  = l1_drain_valid === 1'b1 && l1_drain_ready === 1'b1;
+    if (l1_reexec_valid !== 1'b1)
+      rx_valid_since = e;
+
+    // reads before the drain of the same edge
+    if (reexec_go)
+      reexec_accept(e, l1_reexec_addr);
+    if (drain_go)
+      drain_accept(e);
+
+    // re-execution data, in request order
+    if (!rx_offer && rx_time.size() > 0 && rx_time[0] <= e && !chance(k_rx_rsp_idle))
+      rx_offer = 1'b1;
+    l1_reexec_rsp_valid = rx_offer;
+    l1_reexec_rsp_data  = rx_offer ? rx_data[0] : 64'd0;
+    if (rx_offer && l1_reexec_rsp_ready === 1'b1) begin
+      void'(rx_time.pop_front());
+      void'(rx_data.pop_front());
+      rx_offer = 1'b0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Rename responses
+  // ==========================================================================
+
+  function automatic void rename_response(int e);
+    int h;
+    int n;
+    int nst;
+    bit wrapped;
+    if (pend_head == pend_tail) begin
+      fail("rename response with no group waiting");
+      return;
+    end
+
+    // old epoch: a group that a flush seen by the core has squashed
+    if (rn_rsp_epoch !== core_epoch) begin
+      while (pend_head != pend_tail) begin
+        h = pend_head % PEND;
+        if (pend_gen[h] == core_gen)
+          break;
+        pend_head++;
+        c_drop_loads += pend_loads[h];
+        if (pend_epoch[h] == rn_rsp_epoch) begin
+          c_stale_rsp++;
+          return;
+        end
+      end
+      fail("rename response of an old epoch matches no group");
+      return;
+    end
+    while (pend_head != pend_tail && pend_gen[pend_head % PEND] != core_gen) begin
+      c_drop_loads += pend_loads[pend_head % PEND];
+      pend_head++;
+    end
+    if (pend_head == pend_tail) begin
+      fail("rename response after its group was dropped by a flush or recovery");
+      return;
+    end
+    h = pend_head % PEND;
+    pend_head++;
+    n = pend_n[h];
+    last_progress = e;
+    stat_groups++;
+
+    // SSN wrap
+    nst = 0;
+    for (int k = 0; k < n; k++)
+      if (in_kind[ri(pend_seq[h][k])] == K_STORE)
+        nst++;
+    wrapped = 1'b0;
+    if (nst > 0) begin
+      if (m_ssn_tail + nst > 65535)
+        wrapped = 1'b1;
+      else if (m_ssn_tail + nst >= 65528 && rn_rsp_ssn_tail == 16'(1 + nst))
+        wrapped = 1'b1;
+    end
+    if (wrapped) begin
+      ssn_wraps++;
+      note($sformatf("SSN wrap after SSN %0d", m_ssn_tail - 1));
+      if (live_stores.size() > 0)
+        fail("SSN wrap while stores are still in the queue");
+      m_ssn_tail = 1;
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      int       s;
+      int       r;
+      bit [6:0] got;
+      got = {rn_rsp_sq_color[k], rn_rsp_sq_index[6*k +: 6]};
+      if (k >= n) begin
+        if (rn_rsp_bypass[k] || rn_rsp_delay[k] || got != 7'd0 || rn_rsp_lr_index[8*k +: 8] != 8'd0)
+          fail($sformatf("rename response slot %0d is empty but has fields set", k));
+        continue;
+      end
+      s = pend_seq[h][k];
+      r = ri(s);
+      in_rsp_edge[r] = e;
+      in_renames[r]++;
+      if (in_kind[r] == K_STORE) begin
+        bit [6:0] expect_pos;
+        expect_pos = m_sq_tail;
+        if (!sq_n_known && int'(expect_pos[5:0]) >= 48 && got == {~expect_pos[6], 6'd0}) begin
+          sq_n       = int'(expect_pos[5:0]);
+          sq_n_known = 1'b1;
+          note($sformatf("store queue has %0d entries", sq_n));
+          expect_pos = got;
+        end
+        if (!sq_n_known && got[5:0] == 6'd63) begin
+          sq_n       = 64;
+          sq_n_known = 1'b1;
+          note("store queue has 64 entries");
+        end
+        if (got !== expect_pos)
+          fail($sformatf("store seq %0d got queue position %h, expected %h", s, got, expect_pos));
+        if (rn_rsp_bypass[k] || rn_rsp_delay[k] || rn_rsp_lr_index[8*k +: 8] != 8'd0)
+          fail($sformatf("rename response slot %0d holds a store but has load fields set", k));
+        if (model.entry_busy(int'(got[5:0])))
+          fail($sformatf("queue entry %0d allocated again before its store drained", got[5:0]));
+        model.entry_alloc(int'(got[5:0]), got[6], s);
+        pos_owner[got] = s;
+        in_pos[r]   = got;
+        in_ssn[r]   = m_ssn_tail;
+        m_ssn_tail  = m_ssn_tail + 1;
+        m_sq_tail   = pos_next(got);
+        in_state[r] = S_RENAMED;
+        in_ready_at[r] = e + rnd(k_st_delay + 1);
+        live_stores.push_back(s);
+        exec_seq.push_back(s);
+        exec_tok.push_back(in_token[r]);
+      end
+      else if (in_kind[r] == K_LOAD) begin
+        bit [7:0] lr;
+        bit       byp;
+        bit       dly;
+        lr  = rn_rsp_lr_index[8*k +: 8];
+        byp = rn_rsp_bypass[k];
+        dly = rn_rsp_delay[k];
+        if (lr !== m_lr_tail)
+          fail($sformatf("load seq %0d got load record entry %0d, expected %0d", s, lr, m_lr_tail));
+        if (lr_busy[lr])
+          fail($sformatf("load record entry %0d allocated again before its load committed", lr));
+        lr_busy[lr]     = 1'b1;
+        in_lr[r]        = lr;
+        in_tail_pos[r]  = m_sq_tail;
+        in_tail_ssn[r]  = m_ssn_tail;
+        in_byp[r]       = byp;
+        in_dly[r]       = dly;
+        in_pred_seq[r]  = -1;
+        m_lr_tail       = m_lr_tail + 8'd1;
+        w_loads++;
+        if (byp && dly)
+          fail($sformatf("load seq %0d is both bypassed and delayed", s));
+        if (first_group_check && (byp || dly))
+          fail($sformatf("load seq %0d predicted in the first group after the sweep", s));
+        if (pend_edge[h] > ctrl_stable && !ctrl_value[0] && (byp || dly))
+          fail($sformatf("load seq %0d predicted with PREDICT_EN clear", s));
+        if (pend_edge[h] > ctrl_stable && !ctrl_value[1] && byp)
+          fail($sformatf("load seq %0d bypassed with BYPASS_EN clear", s));
+        if (byp || dly) begin
+          bit [6:0] pred;
+          int       ps;
+          int       pri;
+          pred = got;
+          ps   = pos_owner[pred];
+          pri  = ri(ps);
+          c_pred++;
+          w_pred++;
+          if (byp) begin
+            c_byp++;
+            w_byp++;
+          end
+          else
+            c_dly++;
+          in_pred_pos[r] = pred;
+          if (ps < 0 || ps >= s || in_kind[pri] != K_STORE || in_dead[pri] || in_state[pri] < S_RENAMED ||
+              in_pos[pri] != pred) begin
+            fail($sformatf("load seq %0d predicted position %h, which holds no older store in the queue", s, pred));
+            in_byp[r] = 1'b0;
+            in_dly[r] = 1'b0;
+          end
+          else begin
+            in_pred_seq[r] = ps;
+            if (in_drain_edge[pri] >= 0 && in_drain_edge[pri] <= pend_edge[h] - 2)
+              fail($sformatf("load seq %0d predicted store seq %0d, which drained at edge %0d before the group arrived at edge %0d",
+                             s, ps, in_drain_edge[pri], pend_edge[h]));
+          end
+        end
+        if (in_renames[r] == 1) begin
+          in_first_byp[r]  = in_byp[r];
+          in_first_dly[r]  = in_dly[r];
+          in_first_pred[r] = in_pred_seq[r];
+        end
+        in_state[r]     = S_RENAMED;
+        in_wait_from[r] = e;
+        if (in_byp[r]) begin
+          in_ready_at[r] = e + rnd(k_ld_delay + 1);
+          issue_seq.push_back(s);
+          issue_tok.push_back(in_token[r]);
+        end
+        else begin
+          in_ready_at[r] = e + rnd((in_dly[r] ? k_dly_delay : k_np_delay) + 1);
+          read_seq.push_back(s);
+          read_tok.push_back(in_token[r]);
+        end
+      end
+      else begin
+        if (rn_rsp_bypass[k] || rn_rsp_delay[k] || got != 7'd0 || rn_rsp_lr_index[8*k +: 8] != 8'd0)
+          fail($sformatf("rename response slot %0d holds neither kind but has fields set", k));
+        in_state[r] = S_DONE;
+      end
+    end
+
+    if (rn_rsp_sq_tail !== m_sq_tail)
+      fail($sformatf("rename response queue tail %h, expected %h", rn_rsp_sq_tail, m_sq_tail));
+    if (rn_rsp_lr_tail !== m_lr_tail)
+      fail($sformatf("rename response load record tail %0d, expected %0d", rn_rsp_lr_tail, m_lr_tail));
+    if (rn_rsp_ssn_tail !== 16'(m_ssn_tail))
+      fail($sformatf("rename response SSN tail %0d, expected %0d", rn_rsp_ssn_tail, 16'(m_ssn_tail)));
+    if (rn_rsp_epoch !== pend_epoch[h])
+      fail("rename response epoch differs from the request's");
+    first_group_check = 1'b0;
+
+    // checkpoint for a later recovery
+    ck_valid = 1'b1;
+    ck_gen   = core_gen;
+    ck_last  = pend_seq[h][n - 1];
+    ck_sq    = m_sq_tail;
+    ck_lr    = m_lr_tail;
+    ck_ssn   = m_ssn_tail;
+  endfunction
+
+  // Diagnosis of a wrong value: the load's timing and its older stores to
+  // the same doubleword
+  function automatic string load_history(int seq);
+    string h;
+    int    r;
+    int    rx;
+    r  = ri(seq);
+    rx = 0;
+    for (int i = 0; i < rx_done_dw.size(); i++)
+      if (rx_done_dw[i] == in_addr[r][47:3] && rx_done_edge[i] > in_commit_edge[r])
+        rx++;
+    h = $sformatf("load seq %0d: accepted at rename %0d, answered %0d, value read at %0d, committed %0d, re-executions of its doubleword since: %0d; youngest older SSN %0d",
+                  seq, in_accept[r], in_rsp_edge[r], in_read_edge[r], in_commit_edge[r], rx, in_tail_ssn[r] - 1);
+    for (int s = seq - 1, n = 0; s >= 0 && s > seq - 400 && n < 3; s--) begin
+      int q;
+      q = ri(s);
+      if (in_dead[q] || in_kind[q] != K_STORE || in_addr[q][47:3] != in_addr[r][47:3])
+        continue;
+      h = {h, $sformatf("; older store seq %0d SSN %0d at %h size %0d: answered %0d, executed %0d, committed %0d, drained %0d",
+                        s, in_ssn[q], in_addr[q], in_size[q], in_rsp_edge[q], in_exec_edge[q], in_commit_edge[q], in_drain_edge[q])};
+      n++;
+    end
+    return h;
+  endfunction
+
+  // ==========================================================================
+  // Commit verdicts
+  // ==========================================================================
+
+  function automatic void verdict(int e);
+    int  v;
+    bit  flush;
+    int  fseq;
+    if (vq_head == vq_tail) begin
+      fail("commit verdict with no group waiting");
+      return;
+    end
+    v     = vq_head % VQ;
+    flush = vq_flush[v];
+    fseq  = vq_fseq[v];
+    last_progress = e;
+    stat_verdicts++;
+
+    if (cm_rsp_flush !== flush) begin
+      if (flush) begin
+        int r;
+        r = ri(fseq);
+        note(load_history(fseq));
+        fail($sformatf("no flush for load seq %0d (entry %0d, address %h, size %0d): committed %h, memory holds %h (bypass %0d, delay %0d, predicted store seq %0d)",
+                       fseq, in_lr[r], in_addr[r], in_size[r], in_value[r],
+                       model.load_from(model.arch_read(in_addr[r][47:3]), in_addr[r][2:0], in_size[r], in_sign[r]),
+                       in_byp[r], in_dly[r], in_pred_seq[r]));
+      end
+      else
+        fail($sformatf("flush of a group whose loads are all correct (load record entry %0d, group of %0d at seq %0d)",
+                       cm_rsp_lr_index, vq_n[v], vq_seq[v][0]));
+    end
+    else if (flush && cm_rsp_lr_index !== vq_lr[v]) begin
+      note(load_history(fseq));
+      fail($sformatf("flush names load record entry %0d, expected %0d", cm_rsp_lr_index, vq_lr[v]));
+    end
+    if (cm_rsp_epoch !== (core_epoch ^ flush))
+      fail($sformatf("verdict epoch %0d, expected %0d", cm_rsp_epoch, core_epoch ^ flush));
+    vq_head++;
+
+    // loads and stores up to the wrong load are final
+    for (int k = 0; k < vq_n[v]; k++) begin
+      int s;
+      int r;
+      s = vq_seq[v][k];
+      r = ri(s);
+      if (flush && s >= fseq)
+        break;
+      if (in_kind[r] == K_LOAD) begin
+        if (in_why[r] != "")
+          fail(in_why[r]);
+        if (in_byp[r] && !reexec_take(s))
+          fail($sformatf("bypassed load seq %0d passed without a re-execution", s));
+        in_state[r] = S_RETIRED;
+        c_ver_lo++;
+        c_ver_hi++;
+        w_ver++;
+      end
+    end
+    while (rx_done_edge.size() > 0 &&
+           (vq_head == vq_tail || rx_done_edge[0] <= vq_edge[vq_head % VQ])) begin
+      void'(rx_done_dw.pop_front());
+      void'(rx_done_edge.pop_front());
+    end
+    if (!flush) begin
+      int last;
+      last = vq_seq[v][vq_n[v] - 1];
+      model.arch_release(last);
+      return;
+    end
+
+    // flush
+    c_flush++;
+    stat_flush_wrong++;
+    for (int k = 0; k < vq_n[v]; k++)
+      if (vq_seq[v][k] >= fseq && in_kind[ri(vq_seq[v][k])] == K_LOAD)
+        c_ver_hi++;
+    if (live_stores.size() > 0 && live_stores[0] < fseq)
+      fail($sformatf("flush of load seq %0d while older store seq %0d had not drained", fseq, live_stores[0]));
+    for (int s = fseq; s < frontier; s++) begin
+      int r;
+      r = ri(s);
+      if (!in_dead[r] && in_kind[r] == K_STORE && in_drain_edge[r] >= 0)
+        fail($sformatf("store seq %0d, younger than flushed load seq %0d, was drained", s, fseq));
+    end
+    while (squashed_dw.size() > 0 && e - squashed_at[0] > 200) begin
+      void'(squashed_dw.pop_front());
+      void'(squashed_at.pop_front());
+    end
+    for (int x = vq_head - 1; x != vq_tail; x++)
+      for (int k = 0; k < vq_n[x % VQ]; k++)
+        if (vq_seq[x % VQ][k] >= fseq && in_kind[ri(vq_seq[x % VQ][k])] == K_LOAD) begin
+          squashed_dw.push_back(in_addr[ri(vq_seq[x % VQ][k])][47:3]);
+          squashed_at.push_back(e);
+        end
+    vq_tail = vq_head;
+    model.arch_rollback(fseq);
+    model.arch_release(fseq);
+    model.drain_squash(fseq);
+    begin
+      int r;
+      r = ri(fseq);
+      m_sq_tail  = in_tail_pos[r];
+      m_ssn_tail = in_tail_ssn[r];
+      m_lr_tail  = in_lr[r];
+    end
+    squash_from(fseq);
+    core_epoch = ~core_epoch;
+    core_gen++;
+    flush_gen++;
+    rn_cursor = next_live(fseq);
+    cm_cursor = rn_cursor;
+    wp_active = 1'b0;
+    ck_valid  = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Core L1 reads for loads that are not bypassed
+  // ==========================================================================
+
+  function automatic void core_reads(int e);
+    int i;
+    i = 0;
+    while (i < read_seq.size()) begin
+      int s;
+      int r;
+      bit go;
+      s = read_seq[i];
+      r = ri(s);
+      if (!token_ok(s, read_tok[i]) || in_state[r] != S_RENAMED) begin
+        read_seq.delete(i);
+        read_tok.delete(i);
+        continue;
+      end
+      go = e >= in_ready_at[r];
+      if (in_dly[r])
+        go = go && in_pass_edge[ri(in_pred_seq[r])] >= 0;
+      else if (k_np_conservative)
+        go = go && (live_stores.size() == 0 || live_stores[0] > s);
+      if (!go) begin
+        i++;
+        continue;
+      end
+      in_value[r]     = model.l1_load(in_addr[r], in_size[r], in_sign[r]);
+      in_has_value[r] = 1'b1;
+      in_read_edge[r] = e;
+      in_state[r]     = S_DONE;
+      read_seq.delete(i);
+      read_tok.delete(i);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Recovery
+  // ==========================================================================
+
+  function automatic void recovery_accept(int e);
+    rec_offer = 1'b0;
+    rec_edge  = e;
+    c_recoveries++;
+    if (rec_offer_fgen != flush_gen) begin
+      c_recoveries_dropped++;
+      return;
+    end
+    squash_from(wp_last_good + 1);
+    m_sq_tail  = wp_sq;
+    m_lr_tail  = wp_lr;
+    m_ssn_tail = wp_ssn;
+    core_gen++;
+    rn_cursor = next_live(wp_last_good + 1);
+    wp_active = 1'b0;
+  endfunction
+
+  function automatic void recovery_step(int e);
+    if (!rec_offer && wp_active && !rn_offer && rn_cursor >= wp_end) begin
+      if (rec_force_edge > 0) begin
+        if (e >= rec_force_edge) begin
+          rec_offer = 1'b1;
+          rec_force_edge = 0;
+        end
+      end
+      else if (wp_wait > 0)
+        wp_wait--;
+      else
+        rec_offer = 1'b1;
+      if (rec_offer) begin
+        rec_offer_fgen      = flush_gen;
+        rn_recover_epoch    = core_epoch;
+        rn_recover_sq_tail  = wp_sq;
+        rn_recover_lr_tail  = wp_lr;
+        rn_recover_ssn_tail = 16'(wp_ssn);
+      end
+    end
+    rn_recover_valid = rec_offer;
+    if (rec_offer && rn_recover_ready === 1'b1)
+      recovery_accept(e);
+  endfunction
+
+  // Wrong path: junk groups after the last answered group, then a recovery
+  function automatic void wrong_path_start(int groups);
+    wp_active    = 1'b1;
+    wp_last_good = ck_last;
+    wp_sq        = ck_sq;
+    wp_lr        = ck_lr;
+    wp_ssn       = ck_ssn;
+    wp_wait      = rnd(12);
+    gen_path     = 16'hBAD0;
+    for (int g = 0; g < groups; g++) begin
+      int n;
+      n = 1 + rnd(4);
+      for (int k = 0; k < n; k++) begin
+        int kind;
+        kind = rnd(3);
+        void'(push(kind, pool_addr(rnd(8)) + 48'(8 * rnd(4)), 2'd3, 1'b0, rnd64(), 12'h7F0 + 12'(k), k == n - 1,
+                   1'b0, 1'b1));
+      end
+    end
+    wp_end = frontier;
+  endfunction
+
+  // ==========================================================================
+  // Rename requests
+  // ==========================================================================
+
+  function automatic void rename_accept(int e);
+    int t;
+    rn_offer = 1'b0;
+    if (rn_offer_fgen != flush_gen) begin
+      c_drop_loads += rn_offer_loads;
+      return;
+    end
+    if (rn_offer_loads > 2) begin
+      wide_accept_edge = e;
+      stat_wide++;
+    end
+    t = pend_tail % PEND;
+    if (pend_tail - pend_head >= PEND) begin
+      fail("more than 64 rename groups without a response");
+      return;
+    end
+    for (int k = 0; k < rn_offer_n; k++) begin
+      pend_seq[t][k] = rn_offer_seq[k];
+      in_state[ri(rn_offer_seq[k])]  = S_SENT;
+      in_accept[ri(rn_offer_seq[k])] = e;
+    end
+    pend_n[t]     = rn_offer_n;
+    pend_gen[t]   = core_gen;
+    pend_epoch[t] = core_epoch;
+    pend_edge[t]  = e;
+    pend_loads[t] = rn_offer_loads;
+    pend_tail++;
+    rn_cursor = next_live(rn_offer_seq[rn_offer_n - 1] + 1);
+  endfunction
+
+  function automatic bit rename_form();
+    int s;
+    int n;
+    int nl;
+    if (wp_active && rn_cursor >= wp_end)
+      return 1'b0;
+    if (rec_offer)
+      return 1'b0;
+    s  = rn_cursor;
+    n  = 0;
+    nl = 0;
+    while (n < k_max_slots) begin
+      int r;
+      if (s >= frontier) begin
+        if (n > 0 || wp_active || !gen_more())
+          break;
+      end
+      r = ri(s);
+      if (in_dead[r]) begin
+        s++;
+        continue;
+      end
+      if (in_kind[r] == K_LOAD && nl == (k_wide ? 4 : 2))
+        break;
+      rn_offer_seq[n] = s;
+      n++;
+      if (in_kind[r] == K_LOAD)
+        nl++;
+      s++;
+      if (in_eog[r])
+        break;
+    end
+    if (n == 0)
+      return 1'b0;
+    rn_offer_n     = n;
+    rn_offer_loads = nl;
+    rn_offer_fgen  = flush_gen;
+    rn_valid   = 1'b1;
+    rn_epoch   = core_epoch;
+    rn_load    = 4'd0;
+    rn_store   = 4'd0;
+    rn_pc_hash = 48'd0;
+    rn_path    = in_path[ri(rn_offer_seq[0])];
+    for (int k = 0; k < n; k++) begin
+      int r;
+      r = ri(rn_offer_seq[k]);
+      rn_load[k]  = in_kind[r] == K_LOAD;
+      rn_store[k] = in_kind[r] == K_STORE;
+      rn_pc_hash[12*k +: 12] = in_pc[r];
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void rename_step(int e);
+    if (wide_accept_edge == e - 1 && rn_ready === 1'b1)
+      fail("rn_ready high in the cycle after a group of three or four loads");
+    if (!rn_offer) begin
+      rn_valid = 1'b0;
+      if (!unit_out_of_reset() && !k_reset_probe)
+        return;
+
+      // the next group follows a recovery by one cycle at least
+      if (rec_edge == e)
+        return;
+      if (k_recover > 0 && !wp_active && !rec_offer && ck_valid && ck_gen == core_gen &&
+          rn_cursor >= frontier && rnd(10000) < k_recover)
+        wrong_path_start(1 + rnd(3));
+      if (chance(k_rn_idle))
+        return;
+      rn_offer = rename_form();
+      if (!rn_offer)
+        return;
+    end
+    rn_valid = 1'b1;
+    if (rn_ready === 1'b1)
+      rename_accept(e);
+  endfunction
+
+  // ==========================================================================
+  // Store execute
+  // ==========================================================================
+
+  function automatic void store_step(int e);
+    int pick;
+    int i;
+    st_valid = 1'b0;
+    if (!unit_out_of_reset())
+      return;
+    pick = -1;
+    if (st_force_seq >= 0 && e == st_force_edge) begin
+      pick = st_force_seq;
+      st_force_seq = -1;
+    end
+    i = 0;
+    while (pick < 0 && !k_st_hold && i < exec_seq.size()) begin
+      int s;
+      int r;
+      s = exec_seq[i];
+      r = ri(s);
+      if (!token_ok(s, exec_tok[i]) || in_state[r] != S_RENAMED) begin
+        exec_seq.delete(i);
+        exec_tok.delete(i);
+        continue;
+      end
+      if (e >= in_ready_at[r])
+        pick = s;
+      i++;
+    end
+    if (pick < 0)
+      return;
+    begin
+      int r;
+      r = ri(pick);
+      st_valid    = 1'b1;
+      st_sq_index = in_pos[r][5:0];
+      st_addr     = in_addr[r];
+      st_data     = in_data[r];
+      st_size     = in_size[r];
+      if (st_ready !== 1'b1) begin
+        fail("st_ready low out of reset");
+        st_valid = 1'b0;
+        return;
+      end
+      in_exec_edge[r] = e;
+      in_state[r]     = S_DONE;
+      model.entry_exec_at(int'(in_pos[r][5:0]), pick, e, in_addr[r], in_size[r], in_data[r]);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Load issue and probes
+  // ==========================================================================
+
+  function automatic void drive_load_port(int p, bit valid, bit [5:0] index, bit color, bit [2:0] off,
+                                          bit [1:0] size, bit sign);
+    if (p == 0) begin
+      ld0_valid    = valid;
+      ld0_sq_index = index;
+      ld0_sq_color = color;
+      ld0_offset   = off;
+      ld0_size     = size;
+      ld0_signed   = sign;
+    end
+    else begin
+      ld1_valid    = valid;
+      ld1_sq_index = index;
+      ld1_sq_color = color;
+      ld1_offset   = off;
+      ld1_size     = size;
+      ld1_signed   = sign;
+    end
+  endfunction
+
+  function automatic void load_step(int e);
+    bit used [2];
+    used[0] = 1'b0;
+    used[1] = 1'b0;
+    drive_load_port(0, 1'b0, 6'd0, 1'b0, 3'd0, 2'd0, 1'b0);
+    drive_load_port(1, 1'b0, 6'd0, 1'b0, 3'd0, 2'd0, 1'b0);
+
+    // load held across the end of a core reset
+    if (rp_active) begin
+      drive_load_port(0, 1'b1, 6'd3, 1'b0, 3'd0, 2'd3, 1'b0);
+      used[0] = 1'b1;
+      if (ld0_ready === 1'b1) begin
+        if (!unit_out_of_reset() && rst_n !== 1'b1)
+          fail("ld0 accepted a request while rst_n is low");
+        lf_valid[0][e & 7] = 1'b1;
+        lf_seq[0][e & 7]   = -2;
+        lf_probe[0][e & 7] = 1'b1;
+        lf_index[0][e & 7] = 6'd3;
+        lf_color[0][e & 7] = 1'b0;
+        lf_off[0][e & 7]   = 3'd0;
+        lf_size[0][e & 7]  = 2'd3;
+        lf_sign[0][e & 7]  = 1'b0;
+        lf_t[0][e & 7]     = e;
+        lf_allow[0][e & 7] = 3'b100;
+        rp_active = 1'b0;
+      end
+    end
+    if (!unit_out_of_reset())
+      return;
+
+    // directed probes
+    for (int i = 0; i < pr_edge.size(); i++) begin
+      int p;
+      if (pr_edge[i] != e)
+        continue;
+      p = pr_port[i];
+      if (used[p])
+        continue;
+      used[p] = 1'b1;
+      drive_load_port(p, 1'b1, pr_index[i], pr_color[i], pr_off[i], pr_size[i], pr_sign[i]);
+      lf_valid[p][e & 7] = 1'b1;
+      lf_seq[p][e & 7]   = -1;
+      lf_probe[p][e & 7] = 1'b1;
+      lf_index[p][e & 7] = pr_index[i];
+      lf_color[p][e & 7] = pr_color[i];
+      lf_off[p][e & 7]   = pr_off[i];
+      lf_size[p][e & 7]  = pr_size[i];
+      lf_sign[p][e & 7]  = pr_sign[i];
+      lf_t[p][e & 7]     = e;
+      lf_allow[p][e & 7] = pr_expect[i] != 3'd0 ? pr_expect[i] : model.entry_status(int'(pr_index[i]), pr_color[i], e);
+    end
+    for (int i = pr_edge.size() - 1; i >= 0; i--)
+      if (pr_edge[i] <= e) begin
+        pr_edge.delete(i);
+        pr_port.delete(i);
+        pr_index.delete(i);
+        pr_color.delete(i);
+        pr_off.delete(i);
+        pr_size.delete(i);
+        pr_sign.delete(i);
+        pr_expect.delete(i);
+      end
+
+    // bypassed loads, oldest first
+    for (int p = 0; p < 2; p++) begin
+      int i;
+      int pick;
+      if (used[p])
+        continue;
+      pick = -1;
+      i = 0;
+      while (i < issue_seq.size()) begin
+        int s;
+        int r;
+        int pr;
+        bit go;
+        s = issue_seq[i];
+        r = ri(s);
+        if (!token_ok(s, issue_tok[i]) || in_state[r] != S_RENAMED) begin
+          issue_seq.delete(i);
+          issue_tok.delete(i);
+          continue;
+        end
+        go = e >= in_ready_at[r];
+        if (go && k_ld_wait_store && in_pred_seq[r] >= 0) begin
+          pr = ri(in_pred_seq[r]);
+          go = (in_exec_edge[pr] >= 0 && in_exec_edge[pr] <= e - 2) || in_pass_edge[pr] >= 0 ||
+               e - in_wait_from[r] > 60;
+        end
+        if (go) begin
+          pick = i;
+          break;
+        end
+        i++;
+      end
+      if (pick < 0)
+        continue;
+      begin
+        int s;
+        int r;
+        s = issue_seq[pick];
+        r = ri(s);
+        if ((p == 0 ? ld0_ready : ld1_ready) !== 1'b1) begin
+          fail($sformatf("ld%0d_ready low out of reset", p));
+          continue;
+        end
+        drive_load_port(p, 1'b1, in_pred_pos[r][5:0], in_pred_pos[r][6], in_addr[r][2:0], in_size[r], in_sign[r]);
+        lf_valid[p][e & 7] = 1'b1;
+        lf_seq[p][e & 7]   = s;
+        lf_token[p][e & 7] = in_token[r];
+        lf_probe[p][e & 7] = 1'b0;
+        lf_t[p][e & 7]     = e;
+        issue_seq.delete(pick);
+        issue_tok.delete(pick);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Commit
+  // ==========================================================================
+
+  function automatic void commit_accept(int e);
+    int       v;
+    bit       flush;
+    int       fseq;
+    bit [7:0] flr;
+    cm_offer = 1'b0;
+    if (cm_offer_fgen != flush_gen)
+      return;
+    if (vq_tail - vq_head >= VQ) begin
+      fail("too many commit groups without a verdict");
+      return;
+    end
+    last_progress = e;
+    flush = 1'b0;
+    fseq  = -1;
+    flr   = 8'd0;
+    for (int k = 0; k < cm_offer_n; k++) begin
+      int s;
+      int r;
+      s = cm_offer_seq[k];
+      r = ri(s);
+      in_state[r]       = S_COMMITTED;
+      in_commit_edge[r] = e;
+      if (in_kind[r] == K_LOAD) begin
+        bit [63:0] arch;
+        c_cm_loads++;
+        arch = model.arch_load(in_addr[r], in_size[r], in_sign[r]);
+        lr_busy[in_lr[r]] = 1'b0;
+        if (!flush && !model.same_value(in_value[r], arch, in_size[r])) begin
+          flush = 1'b1;
+          fseq  = s;
+          flr   = in_lr[r];
+        end
+      end
+      else begin
+        model.arch_store(s, in_addr[r], in_size[r], in_data[r]);
+        model.drain_expect(s, in_addr[r], in_size[r], in_data[r]);
+      end
+    end
+    for (int s = cm_cursor; s < cm_offer_end; s++)
+      if (!in_dead[ri(s)] && in_kind[ri(s)] == K_NONE)
+        in_state[ri(s)] = S_RETIRED;
+    v = vq_tail % VQ;
+    for (int k = 0; k < cm_offer_n; k++)
+      vq_seq[v][k] = cm_offer_seq[k];
+    vq_n[v]     = cm_offer_n;
+    vq_flush[v] = flush;
+    vq_lr[v]    = flr;
+    vq_fseq[v]  = fseq;
+    vq_edge[v]  = e;
+    vq_tail++;
+    cm_cursor = next_live(cm_offer_end);
+  endfunction
+
+  function automatic bit commit_form(int e);
+    int s;
+    int n;
+    int nl;
+    int ns;
+    bit ended;
+    bit blocked;
+    s  = cm_cursor;
+    n  = 0;
+    nl = 0;
+    ns = 0;
+    ended   = 1'b0;
+    blocked = 1'b0;
+    while (n < 3 && s < rn_cursor) begin
+      int r;
+      r = ri(s);
+      if (in_dead[r]) begin
+        s++;
+        if (n == 0)
+          cm_cursor = s;
+        continue;
+      end
+      if (in_junk[r] || (wp_active && s > wp_last_good) || in_state[r] < S_DONE ||
+          (k_cm_min_lat > 0 && e - in_rsp_edge[r] < k_cm_min_lat)) begin
+        blocked = 1'b1;
+        break;
+      end
+      if (in_kind[r] == K_NONE) begin
+        s++;
+        if (n == 0) begin
+          in_state[r] = S_RETIRED;
+          cm_cursor = s;
+        end
+        if (in_ecg[r] && n > 0) begin
+          ended = 1'b1;
+          break;
+        end
+        continue;
+      end
+      if ((in_kind[r] == K_LOAD && nl == 2) || (in_kind[r] == K_STORE && ns == 1)) begin
+        ended = 1'b1;
+        break;
+      end
+      cm_offer_seq[n] = s;
+      n++;
+      if (in_kind[r] == K_LOAD)
+        nl++;
+      else
+        ns++;
+      s++;
+      if (in_ecg[r]) begin
+        ended = 1'b1;
+        break;
+      end
+    end
+    if (s >= rn_cursor && !ended)
+      blocked = 1'b1;
+    if (n == 0)
+      return 1'b0;
+    if (k_cm_exact && !ended)
+      return 1'b0;
+    if (k_cm_full && !ended && !(nl == 2 && ns == 1) && cm_wait < 4) begin
+      cm_wait++;
+      return 1'b0;
+    end
+    cm_wait = 0;
+    cm_offer_n    = n;
+    cm_offer_end  = s;
+    cm_offer_fgen = flush_gen;
+    cm_valid       = 1'b1;
+    cm_epoch       = core_epoch;
+    cm_load        = 2'd0;
+    cm_lr_index    = 16'd0;
+    cm_addr        = 96'd0;
+    cm_size        = 4'd0;
+    cm_value       = 128'd0;
+    cm_store       = 1'b0;
+    cm_store_order = 2'd0;
+    begin
+      int l;
+      l = 0;
+      for (int k = 0; k < n; k++) begin
+        int r;
+        r = ri(cm_offer_seq[k]);
+        if (in_kind[r] == K_LOAD) begin
+          cm_load[l]            = 1'b1;
+          cm_lr_index[8*l +: 8] = in_lr[r];
+          cm_addr[48*l +: 48]   = in_addr[r];
+          cm_size[2*l +: 2]     = in_size[r];
+          cm_value[64*l +: 64]  = in_value[r];
+          l++;
+        end
+        else begin
+          cm_store       = 1'b1;
+          cm_store_order = 2'(l);
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void commit_step(int e);
+    if (!cm_offer) begin
+      cm_valid = 1'b0;
+      if (!unit_out_of_reset() || k_cm_hold || chance(k_cm_idle))
+        return;
+      cm_offer = commit_form(e);
+      if (!cm_offer)
+        return;
+    end
+    cm_valid = 1'b1;
+    if (cm_ready === 1'b1)
+      commit_accept(e);
+  endfunction
+
+  // ==========================================================================
+  // One cycle of the core and L1 models, at the falling edge of clk. Every
+  // transfer decided here takes place at the next rising edge, e.
+  // ==========================================================================
+
+  function automatic void idle_inputs();
+    rn_valid = rn_offer;
+    rn_recover_valid = rec_offer;
+    st_valid = 1'b0;
+    cm_valid = cm_offer;
+    ld0_valid = 1'b0;
+    ld1_valid = 1'b0;
+    rn_rsp_ready = 1'b0;
+    cm_rsp_ready = 1'b0;
+    l1_drain_ready = 1'b0;
+    l1_reexec_ready = 1'b0;
+    l1_reexec_rsp_valid = 1'b0;
+  endfunction
+
+  function automatic void engine_step();
+    int e;
+    e = now_edge + 1;
+
+    // resets
+    if (rst_n !== 1'b1) begin
+      if (prev_rst_n)
+        core_state_reset();
+      rst_low++;
+      rst_high = 0;
+      if (rst_low >= 5)
+        x_armed = 1'b1;
+    end
+    else begin
+      if (!prev_rst_n) begin
+        rst_last_low = rst_low;
+        rst_low = 0;
+      end
+      rst_high++;
+    end
+    prev_rst_n = rst_n === 1'b1;
+    if (x_armed)
+      check_known();
+    check_reset_ports(e);
+
+    if (rst_n !== 1'b1 || rst_high <= 2) begin
+      idle_inputs();
+      load_step(e);
+      if (k_reset_probe && rst_n === 1'b1)
+        rename_step(e);
+      return;
+    end
+
+    // results and responses that the unit presents now
+    load_results(e);
+    pointer_observe(e);
+    l1_step(e);
+    rn_rsp_ready = !k_rn_rsp_block && chance(k_rn_rsp_ready);
+    if (rn_rsp_valid === 1'b1 && rn_rsp_ready === 1'b1)
+      rename_response(e);
+    cm_rsp_ready = !k_cm_rsp_block && chance(k_cm_rsp_ready) &&
+                   !(k_verdict_hold >= 0 && vq_head != vq_tail && vq_seq[vq_head % VQ][vq_n[vq_head % VQ] - 1] >= k_verdict_hold);
+    if (cm_rsp_valid === 1'b1 && cm_rsp_ready === 1'b1)
+      verdict(e);
+
+    // requests of the core
+    core_reads(e);
+    recovery_step(e);
+    rename_step(e);
+    store_step(e);
+    load_step(e);
+    commit_step(e);
+
+    // progress
+    if (!k_cm_hold && !k_drain_block && !k_reexec_block && !k_rn_rsp_block && !k_cm_rsp_block && !k_st_hold &&
+        (pend_head != pend_tail || vq_head != vq_tail || model.drain_seq.size() > 0) && e - last_progress > 4000)
+      fail("no rename response, verdict or drain for 4000 cycles with work outstanding");
+    if (e - last_progress > 4000)
+      last_progress = e;
+  endfunction
+
+  always @(negedge clk)
+    engine_step();
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  bit apb_busy;
+  int apb_waits;
+  bit apb_abandoned;
+
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit err);
+    int waits;
+    while (apb_busy)
+      @(negedge apb_pclk);
+    apb_busy = 1'b1;
+    apb_abandoned = 1'b0;
+    rdata = 32'd0;
+    err   = 1'b0;
+    @(negedge apb_pclk);
+    if (apb_presetn !== 1'b1) begin
+      apb_abandoned = 1'b1;
+      apb_busy = 1'b0;
+      return;
+    end
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      if (apb_presetn !== 1'b1) begin
+        apb_abandoned = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        if ($isunknown({apb_pslverr, write ? 32'd0 : apb_prdata}))
+          fail($sformatf("APB access to %h completed with unknown data or error", addr));
+        rdata = apb_prdata;
+        err   = apb_pslverr === 1'b1;
+        break;
+      end
+      @(negedge apb_pclk);
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("APB access to %h not completed after 200 cycles", addr));
+        break;
+      end
+    end
+    apb_waits = waits;
+    @(negedge apb_pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy    = 1'b0;
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
+    bit err;
+    apb_access(1'b0, addr, 32'd0, data, err);
+    if (apb_abandoned)
+      fail($sformatf("APB read of %h abandoned", addr));
+    else if (err)
+      fail($sformatf("APB read of %h completed with an error", addr));
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] rdata;
+    bit        err;
+    if (addr == R_CONTROL)
+      ctrl_stable = 32'h7FFF_FFFF;
+    apb_access(1'b1, addr, data, rdata, err);
+    if (apb_abandoned)
+      fail($sformatf("APB write of %h abandoned", addr));
+    else if (err)
+      fail($sformatf("APB write of %h completed with an error", addr));
+    if (addr == R_CONTROL) begin
+      ctrl_value  = data & 32'h3;
+      ctrl_stable = now_edge + 40;
+    end
+  endtask
+
+  task automatic set_control(input bit [31:0] value);
+    bit [31:0] back;
+    reg_write(R_CONTROL, value);
+    reg_read(R_CONTROL, back);
+    if (back !== (value & 32'h3))
+      fail($sformatf("CONTROL reads %h after writing %h", back, value));
+  endtask
+
+  // ==========================================================================
+  // Helpers of the tests
+  // ==========================================================================
+
+  task automatic cycles(input int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  function automatic bit quiet();
+    return rn_cursor >= frontier && !rn_offer && pend_head == pend_tail && !cm_offer && vq_head == vq_tail &&
+           cm_cursor >= frontier && model.drain_seq.size() == 0 && live_stores.size() == 0 &&
+           rx_time.size() == 0 && pass_list.size() == 0 && !wp_active && !rec_offer;
+  endfunction
+
+  task automatic wait_quiet(input int limit, input string where);
+    int start;
+    start = now_edge;
+    while (!quiet()) begin
+      @(negedge clk);
+      if (now_edge - start > limit) begin
+        fail($sformatf("%s: traffic did not drain within %0d cycles (rename at %0d of %0d, commit at %0d, %0d verdicts and %0d drains waiting)",
+                       where, limit, rn_cursor, frontier, cm_cursor, vq_tail - vq_head, model.drain_seq.size()));
+        return;
+      end
+    end
+    cycles(12);
+  endtask
+
+  task automatic run_for(input int n);
+    int start;
+    start = now_edge;
+    while (now_edge - start < n && stop_edge == 0)
+      @(negedge clk);
+  endtask
+
+  task automatic stop_traffic(input string where);
+    k_gen = GEN_OFF;
+    k_recover = 0;
+    k_cm_hold = 1'b0;
+    k_st_hold = 1'b0;
+    k_rn_rsp_block = 1'b0;
+    k_cm_rsp_block = 1'b0;
+    k_drain_block = 1'b0;
+    k_reexec_block = 1'b0;
+    wait_quiet(20000, where);
+  endtask
+
+  task automatic probe(input int at, input int port, input bit [6:0] pos, input bit [2:0] off,
+                       input bit [1:0] size, input bit sign, input bit [2:0] expect_mask);
+    pr_edge.push_back(at);
+    pr_port.push_back(port);
+    pr_index.push_back(pos[5:0]);
+    pr_color.push_back(pos[6]);
+    pr_off.push_back(off);
+    pr_size.push_back(size);
+    pr_sign.push_back(sign);
+    pr_expect.push_back(expect_mask);
+  endtask
+
+  task automatic check_counter(input bit [11:0] addr, input string name, input int lo, input int hi);
+    bit [31:0] value;
+    reg_read(addr, value);
+    if (int'(value) < lo || int'(value) > hi) begin
+      if (lo == hi)
+        fail($sformatf("%s reads %0d, expected %0d", name, value, lo));
+      else
+        fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, lo, hi));
+    end
+  endtask
+
+  // Counters against the bench's own count of events since the last reset
+  // or clear; a count that a dropped rename group may hold is a range
+  task automatic check_counters(input string where);
+    bit [31:0] trainings;
+    bit [31:0] dropped;
+    bit [31:0] status;
+    check_counter(R_PREDICTED, "LOADS_PREDICTED", c_pred, c_pred + c_drop_loads);
+    check_counter(R_BYPASSED, "LOADS_BYPASSED", c_byp, c_byp + c_drop_loads);
+    check_counter(R_DELAYED, "LOADS_DELAYED", c_dly, c_dly + c_drop_loads);
+    check_counter(R_VERIFIED, "LOADS_VERIFIED", c_ver_lo, c_ver_hi);
+    check_counter(R_REEXECS, "REEXECUTIONS", c_reexec, c_reexec);
+    check_counter(R_FLUSHES, "FLUSHES", c_flush, c_flush);
+    check_counter(R_DRAINED, "STORES_DRAINED", c_drained, c_drained);
+    check_counter(R_RETRIES, "FORWARD_RETRIES", c_retry, c_retry);
+    reg_read(R_TRAININGS, trainings);
+    reg_read(R_DROPPED, dropped);
+    // a load is trained once its verdict is known, even when an older flush
+    // then squashes it, so the bound is every load accepted at commit
+    if (int'(trainings) + int'(dropped) > c_cm_loads)
+      fail($sformatf("TRAININGS %0d and TRAININGS_DROPPED %0d exceed the %0d loads committed", trainings, dropped, c_cm_loads));
+    reg_read(R_STATUS, status);
+    if (status !== {7'd0, 9'd0, 1'b0, 7'd0, 6'd0, core_epoch, 1'b0})
+      fail($sformatf("STATUS reads %h when idle, expected epoch %0d and nothing in use", status, core_epoch));
+    note($sformatf("%s: counters match (predicted %0d, bypassed %0d, delayed %0d, verified %0d, re-executed %0d, flushes %0d, drained %0d, retries %0d, trainings %0d, dropped %0d)",
+                   where, c_pred, c_byp, c_dly, c_ver_lo, c_reexec, c_flush, c_drained, c_retry, trainings, dropped));
+  endtask
+
+  task automatic clear_counters();
+    bit [31:0] back;
+    reg_write(R_CONTROL, ctrl_value | 32'h10);
+    counts_clear();
+    reg_read(R_CONTROL, back);
+    if (back !== ctrl_value)
+      fail($sformatf("CONTROL reads %h after a counter clear, expected %h", back, ctrl_value));
+    check_counter(R_VERIFIED, "LOADS_VERIFIED after clear", 0, 0);
+    check_counter(R_DRAINED, "STORES_DRAINED after clear", 0, 0);
+  endtask
+
+  task automatic core_reset_pulse(input int low_cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_sweep();
+    int start;
+    start = now_edge;
+    while (!(rst_high > 8 && rn_ready === 1'b1 && cm_ready === 1'b1)) begin
+      @(negedge clk);
+      if (now_edge - start > 400) begin
+        fail("rename and commit never became ready after reset");
+        return;
+      end
+    end
+  endtask
+
+  // Directed programs: one load or store a call
+  function automatic int put(int kind, bit [47:0] addr, bit [1:0] size, bit [63:0] data, bit [11:0] pc,
+                             bit eog, bit ecg);
+    return push(kind, addr, size, 1'b0, data, pc, eog, ecg, 1'b0);
+  endfunction
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+
+  task automatic report_window(input string prefix);
+    int  span;
+    real pred;
+    real ver;
+    real drained;
+    real share;
+    span    = now_edge - w_start;
+    pred    = real'(w_pred) / real'(span);
+    ver     = real'(w_ver) / real'(span);
+    drained = real'(w_drained) / real'(span);
+    share   = w_ver > 0 ? real'(w_reexec) / real'(w_ver) : 0.0;
+    note($sformatf("%swindow of %0d cycles: %0d loads renamed, %0d predicted (%0d bypassed), %0d verified, %0d re-executed, %0d stores drained",
+                   prefix, span, w_loads, w_pred, w_byp, w_ver, w_reexec, w_drained));
+    $display("FIGURE %spredict_rate %0.4f", prefix, pred);
+    $display("FIGURE %sverify_rate %0.4f", prefix, ver);
+    $display("FIGURE %sstore_rate %0.4f", prefix, drained);
+    $display("FIGURE %sreexec_share %0.4f", prefix, share);
+  endtask
+
+  task automatic test_workload();
+    int start;
+    note("workload: warm-up with delayed loads, then two steady windows");
+    knobs_full_rate();
+    wl_dist_a = 12;
+    wl_dist_b = 13;
+    wl_iter   = 0;
+    set_control(32'h1);
+
+    // warm-up: loads that are not predicted wait for older stores
+    k_np_conservative = 1'b1;
+    k_cm_full = 1'b1;
+    k_gen = GEN_WL_B;
+    start = now_edge;
+    while (now_edge - start < 6000 && stop_edge == 0) begin
+      int count_before;
+      count_before = c_pred;
+      run_for(200);
+      if (c_pred - count_before >= 100)
+        break;
+    end
+    note($sformatf("workload: trained after %0d cycles, %0d loads predicted so far", now_edge - start, c_pred));
+
+    // window B: every load predicted and delayed
+    k_np_conservative = 1'b0;
+    k_cm_min_lat = 24;
+    run_for(1500);
+    window_start();
+    run_for(4000);
+    report_window("");
+
+    // window A: one load bypassed and one not predicted each cycle
+    set_control(32'h3);
+    k_gen = GEN_WL_A;
+    run_for(1500);
+    window_start();
+    run_for(3000);
+    report_window("bypass_");
+    stop_traffic("workload");
+    check_counters("workload");
+  endtask
+
+  // ==========================================================================
+  // Test: random traffic with back-pressure on every port
+  // ==========================================================================
+
+  task automatic apb_background(input int cycles_total);
+    int start;
+    start = now_edge;
+    while (now_edge - start < cycles_total && stop_edge == 0) begin
+      bit [31:0] value;
+      bit        err;
+      int        pick;
+      repeat (20 + rnd(60)) @(negedge apb_pclk);
+      pick = rnd(10);
+      if (pick == 0) begin
+        reg_read(R_ID, value);
+        if (value !== ID_VALUE)
+          fail($sformatf("ID reads %h", value));
+        if (apb_waits != 0)
+          fail($sformatf("ID read took %0d wait states", apb_waits));
+      end
+      else if (pick == 1)
+        set_control(32'(rnd(4)));
+      else if (pick == 2) begin
+        apb_access(1'b0, 12'h0F0, 32'd0, value, err);
+        if (!err)
+          fail("read of unmapped address 0x0F0 completed without an error");
+      end
+      else if (pick == 3) begin
+        apb_access(1'b1, R_STATUS, 32'hFFFF_FFFF, value, err);
+        if (err)
+          fail("write to read-only STATUS completed with an error");
+      end
+      else begin
+        int pickreg;
+        pickreg = rnd(11);
+        reg_read(pickreg == 0 ? R_STATUS : 12'(R_PREDICTED + 4 * (pickreg - 1)), value);
+      end
+    end
+  endtask
+
+  task automatic test_random(input bit heavy);
+    note($sformatf("random: traffic with back-pressure on every port, flushes and recoveries (%s)",
+                   heavy ? "dense" : "normal"));
+    for (int phase = 0; phase < 3 && stop_edge == 0; phase++) begin
+      knobs_random(heavy);
+      random_body(heavy ? 4 : 12);
+      k_gen = GEN_RANDOM;
+      note($sformatf("random phase %0d: slots %0d, readies %0d/%0d/%0d/%0d, re-execution latency %0d to %0d",
+                     phase, k_max_slots, k_rn_rsp_ready, k_cm_rsp_ready, k_drain_ready, k_reexec_ready,
+                     k_rx_lat_min, k_rx_lat_max));
+      apb_background(8000);
+      stop_traffic("random");
+      set_control(32'h3);
+      check_counters($sformatf("random phase %0d", phase));
+      if (phase == 0)
+        clear_counters();
+    end
+    note($sformatf("random: %0d groups renamed (%0d with three or four loads), %0d verdicts, %0d flushes, %0d recoveries (%0d dropped), status counts %0d/%0d/%0d",
+                   stat_groups, stat_wide, stat_verdicts, stat_flush_wrong, c_recoveries, c_recoveries_dropped,
+                   stat_status[0], stat_status[1], stat_status[2]));
+  endtask
+
+  // ==========================================================================
+  // Test: core reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    bit [31:0] value;
+    bit        err;
+    int        first;
+    note("reset_core: core reset in mid-traffic, first accesses after it");
+    set_control(32'h1);
+    knobs_random(0);
+    random_body(8);
+    k_gen = GEN_RANDOM;
+    run_for(3000);
+
+    // reset in the middle of traffic
+    k_gen = GEN_OFF;
+    fork
+      begin
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+      end
+    join
+    cycles(12);
+
+    // APB during the core reset: ID served, core registers give an error
+    apb_access(1'b0, R_ID, 32'd0, value, err);
+    if (err || value !== ID_VALUE)
+      fail($sformatf("ID during core reset reads %h with error %0d", value, err));
+    apb_access(1'b1, R_CONTROL, 32'h0, value, err);
+    if (!err)
+      fail("write of CONTROL during core reset completed without an error");
+    apb_access(1'b0, R_CONTROL, 32'd0, value, err);
+    if (!err)
+      fail("read of CONTROL during core reset completed without an error");
+    cycles(20);
+
+    // requests held across the end of the reset
+    rp_active = 1'b1;
+    rp_accept = -1;
+    k_reset_probe = 1'b1;
+    knobs_full_rate();
+    gen_path = 16'h2222;
+    void'(put(K_STORE, pool_addr(5), 2'd3, 64'h0123_4567_89AB_CDEF, 12'h500, 1'b0, 1'b0));
+    void'(put(K_LOAD, pool_addr(5), 2'd3, 64'd0, 12'h504, 1'b0, 1'b0));
+    void'(put(K_LOAD, pool_addr(6), 2'd2, 64'd0, 12'h508, 1'b1, 1'b1));
+    @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 1'b1;
+    first = now_edge;
+
+    // APB in its first cycle after the core reset ends, while the sweep runs
+    apb_access(1'b0, R_STATUS, 32'd0, value, err);
+    if (!err && value[0] !== 1'b1)
+      fail($sformatf("STATUS reads %h during the sweep, SWEEP_BUSY expected", value));
+    apb_access(1'b0, R_VERIFIED, 32'd0, value, err);
+    if (!err && value !== 32'd0)
+      fail($sformatf("LOADS_VERIFIED reads %0d during the sweep after core reset", value));
+    apb_access(1'b0, R_CONTROL, 32'd0, value, err);
+    if (!err && value !== 32'h3)
+      fail($sformatf("CONTROL reads %h after core reset, expected 3", value));
+    wait_sweep();
+    k_reset_probe = 1'b0;
+    note($sformatf("reset_core: load accepted at cycle %0d after reset release, rename and commit ready at %0d",
+                   rp_accept - first, sweep_rise));
+    if (rp_accept < 0 || rp_accept - first > 7)
+      fail("load held across the reset was not accepted within 7 cycles of its release");
+    wait_quiet(2000, "reset_core first group");
+
+    // traffic again, then counters since the reset
+    knobs_random(0);
+    random_body(8);
+    k_gen = GEN_RANDOM;
+    run_for(3000);
+    stop_traffic("reset_core");
+    check_counters("reset_core");
+  endtask
+
+  // ==========================================================================
+  // Test: APB reset alone, and a short core reset during an APB write
+  // ==========================================================================
+
+  task automatic apb_reset_during(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                                  input int at_cycles);
+    bit [31:0] value;
+    bit        err;
+    fork
+      apb_access(write, addr, wdata, value, err);
+      begin
+        repeat (at_cycles) @(posedge apb_pclk);
+        #2.0;
+        apb_presetn = 1'b0;
+        repeat (3) @(posedge apb_pclk);
+        // nothing completes while the APB domain is in reset
+        if (apb_pready === 1'b1)
+          fail("apb_pready high during APB reset");
+        #2.0;
+        apb_presetn = 1'b1;
+        repeat (3) @(posedge apb_pclk);
+      end
+    join
+    if (!apb_abandoned)
+      note($sformatf("APB access to %h completed before the APB reset", addr));
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic test_reset_apb();
+    bit [31:0] value;
+    bit [31:0] again;
+    bit        err;
+    note("reset_apb: APB reset in mid-traffic and mid-transfer, core reset shorter than an APB period");
+    knobs_random(0);
+    random_body(10);
+    k_gen = GEN_RANDOM;
+    set_control(32'h1);
+    run_for(500);
+
+    // APB reset in the wait states of a counter read
+    apb_reset_during(1'b0, R_VERIFIED, 32'd0, 2);
+    apb_access(1'b0, R_ID, 32'd0, value, err);
+    if (err || value !== ID_VALUE || apb_waits != 0)
+      fail($sformatf("first access after APB reset: ID reads %h, error %0d, %0d wait states", value, err, apb_waits));
+    apb_access(1'b0, R_CONTROL, 32'd0, value, err);
+    if (err || value !== 32'h1)
+      fail($sformatf("CONTROL reads %h with error %0d after APB reset, expected 1 kept", value, err));
+    run_for(300);
+
+    // APB reset during a write: it may have landed before the reset, never after
+    apb_reset_during(1'b1, R_CONTROL, 32'h2, 1);
+    @(negedge apb_pclk);
+    apb_access(1'b0, R_CONTROL, 32'd0, value, err);
+    if (err || (value !== 32'h1 && value !== 32'h2))
+      fail($sformatf("CONTROL reads %h with error %0d after an abandoned write of 2", value, err));
+    ctrl_value = value;
+    ctrl_stable = now_edge + 40;
+    run_for(200);
+    reg_read(R_CONTROL, again);
+    if (again !== value)
+      fail($sformatf("CONTROL changed from %h to %h after the APB reset", value, again));
+    set_control(32'h3);
+    run_for(2000);
+    stop_traffic("reset_apb");
+    check_counters("reset_apb, counters kept across APB resets");
+
+    // control case: the same write without a reset lands
+    set_control(32'h0);
+    set_control(32'h3);
+
+    // core reset pulse of four clk cycles at several points of a CONTROL write
+    for (int trial = 0; trial < 4 && stop_edge == 0; trial++) begin
+      fork
+        apb_access(1'b1, R_CONTROL, 32'h0, value, err);
+        begin
+          @(negedge apb_pclk);
+          #(1.0 + 3.0 * trial);
+          core_reset_pulse(4);
+        end
+      join
+      if (apb_abandoned)
+        fail("APB write during a short core reset never completed");
+      note($sformatf("reset_apb: short core reset in trial %0d, the write completed with error %0d", trial, err));
+      wait_sweep();
+      reg_read(R_CONTROL, value);
+      if (value !== 32'h3)
+        fail($sformatf("CONTROL reads %h after a short core reset during its write, expected 3", value));
+      ctrl_value = 32'h3;
+      ctrl_stable = now_edge;
+    end
+
+    // traffic after the short resets
+    knobs_random(0);
+    random_body(10);
+    k_gen = GEN_RANDOM;
+    run_for(1500);
+    stop_traffic("reset_apb end");
+    check_counters("reset_apb after core resets");
+  endtask
+
+  // ==========================================================================
+  // Test: queue and record full, window full, back-pressure, entry status
+  // ==========================================================================
+
+  function automatic int busy_entries();
+    int n;
+    n = 0;
+    for (int i = 0; i < 64; i++)
+      if (model.entry_busy(i))
+        n++;
+    return n;
+  endfunction
+
+  function automatic int live_loads();
+    int n;
+    n = 0;
+    for (int i = 0; i < 256; i++)
+      if (lr_busy[i])
+        n++;
+    return n;
+  endfunction
+
+  task automatic wait_rename_stall(input string what, input int limit);
+    int start;
+    int held;
+    start = now_edge;
+    held = 0;
+    while (held < 60) begin
+      @(negedge clk);
+      held = (rn_offer && rn_ready !== 1'b1) ? held + 1 : 0;
+      if (now_edge - start > limit) begin
+        fail($sformatf("rename never stalled with %s", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_full();
+    bit [31:0] value;
+    int        s_a;
+    int        s_b;
+    int        x;
+    int        full_count;
+    note("full: entry status probes, store queue and load record full, window full, back-pressure");
+    knobs_full_rate();
+
+    // every entry is free after reset
+    for (int i = 0; i < 64; i += 9) begin
+      probe(now_edge + 3 + i, 0, {1'b0, 6'(i)}, 3'd0, 2'd3, 1'b0, 3'b100);
+      probe(now_edge + 3 + i, 1, {1'b1, 6'(i)}, 3'd0, 2'd3, 1'b0, 3'b100);
+    end
+    cycles(80);
+
+    // unwritten, written, other color and free entries, and S0 and S1
+    k_st_hold = 1'b1;
+    k_cm_hold = 1'b1;
+    gen_path = 16'h3333;
+    s_a = put(K_STORE, pool_addr(9), 2'd3, 64'h8877_6655_4433_2211, 12'h600, 1'b0, 1'b0);
+    s_b = put(K_STORE, pool_addr(10) + 48'd2, 2'd1, 64'h0000_0000_0000_C0DE, 12'h604, 1'b1, 1'b0);
+    while (in_state[ri(s_b)] < S_RENAMED)
+      @(negedge clk);
+    x = now_edge + 10;
+    probe(x - 4, 0, in_pos[ri(s_a)], 3'd0, 2'd3, 1'b0, 3'b010);
+    probe(x - 4, 1, {~in_pos[ri(s_a)][6], in_pos[ri(s_a)][5:0]}, 3'd0, 2'd3, 1'b0, 3'b100);
+    probe(x - 3, 0, {in_pos[ri(s_a)][6], in_pos[ri(s_a)][5:0] + 6'd5}, 3'd0, 2'd3, 1'b0, 3'b100);
+    st_force_seq  = s_a;
+    st_force_edge = x;
+    probe(x - 1, 0, in_pos[ri(s_a)], 3'd0, 2'd3, 1'b0, 3'b010);
+    probe(x,     0, in_pos[ri(s_a)], 3'd0, 2'd3, 1'b0, 3'b010);
+    probe(x + 1, 0, in_pos[ri(s_a)], 3'd4, 2'd2, 1'b1, 3'b010);
+    probe(x + 1, 1, in_pos[ri(s_a)], 3'd2, 2'd1, 1'b0, 3'b010);
+    probe(x + 2, 0, in_pos[ri(s_a)], 3'd4, 2'd2, 1'b1, 3'b001);
+    probe(x + 2, 1, in_pos[ri(s_a)], 3'd7, 2'd0, 1'b1, 3'b001);
+    probe(x + 3, 1, in_pos[ri(s_a)], 3'd0, 2'd3, 1'b0, 3'b001);
+    cycles(20);
+    st_force_seq  = s_b;
+    st_force_edge = now_edge + 3;
+    probe(now_edge + 8, 0, in_pos[ri(s_b)], 3'd0, 2'd3, 1'b0, 3'b001);
+    probe(now_edge + 8, 1, in_pos[ri(s_b)], 3'd2, 2'd1, 1'b1, 3'b001);
+    cycles(20);
+    k_st_hold = 1'b0;
+    k_cm_hold = 1'b0;
+    wait_quiet(2000, "full probes");
+    probe(now_edge + 3, 0, in_pos[ri(s_a)], 3'd0, 2'd3, 1'b0, 3'b100);
+    probe(now_edge + 3, 1, in_pos[ri(s_b)], 3'd0, 2'd3, 1'b0, 3'b100);
+    cycles(12);
+    note($sformatf("full: %0d entry probes checked", probe_done));
+
+    // store queue full
+    k_cm_hold = 1'b1;
+    k_gen = GEN_STORES;
+    wait_rename_stall("the store queue full", 3000);
+    full_count = busy_entries();
+    reg_read(R_STATUS, value);
+    note($sformatf("full: rename stalled with %0d stores in the queue, STATUS %h", full_count, value));
+    if (int'(value[14:8]) != full_count)
+      fail($sformatf("STATUS.SQ_USED reads %0d with %0d stores in the queue", value[14:8], full_count));
+    if (sq_n_known && full_count != sq_n)
+      fail($sformatf("rename stalled with %0d of %0d queue entries in use", full_count, sq_n));
+    if (!sq_n_known && full_count < 48)
+      fail($sformatf("rename stalled with only %0d stores in the queue", full_count));
+    sq_full_seen = full_count;
+    k_cm_hold = 1'b0;
+    run_for(200);
+    stop_traffic("full store queue");
+    if (sq_n_known && sq_full_seen != sq_n)
+      fail($sformatf("rename stalled with %0d stores in a queue of %0d entries", sq_full_seen, sq_n));
+
+    // load record full
+    k_cm_hold = 1'b1;
+    k_gen = GEN_LOADS;
+    wait_rename_stall("the load record full", 3000);
+    reg_read(R_STATUS, value);
+    note($sformatf("full: rename stalled with %0d loads in the record, STATUS %h", live_loads(), value));
+    if (live_loads() != 256)
+      fail($sformatf("rename stalled with %0d of 256 load record entries in use", live_loads()));
+    if (int'(value[24:16]) != live_loads())
+      fail($sformatf("STATUS.LR_USED reads %0d with %0d loads in the record", value[24:16], live_loads()));
+    k_cm_hold = 1'b0;
+    run_for(200);
+    stop_traffic("full load record");
+
+    // verify window full: every load needs a re-execution, which the L1 holds back
+    set_control(32'h0);
+    k_gen = GEN_ALIAS;
+    run_for(200);
+    k_reexec_block = 1'b1;
+    begin
+      int start;
+      int low;
+      start = now_edge;
+      low = 0;
+      while (low < 30 && now_edge - start < 2000) begin
+        @(negedge clk);
+        low = (cm_offer && cm_ready !== 1'b1) ? low + 1 : 0;
+      end
+      if (low < 30)
+        fail("cm_ready never fell with re-executions held back");
+      note($sformatf("full: commit stalled with %0d groups waiting for a verdict", vq_tail - vq_head));
+    end
+    k_reexec_block = 1'b0;
+    run_for(300);
+
+    // response ports held back
+    k_rn_rsp_block = 1'b1;
+    wait_rename_stall("rn_rsp_ready low", 2000);
+    k_rn_rsp_block = 1'b0;
+    run_for(200);
+    k_cm_rsp_block = 1'b1;
+    begin
+      int start;
+      int low;
+      start = now_edge;
+      low = 0;
+      while (low < 30 && now_edge - start < 2000) begin
+        @(negedge clk);
+        low = (cm_offer && cm_ready !== 1'b1) ? low + 1 : 0;
+      end
+      if (low < 30)
+        fail("cm_ready never fell with cm_rsp_ready low");
+    end
+    k_cm_rsp_block = 1'b0;
+    run_for(200);
+    k_drain_block = 1'b1;
+    wait_rename_stall("l1_drain_ready low", 3000);
+    k_drain_block = 1'b0;
+    run_for(300);
+    stop_traffic("full back-pressure");
+    set_control(32'h3);
+
+    // every entry after recoveries and flushes
+    knobs_random(1);
+    random_body(4);
+    k_recover = 60;
+    k_gen = GEN_RANDOM;
+    run_for(2500);
+    stop_traffic("full random");
+    for (int i = 0; i < 64; i++) begin
+      probe(now_edge + 3 + i, 0, {1'b0, 6'(i)}, 3'd0, 2'd3, 1'b0, 3'b100);
+      probe(now_edge + 3 + i, 1, {1'b1, 6'(i)}, 3'd0, 2'd3, 1'b0, 3'b100);
+    end
+    cycles(80);
+    check_counters("full");
+  endtask
+
+  // ==========================================================================
+  // Test: SSN wrap
+  // ==========================================================================
+
+  task automatic test_ssn_wrap();
+    int start;
+    note("ssn_wrap: 65,535 stores at one a cycle, then mixed traffic across the wrap");
+    knobs_full_rate();
+    k_gen = GEN_STORES;
+    start = now_edge;
+    while (ssn_wraps == 0 && stop_edge == 0 && now_edge - start < 140000)
+      run_for(1000);
+    if (ssn_wraps == 0)
+      fail("no SSN wrap after 140,000 cycles of stores");
+    note($sformatf("ssn_wrap: wrap reached after %0d cycles, %0d stores drained", now_edge - start, c_drained));
+    run_for(300);
+    k_gen = GEN_OFF;
+    wait_quiet(3000, "ssn_wrap stores");
+    knobs_random(0);
+    random_body(8);
+    k_gen = GEN_RANDOM;
+    run_for(2500);
+    stop_traffic("ssn_wrap");
+    check_counters("ssn_wrap");
+  endtask
+
+  // ==========================================================================
+  // Test: R1 hash alias and R2 store and suspect loads in one group
+  // ==========================================================================
+
+  task automatic test_hazards();
+    bit [47:0] a;
+    bit [47:0] b;
+    int        l;
+    note("hazards: R1 trained bypass between two addresses of one hash, R2 every order of a store and suspect loads");
+    knobs_full_rate();
+    k_cm_min_lat = 6;
+
+    // R1: the load learns the other address's store, then bypasses from it
+    a = 48'h0000_0040_1000;
+    b = alias_of(a);
+    if (model.addr_hash(a) != model.addr_hash(b) || a[47:3] == b[47:3])
+      fail("R1 addresses do not share a hash");
+    k_np_conservative = 1'b1;
+    for (int occ = 0; occ < 5 && stop_edge == 0; occ++) begin
+      gen_path = 16'h7777;
+      void'(put(K_STORE, a, 2'd3, rnd64(), 12'h700, 1'b0, 1'b0));
+      l = put(K_LOAD, b, 2'd3, 64'd0, 12'h704, 1'b1, 1'b1);
+      wait_quiet(2000, "R1");
+      cycles(20);
+      note($sformatf("R1 occurrence %0d: first rename bypass %0d delay %0d, renamed %0d times, forwarded %0d",
+                     occ, in_first_byp[ri(l)], in_first_dly[ri(l)], in_renames[ri(l)], in_forwards[ri(l)]));
+      if (occ == 0 && (in_first_byp[ri(l)] || in_first_dly[ri(l)]))
+        fail("R1: load predicted before any training");
+      if (occ == 1 && !in_first_dly[ri(l)])
+        fail("R1: a new entry did not delay the load");
+      if (occ == 2 && !in_first_byp[ri(l)])
+        fail("R1: a confirmed entry did not bypass the load");
+      if (occ == 2 && in_renames[ri(l)] < 2)
+        fail("R1: the bypass from the aliasing store was not flushed");
+    end
+    k_np_conservative = 1'b0;
+
+    // R2: orders of a store and suspect loads in one commit group
+    set_control(32'h0);
+    for (int order = 0; order < 5 && stop_edge == 0; order++) begin
+      for (int variant = 0; variant < 3 && stop_edge == 0; variant++) begin
+        bit [47:0] a0;
+        bit [47:0] a1;
+        string     shape;
+        int        flushes;
+        flushes = c_flush;
+        a0 = pool_addr(20 + order * 3 + variant) ;
+        a1 = pool_addr(40 + order * 3 + variant);
+        gen_path = 16'h8888;
+
+        // an older store that makes loads before the group's store suspect
+        void'(put(K_STORE, a0, 2'd3, rnd64(), 12'h710, 1'b1, 1'b1));
+
+        // variant 0: stale values, 1: aliases with right values, 2: mixed
+        case (order)
+          0: begin
+            shape = "S L";
+            void'(put(K_STORE, a1, 2'd3, rnd64(), 12'h720, 1'b0, 1'b0));
+            void'(put(K_LOAD, variant == 1 ? alias_of(a1) : a1, 2'd3, 64'd0, 12'h724, 1'b1, 1'b1));
+          end
+          1: begin
+            shape = "L S";
+            void'(put(K_LOAD, variant == 1 ? alias_of(a0) : a0, 2'd3, 64'd0, 12'h730, 1'b0, 1'b0));
+            void'(put(K_STORE, a1, 2'd3, rnd64(), 12'h734, 1'b1, 1'b1));
+          end
+          2: begin
+            shape = "L S L";
+            void'(put(K_LOAD, variant == 0 ? a0 : alias_of(a0), 2'd3, 64'd0, 12'h740, 1'b0, 1'b0));
+            void'(put(K_STORE, a1, 2'd3, rnd64(), 12'h744, 1'b0, 1'b0));
+            void'(put(K_LOAD, variant == 1 ? alias_of(a1) : a1, 2'd3, 64'd0, 12'h748, 1'b1, 1'b1));
+          end
+          3: begin
+            shape = "S L L";
+            void'(put(K_STORE, a1, 2'd3, rnd64(), 12'h750, 1'b0, 1'b0));
+            void'(put(K_LOAD, variant == 1 ? alias_of(a1) : a1, 2'd3, 64'd0, 12'h754, 1'b0, 1'b0));
+            void'(put(K_LOAD, variant == 0 ? a0 : alias_of(a0), 2'd3, 64'd0, 12'h758, 1'b1, 1'b1));
+          end
+          default: begin
+            shape = "L L S";
+            void'(put(K_LOAD, variant == 0 ? a0 : alias_of(a0), 2'd3, 64'd0, 12'h760, 1'b0, 1'b0));
+            void'(put(K_LOAD, variant == 1 ? alias_of(a0) : a0, 2'd3, 64'd0, 12'h764, 1'b0, 1'b0));
+            void'(put(K_STORE, a1, 2'd3, rnd64(), 12'h768, 1'b1, 1'b1));
+          end
+        endcase
+        k_cm_exact = 1'b1;
+        wait_quiet(3000, $sformatf("R2 %s", shape));
+        k_cm_exact = 1'b0;
+        note($sformatf("R2 group %s variant %0d: done with %0d flushes, %0d re-executions so far",
+                       shape, variant, c_flush - flushes, c_reexec));
+      end
+    end
+    set_control(32'h3);
+    check_counters("hazards");
+  endtask
+
+  // ==========================================================================
+  // Test: R4 wide groups, R5 drain visibility, R6 training and the counter
+  // ==========================================================================
+
+  task automatic test_predictor();
+    int        l;
+    int        s1;
+    bit [47:0] a;
+    bit [47:0] b;
+    note("predictor: R4 groups of three and four loads, R5 drains seen only at the handshake, R6 train, mispredict, forward again");
+    knobs_full_rate();
+    k_cm_min_lat = 6;
+
+    // R4: groups of three and four loads, with and without a store
+    for (int g = 0; g < 24 && stop_edge == 0; g++) begin
+      int nl;
+      nl = 3 + (g % 2);
+      gen_path = 16'h4444;
+      for (int k = 0; k < 4; k++) begin
+        bit is_load;
+        is_load = k < nl || (g % 3 == 0);
+        if (is_load)
+          void'(put(K_LOAD, (g % 4 == 0) ? pool_addr(k) : ro_addr(g * 4 + k), 2'(k), 64'd0, 12'h800 + 12'(4 * k),
+                    k == 3, k == 3));
+        else
+          void'(put(K_STORE, pool_addr(k), 2'd3, rnd64(), 12'h810, k == 3, k == 3));
+      end
+    end
+    wait_quiet(3000, "R4");
+    note($sformatf("R4: %0d groups with three or four loads renamed", stat_wide));
+    if (stat_wide < 24)
+      fail($sformatf("R4: only %0d wide groups renamed", stat_wide));
+
+    // R6: confidence from a new entry to bypass, a wrong bypass, and back
+    k_np_conservative = 1'b1;
+    a = pool_addr(30);
+    b = pool_addr(31);
+    clear_counters();
+    for (int occ = 0; occ < 7 && stop_edge == 0; occ++) begin
+      gen_path = 16'h6666;
+      if (occ >= 3)
+        s1 = put(K_STORE, a, 2'd3, rnd64(), 12'h900, 1'b0, 1'b0);
+      void'(put(K_STORE, occ >= 3 ? b : a, 2'd3, rnd64(), occ >= 3 ? 12'h908 : 12'h900, 1'b0, 1'b0));
+      l = put(K_LOAD, a, 2'd3, 64'd0, 12'h904, 1'b1, 1'b1);
+      wait_quiet(2000, "R6");
+      cycles(20);
+      note($sformatf("R6 occurrence %0d: first rename bypass %0d delay %0d, renamed %0d times, last bypass %0d delay %0d, forwarded %0d",
+                     occ, in_first_byp[ri(l)], in_first_dly[ri(l)], in_renames[ri(l)], in_byp[ri(l)], in_dly[ri(l)],
+                     in_forwards[ri(l)]));
+      case (occ)
+        0: if (in_first_byp[ri(l)] || in_first_dly[ri(l)])
+          fail("R6: untrained load predicted");
+        1: if (!in_first_dly[ri(l)])
+          fail("R6: new entry did not delay its load");
+        2: if (!in_first_byp[ri(l)] || in_forwards[ri(l)] == 0)
+          fail("R6: confirmed entry did not bypass and forward");
+        3: begin
+          // the store changed: the bypass forwards the wrong store and flushes,
+          // and the load renamed again finds both stores drained
+          if (!in_first_byp[ri(l)])
+            fail("R6: trained load not bypassed before the change");
+          if (in_renames[ri(l)] < 2)
+            fail("R6: bypass from the wrong store was not flushed");
+          else if (in_byp[ri(l)] || in_dly[ri(l)])
+            fail("R6: load renamed after its flush predicted on a drained store");
+        end
+        4: if (!in_first_dly[ri(l)] || in_first_pred[ri(l)] != s1)
+          fail("R6: after the flush the entry did not delay the load on the new store");
+        default: if (!in_first_byp[ri(l)] || in_first_pred[ri(l)] != s1 || in_forwards[ri(l)] == 0)
+          fail("R6: the entry did not bypass and forward again after one misprediction");
+      endcase
+    end
+    k_np_conservative = 1'b0;
+    check_counter(R_BYPASSED, "LOADS_BYPASSED after R6", c_byp, c_byp);
+    check_counter(R_DELAYED, "LOADS_DELAYED after R6", c_dly, c_dly);
+    check_counter(R_FLUSHES, "FLUSHES after R6", c_flush, c_flush);
+    note($sformatf("R6: LOADS_BYPASSED %0d, LOADS_DELAYED %0d, FLUSHES %0d", c_byp, c_dly, c_flush));
+
+    // R5: delayed loads behind drains that the L1 holds back
+    set_control(32'h1);
+    for (int occ = 0; occ < 6 && stop_edge == 0; occ++) begin
+      gen_path = 16'h5555;
+      void'(put(K_STORE, pool_addr(50), 2'd3, rnd64(), 12'hA00, 1'b0, 1'b0));
+      void'(put(K_STORE, pool_addr(51), 2'd2, rnd64(), 12'hA04, 1'b0, 1'b0));
+      l = put(K_LOAD, pool_addr(50), 2'd3, 64'd0, 12'hA08, 1'b1, 1'b1);
+      if (occ >= 2) begin
+        k_drain_block = 1'b1;
+        while (in_state[ri(l)] < S_RENAMED)
+          @(negedge clk);
+        cycles(40);
+        if (in_has_value[ri(l)])
+          fail("R5: delayed load read the L1 while its store's drain was held back");
+        k_drain_block = 1'b0;
+      end
+      else
+        k_np_conservative = 1'b1;
+      wait_quiet(2000, "R5");
+      k_np_conservative = 1'b0;
+      if (in_first_dly[ri(l)])
+        note($sformatf("R5 occurrence %0d: delayed load read the L1 at edge %0d, after its store drained at %0d",
+                       occ, in_read_edge[ri(l)], in_drain_edge[ri(in_first_pred[ri(l)])]));
+      else
+        note($sformatf("R5 occurrence %0d: load not predicted", occ));
+      if (occ >= 2 && !in_first_dly[ri(l)])
+        fail("R5: trained load not delayed with BYPASS_EN clear");
+    end
+
+    // random traffic with drains held back in bursts
+    knobs_random(1);
+    random_body(6);
+    k_gen = GEN_RANDOM;
+    for (int i = 0; i < 10 && stop_edge == 0; i++) begin
+      run_for(150);
+      k_drain_block = 1'b1;
+      run_for(40);
+      k_drain_block = 1'b0;
+    end
+    stop_traffic("predictor");
+    set_control(32'h3);
+    check_counters("predictor");
+  endtask
+
+  // ==========================================================================
+  // Test: R7 flush and recovery in the same and adjacent cycles
+  // ==========================================================================
+
+  task automatic flush_recovery_trial(input int offset, input int hold, output int flush_edge, output int commit_edge);
+    int l;
+    bit [47:0] a;
+    a = pool_addr(12);
+    gen_path = 16'h9999;
+    void'(put(K_STORE, a, 2'd3, rnd64(), 12'hB00, 1'b1, 1'b0));
+    l = put(K_LOAD, a, 2'd3, 64'd0, 12'hB04, 1'b1, 1'b1);
+    void'(put(K_STORE, pool_addr(13), 2'd3, rnd64(), 12'hB08, 1'b1, 1'b1));
+    void'(put(K_LOAD, ro_addr(7), 2'd3, 64'd0, 12'hB0C, 1'b1, 1'b1));
+    void'(put(K_NONE, 48'd0, 2'd0, 64'd0, 12'd0, 1'b1, 1'b1));
+    while (!(rn_cursor >= frontier && pend_head == pend_tail))
+      @(negedge clk);
+    wrong_path_start(2);
+    rec_force_edge = 32'h7FFF_FFFF;
+    while (in_commit_edge[ri(l)] < 0)
+      @(negedge clk);
+    commit_edge = in_commit_edge[ri(l)];
+    rec_force_edge = offset >= 0 ? commit_edge + offset : 32'h7FFF_FFFF;
+
+    // the verdict waits, so the core still sends the old epoch
+    k_verdict_hold = hold > 0 ? l : -1;
+    flush_edge = -1;
+    while (now_edge - commit_edge < 300) begin
+      @(negedge clk);
+      if (flush_edge < 0 && cm_rsp_valid === 1'b1 && cm_rsp_flush === 1'b1)
+        flush_edge = now_edge + 1;
+      if (flush_edge >= 0 && (now_edge + 1 - flush_edge >= hold || hold == 0))
+        break;
+    end
+    k_verdict_hold = -1;
+    wait_quiet(3000, "R7");
+    rec_force_edge = 0;
+  endtask
+
+  task automatic test_flush_recovery();
+    int flush_edge;
+    int commit_edge;
+    int latency;
+    note("flush_recovery: R7 recovery around a verifier flush");
+    knobs_full_rate();
+    k_rx_lat_min = 3;
+    k_rx_lat_max = 3;
+    k_cm_min_lat = 12;
+    set_control(32'h0);
+    flush_recovery_trial(-1, 0, flush_edge, commit_edge);
+    latency = flush_edge - commit_edge;
+    note($sformatf("R7: flush verdict %0d cycles after the load's commit", latency));
+    if (flush_edge < 0)
+      fail("R7: the stale load was not flushed");
+    for (int d = latency - 6; d <= latency + 4 && stop_edge == 0; d++) begin
+      rec_edge = -1;
+      flush_recovery_trial(d, 8, flush_edge, commit_edge);
+      if (flush_edge < 0)
+        fail("R7: the stale load was not flushed");
+      else if (rec_edge < 0)
+        fail("R7: no recovery was sent");
+      else
+        note($sformatf("R7: recovery accepted %0d cycles from the first cycle of the flush verdict", rec_edge - flush_edge));
+    end
+    set_control(32'h3);
+
+    // random traffic with frequent recoveries
+    knobs_random(0);
+    random_body(6);
+    k_recover = 120;
+    k_gen = GEN_RANDOM;
+    run_for(4000);
+    stop_traffic("flush_recovery");
+    check_counters("flush_recovery");
+    note($sformatf("flush_recovery: %0d recoveries, %0d flushes", c_recoveries, c_flush));
+  endtask
+
+  // ==========================================================================
+  // Start, watchdog and end of a run
+  // ==========================================================================
+
+  task automatic inputs_init();
+    rn_valid = 1'b0;
+    rn_epoch = 1'b0;
+    rn_load = 4'd0;
+    rn_store = 4'd0;
+    rn_pc_hash = 48'd0;
+    rn_path = 16'd0;
+    rn_rsp_ready = 1'b0;
+    rn_recover_valid = 1'b0;
+    rn_recover_epoch = 1'b0;
+    rn_recover_sq_tail = 7'd0;
+    rn_recover_lr_tail = 8'd0;
+    rn_recover_ssn_tail = 16'd0;
+    ld0_valid = 1'b0;
+    ld0_sq_index = 6'd0;
+    ld0_sq_color = 1'b0;
+    ld0_offset = 3'd0;
+    ld0_size = 2'd0;
+    ld0_signed = 1'b0;
+    ld1_valid = 1'b0;
+    ld1_sq_index = 6'd0;
+    ld1_sq_color = 1'b0;
+    ld1_offset = 3'd0;
+    ld1_size = 2'd0;
+    ld1_signed = 1'b0;
+    st_valid = 1'b0;
+    st_sq_index = 6'd0;
+    st_addr = 48'd0;
+    st_data = 64'd0;
+    st_size = 2'd0;
+    cm_valid = 1'b0;
+    cm_epoch = 1'b0;
+    cm_load = 2'd0;
+    cm_lr_index = 16'd0;
+    cm_addr = 96'd0;
+    cm_size = 4'd0;
+    cm_value = 128'd0;
+    cm_store = 1'b0;
+    cm_store_order = 2'd0;
+    cm_rsp_ready = 1'b0;
+    l1_drain_ready = 1'b0;
+    l1_reexec_ready = 1'b0;
+    l1_reexec_rsp_valid = 1'b0;
+    l1_reexec_rsp_data = 64'd0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'd0;
+    apb_pwdata = 32'd0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+  endtask
+
+  function automatic void bench_init();
+    now_edge = 0;
+    fail_count = 0;
+    stop_edge = 0;
+    frontier = 0;
+    rn_cursor = 0;
+    cm_cursor = 0;
+    core_gen = 0;
+    flush_gen = 0;
+    core_epoch = 1'b0;
+    gen_path = 16'd0;
+    sq_n = 64;
+    sq_n_known = 1'b0;
+    sq_full_seen = 0;
+    ssn_wraps = 0;
+    for (int i = 0; i < RING; i++) begin
+      in_token[i] = 0;
+      in_dead[i] = 1'b1;
+      in_kind[i] = K_NONE;
+      in_state[i] = S_NEW;
+      in_exec_edge[i] = -1;
+      in_drain_edge[i] = -1;
+      in_pass_edge[i] = -1;
+      in_commit_edge[i] = -1;
+      in_pred_seq[i] = -1;
+    end
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 8; i++)
+        lf_valid[p][i] = 1'b0;
+    knobs_full_rate();
+    k_gen = GEN_OFF;
+    k_reset_probe = 1'b0;
+    k_verdict_hold = -1;
+    rp_active = 1'b0;
+    rp_accept = -1;
+    probe_done = 0;
+    st_force_seq = -1;
+    st_force_edge = -1;
+    rec_force_edge = 0;
+    wide_accept_edge = -10;
+    cm_wait = 0;
+    prev_rst_n = 1'b0;
+    rst_low = 0;
+    rst_high = 0;
+    rst_last_low = 0;
+    x_armed = 1'b0;
+    apb_busy = 1'b0;
+    c_stale_rsp = 0;
+    c_recoveries = 0;
+    c_recoveries_dropped = 0;
+    stat_groups = 0;
+    stat_wide = 0;
+    stat_verdicts = 0;
+    stat_flush_wrong = 0;
+    for (int i = 0; i < 4; i++)
+      stat_status[i] = 0;
+    last_progress = 0;
+    core_state_reset();
+    window_start();
+  endfunction
+
+  // Watchdog: a hung run ends with a failure
+  initial begin
+    max_edges = 400000;
+    void'($value$plusargs("max_cycles=%d", max_edges));
+    forever begin
+      @(negedge clk);
+      if (now_edge > max_edges) begin
+        $display("BENCH FAIL watchdog: run %s did not finish within %0d cycles", test_name, max_edges);
+        $finish;
+      end
+      if (stop_edge != 0 && now_edge >= stop_edge) begin
+        $display("BENCH FAIL: run %s, %0d checks failed", test_name, fail_count);
+        $finish;
+      end
+    end
+  end
+
+  // APB domain: outputs must be known once the APB reset has acted
+  initial begin
+    int low;
+    low = 0;
+    forever begin
+      @(negedge apb_pclk);
+      low = apb_presetn !== 1'b1 ? low + 1 : low;
+      if (low >= 3 && $isunknown({apb_pready, apb_pslverr}))
+        fail("APB pready or pslverr unknown after reset");
+    end
+  end
+
+  initial begin
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    bench_init();
+    inputs_init();
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    $display("stlf_tb: run %s, seed %0d, clk period %0.6f ns", test_name, seed, period_ns);
+
+    // reset of both domains
+    repeat (20) @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 1'b1;
+    @(posedge apb_pclk);
+    #2.0;
+    apb_presetn = 1'b1;
+    wait_sweep();
+    cycles(1);
+    note($sformatf("reset: rename ready %0d and commit ready %0d cycles after the release of rst_n", sweep_rise, cm_rise));
+
+    case (test_name)
+      "workload":       test_workload();
+      "random":         test_random(0);
+      "random_dense":   test_random(1);
+      "reset_core":     test_reset_core();
+      "reset_apb":      test_reset_apb();
+      "full":           test_full();
+      "ssn_wrap":       test_ssn_wrap();
+      "hazards":        test_hazards();
+      "predictor":      test_predictor();
+      "flush_recovery": test_flush_recovery();
+      default:          fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    cycles(5);
+    if (c_stale_rsp > 0)
+      note($sformatf("%0d rename responses of an old epoch arrived after the flush verdict", c_stale_rsp));
+    if (fail_count == 0 && stop_edge == 0) begin
+      note($sformatf("run %s passed: %0d groups renamed, %0d verdicts, %0d flushes, %0d loads forwarded, %0d cycles",
+                     test_name, stat_groups, stat_verdicts, stat_flush_wrong, c_forward, now_edge));
+      $display("BENCH PASS");
+    end
+    else
+      $display("BENCH FAIL: run %s, %0d checks failed", test_name, fail_count);
+    $finish;
+  end
+
+endmodule
