@@ -1,0 +1,88 @@
+# ==============================================================================
+# stlf.toml : sign-off configuration of the stlf block
+# ==============================================================================
+
+include = "signoff/stlf.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/stlf_synth.v"
+def   = "build/place/stlf_final.def"
+gds   = "build/gds/stlf.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/stlf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/stlf_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, two-flop synchronizer in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+modes  = ["func"]
+reason = "asynchronous APB reset, two-flop synchronizer in the apb_pclk domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "apb_presetn"]
+modes  = ["shift"]
+reason = "in scan shift the second synchronizer stages take their chain input, and both resets are held inactive while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request_toggle", "u_apb.apb_in_reset", "u_apb.apb_reset_request", "u_apb.apb_reset_ack",
+          "u_apb.ack_toggle", "u_apb.core_reset_active", "u_apb.core_in_reset", "u_apb.core_reset_request",
+          "u_apb.core_reset_ack"]
+reason = "request and acknowledge toggles and reset handshake of the APB crossing, each one register into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_index", "u_apb.request_write", "u_apb.request_data", "u_apb.response_data"]
+reason = "request and response words, held stable from their toggle until the far end has taken them"
+
+# ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata"]
+reason = "a write keeps only CONTROL bits 4, 1 and 0, and the other write data bits are reserved"
+
+# ------------------------------------------------------------------------------
+# Inserted logic
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched by placement, and functional mode holds scan_en low"
