@@ -1,0 +1,107 @@
+# ============================================================================
+# Makefile : synthesis, layout stages and checks of stlf
+# ============================================================================
+# A stage runs again only when the content of its inputs changes. Each stage
+# keeps the hashes of its inputs in build/, and its result is made from that
+# file, which is rewritten only when a hash differs.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD      := build
+SYNTH_DIR  := $(BUILD)/synth
+PLACE_DIR  := $(BUILD)/place
+export SYNTH_DIR
+export BUILD_DIR := $(PLACE_DIR)
+
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export RTL_FILES
+export NETLIST := $(SYNTH_DIR)/stlf_synth.v
+
+.PHONY: all synth floorplan place equiv early check-floorplan model test FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Input hashes
+# ----------------------------------------------------------------------------
+
+# $(call inputs,NAME,FILES,SETTINGS) writes NAME.inputs when it differs
+define inputs
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2; echo "$3"; } > $1.inputs.new
+	@if cmp -s $1.inputs.new $1.inputs; then rm $1.inputs.new; else mv $1.inputs.new $1.inputs; fi
+endef
+
+STAGE_COMMON := flow/config.mk tools/tools.mk flow/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/synth.inputs: FORCE
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(call inputs,$(SYNTH_DIR)/synth,design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/config.mk tools/tools.mk,$(SQ_ENTRIES))
+
+$(NETLIST): $(SYNTH_DIR)/synth.inputs
+	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stages: each reads the database of the one before
+# ----------------------------------------------------------------------------
+
+# $(call stage,NAME,PREVIOUS RESULT,MORE INPUTS)
+define stage
+$(PLACE_DIR)/$1.inputs: $2 FORCE
+	$$(call inputs,$(PLACE_DIR)/$1,$2 flow/$1.tcl $(STAGE_COMMON) $3,$(THREADS))
+
+$(PLACE_DIR)/$1.odb: $(PLACE_DIR)/$1.inputs
+	$$(PNR) flow/$1.tcl 2>&1 | tee $(PLACE_DIR)/$1.log
+endef
+
+$(eval $(call stage,floorplan,$(NETLIST),))
+$(eval $(call stage,pins,$(PLACE_DIR)/floorplan.odb,))
+$(eval $(call stage,pdn,$(PLACE_DIR)/pins.odb,))
+$(eval $(call stage,scan,$(PLACE_DIR)/pdn.odb,))
+$(eval $(call stage,stitch,$(PLACE_DIR)/scan.odb,$(SDC_FUNC)))
+$(eval $(call stage,place,$(PLACE_DIR)/stitch.odb,$(SDC_FUNC)))
+
+floorplan: $(PLACE_DIR)/scan.odb
+
+place: $(PLACE_DIR)/place.png
+
+$(PLACE_DIR)/place.png: $(PLACE_DIR)/place.odb flow/picture.tcl
+	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+equiv: $(PLACE_DIR)/place.odb
+	$(EQUIV)
+
+early: $(PLACE_DIR)/place.odb
+	signoff run signoff/stlf.toml --early $(PLACE_DIR)/place.def
+
+check-floorplan: $(PLACE_DIR)/place.odb
+	CHECK_DEF=$(PLACE_DIR)/place.def CHECK_START_DEF=$(PLACE_DIR)/floorplan.def \
+	    $(PNR) scripts/check_floorplan.tcl
+	PNR="$(PNR)" tests/cases/bad_floorplan.sh $(PLACE_DIR)
+
+# ----------------------------------------------------------------------------
+# Model and testbench
+# ----------------------------------------------------------------------------
+
+model:
+	model/run.sh
+
+test:
+	$(BENCH)

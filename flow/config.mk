@@ -1,0 +1,62 @@
+# ============================================================================
+# config.mk : platform paths and settings shared by the stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_TOP       = stlf
+export SDC_FUNC         = constraints/stlf_func.sdc
+export SDC_SHIFT        = constraints/stlf_shift.sdc
+export THREADS         ?= 4
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR                 = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR                 = $(PLATFORM_DIR)/lef
+
+export TECH_LEF         = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS        = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                          $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+                          $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS       = $(LEF_DIR)/fakeregfile_128x64.lef \
+                          $(LEF_DIR)/fakeregfile_64x64.lef
+
+# Slow corner (SS, 0.63 V, 100 C) in three flavours; the macros have only a
+# typical view and come last, because the first library sets the units.
+export SLOW_LIBS        = $(foreach vt,LVT RVT SLVT, \
+                            $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+export MACRO_LIBS       = $(LIB_DIR)/fakeregfile_128x64.lib \
+                          $(LIB_DIR)/fakeregfile_64x64.lib
+export RC_TCL           = $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL       = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Cells too small to route well are barred in every step. Synthesis also
+# bars the flops and latches without a scan twin, and the scan flops, which
+# only the scan step places.
+export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7*
+export SYNTH_DONT_USE   = $(DONT_USE_CELLS) DFFHQx4_* DFFLQ* DFFASR* DHLx* DLLx* SDF*
+
+# ----------------------------------------------------------------------------
+# Floorplan and layout
+# ----------------------------------------------------------------------------
+
+export SITE             = asap7sc7p5t
+export TAP_CELL         = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE     = 25
+export CORE_UTILIZATION = 46
+export ASPECT_RATIO     = 1.5
+export SIGNAL_LAYERS    = M1-M7
+export CLOCK_LAYERS     = M5-M7
+export PIN_LAYER_HOR    = M4
+export PIN_LAYER_VER    = M5
+export PLACE_DENSITY    = 0.62
+export SCAN_CHAINS      = 8

@@ -1,0 +1,116 @@
+# ============================================================================
+# pins.tcl : port sides and places of stlf
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage floorplan
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc microns {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+set die_width  [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+set core_lx    [microns [$core xMin]]
+set core_ly    [microns [$core yMin]]
+set core_ux    [microns [$core xMax]]
+set core_uy    [microns [$core yMax]]
+
+proc ports_named {pattern} {
+    global block
+    set names {}
+    foreach bterm [$block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+    if {![llength $names]} { error "no port matches $pattern" }
+    return $names
+}
+
+# Stretches of a core edge that no flush macro covers on the pin layer, as
+# {from to} in microns along the edge, lowest first.
+proc open_stretches {side} {
+    global block core_lx core_ly core_ux core_uy
+    set flush 0.05
+    set covered {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lassign [list [microns [$box xMin]] [microns [$box yMin]] \
+                      [microns [$box xMax]] [microns [$box yMax]]] lx ly ux uy
+        switch $side {
+            left   { if {$lx - $core_lx < $flush} { lappend covered [list $ly $uy] } }
+            right  { if {$core_ux - $ux < $flush} { lappend covered [list $ly $uy] } }
+            bottom { if {$ly - $core_ly < $flush} { lappend covered [list $lx $ux] } }
+            top    { if {$core_uy - $uy < $flush} { lappend covered [list $lx $ux] } }
+        }
+    }
+    set from [expr {$side in {left right} ? $core_ly : $core_lx}]
+    set end  [expr {$side in {left right} ? $core_uy : $core_ux}]
+    set open {}
+    foreach span [lsort -real -index 0 $covered] {
+        lassign $span lo hi
+        if {$lo - $from > 1.0} { lappend open [list $from $lo] }
+        set from [expr {max($from, $hi)}]
+    }
+    if {$end - $from > 1.0} { lappend open [list $from $end] }
+    return $open
+}
+
+proc longest {stretches} {
+    lindex [lsort -real -decreasing -index 2 \
+        [lmap span $stretches { list {*}$span [expr {[lindex $span 1] - [lindex $span 0]}] }]] 0
+}
+
+proc region {side from to} {
+    format "%s:%.3f-%.3f" $side $from $to
+}
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+# The cluster's clock spine arrives at the southwest corner.
+place_pin -pin_name clk -layer [setting PIN_LAYER_HOR] \
+    -location [list 0.0 [expr {$core_ly / 2}]] -force_to_die_boundary
+
+# ----------------------------------------------------------------------------
+# Sides
+# ----------------------------------------------------------------------------
+
+# rename, north edge, over the predictor tables
+set_io_pin_constraint -pin_names [ports_named rn_*] \
+    -region [region top [expr {$core_lx + 0.15 * ($core_ux - $core_lx)}] [expr {$core_lx + 0.85 * ($core_ux - $core_lx)}]]
+
+# load pipes and store execute, east edge between the store data columns
+lassign [longest [open_stretches right]] east_from east_to
+set_io_pin_constraint -pin_names [concat [ports_named ld0_*] [ports_named ld1_*] [ports_named st_*]] \
+    -region [region right $east_from $east_to]
+
+# L1, south edge, the eastern part of the stretch beside the drain macros
+lassign [longest [open_stretches bottom]] south_from south_to
+set_io_pin_constraint -pin_names [ports_named l1_*] \
+    -region [region bottom [expr {($south_from + $south_to) / 2 - 20.0}] $south_to]
+
+# West edge from the south: scan and core reset, commit, then APB below the
+# load record.
+lassign [lindex [open_stretches left] 0] west_from west_to
+set scan_top [expr {$west_from + 12.0}]
+set apb_foot [expr {$west_to - 16.0}]
+set_io_pin_constraint -pin_names [concat [ports_named scan_*] rst_n] \
+    -region [region left $west_from $scan_top]
+set_io_pin_constraint -pin_names [ports_named cm_*] \
+    -region [region left $scan_top $apb_foot]
+set_io_pin_constraint -pin_names [ports_named apb_*] \
+    -region [region left $apb_foot $west_to]
+
+place_pins -hor_layers [setting PIN_LAYER_HOR] -ver_layers [setting PIN_LAYER_VER] \
+    -corner_avoidance 1.0
+
+write_stage pins

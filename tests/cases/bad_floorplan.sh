@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# ============================================================================
+# bad_floorplan.sh : floorplan check against a layout with a turned macro
+# ============================================================================
+# Writes a copy of the placed DEF in which the westernmost register file that
+# faces east is turned to face west, against the core edge, and passes only
+# if the floorplan check then fails.
+set -euo pipefail
+
+place_dir=${1:?usage: bad_floorplan.sh PLACE_DIR}
+good_def=$place_dir/place.def
+bad_def=$place_dir/bad_floorplan.def
+test -r "$good_def" || { echo "bad_floorplan: $good_def is missing"; exit 1; }
+
+python3 - "$good_def" "$bad_def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+pattern = re.compile(r'(- \S+ fakeregfile_\w+ \+ (?:FIRM|FIXED|PLACED) \( (-?\d+) -?\d+ \) )FN ;')
+facing_east = list(pattern.finditer(text))
+if not facing_east:
+    sys.exit("bad_floorplan: no east-facing register file in " + sys.argv[1])
+west = min(facing_east, key=lambda match: int(match.group(2)))
+turned = text[:west.start()] + west.group(1) + "N ;" + text[west.end():]
+open(sys.argv[2], 'w').write(turned)
+PY
+
+if CHECK_DEF=$bad_def CHECK_START_DEF=$place_dir/floorplan.def $PNR scripts/check_floorplan.tcl \
+        > "$place_dir/bad_floorplan.log" 2>&1; then
+    echo "bad_floorplan: the check passed a macro whose pins face the core edge"
+    exit 1
+fi
+grep MISS "$place_dir/bad_floorplan.log"
+echo "bad_floorplan: the check failed on the turned macro, as it must"
