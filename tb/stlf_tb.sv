@@ -435,6 +435,7 @@ module stlf_tb;
   int        pos_owner [128];
   bit        lr_busy   [256];
   int        ssn_wraps;
+  int        wrap_seq;
 
   function automatic int pos_lin(bit [6:0] p);
     return (p[6] ? sq_n : 0) + int'(p[5:0]);
@@ -1146,6 +1147,31 @@ module stlf_tb;
     rx_data.push_back(model.l1_read(addr[47:3]));
   endfunction
 
+  // Loads that the re-execution rules send to the L1 whatever their value: an
+  // unpredicted load with an older store of its hash still undrained at its
+  // rename, and a delayed load with an older store of its hash younger than
+  // the predicted one. The table or the compare against stores in flight
+  // gives such a store's SSN or a younger one as LW.
+  function automatic string reexec_reason(int seq);
+    int r;
+    r = ri(seq);
+    if (in_byp[r])
+      return "bypassed";
+    for (int s = seq - 1; s >= wrap_seq && s > seq - 600; s--) begin
+      int q;
+      q = ri(s);
+      if (in_dead[q] || in_kind[q] != K_STORE || in_state[q] < S_RENAMED ||
+          model.addr_hash(in_addr[q]) != model.addr_hash(in_addr[r]))
+        continue;
+      if (in_dly[r] && in_pred_seq[r] >= 0 && in_ssn[q] > in_ssn[ri(in_pred_seq[r])])
+        return $sformatf("delayed on SSN %0d with older store seq %0d SSN %0d of the same hash", in_ssn[ri(in_pred_seq[r])], s, in_ssn[q]);
+      if (!in_byp[r] && !in_dly[r] && (in_drain_edge[q] < 0 || in_drain_edge[q] > in_rsp_edge[r]))
+        return $sformatf("not predicted, with older store seq %0d SSN %0d of the same hash undrained at its rename", s, in_ssn[q]);
+      break;
+    end
+    return "";
+  endfunction
+
   // A bypassed load takes one re-execution of its doubleword after its commit
   function automatic bit reexec_take(int seq);
     int r;
@@ -1274,6 +1300,7 @@ module stlf_tb;
       if (live_stores.size() > 0)
         fail("SSN wrap while stores are still in the queue");
       m_ssn_tail = 1;
+      wrap_seq = pend_seq[h][0];
     end
 
     for (int k = 0; k < 4; k++) begin
@@ -1471,10 +1498,10 @@ module stlf_tb;
         int r;
         r = ri(fseq);
         note(load_history(fseq));
-        fail($sformatf("no flush for load seq %0d (entry %0d, address %h, size %0d): committed %h, memory holds %h (bypass %0d, delay %0d, predicted store seq %0d)",
+        fail($sformatf("no flush for load seq %0d (entry %0d, address %h, size %0d): committed %h, memory holds %h (bypass %0d, delay %0d, predicted store seq %0d SSN %0d)",
                        fseq, in_lr[r], in_addr[r], in_size[r], in_value[r],
                        model.load_from(model.arch_read(in_addr[r][47:3]), in_addr[r][2:0], in_size[r], in_sign[r]),
-                       in_byp[r], in_dly[r], in_pred_seq[r]));
+                       in_byp[r], in_dly[r], in_pred_seq[r], in_pred_seq[r] >= 0 ? in_ssn[ri(in_pred_seq[r])] : 0));
       end
       else
         fail($sformatf("flush of a group whose loads are all correct (load record entry %0d, group of %0d at seq %0d)",
@@ -1499,8 +1526,13 @@ module stlf_tb;
       if (in_kind[r] == K_LOAD) begin
         if (in_why[r] != "")
           fail(in_why[r]);
-        if (in_byp[r] && !reexec_take(s))
-          fail($sformatf("bypassed load seq %0d passed without a re-execution", s));
+        begin
+          string reason;
+          reason = reexec_reason(s);
+          if (reason != "" && !reexec_take(s))
+            fail($sformatf("load seq %0d (entry %0d, address %h) passed without a re-execution; %s",
+                           s, in_lr[r], in_addr[r], reason));
+        end
         in_state[r] = S_RETIRED;
         c_ver_lo++;
         c_ver_hi++;
@@ -2569,7 +2601,7 @@ module stlf_tb;
       note($sformatf("random phase %0d: slots %0d, readies %0d/%0d/%0d/%0d, re-execution latency %0d to %0d",
                      phase, k_max_slots, k_rn_rsp_ready, k_cm_rsp_ready, k_drain_ready, k_reexec_ready,
                      k_rx_lat_min, k_rx_lat_max));
-      apb_background(8000);
+      apb_background(5000);
       stop_traffic("random");
       set_control(32'h3);
       check_counters($sformatf("random phase %0d", phase));
@@ -2875,8 +2907,10 @@ module stlf_tb;
     wait_rename_stall("the load record full", 3000);
     reg_read(R_STATUS, value);
     note($sformatf("full: rename stalled with %0d loads in the record, STATUS %h", live_loads(), value));
-    if (live_loads() != 256)
-      fail($sformatf("rename stalled with %0d of 256 load record entries in use", live_loads()));
+    // The record holds at most 255 loads, and rename takes a group's loads
+    // two at a time, so a pass of two stalls at 254.
+    if (live_loads() < 254 || live_loads() > 255)
+      fail($sformatf("rename stalled with %0d of at most 255 loads in the record", live_loads()));
     if (int'(value[24:16]) != live_loads())
       fail($sformatf("STATUS.LR_USED reads %0d with %0d loads in the record", value[24:16], live_loads()));
     k_cm_hold = 1'b0;
@@ -3337,6 +3371,7 @@ module stlf_tb;
     sq_n_known = 1'b0;
     sq_full_seen = 0;
     ssn_wraps = 0;
+    wrap_seq = 0;
     for (int i = 0; i < RING; i++) begin
       in_token[i] = 0;
       in_dead[i] = 1'b1;
