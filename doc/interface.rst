@@ -469,6 +469,10 @@ order is free and either result is correct.
      - The store is accepted at edge t. A load that names this store and is
        accepted at edge t or t + 1 has its F1 in S0 or S1 and gets status 1.
        A load accepted at edge t + 2 or later finds the data written.
+   * - Store execute and the commit of the same store
+     - The core may commit a store at the same edge as it executes it. The
+       verifier then takes the store's address hash straight from S1, so
+       its loads and its last-writer entry see the store's own address.
    * - Drain and re-execution
      - The unit sends a store to the L1 only once every older load has its
        verdict, and a re-execution only once every older store has

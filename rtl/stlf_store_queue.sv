@@ -258,7 +258,10 @@ module stlf_store_queue #(
     assign entry_hash[entry] = stored_hash;
   end
 
-  assign sq_hash = entry_hash[sq_hash_index];
+  // A store can commit at the edge at which it executes, and the commit side
+  // then reads its hash in S1, before the entry flops take it. The hash is
+  // passed on from S1 in that case.
+  assign sq_hash = (s1_valid && s1_index == sq_hash_index) ? s1_hash : entry_hash[sq_hash_index];
 
   // --------------------------------------------------------------------------
   // Data copies for load pipe 0, load pipe 1 and drain, and the address macro
