@@ -211,16 +211,21 @@ module stlf_fwd_pipe #(
     .gated_clk   (f5_clock)
   );
 
+  // The status is a control output, so it is reset and known before the
+  // first load returns; the data waits for its valid.
   always_ff @(posedge clk) begin
     if (rst) begin
       ld_rsp_valid <= 1'b0;
+      ld_rsp_status <= STATUS_FORWARDED;
     end else begin
       ld_rsp_valid <= f3_valid;
+      if (f3_valid) begin
+        ld_rsp_status <= f3_status;
+      end
     end
   end
 
   always_ff @(posedge f5_clock) begin
-    ld_rsp_status <= f3_status;
     ld_rsp_data <= (f3_status == STATUS_FORWARDED) ? extended : 64'b0;
   end
 
