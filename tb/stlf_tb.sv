@@ -2486,6 +2486,32 @@ module stlf_tb;
     return push(kind, addr, size, 1'b0, data, pc, eog, ecg, 1'b0);
   endfunction
 
+  // Stores only, in rename groups of four
+  function automatic void store_run(int n);
+    gen_path = 16'h0F0F;
+    for (int i = 0; i < n; i++) begin
+      void'(put(K_STORE, wl_addr(gen_count) + 48'(8 * 512), 2'd3, rnd64(), 12'h300 + 12'(i % 4),
+                i % 4 == 3 || i == n - 1, 1'b1));
+      gen_count++;
+    end
+  endfunction
+
+  // Stores that move the queue tail to index target
+  task automatic tail_to(input int target, input string where);
+    int pad;
+    if (!sq_n_known) begin
+      store_run(64);
+      wait_quiet(3000, where);
+    end
+    if (!sq_n_known) begin
+      fail($sformatf("%s: store queue size not learned after 64 stores", where));
+      return;
+    end
+    pad = (target - int'(m_sq_tail[5:0]) + sq_n) % sq_n;
+    store_run(pad);
+    wait_quiet(3000, where);
+  endtask
+
   // ==========================================================================
   // Test: sustained workload
   // ==========================================================================
@@ -2721,6 +2747,36 @@ module stlf_tb;
     apb_penable = 1'b0;
   endtask
 
+  // Setup and access phases driven while the APB reset is held low
+  task automatic apb_held_in_reset(input bit write, input bit [11:0] addr, input bit [31:0] wdata);
+    while (apb_busy)
+      @(negedge apb_pclk);
+    apb_busy = 1'b1;
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (4) @(negedge apb_pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      @(negedge apb_pclk);
+      if (apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready high for an access to %h driven during the APB reset", addr));
+        break;
+      end
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    repeat (4) @(negedge apb_pclk);
+    apb_busy = 1'b0;
+  endtask
+
   task automatic test_reset_apb();
     bit [31:0] value;
     bit [31:0] again;
@@ -2740,6 +2796,18 @@ module stlf_tb;
     apb_access(1'b0, R_CONTROL, 32'd0, value, err);
     if (err || value !== 32'h1)
       fail($sformatf("CONTROL reads %h with error %0d after APB reset, expected 1 kept", value, err));
+
+    // accesses driven while the APB reset is held never complete
+    apb_held_in_reset(1'b0, R_ID, 32'd0);
+    apb_held_in_reset(1'b1, R_CONTROL, 32'h2);
+    apb_access(1'b0, R_ID, 32'd0, value, err);
+    if (err || value !== ID_VALUE || apb_waits != 0)
+      fail($sformatf("first access after an APB reset held with an access: ID reads %h, error %0d, %0d wait states",
+                     value, err, apb_waits));
+    apb_access(1'b0, R_CONTROL, 32'd0, value, err);
+    if (err || value !== 32'h1)
+      fail($sformatf("CONTROL reads %h with error %0d after a write driven during the APB reset, expected 1",
+                     value, err));
     run_for(300);
 
     // APB reset during a write: it may have landed before the reset, never after
@@ -2965,6 +3033,33 @@ module stlf_tb;
     stop_traffic("full back-pressure");
     set_control(32'h3);
 
+    // occupancy after a recovery, with the tail wrapped past the drain pointer
+    for (int used = 6; used <= 7 && stop_edge == 0; used++) begin
+      int start;
+      tail_to(sq_n - 3, "full wrapped occupancy");
+      k_cm_hold = 1'b1;
+      store_run(used);
+      start = now_edge;
+      while (!(rn_cursor >= frontier && !rn_offer && pend_head == pend_tail) && now_edge - start < 1000)
+        @(negedge clk);
+      wrong_path_start(1);
+      while (wp_active && now_edge - start < 2000)
+        @(negedge clk);
+      if (wp_active)
+        fail("full: recovery after the wrong path was not accepted");
+      cycles(8);
+      reg_read(R_STATUS, value);
+      note($sformatf("full: %0d stores from index %0d across the wrap, STATUS %h after a recovery",
+                     used, sq_n - 3, value));
+      if (busy_entries() != used)
+        fail($sformatf("full: %0d stores in the queue, expected %0d", busy_entries(), used));
+      if (int'(value[14:8]) != busy_entries())
+        fail($sformatf("STATUS.SQ_USED reads %0d after a recovery with %0d stores in the queue across the wrap",
+                       value[14:8], busy_entries()));
+      k_cm_hold = 1'b0;
+      wait_quiet(3000, "full wrapped occupancy");
+    end
+
     // every entry after recoveries and flushes
     knobs_random(1);
     random_body(4);
@@ -2985,17 +3080,24 @@ module stlf_tb;
   // ==========================================================================
 
   task automatic test_ssn_wrap();
-    int start;
+    int        start;
+    bit [31:0] value;
     note("ssn_wrap: 65,535 stores at one a cycle, then mixed traffic across the wrap");
     knobs_full_rate();
     k_gen = GEN_STORES;
     start = now_edge;
     while (ssn_wraps == 0 && stop_edge == 0 && now_edge - start < 140000)
-      run_for(1000);
+      @(negedge clk);
     if (ssn_wraps == 0)
       fail("no SSN wrap after 140,000 cycles of stores");
     note($sformatf("ssn_wrap: wrap reached after %0d cycles, %0d stores drained", now_edge - start, c_drained));
-    run_for(300);
+
+    // rename answers the wrapping group only once the last-writer clear has ended
+    reg_read(R_STATUS, value);
+    note($sformatf("ssn_wrap: STATUS %h read after the first response with the SSN tail restarted", value));
+    if (ssn_wraps > 0 && value[0] !== 1'b0)
+      fail("STATUS.SWEEP_BUSY reads 1 after the wrapping group was answered");
+    run_for(600);
     k_gen = GEN_OFF;
     wait_quiet(3000, "ssn_wrap stores");
     knobs_random(0);
@@ -3105,6 +3207,66 @@ module stlf_tb;
   // Test: R4 wide groups, R5 drain visibility, R6 training and the counter
   // ==========================================================================
 
+  // Two loads of one commit group confirmed in the same cycle. The first one
+  // is looked up just after another load's group, and from the second round
+  // on its group starts one entry before the queue wraps.
+  task automatic pair_training();
+    bit [47:0] a;
+    bit [47:0] b;
+    bit [47:0] x;
+    int        store_a;
+    int        store_b;
+    int        store_x;
+    int        load_a;
+    int        load_b;
+    int        load_x;
+    a = pool_addr(33);
+    b = pool_addr(35);
+    x = pool_addr(37);
+    tail_to(sq_n - 1, "pair training");
+    k_np_conservative = 1'b1;
+    k_cm_exact = 1'b1;
+    for (int occ = 0; occ < 4 && stop_edge == 0; occ++) begin
+      int pad;
+      int loads [3];
+      int stores [3];
+      pad = (2 * sq_n - 4 - int'(m_sq_tail[5:0])) % sq_n;
+      gen_path = 16'hC0C0;
+      store_a = put(K_STORE, a, 2'd3, rnd64(), 12'h520, 1'b0, 1'b1);
+      store_b = put(K_STORE, b, 2'd3, rnd64(), 12'h524, 1'b0, 1'b1);
+      load_a  = put(K_LOAD, a, 2'd3, 64'd0, 12'h52C, 1'b0, 1'b0);
+      load_b  = put(K_LOAD, b, 2'd3, 64'd0, 12'h530, 1'b1, 1'b1);
+      store_run(pad);
+      gen_path = 16'hC0C0;
+      store_x = put(K_STORE, x, 2'd3, rnd64(), 12'h534, 1'b0, 1'b1);
+      load_x  = put(K_LOAD, x, 2'd3, 64'd0, 12'h538, 1'b1, 1'b1);
+      wait_quiet(3000, "pair training");
+      cycles(20);
+      loads  = '{load_a, load_b, load_x};
+      stores = '{store_a, store_b, store_x};
+      note($sformatf("pair occurrence %0d: store b at %h; loads a, b, x bypass %0d%0d%0d delay %0d%0d%0d on store seq %0d %0d %0d",
+                     occ, in_pos[ri(store_b)], in_first_byp[ri(load_a)], in_first_byp[ri(load_b)], in_first_byp[ri(load_x)],
+                     in_first_dly[ri(load_a)], in_first_dly[ri(load_b)], in_first_dly[ri(load_x)],
+                     in_first_pred[ri(load_a)], in_first_pred[ri(load_b)], in_first_pred[ri(load_x)]));
+      for (int k = 0; k < 3; k++) begin
+        int r;
+        r = ri(loads[k]);
+        if (occ == 0 && (in_first_byp[r] || in_first_dly[r]))
+          fail($sformatf("pair: untrained load seq %0d predicted", loads[k]));
+        if (occ >= 1 && in_first_pred[r] != stores[k])
+          fail($sformatf("pair occurrence %0d: load seq %0d predicted on store seq %0d, trained on store seq %0d",
+                         occ, loads[k], in_first_pred[r], stores[k]));
+        if (occ == 1 && !in_first_dly[r])
+          fail($sformatf("pair: load seq %0d with a new entry not delayed", loads[k]));
+        if (occ >= 2 && (!in_first_byp[r] || in_forwards[r] == 0))
+          fail($sformatf("pair occurrence %0d: load seq %0d with a confirmed entry not bypassed and forwarded",
+                         occ, loads[k]));
+      end
+    end
+    k_cm_exact = 1'b0;
+    k_np_conservative = 1'b0;
+  endtask
+
   task automatic test_predictor();
     int        l;
     int        s1;
@@ -3178,6 +3340,8 @@ module stlf_tb;
     check_counter(R_DELAYED, "LOADS_DELAYED after R6", c_dly, c_dly);
     check_counter(R_FLUSHES, "FLUSHES after R6", c_flush, c_flush);
     note($sformatf("R6: LOADS_BYPASSED %0d, LOADS_DELAYED %0d, FLUSHES %0d", c_byp, c_dly, c_flush));
+
+    pair_training();
 
     // R5: delayed loads behind drains that the L1 holds back
     set_control(32'h1);
