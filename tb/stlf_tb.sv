@@ -535,6 +535,13 @@ module stlf_tb;
   bit [7:0]  ck_lr;
   int        ck_ssn;
 
+  // Checkpoint of the group before the SSN wrap
+  bit        pw_valid;
+  int        pw_last;
+  bit [6:0]  pw_sq;
+  bit [7:0]  pw_lr;
+  int        pw_ssn;
+
   // Wrong path after the checkpoint
   bit wp_active;
   int wp_last_good;
@@ -713,6 +720,7 @@ module stlf_tb;
     cm_offer  = 1'b0;
     rec_offer = 1'b0;
     ck_valid  = 1'b0;
+    pw_valid  = 1'b0;
     wp_active = 1'b0;
     rx_data.delete();
     rx_time.delete();
@@ -1299,6 +1307,11 @@ module stlf_tb;
       note($sformatf("SSN wrap after SSN %0d", m_ssn_tail - 1));
       if (live_stores.size() > 0)
         fail("SSN wrap while stores are still in the queue");
+      pw_valid = ck_valid && ck_gen == core_gen;
+      pw_last  = ck_last;
+      pw_sq    = ck_sq;
+      pw_lr    = ck_lr;
+      pw_ssn   = ck_ssn;
       m_ssn_tail = 1;
       wrap_seq = pend_seq[h][0];
     end
@@ -1647,7 +1660,10 @@ module stlf_tb;
     squash_from(wp_last_good + 1);
     m_sq_tail  = wp_sq;
     m_lr_tail  = wp_lr;
-    m_ssn_tail = wp_ssn;
+
+    // a checkpoint from before an SSN wrap holds a larger SSN tail, and the
+    // unit restarts at 1 instead
+    m_ssn_tail = wp_ssn > m_ssn_tail ? 1 : wp_ssn;
     core_gen++;
     rn_cursor = next_live(wp_last_good + 1);
     wp_active = 1'b0;
@@ -2265,9 +2281,10 @@ module stlf_tb;
   // APB master
   // ==========================================================================
 
-  bit apb_busy;
-  int apb_waits;
-  bit apb_abandoned;
+  bit  apb_busy;
+  int  apb_waits;
+  bit  apb_abandoned;
+  real apb_done_ns;
 
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit err);
@@ -2298,6 +2315,7 @@ module stlf_tb;
         break;
       end
       if (apb_pready === 1'b1) begin
+        apb_done_ns = $realtime + 5.0;
         if ($isunknown({apb_pslverr, write ? 32'd0 : apb_prdata}))
           fail($sformatf("APB access to %h completed with unknown data or error", addr));
         rdata = apb_prdata;
@@ -2558,21 +2576,23 @@ module stlf_tb;
     end
     note($sformatf("workload: trained after %0d cycles, %0d loads predicted so far", now_edge - start, c_pred));
 
-    // window B: every load predicted and delayed
+    // window B: bypassing off, every load predicted and delayed, load
+    // ports idle; for comparison only
     k_np_conservative = 1'b0;
     k_cm_min_lat = 24;
     run_for(1500);
     window_start();
     run_for(4000);
-    report_window("");
+    report_window("delayed_");
 
-    // window A: one load bypassed and one not predicted each cycle
+    // window A: bypassing on, one load bypassed on a load port and one not
+    // predicted in every group; the stated figures of the workload
     set_control(32'h3);
     k_gen = GEN_WL_A;
     run_for(1500);
     window_start();
     run_for(3000);
-    report_window("bypass_");
+    report_window("");
     stop_traffic("workload");
     check_counters("workload");
   endtask
@@ -2777,6 +2797,71 @@ module stlf_tb;
     apb_busy = 1'b0;
   endtask
 
+  // Two APB resets of two periods each, the second one gap periods after
+  // the first, while the first one's reset handshake may still run
+  task automatic apb_reset_pair(input int gap, input bit [31:0] control);
+    real       release_ns;
+    bit [31:0] value;
+    bit        err;
+    while (apb_busy)
+      @(negedge apb_pclk);
+    @(posedge apb_pclk);
+    #2.0;
+    apb_presetn = 1'b0;
+    repeat (2) @(posedge apb_pclk);
+    #2.0;
+    apb_presetn = 1'b1;
+    repeat (gap) @(posedge apb_pclk);
+    #2.0;
+    apb_presetn = 1'b0;
+    repeat (2) @(posedge apb_pclk);
+    #2.0;
+    apb_presetn = 1'b1;
+    release_ns = $realtime;
+
+    // a core register access from three periods after the release
+    repeat (3) @(posedge apb_pclk);
+    apb_access(1'b0, R_CONTROL, 32'd0, value, err);
+    if (apb_abandoned || err || value !== control)
+      fail($sformatf("APB resets %0d periods apart: CONTROL reads %h with error %0d, expected %h kept",
+                     gap, value, err, control));
+    else if (apb_done_ns - release_ns > 130.0)
+      fail($sformatf("APB resets %0d periods apart: CONTROL read completed %0.1f ns after the release, more than 13 periods",
+                     gap, apb_done_ns - release_ns));
+    else
+      note($sformatf("reset_apb: APB resets %0d periods apart, CONTROL read completed %0.1f ns after the release",
+                     gap, apb_done_ns - release_ns));
+    apb_access(1'b0, R_ID, 32'd0, value, err);
+    if (err || value !== ID_VALUE || apb_waits != 0)
+      fail($sformatf("APB resets %0d periods apart: ID reads %h, error %0d, %0d wait states", gap, value, err, apb_waits));
+  endtask
+
+  // Two core reset pulses of four cycles, gap cycles apart
+  task automatic core_reset_pair(input int gap);
+    real       release_ns;
+    bit [31:0] value;
+    bit        err;
+    core_reset_pulse(4);
+    cycles(gap);
+    core_reset_pulse(4);
+    release_ns = $realtime;
+
+    // a core register access from three APB periods after the release
+    #30.0;
+    apb_access(1'b0, R_CONTROL, 32'd0, value, err);
+    if (apb_abandoned || err || value !== 32'h3)
+      fail($sformatf("core resets %0d cycles apart: CONTROL reads %h with error %0d, expected 3", gap, value, err));
+    else if (apb_done_ns - release_ns > 130.0)
+      fail($sformatf("core resets %0d cycles apart: CONTROL read completed %0.1f ns after the release, more than 13 APB periods",
+                     gap, apb_done_ns - release_ns));
+    else
+      note($sformatf("reset_apb: core resets %0d cycles apart, CONTROL read completed %0.1f ns after the release",
+                     gap, apb_done_ns - release_ns));
+    ctrl_value  = 32'h3;
+    ctrl_stable = now_edge;
+    wait_sweep();
+  endtask
+
   task automatic test_reset_apb();
     bit [31:0] value;
     bit [31:0] again;
@@ -2851,6 +2936,13 @@ module stlf_tb;
       ctrl_value = 32'h3;
       ctrl_stable = now_edge;
     end
+
+    // a second reset of either domain close behind the first
+    set_control(32'h1);
+    for (int gap = 1; gap <= 4 && stop_edge == 0; gap++)
+      apb_reset_pair(gap, 32'h1);
+    for (int gap = 12; gap <= 60 && stop_edge == 0; gap += 6)
+      core_reset_pair(gap);
 
     // traffic after the short resets
     knobs_random(0);
@@ -3081,22 +3173,69 @@ module stlf_tb;
 
   task automatic test_ssn_wrap();
     int        start;
+    int        wrap_edge;
+    int        dropped;
+    bit        recovered;
     bit [31:0] value;
     note("ssn_wrap: 65,535 stores at one a cycle, then mixed traffic across the wrap");
     knobs_full_rate();
     k_gen = GEN_STORES;
     start = now_edge;
-    while (ssn_wraps == 0 && stop_edge == 0 && now_edge - start < 140000)
+
+    // near the wrap, commit waits long enough for a recovery after it
+    while (ssn_wraps == 0 && stop_edge == 0 && now_edge - start < 140000) begin
       @(negedge clk);
+      if (m_ssn_tail > 65300)
+        k_cm_min_lat = 60;
+    end
+    wrap_edge = now_edge;
     if (ssn_wraps == 0)
       fail("no SSN wrap after 140,000 cycles of stores");
     note($sformatf("ssn_wrap: wrap reached after %0d cycles, %0d stores drained", now_edge - start, c_drained));
+
+    // recovery to the checkpoint of the group before the wrapping one
+    k_gen = GEN_OFF;
+    recovered = 1'b0;
+    if (ssn_wraps > 0 && !pw_valid)
+      fail("ssn_wrap: no checkpoint of the current epoch before the wrapping group");
+    else if (ssn_wraps > 0) begin
+      if (cm_cursor > pw_last + 1)
+        fail("ssn_wrap: the wrapping group committed before the recovery");
+      dropped        = c_recoveries_dropped;
+      wp_active      = 1'b1;
+      wp_last_good   = pw_last;
+      wp_sq          = pw_sq;
+      wp_lr          = pw_lr;
+      wp_ssn         = pw_ssn;
+      wp_wait        = 0;
+      wp_end         = rn_cursor;
+      rec_force_edge = 0;
+      rec_edge       = -1;
+      k_cm_hold      = 1'b1;
+      recovered      = 1'b1;
+    end
 
     // rename answers the wrapping group only once the last-writer clear has ended
     reg_read(R_STATUS, value);
     note($sformatf("ssn_wrap: STATUS %h read after the first response with the SSN tail restarted", value));
     if (ssn_wraps > 0 && value[0] !== 1'b0)
       fail("STATUS.SWEEP_BUSY reads 1 after the wrapping group was answered");
+
+    if (recovered) begin
+      start = now_edge;
+      while (wp_active && now_edge - start < 500)
+        @(negedge clk);
+      if (wp_active || rec_edge < 0)
+        fail("ssn_wrap: recovery across the wrap was not accepted");
+      else if (c_recoveries_dropped != dropped)
+        fail("ssn_wrap: recovery across the wrap was dropped");
+      else
+        note($sformatf("ssn_wrap: recovery to SSN tail %0d accepted %0d cycles after the wrap, rename goes on from SSN 1",
+                       pw_ssn, rec_edge - wrap_edge));
+    end
+    k_cm_hold = 1'b0;
+    k_cm_min_lat = 0;
+    k_gen = GEN_STORES;
     run_for(600);
     k_gen = GEN_OFF;
     wait_quiet(3000, "ssn_wrap stores");
