@@ -24,7 +24,8 @@ RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 export RTL_FILES
 export NETLIST := $(SYNTH_DIR)/stlf_synth.v
 
-.PHONY: all synth floorplan place equiv early check-floorplan model test FORCE
+.PHONY: all synth floorplan place equiv early check-floorplan model test FORCE \
+        cts route eco final gds clock-report check-clock
 
 all: place
 
@@ -82,6 +83,61 @@ $(PLACE_DIR)/place.png: $(PLACE_DIR)/place.odb flow/picture.tcl
 	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and ECO stages, timed at the slow and fast corners
+# ----------------------------------------------------------------------------
+
+LATE_COMMON := $(SDC_FUNC) flow/corners.tcl
+
+$(eval $(call stage,cts,$(PLACE_DIR)/place.odb,$(LATE_COMMON)))
+$(eval $(call stage,grt,$(PLACE_DIR)/cts.odb,$(LATE_COMMON)))
+$(eval $(call stage,route,$(PLACE_DIR)/grt.odb,$(LATE_COMMON)))
+$(eval $(call stage,eco,$(PLACE_DIR)/route.odb,$(LATE_COMMON) $(PLACE_DIR)/route.spef))
+$(eval $(call stage,final,$(PLACE_DIR)/eco.odb,$(LATE_COMMON)))
+
+cts: $(PLACE_DIR)/cts.odb
+
+route: $(PLACE_DIR)/route.odb
+
+eco: $(PLACE_DIR)/eco.odb
+
+final: gds clock-report check-clock $(PLACE_DIR)/final.png
+
+$(PLACE_DIR)/final.png: $(PLACE_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(PLACE_DIR)/final.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(PLACE_DIR)/final_picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Stream-out
+# ----------------------------------------------------------------------------
+
+GDS_DIR := $(BUILD)/gds
+STREAM  := $(or $(PYTHON_EXE),python3) flow/gds.py
+
+gds: $(GDS_DIR)/stlf.gds
+
+$(GDS_DIR)/gds.inputs: $(PLACE_DIR)/final.odb FORCE
+	$(call inputs,$(GDS_DIR)/gds,$(PLACE_DIR)/final.def flow/gds.py flow/config.mk,$(GDS_ALLOW_EMPTY))
+
+$(GDS_DIR)/stlf.gds: $(GDS_DIR)/gds.inputs
+	GDS_DEF=$(PLACE_DIR)/final.def GDS_OUT=$@ $(STREAM) 2>&1 | tee $(GDS_DIR)/gds.log
+
+# ----------------------------------------------------------------------------
+# Clock report: every sink, one corner a session
+# ----------------------------------------------------------------------------
+
+CLOCK_CORNERS := slow typical fast
+
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(PLACE_DIR)/clock_$(corner).rpt)
+
+# The report is kept only when every figure passes.
+$(PLACE_DIR)/clock_%.rpt: $(PLACE_DIR)/final.odb scripts/clock_report.tcl
+	CLOCK_LAYOUT=$< CLOCK_CORNER=$* CLOCK_REPORT=$@.part \
+	    $(PNR) scripts/clock_report.tcl 2>&1 | tee $(PLACE_DIR)/clock_$*.log
+	mv $@.part $@
+
+check-clock: $(PLACE_DIR)/cts.odb
+	PNR="$(PNR)" tests/cases/bad_clock_tree.sh $(PLACE_DIR)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -96,6 +152,16 @@ check-floorplan: $(PLACE_DIR)/place.odb
 	    $(PNR) scripts/check_floorplan.tcl
 	PNR="$(PNR)" tests/cases/bad_floorplan.sh $(PLACE_DIR)
 
+.PHONY: scan-shift
+scan-shift: $(PLACE_DIR)/place.odb
+	THREADS=$(THREADS) scripts/scan_shift.sh
+	tests/cases/bad_scan_chain.sh $(BUILD)/scan
+
+.PHONY: xcheck
+xcheck:
+	THREADS=$(THREADS) tools/xcheck.sh
+	tests/cases/bad_xcheck.sh
+
 # ----------------------------------------------------------------------------
 # Model and testbench
 # ----------------------------------------------------------------------------
@@ -105,3 +171,12 @@ model:
 
 test:
 	$(BENCH)
+
+# ----------------------------------------------------------------------------
+# Sign-off: every result from the RTL to GDS, the sign-off command and the
+# project's own scripts
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff: final check-floorplan equiv scan-shift xcheck
+	signoff run signoff/stlf.toml -j $(THREADS)

@@ -53,6 +53,9 @@ export SITE             = asap7sc7p5t
 export TAP_CELL         = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE     = 25
 export CORE_UTILIZATION = 46
+# Outline fixed at the RTL freeze: 416 rows of 0.27 um give a core of
+# 168.48 x 112.32 um from the frozen netlist at 46% and 1.5 to 1.
+export CORE_ROWS        = 416
 export ASPECT_RATIO     = 1.5
 export SIGNAL_LAYERS    = M1-M7
 export CLOCK_LAYERS     = M5-M7
@@ -60,3 +63,61 @@ export PIN_LAYER_HOR    = M4
 export PIN_LAYER_VER    = M5
 export PLACE_DENSITY    = 0.62
 export SCAN_CHAINS      = 8
+
+# ----------------------------------------------------------------------------
+# Corners after placement
+# ----------------------------------------------------------------------------
+
+# Hold is repaired at the fast corner (FF, 0.77 V, 0 C) as well, and the
+# clock report reads the typical one (TT, 0.7 V, 25 C). The register files
+# keep their typical view at every corner.
+export FAST_LIBS        = $(foreach vt,LVT RVT SLVT, \
+                            $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+export TYPICAL_LIBS     = $(foreach vt,LVT RVT SLVT, \
+                            $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+export RC_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers keep the insertion delay from the southwest corner well under
+# the 350 ps target, and buffer the ports too. Times are in ps.
+export PORT_BUFFER      = BUFx3_ASAP7_75t_L
+export CLOCK_WIRE_LAYER = M5
+export CTS_BUFFERS      = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+export CTS_ROOT_BUFFER  = BUFx24_ASAP7_75t_L
+export CTS_MAX_SKEW     = 60
+export SETUP_MARGIN     = 10
+export HOLD_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export GRT_ADJUSTMENTS  = M1-M4 0.25 M5 0.05 M6 0.0 M7 0.05
+export FILL_CELLS       = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# ECO on the routed layout
+# ----------------------------------------------------------------------------
+
+# A round starts only where the routed slack falls below these margins.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 2
+
+# ----------------------------------------------------------------------------
+# Stream-out
+# ----------------------------------------------------------------------------
+
+export KLAYOUT_TECH     = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES        = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY  = fakeregfile_*

@@ -37,6 +37,12 @@ set aspect      [setting ASPECT_RATIO]
 set row_height  0.27
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_rows   [expr {2 * round(sqrt($core_area / $aspect) / (2 * $row_height))}]
+
+# Since the RTL freeze the outline is fixed: the rows computed from the
+# frozen netlist are given as a setting, and a later netlist keeps them.
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+    set core_rows $::env(CORE_ROWS)
+}
 set margin_rows [expr {8 + (8 - $core_rows % 8) % 8}]
 
 set core_height [expr {$row_height * $core_rows}]
@@ -177,10 +183,14 @@ if {$north_y - $lw_top < 5.4} {
 
 # store data for the load pipes, east edge from the north corner
 set east_x [expr {$core_width - $wide_width}]
+# The second macro keeps 72 nm below the first, the wide-metal spacing of
+# their M4 edges, since the track grid would otherwise leave 32 nm.
 set y $core_height
+set gap 0.0
 foreach name $macros(store_data) {
-    set y [track_y [expr {$y - $short_height}]]
+    set y [track_y [expr {$y - $short_height - $gap}]]
     place_at $name $east_x $y R0
+    set gap 0.072
 }
 
 # drain copy and store address, a facing pair in the southeast corner

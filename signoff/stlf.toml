@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/stlf_synth.v"
-def   = "build/place/stlf_final.def"
+def   = "build/place/final.def"
 gds   = "build/gds/stlf.gds"
 
 # ------------------------------------------------------------------------------
@@ -86,3 +86,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched by placement, and functional mode holds scan_en low"
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "stlf_seq_alloc"
+text   = ["end else if (difference[7]) begin"]
+reason = "the occupancy count is the distance from the drain pointer to the queue tail, and with equal colors the tail index is never below the pointer index, because the queue never holds more than SQ_ENTRIES stores, a flush tail is never older than the drain pointer, and a recovery discards only stores that have not committed, which have not drained"
