@@ -178,3 +178,55 @@ covers each.
      - Minor
      - Corrected (section 10.2).
      - ``make place`` (placed timing, every endpoint met with ideal clocks).
+
+2. Findings after the review
+============================
+
+The model checking, the testbench and the mutant runs found the faults
+below after the plan was fixed. They are listed in the same form.
+
+.. list-table:: Later findings
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R17
+     - With a load port forwarding in every group and a store in every
+       group, each bypassed load is re-executed on the one L1 port, a store
+       drains only after the verdicts of older loads, and a re-execution
+       waits for the drains of older stores. Drain, re-execution and
+       verdict form one serial chain, the verify window fills and rename
+       stalls: 0.067 loads predicted, 0.133 loads verified and 0.067
+       stores drained a cycle, with half the loads re-executed.
+     - Serious
+     - None yet. The one re-execution port alone bounds the verified loads
+       at one bypassed load a cycle, so two forwarding load pipes at full
+       rate cannot meet 1.98 loads a cycle while every bypassed load is
+       re-executed (R1). The throughput goals stand open on the pending
+       list.
+     - Testbench run ``workload`` (figures ``bench_predict_rate``,
+       ``bench_verify_rate``, ``bench_store_rate``; with bypassing off the
+       same traffic gives 2.0, 2.0 and 1.0 as the ``delayed_`` figures).
+   * - R18
+     - The plan sends a re-execution once every older store "has been
+       sent". A store offered to the L1 but not yet accepted is not in it,
+       so the re-execution reads the old value and a stale load passes.
+     - Serious
+     - A re-execution waits for the drain handshake of every older store
+       (section 2.6).
+     - Commit pipeline model (a copy with the plan's rule fails), testbench
+       check in every run that each re-execution follows the older drains.
+   * - R19
+     - A store committed at the edge of its own execute has its address
+       hash read from the entry before the entry takes it. The in-flight
+       compares miss it and its last-writer write goes to another entry,
+       so a stale unpredicted or delayed load passes.
+     - Serious
+     - The hash is passed on from S1 when the entry being read is the one
+       that S1 writes (section 13.1).
+     - Testbench runs ``reset_core``, ``random`` and ``full``, which failed
+       before the fix.

@@ -1043,11 +1043,19 @@ loads re-executed.
 Stores and re-executed loads form a chain. A store drains only after every
 older load has its verdict, and a younger load is re-executed only after
 that drain. One link of store drain, re-execution of a younger bypassed load
-and grant of the next store takes about 12 cycles plus the L1 latency. In
-the testbench of the commit side alone, a stream in which 15% of the loads
-bypass reached 0.58 groups a cycle with an L1 of 1 to 4 cycles. The goals
-are therefore at risk on streams that mix stores with bypassed loads, and
-the sustained workload decides whether they are met.
+and grant of the next store takes about 12 cycles plus the L1 latency. The
+one re-execution port also bounds the verified loads at one bypassed load a
+cycle, so two load pipes that forward at full rate cannot reach 1.98 loads
+a cycle while every bypassed load is re-executed.
+
+The sustained workload of the testbench measures both cases on the same
+traffic, a store and two loads in every group. With bypassing on, one load
+of each group forwards on a load port and half the loads are re-executed,
+and the unit reaches 0.067 loads predicted, 0.133 loads verified and 0.067
+stores drained a cycle. With bypassing off every predicted load is delayed,
+no load is re-executed, and the unit reaches 2.0, 2.0 and 1.0. The goals
+are therefore not met when loads forward, and they stand open (Aarau-STLF
+Design Review, finding R17).
 
 11. ECO provisions
 ==================

@@ -77,6 +77,12 @@ what   = "unread_input"
 names  = ["apb_pwdata"]
 reason = "a write keeps only CONTROL bits 4, 1 and 0, and the other write data bits are reserved"
 
+[[allow]]
+what   = "constant_output"
+names  = ["l1_drain_addr[0]", "l1_drain_addr[1]", "l1_drain_addr[2]",
+          "l1_reexec_addr[0]", "l1_reexec_addr[1]", "l1_reexec_addr[2]"]
+reason = "drain and re-execution addresses are doubleword addresses, whose bits 2 to 0 are zero by the interface specification"
+
 # ------------------------------------------------------------------------------
 # Inserted logic
 # ------------------------------------------------------------------------------
