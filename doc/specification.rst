@@ -1641,11 +1641,11 @@ aspect and outline, pin sides, macro orientation and keep-outs, scan shift
 through every chain, and a four-state simulation in which no control output
 is unknown after reset.
 
-So far the models of section 12 have run, and the level has been
-synthesized, placed and proved equivalent to the RTL after placement. The
-floorplan check and an early sign-off run on the placed layout were made.
-The clock tree, routing, extraction and the full sign-off have not been run,
-and the ECO revisions have not been built.
+The models of section 12 have run, and the level has been taken to GDS
+and through a whole sign-off run with every check in both modes at SS, TT
+and FF. The results and the items still open are kept in the runs table of
+the project and on the pending list of sign-off. The ECO revisions have not
+been built.
 
 15. References
 ==============
