@@ -178,5 +178,8 @@ test:
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: final check-floorplan equiv scan-shift xcheck
-	signoff run signoff/stlf.toml -j $(THREADS)
+	signoff run signoff/stlf.toml -j $(THREADS) $(SIGNOFF_ARGS)
