@@ -793,15 +793,20 @@ are given in the table below.
    M5      Straps over each macro to its M4 supply     0.12 um           2.16 um
            pins
    M6      Straps across the core                      0.288 um          5.4 um
-   M7      Sparse straps under the M9 straps           0.544 um          21.6 um
-   M8      Mesh                                        1.6 um            21.6 um
-   M9      Mesh, the block's supply pins               1.6 um            21.6 um
+   M7      Sparse straps across the core               0.544 um          21.6 um
+   M7      Straps over each macro                      0.544 um          4.32 um
+   M8      Mesh                                        1.2 um            5.4 um
+   M9      Mesh, the block's supply pins               1.6 um            10.8 um
    ======  ==========================================  ================  ========
 
-M6 and M8 both run east to west, so the sparse M7 straps join them. They
-take about 5% of the M7 signal tracks. The macro straps reach the M4 supply
-pins of every macro whatever the core pitch leaves above it, so a macro's
-current reaches the mesh without passing through the cell rails.
+M6 and M8 both run east to west, so M7 straps join them. Across the core
+they are sparse and take about 5% of the M7 signal tracks. Each register
+file draws 4 mW (5.7 mA), which is too much to carry sideways on M6 to the
+sparse straps, so every macro has M7 straps of its own from M6 to M8. The
+M9 pitch puts a pin pair over the east column of macros. The macro straps
+on M5 reach the M4 supply pins of every macro whatever the core pitch
+leaves above it, so a macro's current reaches the mesh without passing
+through the cell rails.
 
 The IR drop budget is given in the table below.
 
