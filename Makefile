@@ -157,6 +157,11 @@ scan-shift: $(PLACE_DIR)/place.odb
 	THREADS=$(THREADS) scripts/scan_shift.sh
 	tests/cases/bad_scan_chain.sh $(BUILD)/scan
 
+.PHONY: check-targets
+check-targets: $(PLACE_DIR)/final.odb
+	python3 scripts/check_targets.py $(PLACE_DIR)/final.def
+	tests/cases/bad_targets.sh $(PLACE_DIR)/final.def $(BUILD)/targets
+
 .PHONY: xcheck
 xcheck:
 	THREADS=$(THREADS) tools/xcheck.sh
@@ -181,5 +186,5 @@ test:
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: final check-floorplan equiv scan-shift xcheck
+signoff: final check-floorplan check-targets equiv scan-shift xcheck
 	signoff run signoff/stlf.toml -j $(THREADS) $(SIGNOFF_ARGS)
