@@ -9,9 +9,10 @@ Aarau-STLF Integration
 1. Block
 ========
 
-Aarau-STLF is delivered as one hardened level, ``stlf``, in ASAP7. At the
-first synthesis its die is 174.96 x 116.64 um, and the outline is fixed at
-RTL freeze. One instance sits beside the L1 data cache of each of the eight
+Aarau-STLF is delivered as one hardened level, ``stlf``, in ASAP7. Its die
+is 188.73 x 125.82 um, fixed at the RTL freeze from the frozen netlist. The
+outline grew from 174.96 x 116.64 um at the first freeze, because the proof
+of forwarding added about 6,700 cells after it. One instance sits beside the L1 data cache of each of the eight
 cores. Its rename pins face the core's front end on the north edge, the load
 and store pipes the east, the L1 the south, and commit and APB the west. The
 clock pin is on the west edge at the southwest corner, where the cluster's
@@ -107,7 +108,9 @@ The unit relies on the core for the rules below.
 - A recovery restores a checkpoint of three tails that a rename response of
   the current epoch gave the core.
 - Every access is naturally aligned. The core splits an access that is not.
-- Each store is executed once on ``st_`` between its rename and its commit.
+- Each store is executed once on ``st_`` between its rename and its commit,
+  and never after the core has seen the flush or made the recovery that
+  squashed it.
 - Loads commit in the order of their load record entries and stores in the
   order of their queue entries. A commit group holds at most two loads and
   one store, in program order, and ``cm_value`` is the value that the load
@@ -115,6 +118,13 @@ The unit relies on the core for the rules below.
 - A bypassed load issues on a load pipe with its predicted index, and a
   delayed load reads the L1 only after the drain pointer has passed its
   predicted store.
+- ``cm_forwarded`` is set only for a load that commits the data of a status
+  0 result for its own predicted index and color, and ``cm_refetched`` only
+  for a bypassed load that commits an L1 read accepted after it took a
+  status 2 result. A bypassed load with either set and proven at commit is
+  not re-executed, so most forwarded loads cost no L1 read at commit.
+- The L1 answers every accepted re-execution read exactly once, in request
+  order.
 - After a flush verdict the core renames and commits again from the
   flushed load with the new epoch. Commit groups of the old epoch are
   dropped.

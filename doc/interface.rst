@@ -182,6 +182,14 @@ given. The core must only recover to a checkpoint that it took from a rename
 response of the current epoch. A recovery accepted in the same cycle as a
 flush is dropped.
 
+An SSN wrap does not change the epoch, so a branch can recover to a
+checkpoint taken before the wrap. Such a checkpoint holds a larger SSN than
+the current tail, and the unit restores SSN tail 1 in its place. This is
+exact, because the wrap waits for an empty store queue, and a store renamed
+after the checkpoint is younger than the branch and cannot have committed.
+The restored queue therefore holds no store, and the next store renamed gets
+SSN 1, the number that commit also gives it after the wrap.
+
 4. Load pipes (east edge)
 =========================
 
@@ -285,6 +293,10 @@ ports are listed below.
    ``cm_addr``           in   96     Byte address of each load
    ``cm_size``           in   4      Size code of each load
    ``cm_value``          in   128    Value that each load returned
+   ``cm_forwarded``      in   2      The load's value is the data of a status 0
+                                     result (section 6.3)
+   ``cm_refetched``      in   2      The load's value was read from the L1 after
+                                     a status 2 result (section 6.3)
    ``cm_store``          in   1      Group holds a store
    ``cm_store_order``    in   2      Number of the group's loads older than the
                                      store
@@ -312,7 +324,10 @@ commit port carries no store index. Only the low bytes of ``cm_value`` that
 the load's size covers are compared.
 
 The verifier takes one group a cycle. Every load is either passed or
-re-executed at the L1 (section 7). A group's verdict is sent when every load
+re-executed at the L1 (section 7). A not-predicted or delayed load passes
+when the last-writer table shows no store that it could have missed. A
+bypassed load passes without re-execution only when its forwarding is
+proven (section 6.3), and is re-executed otherwise. A group's verdict is sent when every load
 of it has passed, or when its oldest wrong load is known. Verdicts leave in
 program order. ``cm_ready`` is low during reset and the sweep, while the
 verify window is full, and while the SSN wrap clears the last-writer table.
@@ -321,9 +336,50 @@ A flush squashes the wrong load and everything younger. The unit sets the
 queue and SSN tails just after the load's youngest older store and the load
 record tail to the load's own entry, toggles the epoch and empties the
 rename pipeline. Groups in the verify window younger than the flushed load
-get no verdict, and their stores are never drained. A store of the flushing
-group that is older than the wrong load has already drained. A group
-accepted with an old epoch is dropped with no verdict.
+get no verdict, and their stores are never drained. The same holds for the
+groups that are still in the commit stages when the flush is decided,
+because each of them is younger than the wrong load. A store of the
+flushing group that is older than the wrong load has already drained.
+
+A group accepted with an old epoch is dropped with no verdict, and its
+store is never drained. The core sees the flush first in the cycle after
+it is decided, and a group that it presents in that cycle carries the old
+epoch, so it is dropped even though ``cm_ready`` may be high.
+
+6.3 Proven forwarding
+---------------------
+
+A bypassed load passes at commit without re-execution when all of the
+conditions below hold. The last writer is the SSN that the last-writer
+table, or an older store still in flight, gives for the load's hashed
+address.
+
+- ``cm_forwarded`` is set for the load.
+- The last writer is the predicted store.
+- The predicted store's queue entry has not been written since by a newer
+  store.
+- The predicted store's doubleword address equals the load's.
+- The predicted store's bytes cover every byte of the load.
+
+Together these make the predicted store the youngest older store that
+writes any byte of the load, and the committed value its data. The core
+must set ``cm_forwarded`` only when the value that it commits is the data of
+a status 0 result that the unit gave this load for its own predicted index
+and color. A bypassed load that took its value from the L1 after status 2
+is treated by the rule below instead.
+
+A bypassed load with ``cm_refetched`` set and ``cm_forwarded`` low passes
+when the last writer is not younger than the predicted store, the rule of a
+delayed load. The core must set ``cm_refetched`` only when the value that it
+commits comes from an L1 read that the L1 accepted after the core had taken
+a status 2 result for this load's own predicted index and color. Status 2
+shows that the predicted store had completed its drain handshake before the
+status was decided, so that read includes the store. A bypassed load with
+neither bit set is re-executed, because its L1 read may have been accepted
+before that handshake. The two bits are never set together. A store is
+executed on ``st_`` at most once, between its rename and its commit, and
+never after the core has seen the flush or made the recovery that squashed
+it.
 
 7. L1 interface (south edge)
 ============================
@@ -358,7 +414,12 @@ aligned, with bits 2 to 0 zero.
 Drains leave in store order. The L1 must return, for any read that it
 accepts after a drain handshake, data that includes that drain. This holds
 for re-executions and for the core's own load pipes. Re-execution data
-returns in request order. ``l1_reexec_rsp_ready`` is low only in core
+returns in request order, and the L1 answers every accepted read exactly
+once, hit or miss. A flush squashes the re-executions still in flight. The
+unit counts the reads that it has sent and not yet seen answered when the
+flush is decided, and discards that many responses before it matches a
+response to a new re-execution. A request already on ``l1_reexec_*`` at the
+flush is still sent, and its response is discarded as well. ``l1_reexec_rsp_ready`` is low only in core
 reset, because the verify window bounds the reads in flight.
 
 Two rules order the verifier's requests. A store is sent to the L1 once
@@ -483,6 +544,12 @@ order is free and either result is correct.
        includes that drain (section 7.2). For a read accepted at the same
        edge as the handshake the order is free. A delayed load is never in
        that case, because the drain pointer moves only after the handshake.
+   * - Store execute into the entry of a bypassed load's predicted store
+     - The predicted store has drained and a store one lap younger holds
+       its entry. When that store is accepted on ``st_`` at or before the
+       edge of the load's commit transfer, the load is re-executed. When it
+       is accepted at a later edge, the load's forwarding can still be
+       proven and it passes without re-execution.
    * - Verifier flush and core recovery
      - A recovery accepted in the same cycle as a flush is dropped, and so is
        any later recovery that carries the old epoch. A recovery accepted

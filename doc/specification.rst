@@ -21,7 +21,7 @@ data through the register file.
 
 The unit is one flat level, the module ``stlf``, in ASAP7 at 937.5 MHz,
 with 18 two-port SRAM macros. It was planned at about 50,000 cells, and its
-first synthesis gave 22,239 (section 10.6). A partition would add
+synthesis at the RTL freeze gave 28,977 (section 10.6). A partition would add
 boundary budgets without relieving the wiring, which lies between the macro
 groups, so the level is not split. The chip has eight cores, and one
 instance sits beside the L1 data cache of each. Ports, registers and
@@ -69,32 +69,36 @@ and re-executes it at the L1 when the check cannot clear it. A store is
 numbered at rename, written into its entry at store execute, and drained to
 the L1 after commit, in queue order.
 
-The units are listed in the table below, with the cell counts of the plan
-and of the first synthesis of the whole level at ``SQ_ENTRIES`` of 64.
+The units are listed in the table below, with the cell counts of the plan,
+of the first synthesis of the whole level at ``SQ_ENTRIES`` of 64, and of
+the synthesis at the RTL freeze.
 
 .. table:: Units
 
-   ======================  ===================================================  ============  =======  =========
-   Unit                    Function                                             Macros        Planned  Synthesis
-   ======================  ===================================================  ============  =======  =========
-   ``stlf_predictor``      PC and path tables, two lookups a cycle, tag         8 x 128x64    7,000    1,194
+   ======================  ===================================================  ============  =======  =========  ======
+   Unit                    Function                                             Macros        Planned  Synthesis  Freeze
+   ======================  ===================================================  ============  =======  =========  ======
+   ``stlf_predictor``      PC and path tables, two lookups a cycle, tag         8 x 128x64    7,000    1,194      1,156
                            compare, threshold, training queue
-   ``stlf_seq_alloc``      Store numbering for a group of four, predicted                     6,000    1,670
+   ``stlf_seq_alloc``      Store numbering for a group of four, predicted                     6,000    1,670      1,659
                            index, load record allocation, occupancy, recovery
-   ``stlf_store_queue``    Entry state in flops, data and address macros,       4 x 64x64     16,000   3,955
+   ``stlf_store_queue``    Entry state in flops, data and address macros,       4 x 64x64     16,000   3,955      9,925
                            and both load pipes
-   ``stlf_fwd_pipe`` (2)   Entry check, alignment, sign extension, status                     (above)  (above)
-   ``stlf_load_record``    256 entries in two banks, allocation and free        2 x 128x64    2,000    321
-   ``stlf_verifier``       Commit pipeline, last-writer check, verify window,                 9,000    11,144
+   ``stlf_fwd_pipe`` (2)   Entry check, alignment, sign extension, status                     (above)  (above)    (above)
+   ``stlf_load_record``    256 entries in two banks, allocation and free        2 x 128x64    2,000    321        213
+   ``stlf_verifier``       Commit pipeline, last-writer check, verify window,                 9,000    11,144     11,718
                            re-execution, flush, training
-   ``stlf_last_writer``    Duplicated 1,024-entry table, write merge, sweep     4 x 128x64    2,500    88
-   ``stlf_drain``          Committed stores to the L1, in order                               2,500    1,244
-   ``stlf_apb``            APB slave, crossing, registers, event counters                     5,000    1,679
-   Top level               Synchronizers, wrappers, registers of the top                      500      924
-   ======================  ===================================================  ============  =======  =========
+   ``stlf_last_writer``    Duplicated 1,024-entry table, write merge, sweep     4 x 128x64    2,500    88         85
+   ``stlf_drain``          Committed stores to the L1, in order                               2,500    1,244      1,241
+   ``stlf_apb``            APB slave, crossing, registers, event counters                     5,000    1,679      1,620
+   Top level               Synchronizers, wrappers, registers of the top                      500      924        1,019
+   ======================  ===================================================  ============  =======  =========  ======
 
 The first synthesis gave 22,239 cells, of which 7,931 are registers, well
-below the 50,000 planned (section 10.6). No logic is added to reach a size.
+below the 50,000 planned (section 10.6). The proof of forwarding added the
+address flops of the store queue and their two selects, and the synthesis
+at the RTL freeze gave 28,977 cells, of which 10,391 are registers. No logic
+is added to reach a size.
 
 Every SRAM, clock gate and synchronizer is reached through its wrapper
 (``stlf_sram_2p``, ``stlf_clock_gate``, ``stlf_sync``). The wrapper
@@ -198,9 +202,11 @@ The verifier takes one group a cycle, with at most two loads and one store,
 in program order. C0 registers the group. C1 reads the two load records,
 one from each bank, and hashes the load addresses. C2 reads the last-writer
 table, copy A for load 0 and copy B for load 1, and in the same cycle
-compares each load with the stores that the read can miss (section 3.4). C3
-decides for each load whether it passes or is re-executed (section 3.3). No
-stage after C0 stalls, so a table read and its compare are never stale.
+compares each load with the stores that the read can miss (section 3.4).
+For a bypassed load C2 also selects the predicted store's queue entry and
+registers its address, byte mask and execute color. C3 decides for each
+load whether it passes or is re-executed (section 3.3). No stage after C0
+stalls, so a table read and its compare are never stale.
 
 From C3 each group enters the verify window, which holds 16 groups in
 program order. Two rules order the work in the window:
@@ -304,17 +310,50 @@ for it (section 3.4). The rules are given in the table below.
    ==============  ==========================================================
    Load            Re-executed when
    ==============  ==========================================================
-   Bypassed        Always
+   Bypassed        The forwarding is not proven (below)
    Delayed         LW is younger than the predicted store's SSN
    Not predicted   LW is younger than the youngest store drained at the
                    load's rename (youngest older SSN minus undrained older
                    stores)
    ==============  ==========================================================
 
-A bypassed load is always re-executed because the table is indexed by a
-hash. A store to another address with the same hash can be the bucket's last
-writer, so a matching SSN proves nothing about a bypass. For the other loads
-the table only filters, and a hash match can only add a re-execution.
+For delayed and not-predicted loads the table only filters, and a hash
+match can only add a re-execution. For a bypassed load a matching SSN alone
+proves nothing, because a store to another address with the same hash can
+be the bucket's last writer (Aarau-STLF Design Review, finding R1). The
+forwarding of a bypassed load is proven when all five terms below hold, and
+the load then passes at C3.
+
+.. table:: Proven forwarding
+
+   =========  ================================================================
+   Term       Condition
+   =========  ================================================================
+   Forwarded  ``cm_forwarded`` is set, so the committed value is the data
+              that the load pipe read from the predicted store's entry
+   Writer     LW equals the predicted store's SSN
+   Entry      The execute color of the predicted store's entry equals the
+              predicted store's color
+   Address    The entry's doubleword address equals the load's
+   Cover      The entry's byte mask covers every byte of the load
+   =========  ================================================================
+
+The writer term leaves no store between the predicted store and the load
+that writes the load's hash bucket, so none writes its doubleword. The
+address and cover terms make the predicted store write every byte of the
+load. The load's correct value is therefore the predicted store's data, and
+the forwarded term says that the core committed exactly that. The entry
+term guards the address and mask flops, which a newer store in the same
+entry overwrites at its execute. That store is one lap younger and records
+the other color.
+
+A bypassed load can also get status 2 because its predicted store drained
+before the load pipe looked. When the core then reads the L1 only after
+that result and says so with ``cm_refetched``, the read includes the store,
+and the load follows the rule of a delayed load. A bypassed load with
+neither ``cm_forwarded`` nor ``cm_refetched`` is re-executed, because its
+L1 read may have been accepted before the predicted store's drain
+handshake.
 
 A re-executed load passes when the L1 value equals the value that it
 committed, compared over the bytes of its size. Otherwise it flushes.
@@ -364,9 +403,11 @@ load, in the order of the table below.
    ==========================================  =========  ===============================================
    Case                                        Kind       Effect on the table
    ==========================================  =========  ===============================================
-   Predicted, and LW equals the predicted      Confirm    Confidence plus 1, saturating
-   SSN (for a re-executed load, the L1 value
-   also matched)
+   Predicted, LW equals the predicted SSN     Confirm    Confidence plus 1
+   (for a re-executed load, the L1 value
+   also matched), confidence below 3
+   Predicted, LW equals the predicted SSN,    None
+   confidence 3
    Load flushed                                Clear      Confidence 0, with the new distance when valid,
                                                           else the entry is invalidated
    Predicted, not confirmed, no flush          Replace    The new distance with confidence 0 when valid,
@@ -609,28 +650,31 @@ given in the table below for the plan and for the first synthesis.
 
 .. table:: Outline
 
-   ==========================================  ===============  ===============
-   Item                                        Plan             First synthesis
-   ==========================================  ===============  ===============
-   Cells                                       50,000           22,239
-   Cell area                                   6,000 um2        3,829 um2
+   ==========================================  ===============  ===============  ===============
+   Item                                        Plan             First synthesis  RTL freeze
+   ==========================================  ===============  ===============  ===============
+   Cells                                       50,000           22,239           28,977
+   Cell area                                   6,000 um2        3,829 um2        5,155 um2
                                                (estimate)
-   Fourteen 128x64 macros of 8.36 x 33.6 um    3,933 um2        3,933 um2
-   Four 64x64 macros of 8.36 x 28.0 um         936 um2          936 um2
-   Cells and macros                            10,869 um2       8,698 um2
-   Core at 46%                                 23,628 um2       18,924 um2
-   Core at 1.5:1                               188 x 126 um     168.48 x 112.32
-                                                                um
-   Die                                                          174.96 x 116.64
-                                                                um
-   ==========================================  ===============  ===============
+   Fourteen 128x64 macros of 8.36 x 33.6 um    3,933 um2        3,933 um2        3,933 um2
+   Four 64x64 macros of 8.36 x 28.0 um         936 um2          936 um2          936 um2
+   Cells and macros                            10,869 um2       8,698 um2        10,024 um2
+   Core at 46%                                 23,628 um2       18,924 um2       21,791 um2
+   Core at 1.5:1                               188 x 126 um     168.48 x 112.32  180.63 x 120.42
+                                                                um               um (446 rows)
+   Die                                                          174.96 x 116.64  188.73 x 125.82
+                                                                um               um
+   ==========================================  ===============  ===============  ===============
 
 The core height is an even number of rows of 0.27 um, and the width is 1.5
 times the height. The die adds a margin of at least eight rows above and
 below and 1.5 times that at the sides, so the die is 1.5:1 as well. The
 outline follows the netlist until RTL freeze, when it is computed from the
-frozen netlist and then fixed. The figures below are those of the first
-synthesis unless they are marked as the plan's.
+frozen netlist and then fixed. The RTL was frozen a second time after the
+change for proven forwarding (section 3.3), which added the address flops
+of the store queue, and the outline was derived again from that netlist.
+The figures below are those of the first synthesis unless they are marked
+as the plan's.
 
 6.2 Macro groups
 ----------------
@@ -1007,13 +1051,17 @@ The macros have 64 rows whatever the value, so it moves only the entry flops
 and the logic that reads them. An entry holds 19 flops of state (the
 data-written flag, an 8-bit byte mask and a 10-bit hash), and both load
 pipes and the in-flight compare select from them. Whether an entry is in
-use follows from the drain pointer and the tail alone.
+use follows from the drain pointer and the tail alone. Each entry also
+holds address bits 47 to 13 and the color of the store that executed into
+it, which the proof of forwarding reads (section 3.3), so an entry holds 55
+flops.
 
 The value is set after the first synthesis to bring the cell count nearest
 50,000, and the outline is then derived from that netlist. The first
 synthesis at 64 entries, the largest value accepted, gave 22,239 cells, so
-``SQ_ENTRIES`` is 64. The gap to 50,000 is left open, because no logic is
-added to reach a size, and the outline follows the smaller netlist. The
+``SQ_ENTRIES`` is 64. At the RTL freeze the level has 28,977 cells. The
+gap to 50,000 is left open, because no logic is added to reach a size, and
+the outline follows the smaller netlist. The
 ceiling of 100,000 cells in the limits is twice the estimate, because
 synthesis settings alone move the count by half.
 
@@ -1091,18 +1139,19 @@ detection and a limit of 300 s. The results are given in the table below.
 
 .. table:: Model checking results
 
-   =====================  ===============================================  =============  ======  ===================
-   Model                  Size                                             States         Time    Result
-   =====================  ===============================================  =============  ======  ===================
-   Messages               4 instructions, 2 addresses in one bucket,       1,225,784      90 s    No error
+   =====================  ===============================================  ================  ======  ===================
+   Model                  Size                                             States            Time    Result
+   =====================  ===============================================  ================  ======  ===================
+   Messages               4 instructions, 2 addresses in one bucket,       2,647,262         215 s   No error
                           queue of 2, load record of 2, all 128 programs
-   Commit pipeline        3 instructions, 2 addresses in one bucket,       32,294         12 s    No error
+   Commit pipeline        3 instructions, 2 addresses in one bucket,       181,521           96 s    No error
                           window of 2 groups, 2 stores, 2 re-execution
-                          slots, all 32 programs
-   Commit pipeline, once  4 instructions, otherwise as above               about 975,000  69 s    No error in the
-                                                                                                  search, liveness
-                                                                                                  not finished
-   =====================  ===============================================  =============  ======  ===================
+                          slots, one reuse of each drained entry, all
+                          32 programs
+   Commit pipeline, once  4 instructions, otherwise as above, without      more than         343 s   No error found,
+                          the refetched loads                              4,090,000                 search stopped
+                                                                                                     unfinished
+   =====================  ===============================================  ================  ======  ===================
 
 Both models check in every state that no message arrives that its receiver
 does not expect, that a load holds its program's value when the core takes
@@ -1113,8 +1162,10 @@ store drained and its last-writer entry written. Probe invariants that must
 fail showed that a flush, a dropped rename, a recovery dropped by its epoch,
 a squashed request in the re-execution register, a discarded L1 response
 and a re-execution waiting behind a store in the drain register are all
-reached. The liveness proof of the run at 4 instructions did not end in 10
-minutes, so the committed pipeline model stays at 3 instructions.
+reached. The search at 4 instructions had not ended after 343 s, with
+215,077 states still queued, so the committed pipeline model stays at 3
+instructions. Most of the time of the message model goes to the proof that
+the end of the program can still be reached, which runs on one thread.
 
 12.1 Message model
 ------------------
@@ -1125,11 +1176,21 @@ the L1 as one step. Each store writes its program index, so a load's value
 is the index of its youngest older store to the same address. A load may
 take any prediction that rename can give.
 
+A bypassed load commits its predicted store's data, when the entry holds
+that store with its data written, L1 data read at any time, or L1 data read
+once its queue position has left the range from the drain pointer to the
+tail (status 2). The core reports the first on ``cm_forwarded`` and the last
+on ``cm_refetched``. A store's address and execute color stay in its entry
+after the drain, until the next store in the entry executes. The queue of 2
+lets the third store reuse the first store's entry.
+
 It leaves out the SSN wrap and the sweeps, reset, the predictor tables and
-training, byte masks and sizes (every access is a whole doubleword), the
-rename pipeline (rename is one step, checked by epoch), the capacity of the
-window, and the timing of every handshake. Stores always execute before they
-commit.
+training, byte masks and sizes (every access is a whole doubleword, so the
+cover term of the proof of forwarding is not checked), the rename pipeline
+(rename is one step, checked by epoch), the capacity of the window, and the
+timing of every handshake. Stores always execute before they commit. The
+core sets ``cm_forwarded`` and ``cm_refetched`` only as Aarau-STLF
+Interface, section 6.3, allows.
 
 12.2 Commit pipeline model
 --------------------------
@@ -1139,31 +1200,51 @@ re-execution port cycle by cycle, with the last-writer table and only the
 stalls and bypasses that this specification states. One rule firing is one
 clock edge. The core, the L1 and the tail register of rename are its
 environment. A load that is not predicted or is delayed reads the L1 in any
-cycle after the drain pointer allows it, and a bypassed load returns its
-predicted store's value.
+cycle after the drain pointer allows it. A bypassed load returns its
+predicted store's data while that store is in the queue, L1 data at any
+time, or L1 data with ``cm_refetched`` once the drain pointer has passed its
+predicted store. The program's stores lie in one lap of the queue, and once
+a store has drained, a store younger than the program can execute into its
+entry with either address.
 
 It leaves out the sizes of the RTL (a window of 16 groups, 16 stores and 8
 re-execution slots), the SSN wrap, the sweep and reset, training, access
-sizes, and rename beyond its tail register. The drain takes one cycle from
-its grant to the ``l1_drain_*`` register.
+sizes, and rename beyond its tail register. It finds the predicted store's
+entry by its SSN rather than by the queue position of section 13.2, and
+compares whole addresses rather than the hash and bits 47 to 13. The drain
+takes one cycle from its grant to the ``l1_drain_*`` register.
 
 12.3 Seen to fail
 -----------------
 
 Each rule was broken on purpose in a copy of a model, and every copy failed.
-The copies are listed in the table below.
+The copies are listed in the table below. The first four rows of each model
+drop one term of the proof of forwarding (section 3.3), and the next two
+break the rule of a refetched load. The cover term has no copy, because
+neither model has byte masks or sizes.
 
 .. table:: Broken copies
 
    ===========  ============================================================  =======================================
    Model        Change                                                        Error
    ===========  ============================================================  =======================================
-   Messages     A bypassed load passes when LW equals the predicted SSN       Committed load holds a wrong value
+   Messages     Proof of forwarding without the forwarded term                Committed load holds a wrong value
+   Messages     Proof of forwarding without the writer term                   Committed load holds a wrong value
+   Messages     Proof of forwarding without the entry term                    Committed load holds a wrong value
+   Messages     Proof of forwarding without the address term                  Committed load holds a wrong value
+   Messages     A refetched load passes whatever LW is                        Committed load holds a wrong value
+   Messages     The core sets ``cm_refetched`` for an L1 read at any time     Committed load holds a wrong value
    Messages     LW taken from the table alone, with no compare                Committed load holds a wrong value
    Messages     A store drains without waiting for older verdicts             Re-execution reads a stale value
    Messages     A re-execution does not wait for older drains                 Re-execution reads a stale value
    Messages     Rename applies a recovery of an old epoch                     Freed record belongs to an older load
    Messages     The retire count takes a load when it passes at C3            Retire of another load's record
+   Pipeline     Proof of forwarding without the forwarded term                Committed load holds a wrong value
+   Pipeline     Proof of forwarding without the writer term                   Committed load holds a wrong value
+   Pipeline     Proof of forwarding without the entry term                    Committed load holds a wrong value
+   Pipeline     Proof of forwarding without the address term                  Committed load holds a wrong value
+   Pipeline     A refetched load passes whatever LW is                        Committed load holds a wrong value
+   Pipeline     The core sets ``cm_refetched`` for an L1 read at any time     Committed load holds a wrong value
    Pipeline     A re-execution also waits for the store of its own group      Deadlock
    Pipeline     The drain grant waits for every load of its group             Deadlock
    Pipeline     The compare misses the store of the group in C3               Committed load holds a wrong value
@@ -1175,6 +1256,26 @@ The copies are listed in the table below.
    Pipeline     A re-execution waits only until older stores are offered      Re-execution reads a stale value
    Pipeline     A pass verdict carries the current epoch register             Pass verdict in another epoch
    ===========  ============================================================  =======================================
+
+The copies fail in these cases, with store S predicted for load L and A and
+B sharing one bucket:
+
+- Forwarded. S to A, L from A takes L1 data before S drains.
+- Writer. S to A and a second store to A, then L from A.
+- Entry. S to B, L from A. S drains, and a younger store to A executes into
+  its entry before L reaches C2.
+- Address. S to B, L from A.
+- Refetched, any LW. S to A and a second store to A, then L from A. S
+  drains, L reads the L1 after status 2 and commits with the second store
+  still undrained.
+- Refetched at any time. S to A, L from A reads the L1 before S drains.
+
+The last copy models a core that breaks the rule of ``cm_refetched``
+(Aarau-STLF Interface, section 6.3). The verifier cannot detect such a core,
+so its failure is expected, and it shows that the models tie the refetched
+read to the drain of the predicted store. The copies of the first six rows of
+each model were made from the models as now committed. The other copies
+were made before the proof of forwarding was added, and were not run again.
 
 12.4 Findings
 -------------
@@ -1506,8 +1607,9 @@ decided, are taken and dropped.
                      way into C0, commit SSN and queue position counted
    C1                Load record reads and the store's hash read
    C2                Youngest older SSN, threshold, last-writer read, compare against
-                     stores in flight
-   C3                Last writer, decision, training of loads that pass
+                     stores in flight, predicted store's entry selected
+   C3                Last writer, proof of forwarding, decision, training of loads
+                     that pass
    Window            Verdicts, drain grants, re-executions, last-writer writes
    ================  =================================================================
 
@@ -1516,7 +1618,24 @@ when the group's store is older than the load. The record's own value must
 equal it, which an assertion checks. The threshold is yo minus the distance
 for a predicted load and yo minus the undrained count otherwise, and a load
 is re-executed when it is bypassed or when its last writer is above the
-threshold. A store is granted once it is in the list and every older load
+threshold, except that a bypassed load whose forwarding is proven passes.
+
+The predicted store of a bypassed load lies d + 1 - s stores back from the
+group's commit position, where d is the record's distance and s is 1 when
+the group's store is older than the load. C2 subtracts this from the
+position with the wrap at ``SQ_ENTRIES``, flipping the color when it wraps,
+and the store queue registers the selected entry's address bits 47 to 13,
+hash, byte mask and execute color for C3. The hash and bits 47 to 13
+together fix bits 12 to 3, so comparing both compares the doubleword
+address. The execute color is the color of the entry's occupant at S1,
+which follows from the drain pointer, because an executing store is in
+use. A store commits at the earliest at the edge of its own execute, and
+its S1 write lands before the C2 of its own group, so a load never selects
+an entry that its predicted store has yet to write. The load's offset, size
+and bits 47 to 13 come from its load entry, and ``cm_forwarded`` travels
+with the group from C0.
+
+A store is granted once it is in the list and every older load
 has its verdict, one grant a cycle. A re-execution is issued in program
 order, one a cycle, once the count of ``drain_done`` pulses reaches the
 load's yo. After ``drain_done`` the verifier registers the last-writer write

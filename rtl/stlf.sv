@@ -84,6 +84,8 @@ module stlf #(
   input  logic [95:0]  cm_addr,
   input  logic [3:0]   cm_size,
   input  logic [127:0] cm_value,
+  input  logic [1:0]   cm_forwarded,
+  input  logic [1:0]   cm_refetched,
   input  logic         cm_store,
   input  logic [1:0]   cm_store_order,
 
@@ -203,6 +205,12 @@ module stlf #(
   // front to verifier
   logic [127:0]   lr_read_data;
   logic [9:0]     sq_hash;
+  logic [1:0]     check_valid;
+  logic [11:0]    check_index;
+  logic [69:0]    check_upper;
+  logic [19:0]    check_hash;
+  logic [15:0]    check_mask;
+  logic [1:0]     check_color;
   logic           wrap_request;
   logic           predictor_sweep_busy;
 
@@ -413,6 +421,12 @@ module stlf #(
     .sq_tail           (sq_tail),
     .sq_hash_index     (sq_hash_index),
     .sq_hash           (sq_hash),
+    .check_valid       (check_valid),
+    .check_index       (check_index),
+    .check_upper       (check_upper),
+    .check_hash        (check_hash),
+    .check_mask        (check_mask),
+    .check_color       (check_color),
     .drain_read_valid  (drain_read_valid),
     .drain_read_index  (drain_read_index),
     .drain_read_data   (drain_read_data),
@@ -440,6 +454,8 @@ module stlf #(
     .cm_addr              (cm_addr),
     .cm_size              (cm_size),
     .cm_value             (cm_value),
+    .cm_forwarded         (cm_forwarded),
+    .cm_refetched         (cm_refetched),
     .cm_store             (cm_store),
     .cm_store_order       (cm_store_order),
     .cm_rsp_valid         (cm_rsp_valid),
@@ -464,6 +480,12 @@ module stlf #(
     .lr_retire            (lr_retire),
     .sq_hash_index        (sq_hash_index),
     .sq_hash              (sq_hash),
+    .check_valid          (check_valid),
+    .check_index          (check_index),
+    .check_upper          (check_upper),
+    .check_hash           (check_hash),
+    .check_mask           (check_mask),
+    .check_color          (check_color),
     .wrap_request         (wrap_request),
     .predictor_sweep_busy (predictor_sweep_busy),
     .train_valid          (train_valid),

@@ -52,6 +52,12 @@ module stlf_store_queue #(
   // Commit side
   input  logic [5:0]  sq_hash_index,
   output logic [9:0]  sq_hash,
+  input  logic [1:0]  check_valid,
+  input  logic [11:0] check_index,
+  output logic [69:0] check_upper,
+  output logic [19:0] check_hash,
+  output logic [15:0] check_mask,
+  output logic [1:0]  check_color,
   input  logic        drain_read_valid,
   input  logic [5:0]  drain_read_index,
   output logic [63:0] drain_read_data,
@@ -221,19 +227,29 @@ module stlf_store_queue #(
 
   assign s1_hash = s1_address[12:3] ^ s1_address[22:13] ^ s1_address[32:23] ^ s1_address[42:33] ^ {5'b0, s1_address[47:43]};
 
+  // The executing store is in use, so its color follows from the drain
+  // pointer alone.
+  logic s1_color;
+
+  assign s1_color = (s1_index >= head[5:0]) ? head[6] : !head[6];
+
   // --------------------------------------------------------------------------
-  // Entry state: data written flag, byte mask, address hash
+  // Entry state: data written flag, byte mask, address and its color
   // --------------------------------------------------------------------------
 
   logic [SQ_ENTRIES-1:0] written;
-  logic [7:0]            entry_mask [SQ_ENTRIES];
-  logic [9:0]            entry_hash [SQ_ENTRIES];
+  logic [7:0]            entry_mask  [SQ_ENTRIES];
+  logic [9:0]            entry_hash  [SQ_ENTRIES];
+  logic [34:0]           entry_upper [SQ_ENTRIES];
+  logic [SQ_ENTRIES-1:0] entry_color;
 
   for (genvar entry = 0; entry < SQ_ENTRIES; entry++) begin : g_entry
-    logic       execute;
-    logic       entry_clock;
-    logic [7:0] stored_mask;
-    logic [9:0] stored_hash;
+    logic        execute;
+    logic        entry_clock;
+    logic [7:0]  stored_mask;
+    logic [9:0]  stored_hash;
+    logic [34:0] stored_upper;
+    logic        stored_color;
 
     assign execute = s1_valid && (s1_index == entry);
 
@@ -252,10 +268,50 @@ module stlf_store_queue #(
     always_ff @(posedge entry_clock) begin
       stored_mask <= s1_mask;
       stored_hash <= s1_hash;
+      stored_upper <= s1_address[47:13];
+      stored_color <= s1_color;
     end
 
     assign entry_mask[entry] = stored_mask;
     assign entry_hash[entry] = stored_hash;
+    assign entry_upper[entry] = stored_upper;
+    assign entry_color[entry] = stored_color;
+  end
+
+  // --------------------------------------------------------------------------
+  // Predicted store of each commit load, selected in C2
+  // --------------------------------------------------------------------------
+
+  // The hash and address bits 47 to 13 together fix bits 12 to 3, so the
+  // doubleword address needs no more flops than these.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_check
+    logic        check_clock;
+    logic [5:0]  index;
+    logic [34:0] selected_upper;
+    logic [9:0]  selected_hash;
+    logic [7:0]  selected_mask;
+    logic        selected_color;
+
+    assign index = check_index[6*slot +: 6];
+
+    stlf_clock_gate u_check_gate (
+      .clk         (clk),
+      .enable      (check_valid[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (check_clock)
+    );
+
+    always_ff @(posedge check_clock) begin
+      selected_upper <= entry_upper[index];
+      selected_hash <= entry_hash[index];
+      selected_mask <= entry_mask[index];
+      selected_color <= entry_color[index];
+    end
+
+    assign check_upper[35*slot +: 35] = selected_upper;
+    assign check_hash[10*slot +: 10] = selected_hash;
+    assign check_mask[8*slot +: 8] = selected_mask;
+    assign check_color[slot] = selected_color;
   end
 
   // A store can commit at the edge at which it executes, and the commit side

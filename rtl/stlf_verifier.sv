@@ -18,6 +18,8 @@ module stlf_verifier #(
   input  logic [95:0]  cm_addr,
   input  logic [3:0]   cm_size,
   input  logic [127:0] cm_value,
+  input  logic [1:0]   cm_forwarded,
+  input  logic [1:0]   cm_refetched,
   input  logic         cm_store,
   input  logic [1:0]   cm_store_order,
   output logic         cm_rsp_valid,
@@ -46,6 +48,12 @@ module stlf_verifier #(
   output logic [1:0]   lr_retire,
   output logic [5:0]   sq_hash_index,
   input  logic [9:0]   sq_hash,
+  output logic [1:0]   check_valid,
+  output logic [11:0]  check_index,
+  input  logic [69:0]  check_upper,
+  input  logic [19:0]  check_hash,
+  input  logic [15:0]  check_mask,
+  input  logic [1:0]   check_color,
   input  logic         wrap_request,
   input  logic         predictor_sweep_busy,
 
@@ -136,6 +144,9 @@ module stlf_verifier #(
     logic [5:0]  entry;
     logic [15:0] base_ssn;
     logic [5:0]  sq_index;
+    logic        sq_color;
+    logic [1:0]  forwarded;
+    logic [1:0]  refetched;
   } early_t;
 
   // C2
@@ -146,6 +157,10 @@ module stlf_verifier #(
     logic [19:0] hash;
     logic [5:0]  entry;
     logic [15:0] base_ssn;
+    logic [5:0]  sq_index;
+    logic        sq_color;
+    logic [1:0]  forwarded;
+    logic [1:0]  refetched;
   } middle_t;
 
   // C3
@@ -165,6 +180,10 @@ module stlf_verifier #(
     logic [31:0] path;
     logic [5:0]  hit_info;
     logic [3:0]  confidence;
+    logic [19:0] hash;
+    logic [1:0]  forwarded;
+    logic [1:0]  refetched;
+    logic [1:0]  check_color;
   } decide_t;
 
   function automatic logic [9:0] address_hash(input logic [47:3] address);
@@ -182,11 +201,16 @@ module stlf_verifier #(
     return index;
   endfunction
 
-  // Kind of training once a load's verdict is known
-  function automatic logic [1:0] training_kind(input logic passed, input logic predicted, input logic equal, input logic distance_valid);
+  // Kind of training once a load's verdict is known. A confirm at full
+  // confidence writes nothing new and is not sent, so that steady passes do
+  // not fill the training queue.
+  function automatic logic [1:0] training_kind(input logic passed, input logic predicted, input logic equal, input logic distance_valid,
+                                               input logic [1:0] confidence);
     logic [1:0] kind;
     if (!passed) begin
       kind = KIND_CLEAR;
+    end else if (predicted && equal && confidence == 2'd3) begin
+      kind = KIND_NONE;
     end else if (predicted && equal) begin
       kind = KIND_CONFIRM;
     end else if (distance_valid) begin
@@ -259,6 +283,7 @@ module stlf_verifier #(
   logic [15:0]        distance_full [2];
   logic [1:0]         distance_valid;
   logic [1:0]         c3_kind       [2];
+  logic [1:0]         proven;
   logic               enter;
 
   // window
@@ -448,6 +473,9 @@ module stlf_verifier #(
     c0.entry <= {entry_free[1], entry_free[0]};
     c0.base_ssn <= commit_ssn;
     c0.sq_index <= commit_index;
+    c0.sq_color <= commit_color;
+    c0.forwarded <= cm_forwarded;
+    c0.refetched <= cm_refetched;
   end
 
   // ==========================================================================
@@ -487,6 +515,10 @@ module stlf_verifier #(
     c2.hash <= c1.hash;
     c2.entry <= c1.entry;
     c2.base_ssn <= c1.base_ssn;
+    c2.sq_index <= c1.sq_index;
+    c2.sq_color <= c1.sq_color;
+    c2.forwarded <= c1.forwarded;
+    c2.refetched <= c1.refetched;
     c2_store_hash <= sq_hash;
   end
 
@@ -538,12 +570,29 @@ module stlf_verifier #(
     c3_in.store_hash = c2_store_hash;
     c3_in.entry = c2.entry;
     c3_in.base_ssn = c2.base_ssn;
+    c3_in.hash = c2.hash;
+    c3_in.forwarded = c2.forwarded;
+    c3_in.refetched = c2.refetched;
     for (int slot = 0; slot < 2; slot++) begin
       logic [15:0] yo;
       logic        older_store;
       logic [15:0] predicted_ssn;
       logic [15:0] drained_at_rename;
+      logic [6:0]  back;
       older_store = c2.store & (2'(slot) >= c2.store_order);
+
+      // The predicted store lies this many stores back from the group's
+      // next commit position, so its entry is found without the SSN.
+      back = {1'b0, record_word[slot][30:25]} + 7'd1 - {6'd0, older_store};
+      if ({1'b0, c2.sq_index} >= back) begin
+        check_index[6*slot +: 6] = 6'({1'b0, c2.sq_index} - back);
+        c3_in.check_color[slot] = c2.sq_color;
+      end else begin
+        check_index[6*slot +: 6] = 6'({1'b0, c2.sq_index} + 7'(SQ_ENTRIES) - back);
+        c3_in.check_color[slot] = ~c2.sq_color;
+      end
+      check_valid[slot] = c2_valid & c2.load[slot] & record_word[slot][0];
+
       yo = c2.base_ssn - 16'd1 + {15'd0, older_store};
       predicted_ssn = yo - {10'd0, record_word[slot][30:25]};
       drained_at_rename = yo - {9'd0, record_word[slot][24:18]};
@@ -593,17 +642,44 @@ module stlf_verifier #(
 
   assign enter = c3_valid & ~flush_now;
 
+  // A bypassed load passes only when its forwarding is proven: the core
+  // committed forwarded data, the predicted store is the last writer, its
+  // entry still holds its address, and that address and byte mask cover
+  // the load. A load that the core read again from the L1 after status 2
+  // follows the delayed rule. Otherwise it is re-executed.
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      logic predicted;
+      logic         predicted;
+      load_commit_t load_word;
+      logic [7:0]   load_bytes;
+      logic         same_entry;
+      logic         same_address;
+      logic         covered;
+      logic         refetch_passes;
       predicted = c3.bypass[slot] | c3.delay[slot];
       last_writer[slot] = c3.found[slot] ? c3.match_ssn[16*slot +: 16] : lw_read_ssn[16*slot +: 16];
-      reexec[slot] = c3.load[slot] & (c3.bypass[slot] | (last_writer[slot] > c3.threshold[16*slot +: 16]));
-      pass[slot] = c3_valid & c3.load[slot] & ~reexec[slot];
       equal[slot] = last_writer[slot] == c3.threshold[16*slot +: 16];
+      load_word = pool_commit[slot][c3.entry[3*slot +: 3]];
+      case (load_word.size)
+        2'd0: load_bytes = 8'b0000_0001 << load_word.offset;
+        2'd1: load_bytes = 8'b0000_0011 << load_word.offset;
+        2'd2: load_bytes = 8'b0000_1111 << load_word.offset;
+        default: load_bytes = 8'b1111_1111;
+      endcase
+      same_entry = check_color[slot] == c3.check_color[slot];
+      same_address = (check_hash[10*slot +: 10] == c3.hash[10*slot +: 10]) & (check_upper[35*slot +: 35] == load_word.address[44:10]);
+      covered = (load_bytes & ~check_mask[8*slot +: 8]) == 8'd0;
+      proven[slot] = c3.forwarded[slot] & equal[slot] & same_entry & same_address & covered;
+      refetch_passes = c3.refetched[slot] & ~c3.forwarded[slot] & (last_writer[slot] <= c3.threshold[16*slot +: 16]);
+      if (c3.bypass[slot]) begin
+        reexec[slot] = c3.load[slot] & ~proven[slot] & ~refetch_passes;
+      end else begin
+        reexec[slot] = c3.load[slot] & (last_writer[slot] > c3.threshold[16*slot +: 16]);
+      end
+      pass[slot] = c3_valid & c3.load[slot] & ~reexec[slot];
       distance_full[slot] = c3.yo[16*slot +: 16] - last_writer[slot];
       distance_valid[slot] = (last_writer[slot] != 16'd0) & (distance_full[slot] < 16'(SQ_ENTRIES));
-      c3_kind[slot] = training_kind(1'b1, predicted, equal[slot], distance_valid[slot]);
+      c3_kind[slot] = training_kind(1'b1, predicted, equal[slot], distance_valid[slot], c3.confidence[2*slot +: 2]);
     end
   end
 
@@ -912,7 +988,7 @@ module stlf_verifier #(
   end
 
   assign resolve_pass = x2_valid & ~x2_mismatch;
-  assign x2_kind = training_kind(~x2_mismatch, x2_decide.predicted, x2_decide.equal, x2_decide.distance_valid);
+  assign x2_kind = training_kind(~x2_mismatch, x2_decide.predicted, x2_decide.equal, x2_decide.distance_valid, x2_decide.confidence);
 
   // ==========================================================================
   // Stage valids
