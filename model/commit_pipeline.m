@@ -6,6 +6,8 @@
 -- front's tail register are the environment. A store's value is its program
 -- index, so a load's architectural value is the index of its youngest older
 -- store to the same address. Addresses 0 and 1 share a last-writer bucket.
+-- The program's stores lie in one lap of the store queue (color 0), and a
+-- store younger than the whole program may take a drained store's entry.
 
 const
   INSTRS    : 3;
@@ -48,6 +50,8 @@ type
     length : length_t;
     table  : array [instr_t] of ssn_t;
     match  : array [instr_t] of ssn_t;
+    address: array [instr_t] of addr_t;
+    color  : array [instr_t] of 0..1;
   end;
 
   response_t : record
@@ -71,6 +75,8 @@ var
   pred        : array [instr_t] of pred_t;
   pssn        : array [instr_t] of ssn_t;
   dssn        : array [instr_t] of ssn_t;
+  forwarded   : array [instr_t] of boolean;
+  refetched   : array [instr_t] of boolean;
   sent        : array [instr_t] of length_t;
   next_send   : 1..INSTRS+1;
   answered    : 1..INSTRS+1;
@@ -96,6 +102,10 @@ var
   flush_valid : boolean;
   response    : response_t;
   last_writer : array [bucket_t] of ssn_t;
+
+  -- store queue entry of each store, as written at its execute
+  entry_address : array [instr_t] of addr_t;
+  entry_color : array [instr_t] of 0..1;
 
   -- front and L1
   drain_pointer : ssn_t;
@@ -251,6 +261,8 @@ begin
   undefine pred[i];
   undefine pssn[i];
   undefine dssn[i];
+  undefine forwarded[i];
+  undefine refetched[i];
   undefine sent[i];
 end;
 
@@ -274,6 +286,8 @@ begin
   undefine c3.length;
   undefine c3.table;
   undefine c3.match;
+  undefine c3.address;
+  undefine c3.color;
 end;
 
 procedure clear_response();
@@ -342,6 +356,13 @@ ruleset k1 : 0..1; k2 : 0..2*ADDRESSES-1; k3 : 0..2*ADDRESSES-1 do
       clear_core(j);
       clear_load(j);
       store_state[j] := S_IDLE;
+      if kind[j] = ST then
+        entry_address[j] := addr[j];
+        entry_color[j] := 0;
+      else
+        undefine entry_address[j];
+        undefine entry_color[j];
+      end;
       undefine group_length[j];
       undefine group_epoch[j];
     end;
@@ -377,24 +398,48 @@ end;
 -- ============================================================================
 
 -- d is the youngest store drained at rename and s the predicted store. A
--- delayed load reads the L1 once the drain pointer has passed s, and a
--- bypassed load returns the predicted store's data.
-ruleset i : instr_t; p : pred_t; s : ssn_t; d : ssn_t do
+-- delayed load reads the L1 once the drain pointer has passed s. A bypassed
+-- load takes the predicted store's data (status 0, f) while that store is
+-- in the queue, L1 data after the drain pointer has passed s (status 2, r),
+-- or L1 data at any time, and the core reports which.
+ruleset i : instr_t; p : pred_t; s : ssn_t; d : ssn_t; f : boolean; r : boolean do
   rule "load execute"
     kind[i] = LD & !executed[i] & i >= next_send & d <= drain_pointer & d <= older[i]
     & ((p = NONE & s = 0) | (p = DELAY & s > d & s <= older[i] & s <= drain_pointer)
        | (p = BYPASS & s > d & s <= older[i]))
+    & (!f | (p = BYPASS & s > drain_pointer))
+    & (!r | (p = BYPASS & s <= drain_pointer))
   ==>
   begin
     executed[i] := true;
     pred[i] := p;
     pssn[i] := s;
     dssn[i] := d;
-    if p = BYPASS then
+    if f then
       value[i] := store_with_ssn(s);
     else
       value[i] := memory[addr[i]];
     end;
+    if p = BYPASS then
+      forwarded[i] := f;
+      refetched[i] := r;
+    end;
+  end;
+end;
+
+-- ============================================================================
+-- Store younger than the program, executed into a drained store's entry
+-- ============================================================================
+
+-- One lap later the entry's color is 1. One such write per entry is
+-- enough, and keeps the deadlock check able to see a stuck state.
+ruleset j : instr_t; a : addr_t do
+  rule "younger store execute"
+    kind[j] = ST & ssn(j) <= drain_pointer & entry_color[j] = 0
+  ==>
+  begin
+    entry_address[j] := a;
+    entry_color[j] := 1;
   end;
 end;
 
@@ -686,7 +731,9 @@ ruleset send : send_t; drain_ready : boolean; reexec_ready : boolean; reexec_res
             end;
             switch pred[j]
             case BYPASS:
-              again := true;
+              -- proven forwarding, or refetched after status 2 as a delayed load
+              again := !(forwarded[j] & lw = pssn[j] & old_c3.color[j] = 0 & old_c3.address[j] = addr[j]);
+              again := again & !(refetched[j] & !forwarded[j] & lw <= pssn[j]);
             case DELAY:
               again := lw > pssn[j];
             case NONE:
@@ -714,6 +761,10 @@ ruleset send : send_t; drain_ready : boolean; reexec_ready : boolean; reexec_res
         if in_group(j, old_c2.first, old_c2.length) & kind[j] = LD then
           c3.table[j] := old_table[bucket(addr[j])];
           c3.match[j] := 0;
+          if pred[j] = BYPASS then
+            c3.address[j] := entry_address[store_with_ssn(pssn[j])];
+            c3.color[j] := entry_color[store_with_ssn(pssn[j])];
+          end;
           for k : instr_t do
             if k < j & kind[k] = ST & bucket(addr[k]) = bucket(addr[j])
                & (in_fifo(old_store[k]) | in_group(k, old_c2.first, old_c2.length)

@@ -37,6 +37,8 @@ type
     owner   : instr_t;
     written : boolean;
     data    : value_t;
+    address : addr_t;
+    stamp   : 0..1;
   end;
 
   record_t : record
@@ -67,6 +69,8 @@ var
   cvalue     : array [instr_t] of value_t;
   cpred      : array [instr_t] of pred_t;
   cpssn      : array [instr_t] of ssn_t;
+  cforwarded : array [instr_t] of boolean;
+  crefetched : array [instr_t] of boolean;
   cepoch     : boolean;
 
   -- front
@@ -183,6 +187,13 @@ begin
   return behind >= 1 & behind <= QUEUE;
 end;
 
+-- The load pipe gives status 2 unless position p lies between the drain
+-- pointer and the tail.
+function in_queue(p : qpos_t) : boolean;
+begin
+  return (p - sq_head + 2 * QUEUE) % (2 * QUEUE) < queue_used();
+end;
+
 function next_rename() : 0..INSTRS;
 begin
   for j : instr_t do
@@ -256,6 +267,8 @@ begin
   undefine cvalue[i];
   undefine cpred[i];
   undefine cpssn[i];
+  undefine cforwarded[i];
+  undefine crefetched[i];
 end;
 
 procedure clear_back(i : instr_t);
@@ -368,6 +381,8 @@ ruleset k1 : 0..1; k2 : 0..2*ADDRESSES-1; k3 : 0..2*ADDRESSES-1; k4 : 0..2*ADDRE
     lr_head := 0;
     for q : qindex_t do
       free_entry(q);
+      undefine sq[q].address;
+      undefine sq[q].stamp;
     end;
     for r : lrindex_t do
       free_record(r);
@@ -471,9 +486,17 @@ ruleset i : instr_t do
   rule "store execute"
     kind[i] = ST & cstate[i] = RENAMED
   ==>
+  var p : qpos_t;
   var q : qindex_t;
   begin
-    q := ssn_position(stores_before(i) + 1) % QUEUE;
+    p := ssn_position(stores_before(i) + 1);
+    q := p % QUEUE;
+
+    -- Address and color stay in the entry after the drain. The color is
+    -- that of the entry's position between the drain pointer and one queue
+    -- length beyond it, which is the store's own even when it was squashed.
+    sq[q].address := addr[i];
+    sq[q].stamp := p / QUEUE;
     if sq[q].valid then
       assert sq[q].owner = i "store execute into another store's entry";
       sq[q].written := true;
@@ -502,19 +525,40 @@ ruleset i : instr_t do
     case BYPASS:
       p := ssn_position(cpssn[i]);
       e := sq[p % QUEUE];
-      if e.valid & e.color = p / QUEUE then
+      if e.valid & e.color = p / QUEUE & e.written then
         if cepoch = epoch then
           assert e.owner = store_with_ssn(cpssn[i]) "forwarded from another store";
         end;
-        if e.written then
-          cvalue[i] := e.data;
-          cstate[i] := EXECUTED;
-        end;
-      else
-        cvalue[i] := memory[addr[i]];
+        cvalue[i] := e.data;
+        cforwarded[i] := true;
+        crefetched[i] := false;
         cstate[i] := EXECUTED;
       end;
     end;
+  end;
+
+  -- The core may commit L1 data for a bypassed load at any time, also
+  -- before the predicted store has drained, and then clears cm_forwarded.
+  rule "bypassed load reads the L1"
+    kind[i] = LD & cstate[i] = RENAMED & cpred[i] = BYPASS
+  ==>
+  begin
+    cvalue[i] := memory[addr[i]];
+    cforwarded[i] := false;
+    crefetched[i] := false;
+    cstate[i] := EXECUTED;
+  end;
+
+  -- Status 2 shows that the predicted store has drained, so an L1 read
+  -- taken after it holds the store, and the core sets cm_refetched.
+  rule "bypassed load reads the L1 after status 2"
+    kind[i] = LD & cstate[i] = RENAMED & cpred[i] = BYPASS & !in_queue(ssn_position(cpssn[i]))
+  ==>
+  begin
+    cvalue[i] := memory[addr[i]];
+    cforwarded[i] := false;
+    crefetched[i] := true;
+    cstate[i] := EXECUTED;
   end;
 end;
 
@@ -585,6 +629,8 @@ ruleset i : instr_t do
   var r : record_t;
   var lw : ssn_t;
   var again : boolean;
+  var p : qpos_t;
+  var e : entry_t;
   begin
     r := lr[lr_position(i) % RECORDS];
     assert r.valid & r.owner = i "check reads another load's record";
@@ -598,7 +644,12 @@ ruleset i : instr_t do
     end;
     switch r.pred
     case BYPASS:
-      again := true;
+      -- proven forwarding, or refetched after status 2 as a delayed load
+      p := ssn_position(r.pssn);
+      e := sq[p % QUEUE];
+      assert !isundefined(e.stamp) "predicted store's entry never written";
+      again := !(cforwarded[i] & lw = r.pssn & e.stamp = p / QUEUE & e.address = addr[i]);
+      again := again & !(crefetched[i] & !cforwarded[i] & lw <= r.pssn);
     case DELAY:
       again := lw > r.pssn;
     case NONE:
@@ -733,6 +784,8 @@ begin
       undefine cvalue[j];
       undefine cpred[j];
       undefine cpssn[j];
+      undefine cforwarded[j];
+      undefine crefetched[j];
     end;
     if response.flush & j >= response.flushed then
       clear_core(j);
