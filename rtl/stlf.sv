@@ -205,12 +205,14 @@ module stlf #(
   // front to verifier
   logic [127:0]   lr_read_data;
   logic [9:0]     sq_hash;
+  logic           commit_read_valid;
+  logic           commit_write_valid;
+  logic [5:0]     commit_write_index;
   logic [1:0]     check_valid;
   logic [11:0]    check_index;
-  logic [69:0]    check_upper;
-  logic [19:0]    check_hash;
+  logic [1:0]     check_own;
+  logic [89:0]    check_address;
   logic [15:0]    check_mask;
-  logic [1:0]     check_color;
   logic           wrap_request;
   logic           predictor_sweep_busy;
 
@@ -421,12 +423,14 @@ module stlf #(
     .sq_tail           (sq_tail),
     .sq_hash_index     (sq_hash_index),
     .sq_hash           (sq_hash),
+    .commit_read_valid  (commit_read_valid),
+    .commit_write_valid (commit_write_valid),
+    .commit_write_index (commit_write_index),
     .check_valid       (check_valid),
     .check_index       (check_index),
-    .check_upper       (check_upper),
-    .check_hash        (check_hash),
+    .check_own         (check_own),
+    .check_address     (check_address),
     .check_mask        (check_mask),
-    .check_color       (check_color),
     .drain_read_valid  (drain_read_valid),
     .drain_read_index  (drain_read_index),
     .drain_read_data   (drain_read_data),
@@ -480,12 +484,14 @@ module stlf #(
     .lr_retire            (lr_retire),
     .sq_hash_index        (sq_hash_index),
     .sq_hash              (sq_hash),
+    .commit_read_valid    (commit_read_valid),
+    .commit_write_valid   (commit_write_valid),
+    .commit_write_index   (commit_write_index),
     .check_valid          (check_valid),
     .check_index          (check_index),
-    .check_upper          (check_upper),
-    .check_hash           (check_hash),
+    .check_own            (check_own),
+    .check_address        (check_address),
     .check_mask           (check_mask),
-    .check_color          (check_color),
     .wrap_request         (wrap_request),
     .predictor_sweep_busy (predictor_sweep_busy),
     .train_valid          (train_valid),

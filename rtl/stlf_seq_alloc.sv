@@ -429,6 +429,7 @@ module stlf_seq_alloc #(
       logic [1:0]  older_stores;
       logic [6:0]  undrained;
       logic [6:0]  target;
+      logic [6:0]  count_or_target;
       logic [15:0] youngest_ssn;
       logic [7:0]  record_index;
       distance = result_distance[6*lookup +: 6];
@@ -441,7 +442,11 @@ module stlf_seq_alloc #(
       youngest_ssn = ssn_tail + {14'b0, older_stores} - 16'd1;
       record_index = lr_tail + 8'(lookup);
       lookup_fields[lookup] = {record_index, predicted[lookup] ? target : 7'd0, delay[lookup], bypass[lookup]};
-      record[lookup] = {p3_path, p3_pc_hash[12*lookup +: 12], result_hit[lookup], result_table[lookup], result_way[lookup], result_confidence[2*lookup +: 2], distance, undrained, youngest_ssn, delay[lookup], bypass[lookup]};
+      // A bypassed load records its predicted store's queue position in
+      // place of the undrained count, which only the other loads use, so
+      // that commit selects the store without arithmetic.
+      count_or_target = bypass[lookup] ? target : undrained;
+      record[lookup] = {p3_path, p3_pc_hash[12*lookup +: 12], result_hit[lookup], result_table[lookup], result_way[lookup], result_confidence[2*lookup +: 2], distance, count_or_target, youngest_ssn, delay[lookup], bypass[lookup]};
     end
   end
 

@@ -52,12 +52,14 @@ module stlf_store_queue #(
   // Commit side
   input  logic [5:0]  sq_hash_index,
   output logic [9:0]  sq_hash,
+  input  logic        commit_read_valid,
+  input  logic        commit_write_valid,
+  input  logic [5:0]  commit_write_index,
   input  logic [1:0]  check_valid,
   input  logic [11:0] check_index,
-  output logic [69:0] check_upper,
-  output logic [19:0] check_hash,
+  input  logic [1:0]  check_own,
+  output logic [89:0] check_address,
   output logic [15:0] check_mask,
-  output logic [1:0]  check_color,
   input  logic        drain_read_valid,
   input  logic [5:0]  drain_read_index,
   output logic [63:0] drain_read_data,
@@ -227,29 +229,17 @@ module stlf_store_queue #(
 
   assign s1_hash = s1_address[12:3] ^ s1_address[22:13] ^ s1_address[32:23] ^ s1_address[42:33] ^ {5'b0, s1_address[47:43]};
 
-  // The executing store is in use, so its color follows from the drain
-  // pointer alone.
-  logic s1_color;
-
-  assign s1_color = (s1_index >= head[5:0]) ? head[6] : !head[6];
-
   // --------------------------------------------------------------------------
-  // Entry state: data written flag, byte mask, address and its color
+  // Entry state: data written flag, address hash
   // --------------------------------------------------------------------------
 
   logic [SQ_ENTRIES-1:0] written;
-  logic [7:0]            entry_mask  [SQ_ENTRIES];
-  logic [9:0]            entry_hash  [SQ_ENTRIES];
-  logic [34:0]           entry_upper [SQ_ENTRIES];
-  logic [SQ_ENTRIES-1:0] entry_color;
+  logic [9:0]            entry_hash [SQ_ENTRIES];
 
   for (genvar entry = 0; entry < SQ_ENTRIES; entry++) begin : g_entry
-    logic        execute;
-    logic        entry_clock;
-    logic [7:0]  stored_mask;
-    logic [9:0]  stored_hash;
-    logic [34:0] stored_upper;
-    logic        stored_color;
+    logic       execute;
+    logic       entry_clock;
+    logic [9:0] stored_hash;
 
     assign execute = s1_valid && (s1_index == entry);
 
@@ -266,52 +256,10 @@ module stlf_store_queue #(
     );
 
     always_ff @(posedge entry_clock) begin
-      stored_mask <= s1_mask;
       stored_hash <= s1_hash;
-      stored_upper <= s1_address[47:13];
-      stored_color <= s1_color;
     end
 
-    assign entry_mask[entry] = stored_mask;
     assign entry_hash[entry] = stored_hash;
-    assign entry_upper[entry] = stored_upper;
-    assign entry_color[entry] = stored_color;
-  end
-
-  // --------------------------------------------------------------------------
-  // Predicted store of each commit load, selected in C2
-  // --------------------------------------------------------------------------
-
-  // The hash and address bits 47 to 13 together fix bits 12 to 3, so the
-  // doubleword address needs no more flops than these.
-  for (genvar slot = 0; slot < 2; slot++) begin : g_check
-    logic        check_clock;
-    logic [5:0]  index;
-    logic [34:0] selected_upper;
-    logic [9:0]  selected_hash;
-    logic [7:0]  selected_mask;
-    logic        selected_color;
-
-    assign index = check_index[6*slot +: 6];
-
-    stlf_clock_gate u_check_gate (
-      .clk         (clk),
-      .enable      (check_valid[slot]),
-      .test_enable (scan_en),
-      .gated_clk   (check_clock)
-    );
-
-    always_ff @(posedge check_clock) begin
-      selected_upper <= entry_upper[index];
-      selected_hash <= entry_hash[index];
-      selected_mask <= entry_mask[index];
-      selected_color <= entry_color[index];
-    end
-
-    assign check_upper[35*slot +: 35] = selected_upper;
-    assign check_hash[10*slot +: 10] = selected_hash;
-    assign check_mask[8*slot +: 8] = selected_mask;
-    assign check_color[slot] = selected_color;
   end
 
   // A store can commit at the edge at which it executes, and the commit side
@@ -327,7 +275,7 @@ module stlf_store_queue #(
   logic [5:0]  load_read_index  [2];
   logic [63:0] load_read_data   [2];
   logic [63:0] address_row;
-  logic [15:0] unused_address_bits;
+  logic [7:0]  unused_address_bits;
 
   for (genvar pipe = 0; pipe < 2; pipe++) begin : g_load_copy
     stlf_sram_2p #(
@@ -364,22 +312,101 @@ module stlf_store_queue #(
     .WIDTH (64)
   ) u_address (
     .clk        (clk),
-    .read_en    (drain_read_valid),
-    .read_addr  (drain_read_index),
+    .read_en    (commit_read_valid),
+    .read_addr  (sq_hash_index),
     .read_data  (address_row),
     .write_en   (s1_valid),
     .write_addr (s1_index),
-    .write_data ({16'b0, s1_address}),
+    .write_data ({8'b0, s1_mask, s1_address}),
     .write_mask ({64{1'b1}})
   );
 
-  assign drain_read_addr = address_row[47:0];
-  assign unused_address_bits = address_row[63:48];
+  assign unused_address_bits = address_row[63:56];
+
+  // --------------------------------------------------------------------------
+  // Committed stores: doubleword address and byte mask, written in C2
+  // --------------------------------------------------------------------------
+
+  // The address macro is read for each committing store in C1, and its row
+  // is kept in flops until the store one queue lap younger commits. That
+  // store is younger than every load that can predict this one, so the
+  // proof of forwarding and the drain both read the row from here.
+  logic        commit_bypass;
+  logic [52:0] commit_bypass_row;
+  logic [52:0] committed_row;
+  logic [44:0] committed_address [SQ_ENTRIES];
+  logic [7:0]  committed_mask    [SQ_ENTRIES];
+
+  always_ff @(posedge clk) begin
+    if (commit_read_valid) begin
+      commit_bypass <= s1_valid && s1_index == sq_hash_index;
+      commit_bypass_row <= {s1_mask, s1_address[47:3]};
+    end
+  end
+
+  assign committed_row = commit_bypass ? commit_bypass_row : {address_row[55:48], address_row[47:3]};
+
+  for (genvar entry = 0; entry < SQ_ENTRIES; entry++) begin : g_committed
+    logic        commit_clock;
+    logic [44:0] stored_address;
+    logic [7:0]  stored_mask;
+
+    stlf_clock_gate u_commit_gate (
+      .clk         (clk),
+      .enable      (commit_write_valid && commit_write_index == entry),
+      .test_enable (scan_en),
+      .gated_clk   (commit_clock)
+    );
+
+    always_ff @(posedge commit_clock) begin
+      stored_address <= committed_row[44:0];
+      stored_mask <= committed_row[52:45];
+    end
+
+    assign committed_address[entry] = stored_address;
+    assign committed_mask[entry] = stored_mask;
+  end
+
+  logic [44:0] drain_address;
 
   always_ff @(posedge clk) begin
     if (drain_read_valid) begin
-      drain_read_mask <= entry_mask[drain_read_index];
+      drain_address <= committed_address[drain_read_index];
+      drain_read_mask <= committed_mask[drain_read_index];
     end
+  end
+
+  assign drain_read_addr = {drain_address, 3'b000};
+
+  // Predicted store of each bypassed commit load, selected in C2. A store of
+  // the load's own group is taken from the row that C2 is writing.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_check
+    logic        check_clock;
+    logic [5:0]  index;
+    logic [44:0] selected_address;
+    logic [7:0]  selected_mask;
+
+    assign index = check_index[6*slot +: 6];
+
+    stlf_clock_gate u_check_gate (
+      .clk         (clk),
+      .enable      (check_valid[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (check_clock)
+    );
+
+    always_ff @(posedge check_clock) begin
+      if (check_own[slot]) begin
+        selected_address <= committed_row[44:0];
+        selected_mask <= committed_row[52:45];
+      end else begin
+        selected_address <= committed_address[index];
+        selected_mask <= committed_mask[index];
+      end
+    end
+
+    assign check_address[45*slot +: 45] = selected_address;
+    assign check_mask[8*slot +: 8] = selected_mask;
   end
 
   // --------------------------------------------------------------------------

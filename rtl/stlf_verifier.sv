@@ -48,12 +48,14 @@ module stlf_verifier #(
   output logic [1:0]   lr_retire,
   output logic [5:0]   sq_hash_index,
   input  logic [9:0]   sq_hash,
+  output logic         commit_read_valid,
+  output logic         commit_write_valid,
+  output logic [5:0]   commit_write_index,
   output logic [1:0]   check_valid,
   output logic [11:0]  check_index,
-  input  logic [69:0]  check_upper,
-  input  logic [19:0]  check_hash,
+  output logic [1:0]   check_own,
+  input  logic [89:0]  check_address,
   input  logic [15:0]  check_mask,
-  input  logic [1:0]   check_color,
   input  logic         wrap_request,
   input  logic         predictor_sweep_busy,
 
@@ -144,7 +146,6 @@ module stlf_verifier #(
     logic [5:0]  entry;
     logic [15:0] base_ssn;
     logic [5:0]  sq_index;
-    logic        sq_color;
     logic [1:0]  forwarded;
     logic [1:0]  refetched;
   } early_t;
@@ -158,7 +159,6 @@ module stlf_verifier #(
     logic [5:0]  entry;
     logic [15:0] base_ssn;
     logic [5:0]  sq_index;
-    logic        sq_color;
     logic [1:0]  forwarded;
     logic [1:0]  refetched;
   } middle_t;
@@ -180,10 +180,8 @@ module stlf_verifier #(
     logic [31:0] path;
     logic [5:0]  hit_info;
     logic [3:0]  confidence;
-    logic [19:0] hash;
     logic [1:0]  forwarded;
     logic [1:0]  refetched;
-    logic [1:0]  check_color;
   } decide_t;
 
   function automatic logic [9:0] address_hash(input logic [47:3] address);
@@ -473,7 +471,6 @@ module stlf_verifier #(
     c0.entry <= {entry_free[1], entry_free[0]};
     c0.base_ssn <= commit_ssn;
     c0.sq_index <= commit_index;
-    c0.sq_color <= commit_color;
     c0.forwarded <= cm_forwarded;
     c0.refetched <= cm_refetched;
   end
@@ -496,6 +493,7 @@ module stlf_verifier #(
   assign lr_read_valid = {2{c1_valid}} & c1.load;
   assign lr_read_index = c1.lr_index;
   assign sq_hash_index = c1.sq_index;
+  assign commit_read_valid = c1_valid & c1.store;
 
   // ==========================================================================
   // C2: last-writer read and in-window compare
@@ -516,13 +514,14 @@ module stlf_verifier #(
     c2.entry <= c1.entry;
     c2.base_ssn <= c1.base_ssn;
     c2.sq_index <= c1.sq_index;
-    c2.sq_color <= c1.sq_color;
     c2.forwarded <= c1.forwarded;
     c2.refetched <= c1.refetched;
     c2_store_hash <= sq_hash;
   end
 
   assign lw_read_valid = {2{c2_valid}} & c2.load;
+  assign commit_write_valid = c2_valid & c2.store & ~flush_now;
+  assign commit_write_index = c2.sq_index;
   assign lw_read_hash = c2.hash;
 
   // Every store that entered the window and whose last-writer write has not
@@ -570,7 +569,6 @@ module stlf_verifier #(
     c3_in.store_hash = c2_store_hash;
     c3_in.entry = c2.entry;
     c3_in.base_ssn = c2.base_ssn;
-    c3_in.hash = c2.hash;
     c3_in.forwarded = c2.forwarded;
     c3_in.refetched = c2.refetched;
     for (int slot = 0; slot < 2; slot++) begin
@@ -578,19 +576,12 @@ module stlf_verifier #(
       logic        older_store;
       logic [15:0] predicted_ssn;
       logic [15:0] drained_at_rename;
-      logic [6:0]  back;
       older_store = c2.store & (2'(slot) >= c2.store_order);
 
-      // The predicted store lies this many stores back from the group's
-      // next commit position, so its entry is found without the SSN.
-      back = {1'b0, record_word[slot][30:25]} + 7'd1 - {6'd0, older_store};
-      if ({1'b0, c2.sq_index} >= back) begin
-        check_index[6*slot +: 6] = 6'({1'b0, c2.sq_index} - back);
-        c3_in.check_color[slot] = c2.sq_color;
-      end else begin
-        check_index[6*slot +: 6] = 6'({1'b0, c2.sq_index} + 7'(SQ_ENTRIES) - back);
-        c3_in.check_color[slot] = ~c2.sq_color;
-      end
+      // A bypassed load's record holds its predicted store's queue position,
+      // and distance 0 behind an older store of the group names that store.
+      check_index[6*slot +: 6] = record_word[slot][23:18];
+      check_own[slot] = older_store & (record_word[slot][30:25] == 6'd0);
       check_valid[slot] = c2_valid & c2.load[slot] & record_word[slot][0];
 
       yo = c2.base_ssn - 16'd1 + {15'd0, older_store};
@@ -615,13 +606,36 @@ module stlf_verifier #(
     end
   end
 
-  // The record's youngest older SSN must equal the commit count.
+  // The record's youngest older SSN must equal the commit count, and a
+  // bypassed load's recorded position must lie distance + 1 - s stores back
+  // from the group's commit position, s being 1 behind an older store of
+  // its own group.
+  logic [6:0] expected_position [2];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [6:0] back;
+      back = {1'b0, record_word[slot][30:25]} + 7'd1 - {6'd0, c2.store & (2'(slot) >= c2.store_order)};
+      if ({1'b0, c2.sq_index} >= back) begin
+        expected_position[slot] = {1'b0, 6'({1'b0, c2.sq_index} - back)};
+      end else begin
+        expected_position[slot] = {1'b0, 6'({1'b0, c2.sq_index} + 7'(SQ_ENTRIES) - back)};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && c2_valid && c2.load[0]) begin
       assert (record_word[0][17:2] == c3_in.yo[15:0]);
     end
     if (!rst && c2_valid && c2.load[1]) begin
       assert (record_word[1][17:2] == c3_in.yo[31:16]);
+    end
+    if (!rst && check_valid[0]) begin
+      assert (record_word[0][23:18] == expected_position[0][5:0]);
+    end
+    if (!rst && check_valid[1]) begin
+      assert (record_word[1][23:18] == expected_position[1][5:0]);
     end
   end
 
@@ -643,16 +657,15 @@ module stlf_verifier #(
   assign enter = c3_valid & ~flush_now;
 
   // A bypassed load passes only when its forwarding is proven: the core
-  // committed forwarded data, the predicted store is the last writer, its
-  // entry still holds its address, and that address and byte mask cover
-  // the load. A load that the core read again from the L1 after status 2
-  // follows the delayed rule. Otherwise it is re-executed.
+  // committed forwarded data, the predicted store is the last writer, and
+  // its doubleword address and byte mask cover the load. A load that the
+  // core read again from the L1 after status 2 follows the delayed rule.
+  // Otherwise it is re-executed.
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       logic         predicted;
       load_commit_t load_word;
       logic [7:0]   load_bytes;
-      logic         same_entry;
       logic         same_address;
       logic         covered;
       logic         refetch_passes;
@@ -666,10 +679,9 @@ module stlf_verifier #(
         2'd2: load_bytes = 8'b0000_1111 << load_word.offset;
         default: load_bytes = 8'b1111_1111;
       endcase
-      same_entry = check_color[slot] == c3.check_color[slot];
-      same_address = (check_hash[10*slot +: 10] == c3.hash[10*slot +: 10]) & (check_upper[35*slot +: 35] == load_word.address[44:10]);
+      same_address = check_address[45*slot +: 45] == load_word.address;
       covered = (load_bytes & ~check_mask[8*slot +: 8]) == 8'd0;
-      proven[slot] = c3.forwarded[slot] & equal[slot] & same_entry & same_address & covered;
+      proven[slot] = c3.forwarded[slot] & equal[slot] & same_address & covered;
       refetch_passes = c3.refetched[slot] & ~c3.forwarded[slot] & (last_writer[slot] <= c3.threshold[16*slot +: 16]);
       if (c3.bypass[slot]) begin
         reexec[slot] = c3.load[slot] & ~proven[slot] & ~refetch_passes;
