@@ -51,7 +51,6 @@ type
     table  : array [instr_t] of ssn_t;
     match  : array [instr_t] of ssn_t;
     address: array [instr_t] of addr_t;
-    color  : array [instr_t] of 0..1;
   end;
 
   response_t : record
@@ -106,6 +105,9 @@ var
   -- store queue entry of each store, as written at its execute
   entry_address : array [instr_t] of addr_t;
   entry_color : array [instr_t] of 0..1;
+
+  -- table of committed stores, written as each store leaves C2
+  committed_address : array [instr_t] of addr_t;
 
   -- front and L1
   drain_pointer : ssn_t;
@@ -287,7 +289,6 @@ begin
   undefine c3.table;
   undefine c3.match;
   undefine c3.address;
-  undefine c3.color;
 end;
 
 procedure clear_response();
@@ -363,6 +364,7 @@ ruleset k1 : 0..1; k2 : 0..2*ADDRESSES-1; k3 : 0..2*ADDRESSES-1 do
         undefine entry_address[j];
         undefine entry_color[j];
       end;
+      undefine committed_address[j];
       undefine group_length[j];
       undefine group_epoch[j];
     end;
@@ -477,6 +479,7 @@ ruleset send : send_t; drain_ready : boolean; reexec_ready : boolean; reexec_res
   var blocked : boolean;
   var lw : ssn_t;
   var again : boolean;
+  var predicted : instr_t;
   var yo : ssn_t;
   var take_response : boolean;
   var request_free : boolean;
@@ -732,7 +735,7 @@ ruleset send : send_t; drain_ready : boolean; reexec_ready : boolean; reexec_res
             switch pred[j]
             case BYPASS:
               -- proven forwarding, or refetched after status 2 as a delayed load
-              again := !(forwarded[j] & lw = pssn[j] & old_c3.color[j] = 0 & old_c3.address[j] = addr[j]);
+              again := !(forwarded[j] & lw = pssn[j] & old_c3.address[j] = addr[j]);
               again := again & !(refetched[j] & !forwarded[j] & lw <= pssn[j]);
             case DELAY:
               again := lw > pssn[j];
@@ -750,7 +753,7 @@ ruleset send : send_t; drain_ready : boolean; reexec_ready : boolean; reexec_res
     end;
 
     -- ------------------------------------------------------------------
-    -- C2: last-writer read and in-window compare, C1, C0
+    -- C2: last-writer read and in-window compare, committed store row, C1, C0
     -- ------------------------------------------------------------------
     clear_decide();
     if old_c2.valid & !flush_now then
@@ -758,12 +761,24 @@ ruleset send : send_t; drain_ready : boolean; reexec_ready : boolean; reexec_res
       c3.first := old_c2.first;
       c3.length := old_c2.length;
       for j : instr_t do
+        if in_group(j, old_c2.first, old_c2.length) & kind[j] = ST then
+          committed_address[j] := entry_address[j];
+        end;
+      end;
+      for j : instr_t do
         if in_group(j, old_c2.first, old_c2.length) & kind[j] = LD then
           c3.table[j] := old_table[bucket(addr[j])];
           c3.match[j] := 0;
+
+          -- a predicted store of this group comes from the row being written
           if pred[j] = BYPASS then
-            c3.address[j] := entry_address[store_with_ssn(pssn[j])];
-            c3.color[j] := entry_color[store_with_ssn(pssn[j])];
+            predicted := store_with_ssn(pssn[j]);
+            if in_group(predicted, old_c2.first, old_c2.length) then
+              c3.address[j] := entry_address[predicted];
+            else
+              assert !isundefined(committed_address[predicted]) "predicted store's row never written";
+              c3.address[j] := committed_address[predicted];
+            end;
           end;
           for k : instr_t do
             if k < j & kind[k] = ST & bucket(addr[k]) = bucket(addr[j])

@@ -38,7 +38,6 @@ type
     written : boolean;
     data    : value_t;
     address : addr_t;
-    stamp   : 0..1;
   end;
 
   record_t : record
@@ -81,6 +80,7 @@ var
   lr_tail    : lrpos_t;
   lr_head    : lrpos_t;
   sq         : array [qindex_t] of entry_t;
+  committed  : array [qindex_t] of addr_t;
   lr         : array [lrindex_t] of record_t;
 
   -- back
@@ -90,6 +90,7 @@ var
   glength    : array [instr_t] of length_t;
   gepoch     : array [instr_t] of boolean;
   rvalue     : array [instr_t] of value_t;
+  selected   : array [instr_t] of addr_t;
   response   : response_t;
   last_writer: array [bucket_t] of ssn_t;
 
@@ -277,6 +278,7 @@ begin
   undefine glength[i];
   undefine gepoch[i];
   undefine rvalue[i];
+  undefine selected[i];
 end;
 
 procedure free_entry(p : qpos_t);
@@ -382,7 +384,7 @@ ruleset k1 : 0..1; k2 : 0..2*ADDRESSES-1; k3 : 0..2*ADDRESSES-1; k4 : 0..2*ADDRE
     for q : qindex_t do
       free_entry(q);
       undefine sq[q].address;
-      undefine sq[q].stamp;
+      undefine committed[q];
     end;
     for r : lrindex_t do
       free_record(r);
@@ -492,11 +494,9 @@ ruleset i : instr_t do
     p := ssn_position(stores_before(i) + 1);
     q := p % QUEUE;
 
-    -- Address and color stay in the entry after the drain. The color is
-    -- that of the entry's position between the drain pointer and one queue
-    -- length beyond it, which is the store's own even when it was squashed.
+    -- The address stays in the entry after the drain, until the next store
+    -- in the entry executes, also when this store was squashed.
     sq[q].address := addr[i];
-    sq[q].stamp := p / QUEUE;
     if sq[q].valid then
       assert sq[q].owner = i "store execute into another store's entry";
       sq[q].written := true;
@@ -571,6 +571,7 @@ ruleset n : length_t do
     next_commit() != 0 & next_commit() + n - 1 <= INSTRS
   ==>
   var c : instr_t;
+  var p : qpos_t;
   var loads : 0..3;
   var stores : 0..3;
   var ready : boolean;
@@ -603,6 +604,9 @@ ruleset n : length_t do
             if kind[j] = ST then
               assert commit_ssn = stores_before(j) + 1 "commit SSN";
               assert commit_pos = ssn_position(commit_ssn) "commit position";
+
+              -- row kept until the store one lap younger commits
+              committed[commit_pos % QUEUE] := sq[commit_pos % QUEUE].address;
               commit_ssn := commit_ssn + 1;
               commit_pos := (commit_pos + 1) % (2 * QUEUE);
               back[j] := UNDRAINED;
@@ -610,6 +614,13 @@ ruleset n : length_t do
               assert lr[lr_position(j) % RECORDS].valid & lr[lr_position(j) % RECORDS].owner = j "commit reads another load's record";
               assert lr[lr_position(j) % RECORDS].yo = commit_ssn - 1 "record and commit disagree on the youngest older store";
               back[j] := CHECK;
+
+              -- predicted store's row, also from a store of this group
+              if lr[lr_position(j) % RECORDS].pred = BYPASS then
+                p := ssn_position(lr[lr_position(j) % RECORDS].pssn);
+                assert !isundefined(committed[p % QUEUE]) "predicted store's row never written";
+                selected[j] := committed[p % QUEUE];
+              end;
             end;
           end;
         end;
@@ -629,8 +640,6 @@ ruleset i : instr_t do
   var r : record_t;
   var lw : ssn_t;
   var again : boolean;
-  var p : qpos_t;
-  var e : entry_t;
   begin
     r := lr[lr_position(i) % RECORDS];
     assert r.valid & r.owner = i "check reads another load's record";
@@ -645,11 +654,9 @@ ruleset i : instr_t do
     switch r.pred
     case BYPASS:
       -- proven forwarding, or refetched after status 2 as a delayed load
-      p := ssn_position(r.pssn);
-      e := sq[p % QUEUE];
-      assert !isundefined(e.stamp) "predicted store's entry never written";
-      again := !(cforwarded[i] & lw = r.pssn & e.stamp = p / QUEUE & e.address = addr[i]);
+      again := !(cforwarded[i] & lw = r.pssn & selected[i] = addr[i]);
       again := again & !(crefetched[i] & !cforwarded[i] & lw <= r.pssn);
+      undefine selected[i];
     case DELAY:
       again := lw > r.pssn;
     case NONE:
