@@ -97,6 +97,8 @@ module stlf_tb;
   logic [95:0]  cm_addr;
   logic [3:0]   cm_size;
   logic [127:0] cm_value;
+  logic [1:0]   cm_forwarded;
+  logic [1:0]   cm_refetched;
   logic         cm_store;
   logic [1:0]   cm_store_order;
   logic         cm_rsp_valid;
@@ -212,6 +214,7 @@ module stlf_tb;
   localparam int GEN_STORES  = 4;
   localparam int GEN_LOADS   = 5;
   localparam int GEN_ALIAS   = 6;
+  localparam int GEN_STREAM  = 7;
 
   int k_gen;
   int k_max_slots;
@@ -241,9 +244,19 @@ module stlf_tb;
   bit k_cm_full;
   bit k_cm_exact;
   int k_cm_min_lat;
+  int k_inflight_max;
   int k_recover;
   bit k_reset_probe;
   int k_verdict_hold;
+  bit k_once;
+  bit k_fwd_hide;
+  bit k_refetch_hide;
+  bit k_ld_after_pass;
+  int k_gen_budget;
+  int k_cm_gate_seq;
+  int k_cm_gate_open;
+  int k_cm_open_seq;
+  int k_cm_open_gap;
 
   function automatic void knobs_full_rate();
     k_max_slots       = 4;
@@ -273,6 +286,7 @@ module stlf_tb;
     k_cm_full         = 1'b0;
     k_cm_exact        = 1'b0;
     k_cm_min_lat      = 0;
+    k_inflight_max    = 0;
     k_recover         = 0;
   endfunction
 
@@ -354,6 +368,14 @@ module stlf_tb;
   int        in_commit_edge[RING];
   int        in_read_edge  [RING];
   int        in_forwards   [RING];
+  int        in_flushes    [RING];
+  bit        in_once       [RING];
+  bit        in_force      [RING];
+  bit [63:0] in_force_value[RING];
+  bit        in_fwd_value  [RING];
+  bit        in_cm_fwd     [RING];
+  bit        in_l1_after_2 [RING];
+  bit        in_cm_refetch [RING];
   string     in_why        [RING];
 
   int        frontier;
@@ -398,6 +420,13 @@ module stlf_tb;
     in_commit_edge[r] = -1;
     in_read_edge[r]   = -1;
     in_forwards[r]    = 0;
+    in_flushes[r]     = 0;
+    in_once[r]        = k_once;
+    in_force[r]       = 1'b0;
+    in_fwd_value[r]   = 1'b0;
+    in_cm_fwd[r]      = 1'b0;
+    in_l1_after_2[r]  = 1'b0;
+    in_cm_refetch[r]  = 1'b0;
     in_why[r]         = "";
     in_pred_seq[r]    = -1;
     frontier++;
@@ -411,6 +440,10 @@ module stlf_tb;
     in_state[r]       = S_NEW;
     in_token[r]       = in_token[r] + 1;
     in_has_value[r]   = 1'b0;
+    in_fwd_value[r]   = 1'b0;
+    in_cm_fwd[r]      = 1'b0;
+    in_l1_after_2[r]  = 1'b0;
+    in_cm_refetch[r]  = 1'b0;
     in_exec_edge[r]   = -1;
     in_drain_edge[r]  = -1;
     in_pass_edge[r]   = -1;
@@ -563,6 +596,19 @@ module stlf_tb;
   int        squashed_at [$];
   bit [44:0] rx_done_dw [$];
   int        rx_done_edge [$];
+  int        rx_lat_force [$];
+
+  // Port history for the directed runs
+  int        log_rx_edge  [$];
+  bit [44:0] log_rx_dw    [$];
+  int        log_rsp_edge [$];
+  bit [63:0] log_rsp_data [$];
+  int        log_cm_edge  [$];
+  int        log_cm_first [$];
+  bit        log_cm_store [$];
+  bit        log_cm_epoch [$];
+  bit [44:0] drain_banned [$];
+  int        last_flush_edge;
 
   // ==========================================================================
   // Load ports: requests in flight and directed probes
@@ -627,6 +673,13 @@ module stlf_tb;
   int w_drained;
   int w_reexec;
   int w_byp;
+  int w_fwd;
+  int w_latency;
+  int w_rsp_latency;
+  int w_committed;
+  int w_rn_wait;
+  int w_cm_wait;
+  int w_cm_empty;
 
   int stat_groups;
   int stat_wide;
@@ -657,6 +710,13 @@ module stlf_tb;
     w_drained = 0;
     w_reexec  = 0;
     w_byp     = 0;
+    w_fwd     = 0;
+    w_latency = 0;
+    w_rsp_latency = 0;
+    w_committed = 0;
+    w_rn_wait = 0;
+    w_cm_wait = 0;
+    w_cm_empty = 0;
   endfunction
 
   // ==========================================================================
@@ -729,6 +789,7 @@ module stlf_tb;
     squashed_at.delete();
     rx_done_dw.delete();
     rx_done_edge.delete();
+    rx_lat_force.delete();
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < 8; i++)
         lf_valid[p][i] = 1'b0;
@@ -758,7 +819,7 @@ module stlf_tb;
         if (in_kind[r] == K_LOAD)
           lr_busy[in_lr[r]] = 1'b0;
       end
-      if (in_junk[r])
+      if (in_junk[r] || in_once[r])
         in_dead[r] = 1'b1;
       else
         unrename(s);
@@ -782,6 +843,8 @@ module stlf_tb;
   localparam bit [47:0] WL_BASE = 48'h0000_0010_0000;
   localparam bit [47:0] RO_BASE = 48'h0000_0010_0800;
   localparam bit [47:0] RP_BASE = 48'h0000_0020_0000;
+  localparam bit [47:0] ST_BASE = 48'h0000_0030_0000;
+  localparam int ST_GROUPS = 8;
 
   int wl_iter;
   int wl_dist_a;
@@ -884,6 +947,44 @@ module stlf_tb;
     wl_iter++;
   endfunction
 
+  // Distances of the two loads in each group of the stream loop
+  function automatic int st_dist(int j, int slot);
+    case (j)
+      0:       return slot == 0 ? 1 : 0;
+      1:       return slot == 0 ? 3 : 2;
+      2:       return slot == 0 ? 6 : 4;
+      3:       return slot == 0 ? 9 : 5;
+      4:       return slot == 0 ? 12 : 8;
+      5:       return slot == 0 ? 15 : 10;
+      6:       return slot == 0 ? 18 : 13;
+      default: return slot == 0 ? 21 : 16;
+    endcase
+  endfunction
+
+  function automatic bit [47:0] stream_addr(int i);
+    return ST_BASE + 48'(8 * (((i % 512) + 512) % 512));
+  endfunction
+
+  // Well-predicted loop of eight groups, a store and two loads each. Every
+  // load reads a store of the stream that covers it, at a distance fixed
+  // by its PC.
+  function automatic void gen_stream();
+    int        j;
+    bit [11:0] pc;
+    bit [2:0]  off;
+    bit [1:0]  size;
+    j    = wl_iter % ST_GROUPS;
+    pc   = 12'h500 + 12'(16 * j);
+    size = 2'(3 - j % 4);
+    off  = 3'(j % 4 == 3 ? 7 : (8 >> (j % 4)) & 7);
+    gen_path = 16'h3C3C;
+    void'(push(K_STORE, stream_addr(wl_iter), 2'd3, 1'b0, rnd64(), pc, 1'b0, 1'b0, 1'b0));
+    void'(push(K_LOAD, stream_addr(wl_iter - st_dist(j, 0)), 2'd3, 1'b0, 64'd0, pc + 12'd4, 1'b0, 1'b0, 1'b0));
+    void'(push(K_LOAD, stream_addr(wl_iter - st_dist(j, 1)) + 48'(off), size, j % 2 == 1, 64'd0, pc + 12'd8,
+               1'b1, 1'b1, 1'b0));
+    wl_iter++;
+  endfunction
+
   function automatic void gen_stores_group();
     gen_path = 16'h0F0F;
     for (int n = 0; n < 4; n++) begin
@@ -924,8 +1025,10 @@ module stlf_tb;
   endfunction
 
   function automatic bit gen_more();
-    if (frontier - oldest_needed() > RING - 1024)
+    if (frontier - oldest_needed() > RING - 1024 || k_gen_budget == 0)
       return 1'b0;
+    if (k_gen_budget > 0 && k_gen != GEN_OFF)
+      k_gen_budget--;
     case (k_gen)
       GEN_RANDOM: gen_random_group();
       GEN_WL_B:   gen_workload(1'b0);
@@ -933,6 +1036,7 @@ module stlf_tb;
       GEN_STORES: gen_stores_group();
       GEN_LOADS:  gen_loads_group();
       GEN_ALIAS:  gen_alias_group();
+      GEN_STREAM: gen_stream();
       default:    return 1'b0;
     endcase
     return 1'b1;
@@ -1063,6 +1167,8 @@ module stlf_tb;
             in_why[r] = $sformatf("ld%0d load seq %0d from store seq %0d: %s", p, s, in_pred_seq[r], why);
           in_value[r]     = data;
           in_has_value[r] = 1'b1;
+          in_fwd_value[r] = 1'b1;
+          in_l1_after_2[r] = 1'b0;
           in_state[r]     = S_DONE;
           in_forwards[r]++;
           c_forward++;
@@ -1075,6 +1181,8 @@ module stlf_tb;
         else begin
           in_value[r]     = model.l1_load(in_addr[r], in_size[r], in_sign[r]);
           in_has_value[r] = 1'b1;
+          in_fwd_value[r] = 1'b0;
+          in_l1_after_2[r] = 1'b1;
           in_read_edge[r] = e;
           in_state[r]     = S_DONE;
         end
@@ -1148,7 +1256,12 @@ module stlf_tb;
     end
     rx_done_dw.push_back(addr[47:3]);
     rx_done_edge.push_back(e);
-    t = e + k_rx_lat_min + rnd(k_rx_lat_max - k_rx_lat_min + 1);
+    log_rx_edge.push_back(e);
+    log_rx_dw.push_back(addr[47:3]);
+    if (rx_lat_force.size() > 0)
+      t = e + rx_lat_force.pop_front();
+    else
+      t = e + k_rx_lat_min + rnd(k_rx_lat_max - k_rx_lat_min + 1);
     if (rx_time.size() > 0 && rx_time[rx_time.size() - 1] > t)
       t = rx_time[rx_time.size() - 1];
     rx_time.push_back(t);
@@ -1161,23 +1274,64 @@ module stlf_tb;
   // the predicted one. The table or the compare against stores in flight
   // gives such a store's SSN or a younger one as LW.
   function automatic string reexec_reason(int seq);
-    int r;
+    int    r;
+    string why;
     r = ri(seq);
-    if (in_byp[r])
-      return "bypassed";
+    if (in_byp[r] && in_cm_fwd[r])
+      return forwarding_proven(seq, why) == 0 ? why : "";
+    if (in_byp[r] && !in_cm_refetch[r])
+      return "bypassed, committed with cm_forwarded and cm_refetched low";
     for (int s = seq - 1; s >= wrap_seq && s > seq - 600; s--) begin
       int q;
       q = ri(s);
       if (in_dead[q] || in_kind[q] != K_STORE || in_state[q] < S_RENAMED ||
           model.addr_hash(in_addr[q]) != model.addr_hash(in_addr[r]))
         continue;
-      if (in_dly[r] && in_pred_seq[r] >= 0 && in_ssn[q] > in_ssn[ri(in_pred_seq[r])])
-        return $sformatf("delayed on SSN %0d with older store seq %0d SSN %0d of the same hash", in_ssn[ri(in_pred_seq[r])], s, in_ssn[q]);
+      if ((in_dly[r] || in_byp[r]) && in_pred_seq[r] >= 0 && in_ssn[q] > in_ssn[ri(in_pred_seq[r])])
+        return $sformatf("%s on SSN %0d with older store seq %0d SSN %0d of the same hash",
+                         in_byp[r] ? "bypassed, refetched" : "delayed", in_ssn[ri(in_pred_seq[r])], s, in_ssn[q]);
       if (!in_byp[r] && !in_dly[r] && (in_drain_edge[q] < 0 || in_drain_edge[q] > in_rsp_edge[r]))
         return $sformatf("not predicted, with older store seq %0d SSN %0d of the same hash undrained at its rename", s, in_ssn[q]);
       break;
     end
     return "";
+  endfunction
+
+  // Proven forwarding of a bypassed load: 1 when every term holds. The
+  // unit checks the predicted store's address as it was at that store's
+  // commit, so a store one lap younger in its entry has no effect.
+  function automatic int forwarding_proven(int seq, output string why);
+    int r;
+    int pr;
+    r  = ri(seq);
+    why = "";
+    if (!in_cm_fwd[r]) begin
+      why = "bypassed, committed with cm_forwarded low";
+      return 0;
+    end
+    if (in_pred_seq[r] < 0) begin
+      why = "bypassed with no predicted store";
+      return 0;
+    end
+    pr = ri(in_pred_seq[r]);
+    if (in_addr[pr][47:3] != in_addr[r][47:3]) begin
+      why = $sformatf("bypassed on store seq %0d at another doubleword, %h", in_pred_seq[r], in_addr[pr]);
+      return 0;
+    end
+    if ((model.byte_mask(in_addr[r][2:0], in_size[r]) & ~model.byte_mask(in_addr[pr][2:0], in_size[pr])) != 8'd0) begin
+      why = $sformatf("bypassed on store seq %0d, whose bytes do not cover the load", in_pred_seq[r]);
+      return 0;
+    end
+    for (int s = seq - 1; s > in_pred_seq[r]; s--) begin
+      int q;
+      q = ri(s);
+      if (!in_dead[q] && in_kind[q] == K_STORE && in_state[q] >= S_RENAMED &&
+          model.addr_hash(in_addr[q]) == model.addr_hash(in_addr[r])) begin
+        why = $sformatf("bypassed, with store seq %0d of the same hash after the predicted store", s);
+        return 0;
+      end
+    end
+    return 1;
   endfunction
 
   // A bypassed load takes one re-execution of its doubleword after its commit
@@ -1197,6 +1351,9 @@ module stlf_tb;
     string why;
     int    s;
     int    r;
+    foreach (drain_banned[i])
+      if (drain_banned[i] == l1_drain_addr[47:3])
+        fail($sformatf("drain of %h, the address of a store from a group that was dropped", l1_drain_addr));
     s = model.drain_take(l1_drain_addr, l1_drain_data, l1_drain_mask, why);
     if (s < 0) begin
       fail(why);
@@ -1240,6 +1397,8 @@ module stlf_tb;
     l1_reexec_rsp_valid = rx_offer;
     l1_reexec_rsp_data  = rx_offer ? rx_data[0] : 64'd0;
     if (rx_offer && l1_reexec_rsp_ready === 1'b1) begin
+      log_rsp_edge.push_back(e);
+      log_rsp_data.push_back(rx_data[0]);
       void'(rx_time.pop_front());
       void'(rx_data.pop_front());
       rx_offer = 1'b0;
@@ -1567,6 +1726,9 @@ module stlf_tb;
     // flush
     c_flush++;
     stat_flush_wrong++;
+    last_flush_edge = e;
+    in_flushes[ri(fseq)]++;
+    in_force[ri(fseq)] = 1'b0;
     for (int k = 0; k < vq_n[v]; k++)
       if (vq_seq[v][k] >= fseq && in_kind[ri(vq_seq[v][k])] == K_LOAD)
         c_ver_hi++;
@@ -1638,6 +1800,8 @@ module stlf_tb;
       end
       in_value[r]     = model.l1_load(in_addr[r], in_size[r], in_sign[r]);
       in_has_value[r] = 1'b1;
+      in_fwd_value[r] = 1'b0;
+      in_l1_after_2[r] = 1'b0;
       in_read_edge[r] = e;
       in_state[r]     = S_DONE;
       read_seq.delete(i);
@@ -1757,6 +1921,8 @@ module stlf_tb;
     if (wp_active && rn_cursor >= wp_end)
       return 1'b0;
     if (rec_offer)
+      return 1'b0;
+    if (k_inflight_max > 0 && rn_cursor - cm_cursor >= k_inflight_max)
       return 1'b0;
     s  = rn_cursor;
     n  = 0;
@@ -1987,7 +2153,9 @@ module stlf_tb;
           continue;
         end
         go = e >= in_ready_at[r];
-        if (go && k_ld_wait_store && in_pred_seq[r] >= 0) begin
+        if (go && k_ld_after_pass && in_pred_seq[r] >= 0)
+          go = in_pass_edge[ri(in_pred_seq[r])] >= 0;
+        else if (go && k_ld_wait_store && in_pred_seq[r] >= 0) begin
           pr = ri(in_pred_seq[r]);
           go = (in_exec_edge[pr] >= 0 && in_exec_edge[pr] <= e - 2) || in_pass_edge[pr] >= 0 ||
                e - in_wait_from[r] > 60;
@@ -2025,6 +2193,11 @@ module stlf_tb;
   // Commit
   // ==========================================================================
 
+  // A directed run can make the core commit a chosen wrong value
+  function automatic bit [63:0] committed_value(int r);
+    return in_force[r] ? in_force_value[r] : in_value[r];
+  endfunction
+
   function automatic void commit_accept(int e);
     int       v;
     bit       flush;
@@ -2046,14 +2219,21 @@ module stlf_tb;
       int r;
       s = cm_offer_seq[k];
       r = ri(s);
+      if (s == k_cm_open_seq)
+        k_cm_gate_open = e + k_cm_open_gap;
       in_state[r]       = S_COMMITTED;
       in_commit_edge[r] = e;
       if (in_kind[r] == K_LOAD) begin
         bit [63:0] arch;
         c_cm_loads++;
+        w_latency += e - in_accept[r];
+        w_rsp_latency += in_rsp_edge[r] - in_accept[r];
+        w_committed++;
+        if (in_cm_fwd[r])
+          w_fwd++;
         arch = model.arch_load(in_addr[r], in_size[r], in_sign[r]);
         lr_busy[in_lr[r]] = 1'b0;
-        if (!flush && !model.same_value(in_value[r], arch, in_size[r])) begin
+        if (!flush && !model.same_value(committed_value(r), arch, in_size[r])) begin
           flush = 1'b1;
           fseq  = s;
           flr   = in_lr[r];
@@ -2092,6 +2272,8 @@ module stlf_tb;
     ns = 0;
     ended   = 1'b0;
     blocked = 1'b0;
+    if (k_cm_gate_seq >= 0 && next_live(cm_cursor) >= k_cm_gate_seq && (k_cm_gate_open < 0 || e < k_cm_gate_open))
+      return 1'b0;
     while (n < 3 && s < rn_cursor) begin
       int r;
       r = ri(s);
@@ -2155,6 +2337,8 @@ module stlf_tb;
     cm_addr        = 96'd0;
     cm_size        = 4'd0;
     cm_value       = 128'd0;
+    cm_forwarded   = 2'd0;
+    cm_refetched   = 2'd0;
     cm_store       = 1'b0;
     cm_store_order = 2'd0;
     begin
@@ -2168,7 +2352,14 @@ module stlf_tb;
           cm_lr_index[8*l +: 8] = in_lr[r];
           cm_addr[48*l +: 48]   = in_addr[r];
           cm_size[2*l +: 2]     = in_size[r];
-          cm_value[64*l +: 64]  = in_value[r];
+          cm_value[64*l +: 64]  = committed_value(r);
+
+          // set only for a value that a status 0 result or an L1 read after
+          // status 2 gave, and never for a chosen one
+          in_cm_fwd[r]     = in_fwd_value[r] && !in_force[r] && !k_fwd_hide;
+          in_cm_refetch[r] = in_l1_after_2[r] && !in_force[r] && !k_refetch_hide;
+          cm_forwarded[l]  = in_cm_fwd[r];
+          cm_refetched[l]  = in_cm_refetch[r];
           l++;
         end
         else begin
@@ -2190,8 +2381,13 @@ module stlf_tb;
         return;
     end
     cm_valid = 1'b1;
-    if (cm_ready === 1'b1)
+    if (cm_ready === 1'b1) begin
+      log_cm_edge.push_back(e);
+      log_cm_first.push_back(cm_offer_seq[0]);
+      log_cm_store.push_back(cm_store);
+      log_cm_epoch.push_back(cm_epoch);
       commit_accept(e);
+    end
   endfunction
 
   // ==========================================================================
@@ -2276,6 +2472,16 @@ module stlf_tb;
 
   always @(negedge clk)
     engine_step();
+
+  // waits on the rename and commit ports
+  always @(posedge clk) begin
+    if (rn_valid === 1'b1 && rn_ready !== 1'b1)
+      w_rn_wait++;
+    if (cm_valid === 1'b1 && cm_ready !== 1'b1)
+      w_cm_wait++;
+    if (cm_valid !== 1'b1)
+      w_cm_empty++;
+  end
 
   // ==========================================================================
   // APB master
@@ -2534,28 +2740,47 @@ module stlf_tb;
   // Test: sustained workload
   // ==========================================================================
 
-  task automatic report_window(input string prefix);
-    int  span;
-    real pred;
-    real ver;
-    real drained;
-    real share;
-    span    = now_edge - w_start;
-    pred    = real'(w_pred) / real'(span);
-    ver     = real'(w_ver) / real'(span);
-    drained = real'(w_drained) / real'(span);
+  // One measured window, with FIGURE lines when figure is set.
+  // TRAININGS_DROPPED is read just before and just after the window.
+  task automatic workload_window(input string prefix, input bit figure, input int span);
+    bit [31:0] dropped_start;
+    bit [31:0] dropped_end;
+    int        cycles_done;
+    real       pred;
+    real       ver;
+    real       drained;
+    real       share;
+    real       latency;
+    real       rsp_latency;
+    string     tag;
+    int        flushes;
+    reg_read(R_DROPPED, dropped_start);
+    flushes = c_flush;
+    window_start();
+    run_for(span);
+    cycles_done = now_edge - w_start;
+    pred    = real'(w_pred) / real'(cycles_done);
+    ver     = real'(w_ver) / real'(cycles_done);
+    drained = real'(w_drained) / real'(cycles_done);
     share   = w_ver > 0 ? real'(w_reexec) / real'(w_ver) : 0.0;
-    note($sformatf("%swindow of %0d cycles: %0d loads renamed, %0d predicted (%0d bypassed), %0d verified, %0d re-executed, %0d stores drained",
-                   prefix, span, w_loads, w_pred, w_byp, w_ver, w_reexec, w_drained));
-    $display("FIGURE %spredict_rate %0.4f", prefix, pred);
-    $display("FIGURE %sverify_rate %0.4f", prefix, ver);
-    $display("FIGURE %sstore_rate %0.4f", prefix, drained);
-    $display("FIGURE %sreexec_share %0.4f", prefix, share);
+    latency = w_committed > 0 ? real'(w_latency) / real'(w_committed) : 0.0;
+    rsp_latency = w_committed > 0 ? real'(w_rsp_latency) / real'(w_committed) : 0.0;
+    note($sformatf("%swindow of %0d cycles: %0d loads renamed, %0d predicted (%0d bypassed), %0d verified, %0d committed with cm_forwarded, %0d re-executed, %0d stores drained, %0d flushes",
+                   prefix, cycles_done, w_loads, w_pred, w_byp, w_ver, w_fwd, w_reexec, w_drained, c_flush - flushes));
+    note($sformatf("%swindow: a load commits %0.1f cycles after its rename transfer on average (response after %0.1f), rename waited %0d cycles, commit waited %0d cycles and had no group %0d cycles",
+                   prefix, latency, rsp_latency, w_rn_wait, w_cm_wait, w_cm_empty));
+    reg_read(R_DROPPED, dropped_end);
+    tag = figure ? "FIGURE " : "";
+    $display("%s%spredict_rate %0.4f", tag, prefix, pred);
+    $display("%s%sverify_rate %0.4f", tag, prefix, ver);
+    $display("%s%sstore_rate %0.4f", tag, prefix, drained);
+    $display("%s%sreexec_share %0.4f", tag, prefix, share);
+    $display("%strainings_dropped %0d", prefix, dropped_end - dropped_start);
   endtask
 
   task automatic test_workload();
     int start;
-    note("workload: warm-up with delayed loads, then two steady windows");
+    note("workload: warm-up with delayed loads, then three steady windows");
     knobs_full_rate();
     wl_dist_a = 12;
     wl_dist_b = 13;
@@ -2576,23 +2801,33 @@ module stlf_tb;
     end
     note($sformatf("workload: trained after %0d cycles, %0d loads predicted so far", now_edge - start, c_pred));
 
-    // window B: bypassing off, every load predicted and delayed, load
-    // ports idle; for comparison only
+    // The core commits an instruction no earlier than 24 cycles after its
+    // rename response, about 28 cycles after its rename transfer.
     k_np_conservative = 1'b0;
     k_cm_min_lat = 24;
-    run_for(1500);
-    window_start();
-    run_for(4000);
-    report_window("delayed_");
 
-    // window A: bypassing on, one load bypassed on a load port and one not
-    // predicted in every group; the stated figures of the workload
+    // bypassing off, every load predicted and delayed, load ports idle
+    run_for(1500);
+    workload_window("delayed_", 1'b1, 4000);
+
+    // bypassing on, one load bypassed and one not predicted in every group
     set_control(32'h3);
     k_gen = GEN_WL_A;
     run_for(1500);
-    window_start();
-    run_for(3000);
-    report_window("");
+    workload_window("mixed_", 1'b0, 3000);
+
+    // Bypassing on, both loads of every group bypassed from a store that
+    // covers them, the stated figures of the unit. The core holds at most
+    // 90 instructions (30 groups) between rename and commit, so a delay in
+    // training leaves no lasting backlog, and it starts from an empty
+    // pipeline.
+    stop_traffic("workload mixed window");
+    k_inflight_max = 90;
+    k_cm_full = 1'b0;
+    wl_iter = 0;
+    k_gen = GEN_STREAM;
+    run_for(2000);
+    workload_window("", 1'b1, 4000);
     stop_traffic("workload");
     check_counters("workload");
   endtask
@@ -3603,6 +3838,745 @@ module stlf_tb;
   endtask
 
   // ==========================================================================
+  // Test: flush with younger groups in C0 to C3 and one of the old epoch
+  // ==========================================================================
+
+  function automatic bit [47:0] young_addr(int trial, int g);
+    return 48'h0000_0050_0000 + 48'(8 * (32 * trial + g));
+  endfunction
+
+  function automatic int log_cm_at(int e);
+    for (int i = 0; i < log_cm_edge.size(); i++)
+      if (log_cm_edge[i] == e)
+        return i;
+    return -1;
+  endfunction
+
+  // A stale load A behind its own store is re-executed and flushes, while
+  // the younger groups, each with a store, come in one a cycle from gap
+  // cycles after A's commit on.
+  task automatic flush_epoch_trial(input int trial, input int gap, input int latency, output bit hit);
+    int        a_store;
+    int        a_load;
+    int        first_young;
+    int        flushes;
+    int        start;
+    int        response;
+    int        decided;
+    int        seen;
+    int        stage_groups;
+    bit [6:0]  restored;
+    bit        old_epoch;
+    string     edges;
+    hit = 1'b0;
+    gen_path = 16'hE0E0;
+    a_store = put(K_STORE, 48'h0000_0060_0000 + 48'(8 * trial), 2'd3, rnd64(), 12'hC00, 1'b0, 1'b0);
+    a_load  = put(K_LOAD, 48'h0000_0060_0000 + 48'(8 * trial), 2'd3, 64'd0, 12'hC04, 1'b1, 1'b1);
+
+    // younger groups are dropped for good by the flush
+    k_once = 1'b1;
+    first_young = frontier;
+    for (int g = 0; g < 24; g++) begin
+      void'(put(K_STORE, young_addr(trial, g), 2'd3, rnd64(), 12'hC10, 1'b0, 1'b0));
+      void'(put(K_LOAD, ro_addr(g), 2'd3, 64'd0, 12'hC14, g % 2 == 1, 1'b1));
+      drain_banned.push_back(young_addr(trial, g) >> 3);
+    end
+    k_once = 1'b0;
+    k_cm_gate_seq  = first_young;
+    k_cm_gate_open = -1;
+    k_cm_open_seq  = a_load;
+    k_cm_open_gap  = gap;
+    rx_lat_force.push_back(latency);
+    log_rsp_edge.delete();
+    log_rsp_data.delete();
+    log_cm_edge.delete();
+    log_cm_first.delete();
+    log_cm_store.delete();
+    log_cm_epoch.delete();
+    old_epoch = core_epoch;
+    flushes = c_flush;
+    start = now_edge;
+    while (c_flush == flushes && now_edge - start < 2000 && stop_edge == 0)
+      @(negedge clk);
+    k_cm_gate_seq = -1;
+    k_cm_open_seq = -1;
+    if (c_flush == flushes) begin
+      fail($sformatf("flush_epoch trial %0d: load seq %0d was not flushed", trial, a_load));
+      return;
+    end
+    restored = in_tail_pos[ri(a_load)];
+
+    // the dropped stores' entries are free once the tails are restored
+    begin
+      int probes;
+      probes = 0;
+      for (int i = log_cm_edge.size() - 1; i >= 0 && probes < 8; i--)
+        if (log_cm_store[i] && log_cm_first[i] >= first_young) begin
+          probe(now_edge + 2 + probes, 0, in_pos[ri(log_cm_first[i])], 3'd0, 2'd3, 1'b0, 3'b100);
+          probes++;
+        end
+    end
+
+    // the drain pointer stays at the restored tail while no new store is renamed
+    for (int c = 0; c < 30; c++) begin
+      @(negedge clk);
+      if ({st_drain_color, st_drain_index} !== restored) begin
+        fail($sformatf("flush_epoch trial %0d: drain pointer %h after the flush, restored tail %h",
+                       trial, {st_drain_color, st_drain_index}, restored));
+        break;
+      end
+    end
+    wait_quiet(3000, "flush_epoch");
+
+    // edges: the re-execution response of A at r, the flush decided at r + 2
+    response = log_rsp_edge.size() > 0 ? log_rsp_edge[0] : -1;
+    decided = response + 2;
+    seen = last_flush_edge;
+    stage_groups = 0;
+    edges = "";
+    for (int e = decided - 4; e <= decided + 2; e++) begin
+      int i;
+      i = log_cm_at(e);
+      if (i < 0)
+        edges = {edges, $sformatf(" %0d:-", e - decided)};
+      else begin
+        edges = {edges, $sformatf(" %0d:%s%0d", e - decided, log_cm_store[i] ? "S" : "", log_cm_epoch[i])};
+        if (log_cm_first[i] < first_young)
+          fail($sformatf("flush_epoch trial %0d: group at edge %0d is not younger than the flushed load", trial, e));
+        if (e < decided)
+          stage_groups++;
+      end
+    end
+    begin
+      int i;
+      i = log_cm_at(decided + 1);
+      hit = i >= 0 && log_cm_store[i] && log_cm_epoch[i] == old_epoch && stage_groups == 4;
+    end
+    note($sformatf("flush_epoch trial %0d (gap %0d, L1 latency %0d): response at %0d, flush decided at %0d, verdict taken at %0d; groups accepted (edge from the flush: store, epoch):%s",
+                   trial, gap, latency, response, decided, seen, edges));
+    if (hit)
+      note($sformatf("flush_epoch trial %0d: a group with a store and the old epoch accepted in the cycle after the flush, four groups in C0 to C3", trial));
+    else
+      note($sformatf("flush_epoch trial %0d: case not reached", trial));
+    if (seen < decided + 2)
+      fail($sformatf("flush_epoch trial %0d: flush verdict taken at edge %0d, before the flush can be seen (%0d)",
+                     trial, seen, decided + 2));
+    drain_banned.delete();
+  endtask
+
+  task automatic test_flush_epoch();
+    int hits;
+    bit hit;
+    int lat [6];
+    int gap [6];
+    note("flush_epoch: a flush with younger groups in C0 to C3 and a group of the old epoch accepted after it");
+    knobs_full_rate();
+    set_control(32'h0);
+    lat = '{5, 5, 5, 5, 1, 1};
+    gap = '{4, 7, 9, 12, 3, 6};
+    hits = 0;
+    for (int trial = 0; trial < 6 && stop_edge == 0; trial++) begin
+      flush_epoch_trial(trial, gap[trial], lat[trial], hit);
+      hits += hit;
+    end
+    if (hits == 0)
+      fail("flush_epoch: no trial had a group with a store accepted with the old epoch in the cycle after the flush");
+    note($sformatf("flush_epoch: %0d of 6 trials reached the case", hits));
+
+    // traffic after the flushes
+    set_control(32'h3);
+    knobs_random(0);
+    random_body(8);
+    k_gen = GEN_RANDOM;
+    run_for(3000);
+    stop_traffic("flush_epoch");
+    check_counters("flush_epoch");
+  endtask
+
+  // ==========================================================================
+  // Test: re-execution responses discarded after a flush
+  // ==========================================================================
+
+  // Loads A and B of one group are re-executed, A hits and B misses. A
+  // flushes while B's read is outstanding, and C, re-executed before B's
+  // data returns, committed exactly that data.
+  task automatic reexec_discard_trial(input int trial, input int miss);
+    bit [47:0] a;
+    bit [47:0] b;
+    bit [47:0] c;
+    int        sa;
+    int        sb;
+    int        sc;
+    int        la;
+    int        lb;
+    int        lc;
+    int        b_request;
+    int        b_response;
+    int        c_request;
+    a = 48'h0000_0070_0000 + 48'(64 * trial);
+    b = a + 48'h8;
+    c = a + 48'h10;
+    gen_path = 16'hD0D0;
+    sa = put(K_STORE, a, 2'd3, rnd64(), 12'hD00, 1'b0, 1'b1);
+    sb = put(K_STORE, b, 2'd3, rnd64(), 12'hD04, 1'b0, 1'b1);
+    la = put(K_LOAD, a, 2'd3, 64'd0, 12'hD08, 1'b0, 1'b0);
+    lb = put(K_LOAD, b, 2'd3, 64'd0, 12'hD0C, 1'b1, 1'b1);
+    sc = put(K_STORE, c, 2'd3, rnd64(), 12'hD10, 1'b0, 1'b1);
+    lc = put(K_LOAD, c, 2'd3, 64'd0, 12'hD14, 1'b1, 1'b1);
+
+    // B's read returns SB's doubleword, which C commits
+    in_force[ri(lc)]       = 1'b1;
+    in_force_value[ri(lc)] = in_data[ri(sb)];
+    rx_lat_force.push_back(5);
+    rx_lat_force.push_back(miss);
+    log_rx_edge.delete();
+    log_rx_dw.delete();
+    log_rsp_edge.delete();
+    log_rsp_data.delete();
+    wait_quiet(3000, "reexec_discard");
+
+    b_request = -1;
+    c_request = -1;
+    foreach (log_rx_edge[i]) begin
+      if (log_rx_dw[i] == b[47:3] && b_request < 0)
+        b_request = i;
+      if (log_rx_dw[i] == c[47:3] && b_request >= 0 && c_request < 0)
+        c_request = i;
+    end
+    b_response = b_request >= 0 && b_request < log_rsp_edge.size() ? log_rsp_edge[b_request] : -1;
+    note($sformatf("reexec_discard trial %0d: re-executions at %s; responses at %s",
+                   trial, edge_list(log_rx_edge), edge_list(log_rsp_edge)));
+    if (in_flushes[ri(la)] == 0)
+      fail($sformatf("reexec_discard trial %0d: stale load A (seq %0d) was not flushed", trial, la));
+    if (b_request < 0 || b_request == 0 || log_rx_dw[b_request - 1] != a[47:3] ||
+        log_rx_edge[b_request] != log_rx_edge[b_request - 1] + 1)
+      fail($sformatf("reexec_discard trial %0d: A and B were not re-executed in consecutive cycles", trial));
+    if (c_request < 0 || log_rx_edge[c_request] >= b_response)
+      fail($sformatf("reexec_discard trial %0d: C was not re-executed before B's data returned at edge %0d", trial, b_response));
+    else
+      note($sformatf("reexec_discard trial %0d: B read at %0d and answered at %0d, C read at %0d and answered at %0d",
+                     trial, log_rx_edge[b_request], b_response, log_rx_edge[c_request],
+                     c_request < log_rsp_edge.size() ? log_rsp_edge[c_request] : -1));
+    if (in_flushes[ri(lc)] == 0)
+      fail($sformatf("reexec_discard trial %0d: load C (seq %0d) with B's data as its value was not flushed", trial, lc));
+  endtask
+
+  function automatic string edge_list(int edges [$]);
+    string text;
+    text = "";
+    foreach (edges[i])
+      text = {text, i == 0 ? "" : " ", $sformatf("%0d", edges[i])};
+    return text;
+  endfunction
+
+  task automatic test_reexec_discard();
+    note("reexec_discard: a flush with a missing re-execution in flight, and a later load re-executed before its data returns");
+    knobs_full_rate();
+    set_control(32'h0);
+    reexec_discard_trial(0, 40);
+    reexec_discard_trial(1, 48);
+    reexec_discard_trial(2, 60);
+
+    // suspect loads with right values, on a slow L1 that answers in order
+    k_rx_lat_min = 2;
+    k_rx_lat_max = 40;
+    k_gen = GEN_ALIAS;
+    run_for(600);
+    stop_traffic("reexec_discard aliases");
+
+    // random traffic with misses and flushes
+    set_control(32'h3);
+    knobs_random(1);
+    k_rx_lat_max = k_rx_lat_min + 40;
+    random_body(6);
+    k_gen = GEN_RANDOM;
+    run_for(4000);
+    stop_traffic("reexec_discard");
+    check_counters("reexec_discard");
+  endtask
+
+  // ==========================================================================
+  // Test: recovery across the SSN wrap to a checkpoint at SSN tail 65,533
+  // ==========================================================================
+
+  task automatic test_wrap_recovery();
+    int start;
+    int wraps;
+    int dropped;
+    int x;
+    int l;
+    int x2;
+    int l2;
+    note("wrap_recovery: checkpoint at SSN tail 65,533, a group of three stores wraps, recovery to the checkpoint");
+    knobs_full_rate();
+
+    // 65,532 stores in groups of four leave the SSN tail at 65,533
+    k_gen_budget = 16383;
+    k_gen = GEN_STORES;
+    start = now_edge;
+    while (k_gen_budget > 0 && now_edge - start < 80000 && stop_edge == 0)
+      @(negedge clk);
+    while (!(rn_cursor >= frontier && !rn_offer && pend_head == pend_tail) && now_edge - start < 80000)
+      @(negedge clk);
+    k_gen = GEN_OFF;
+    k_gen_budget = -1;
+    note($sformatf("wrap_recovery: %0d stores renamed in %0d cycles, checkpoint SSN tail %0d", gen_count,
+                   now_edge - start, ck_ssn));
+    if (ck_ssn != 65533 || !ck_valid) begin
+      fail($sformatf("wrap_recovery: checkpoint SSN tail %0d, expected 65533", ck_ssn));
+      return;
+    end
+
+    // wrong path: the wrapping group of three stores, then groups renamed after the wrap
+    wraps = ssn_wraps;
+    dropped = c_recoveries_dropped;
+    wp_last_good = ck_last;
+    wp_sq  = ck_sq;
+    wp_lr  = ck_lr;
+    wp_ssn = ck_ssn;
+    wp_wait = 0;
+    gen_path = 16'hBAD4;
+    for (int k = 0; k < 3; k++)
+      void'(push(K_STORE, pool_addr(40 + k), 2'd3, 1'b0, rnd64(), 12'h7E0, k == 2, 1'b0, 1'b1));
+    for (int g = 0; g < 4; g++) begin
+      void'(push(K_LOAD, pool_addr(44), 2'd3, 1'b0, 64'd0, 12'h7E4, 1'b0, 1'b0, 1'b1));
+      void'(push(K_STORE, pool_addr(45 + g), 2'd3, 1'b0, rnd64(), 12'h7E8, 1'b1, 1'b0, 1'b1));
+    end
+    wp_end = frontier;
+    rec_force_edge = 32'h7FFF_FFFF;
+    rec_edge = -1;
+    wp_active = 1'b1;
+    start = now_edge;
+    while (!(ssn_wraps > wraps && rn_cursor >= wp_end && pend_head == pend_tail) && now_edge - start < 3000)
+      @(negedge clk);
+    if (ssn_wraps == wraps) begin
+      fail("wrap_recovery: the group of three stores did not wrap the SSN");
+      return;
+    end
+    note($sformatf("wrap_recovery: wrap and four more groups renamed %0d cycles after the wrapping group was offered, SSN tail %0d",
+                   now_edge - start, m_ssn_tail));
+
+    // recovery to the checkpoint taken before the wrap, in the current epoch
+    rec_force_edge = now_edge + 3;
+    start = now_edge;
+    while (wp_active && now_edge - start < 500)
+      @(negedge clk);
+    rec_force_edge = 0;
+    if (wp_active || rec_edge < 0 || c_recoveries_dropped != dropped) begin
+      fail("wrap_recovery: recovery to the checkpoint before the wrap was not accepted");
+      return;
+    end
+    note($sformatf("wrap_recovery: recovery to SSN tail %0d accepted at %0d, SSN tail expected %0d", wp_ssn, rec_edge, m_ssn_tail));
+
+    // store X and a load of its address that reads the L1 before X drains
+    k_cm_min_lat = 12;
+    gen_path = 16'hD1D1;
+    x  = put(K_STORE, pool_addr(60), 2'd3, rnd64(), 12'hE00, 1'b0, 1'b1);
+    l  = put(K_LOAD, pool_addr(60), 2'd3, 64'd0, 12'hE04, 1'b1, 1'b1);
+    x2 = put(K_STORE, pool_addr(61) + 48'd4, 2'd2, rnd64(), 12'hE08, 1'b0, 1'b0);
+    l2 = put(K_LOAD, pool_addr(61), 2'd3, 64'd0, 12'hE0C, 1'b1, 1'b1);
+    wait_quiet(3000, "wrap_recovery loads");
+    k_cm_min_lat = 0;
+    note($sformatf("wrap_recovery: store X SSN %0d drained at %0d, its load flushed %0d times and renamed %0d times; narrow store SSN %0d, its load flushed %0d times",
+                   in_ssn[ri(x)], in_drain_edge[ri(x)], in_flushes[ri(l)], in_renames[ri(l)],
+                   in_ssn[ri(x2)], in_flushes[ri(l2)]));
+    if (in_ssn[ri(x)] != 1)
+      fail($sformatf("wrap_recovery: store X renamed with SSN %0d, expected 1", in_ssn[ri(x)]));
+    if (in_flushes[ri(l)] == 0)
+      fail("wrap_recovery: the load of X's address with a stale value was not flushed");
+    if (in_flushes[ri(l2)] == 0)
+      fail("wrap_recovery: the load under the narrow store with a stale value was not flushed");
+
+    // traffic after the wrap
+    knobs_random(0);
+    random_body(8);
+    k_gen = GEN_RANDOM;
+    run_for(3000);
+    stop_traffic("wrap_recovery");
+    check_counters("wrap_recovery");
+  endtask
+
+  // ==========================================================================
+  // Test: proven forwarding passes without re-execution
+  // ==========================================================================
+
+  function automatic int reexecs_of(bit [47:0] addr);
+    int n;
+    n = 0;
+    foreach (log_rx_dw[i])
+      if (log_rx_dw[i] == addr[47:3])
+        n++;
+    return n;
+  endfunction
+
+  // One occurrence of a pattern: the predicted store P at p, an optional
+  // store Q between P and the load, the load L at l. Returns L's seq.
+  function automatic int bypass_shape(bit [47:0] p, bit [1:0] p_size, bit use_q, bit [47:0] q, bit [47:0] l,
+                                      bit [1:0] l_size, bit [11:0] pc);
+    int load;
+    gen_path = 16'hF0F0 ^ 16'(pc);
+    void'(put(K_STORE, p, p_size, rnd64(), pc, 1'b0, 1'b1));
+    if (use_q)
+      void'(put(K_STORE, q, 2'd3, rnd64(), pc + 12'd4, 1'b0, 1'b0));
+    load = put(K_LOAD, l, l_size, 64'd0, pc + 12'd8, 1'b1, 1'b1);
+    log_rx_edge.delete();
+    log_rx_dw.delete();
+    return load;
+  endfunction
+
+  // Two occurrences train a new entry up to the bypass threshold
+  task automatic bypass_train(input bit [47:0] p, input bit [1:0] p_size, input bit use_q, input bit [47:0] q,
+                              input bit [47:0] l, input bit [1:0] l_size, input bit [11:0] pc, input string name);
+    int load;
+    k_np_conservative = 1'b1;
+    for (int occ = 0; occ < 2 && stop_edge == 0; occ++) begin
+      load = bypass_shape(p, p_size, use_q, q, l, l_size, pc);
+      wait_quiet(2000, name);
+    end
+    k_np_conservative = 1'b0;
+  endtask
+
+  task automatic bypass_expect(input int load, input string name, input bit reexec, input bit flush);
+    int r;
+    int count;
+    r = ri(load);
+    count = reexecs_of(in_addr[r]);
+    note($sformatf("proven_bypass %s: load seq %0d bypass %0d forwarded %0d, %0d re-executions of %h, %0d flushes",
+                   name, load, in_first_byp[r], in_forwards[r], count, in_addr[r], in_flushes[r]));
+    if (!in_first_byp[r])
+      fail($sformatf("proven_bypass %s: load seq %0d was not bypassed", name, load));
+    if (reexec && count == 0)
+      fail($sformatf("proven_bypass %s: load seq %0d was not re-executed", name, load));
+    if (!reexec && count != 0)
+      fail($sformatf("proven_bypass %s: load seq %0d was re-executed %0d times, its forwarding is proven", name, load, count));
+    if (flush && in_flushes[r] == 0)
+      fail($sformatf("proven_bypass %s: load seq %0d was not flushed", name, load));
+    if (!flush && in_flushes[r] != 0)
+      fail($sformatf("proven_bypass %s: load seq %0d was flushed", name, load));
+  endtask
+
+  task automatic bypass_window(input string name, input int span, output real groups, output int reexecs);
+    window_start();
+    run_for(span);
+    groups  = now_edge > w_start ? real'(w_drained) / real'(now_edge - w_start) : 0.0;
+    reexecs = w_reexec;
+    note($sformatf("proven_bypass %s: %0d cycles, %0d loads renamed, %0d bypassed, %0d verified, %0d re-executed, %0d stores drained, %0.3f groups a cycle",
+                   name, now_edge - w_start, w_loads, w_byp, w_ver, w_reexec, w_drained, groups));
+  endtask
+
+  // The store N one lap after the predicted store P executes at edge c +
+  // offset, where c is the edge of the load's commit transfer
+  task automatic entry_edge_trial(input bit [47:0] a, input int offset);
+    int p;
+    int n;
+    int load;
+    int commit;
+    int start;
+    gen_path = 16'hF0F0 ^ 16'h0F20;
+    p = put(K_STORE, a, 2'd3, rnd64(), 12'hF20, 1'b0, 1'b1);
+    load = put(K_LOAD, a, 2'd3, 64'd0, 12'hF28, 1'b1, 1'b1);
+    k_cm_gate_seq  = load;
+    k_cm_gate_open = -1;
+    start = now_edge;
+    while (!(in_exec_edge[ri(p)] >= 0 && in_has_value[ri(load)]) && now_edge - start < 500)
+      @(negedge clk);
+    k_st_hold = 1'b1;
+    store_run(sq_n - 1);
+    n = put(K_STORE, a, 2'd3, rnd64(), 12'hF24, 1'b1, 1'b1);
+    log_rx_edge.delete();
+    log_rx_dw.delete();
+    while (in_state[ri(n)] < S_RENAMED && now_edge - start < 3000 && stop_edge == 0)
+      @(negedge clk);
+    commit = now_edge + 4;
+    k_cm_gate_open = commit;
+    st_force_seq   = n;
+    st_force_edge  = commit + offset;
+    while (now_edge < commit + offset + 2)
+      @(negedge clk);
+    k_st_hold = 1'b0;
+    wait_quiet(3000, "(iv) edge");
+    k_cm_gate_seq = -1;
+    note($sformatf("proven_bypass (iv) edge: predicted store at %h drained at %0d, store at %h executed at %0d, load committed at %0d",
+                   in_pos[ri(p)], in_drain_edge[ri(p)], in_pos[ri(n)], in_exec_edge[ri(n)], in_commit_edge[ri(load)]));
+    if (in_commit_edge[ri(load)] != commit || in_exec_edge[ri(n)] != commit + offset ||
+        in_pos[ri(n)] != {~in_pos[ri(p)][6], in_pos[ri(p)][5:0]})
+      fail($sformatf("proven_bypass (iv) edge: stimulus missed, load committed at %0d and store executed at %0d, wanted %0d and %0d",
+                     in_commit_edge[ri(load)], in_exec_edge[ri(n)], commit, commit + offset));
+    else if (offset <= 0)
+      bypass_expect(load, "(iv) entry taken at the commit edge", 1'b0, 1'b0);
+    else
+      bypass_expect(load, "(iv) entry taken one edge after the commit", 1'b0, 1'b0);
+  endtask
+
+  // Stores S1 and S2 to one address and a load bypassed on S1. The load
+  // takes S1's value from the L1 after status 2 and commits before S2
+  // drains, so the last writer is S2 and the load must flush. S2 commits
+  // in the load's group, or with apart set in a group of its own with its
+  // drain held.
+  task automatic refetch_trial(input bit [47:0] a, input bit [11:0] pc, input bit apart, input string name);
+    int s1;
+    int s2;
+    int load;
+    int start;
+    int commit;
+    bit refetched;
+    bit forwarded;
+    bit [63:0] value;
+    int drained;
+    gen_path = 16'hF0F0 ^ 16'(pc);
+    s1   = put(K_STORE, a, 2'd3, rnd64(), pc, 1'b0, 1'b1);
+    s2   = put(K_STORE, a, 2'd3, rnd64(), pc + 12'd4, 1'b0, apart);
+    load = put(K_LOAD, a, 2'd3, 64'd0, pc + 12'd8, 1'b1, 1'b1);
+    log_rx_edge.delete();
+    log_rx_dw.delete();
+    k_ld_after_pass = 1'b1;
+    k_cm_gate_seq   = s2;
+    k_cm_gate_open  = -1;
+    start = now_edge;
+    while (in_drain_edge[ri(s1)] < 0 && now_edge - start < 2000 && stop_edge == 0)
+      @(negedge clk);
+    while (!apart && !in_has_value[ri(load)] && now_edge - start < 2500 && stop_edge == 0)
+      @(negedge clk);
+    k_drain_block  = apart;
+    k_cm_gate_open = now_edge + 2;
+    while (in_commit_edge[ri(load)] < 0 && now_edge - start < 3000 && stop_edge == 0)
+      @(negedge clk);
+    commit    = in_commit_edge[ri(load)];
+    refetched = in_cm_refetch[ri(load)];
+    forwarded = in_cm_fwd[ri(load)];
+    value     = in_value[ri(load)];
+    drained   = in_drain_edge[ri(s2)];
+    k_ld_after_pass = 1'b0;
+    cycles(10);
+    note($sformatf("proven_bypass %s: S1 seq %0d drained at %0d, load read the L1 at %0d and committed at %0d (cm_refetched %0d, cm_forwarded %0d), S2 seq %0d committed at %0d, drained at %0d",
+                   name, s1, in_drain_edge[ri(s1)], in_read_edge[ri(load)], commit, refetched, forwarded,
+                   s2, in_commit_edge[ri(s2)], in_drain_edge[ri(s2)]));
+    if (commit < 0 || in_first_pred[ri(load)] != s1 || !refetched || forwarded || value != in_data[ri(s1)] ||
+        drained >= 0 || (!apart && in_commit_edge[ri(s2)] != commit))
+      fail($sformatf("proven_bypass %s: stimulus missed (load committed at %0d, predicted seq %0d, cm_refetched %0d, value %h, S1's data %h, S2 drained at %0d)",
+                     name, commit, in_first_pred[ri(load)], refetched, value, in_data[ri(s1)], drained));
+    k_drain_block = 1'b0;
+    wait_quiet(3000, name);
+    k_cm_gate_seq = -1;
+    bypass_expect(load, name, 1'b1, 1'b1);
+  endtask
+
+  // S writes doubleword b and the load L reads a, another doubleword of the
+  // same hash, bypassed on S. After S drains, the store N one lap later
+  // takes S's entry and executes to a before L commits. The proof must use
+  // b, S's address at its commit, so L is re-executed and flushes.
+  task automatic entry_alias_trial(input bit [47:0] b, input bit [11:0] pc, input string name);
+    int        s;
+    int        n;
+    int        load;
+    int        start;
+    int        commit;
+    int        executed;
+    int        drained;
+    int        predicted;
+    bit        forwarded;
+    bit        status_0;
+    bit [6:0]  n_pos;
+    bit [63:0] value;
+    bit [47:0] a;
+    a = alias_of(b);
+    gen_path = 16'hF0F0 ^ 16'(pc);
+    s    = put(K_STORE, b, 2'd3, rnd64(), pc, 1'b0, 1'b1);
+    load = put(K_LOAD, a, 2'd3, 64'd0, pc + 12'd8, 1'b1, 1'b1);
+    k_cm_gate_seq  = load;
+    k_cm_gate_open = -1;
+    store_run(sq_n - 1);
+    n = put(K_STORE, a, 2'd3, rnd64(), pc + 12'd4, 1'b1, 1'b1);
+    log_rx_edge.delete();
+    log_rx_dw.delete();
+    start = now_edge;
+    while (in_exec_edge[ri(n)] < 0 && now_edge - start < 3000 && stop_edge == 0)
+      @(negedge clk);
+    k_cm_gate_open = now_edge + 4;
+    while (in_commit_edge[ri(load)] < 0 && now_edge - start < 3500 && stop_edge == 0)
+      @(negedge clk);
+
+    // stimulus as seen at L's commit, before the flush renames it again
+    commit    = in_commit_edge[ri(load)];
+    predicted = in_pred_seq[ri(load)];
+    forwarded = in_cm_fwd[ri(load)];
+    status_0  = in_fwd_value[ri(load)];
+    value     = in_value[ri(load)];
+    drained   = in_drain_edge[ri(s)];
+    executed  = in_exec_edge[ri(n)];
+    n_pos     = in_pos[ri(n)];
+    note($sformatf("proven_bypass %s: S seq %0d at %h in entry %h drained at %0d, load seq %0d at %h forwarded from seq %0d (status 0 %0d, cm_forwarded %0d) and committed at %0d, N seq %0d at %h in entry %h executed at %0d",
+                   name, s, in_addr[ri(s)], in_pos[ri(s)], drained, load, a, predicted, status_0, forwarded, commit,
+                   n, in_addr[ri(n)], n_pos, executed));
+    if (commit < 0 || predicted != s || !status_0 || !forwarded || value != in_data[ri(s)] ||
+        drained < 0 || executed <= drained || executed >= commit ||
+        n_pos != {~in_pos[ri(s)][6], in_pos[ri(s)][5:0]} || in_addr[ri(n)][47:3] != a[47:3])
+      fail($sformatf("proven_bypass %s: stimulus missed (load committed at %0d, predicted seq %0d, status 0 %0d, cm_forwarded %0d, value %h, S's data %h, S drained at %0d, N in entry %h executed at %0d)",
+                     name, commit, predicted, status_0, forwarded, value, in_data[ri(s)], drained, n_pos, executed));
+
+    wait_quiet(3000, name);
+    k_cm_gate_seq = -1;
+    bypass_expect(load, name, 1'b1, 1'b1);
+    if (reexecs_of(a) > 1 || in_flushes[ri(load)] > 1)
+      fail($sformatf("proven_bypass %s: load seq %0d re-executed %0d times and flushed %0d times, expected once each",
+                     name, load, reexecs_of(a), in_flushes[ri(load)]));
+  endtask
+
+  task automatic test_proven_bypass();
+    int        start;
+    int        load;
+    int        flushes;
+    int        reexecs;
+    real       groups;
+    bit [47:0] a;
+    note("proven_bypass: forwarding proven at commit, and each term that sends a bypassed load to re-execution");
+    knobs_full_rate();
+
+    // (i) steady groups of two bypassed loads and one store
+    wl_dist_a = 12;
+    wl_dist_b = 13;
+    wl_iter   = 0;
+    set_control(32'h1);
+    k_np_conservative = 1'b1;
+    k_cm_full = 1'b1;
+    k_gen = GEN_WL_B;
+    start = now_edge;
+    while (now_edge - start < 6000 && stop_edge == 0) begin
+      int count_before;
+      count_before = c_pred;
+      run_for(200);
+      if (c_pred - count_before >= 100)
+        break;
+    end
+    // trained stream again from an empty queue, bypassing on
+    stop_traffic("proven_bypass training");
+    set_control(32'h3);
+    k_np_conservative = 1'b0;
+    k_cm_full = 1'b1;
+    k_cm_min_lat = 24;
+    k_gen = GEN_WL_B;
+    run_for(1500);
+    flushes = c_flush;
+    bypass_window("(i) steady", 3000, groups, reexecs);
+    if (w_byp < w_loads * 9 / 10)
+      fail($sformatf("proven_bypass (i): only %0d of %0d loads bypassed", w_byp, w_loads));
+    if (reexecs != 0)
+      fail($sformatf("proven_bypass (i): %0d re-executions of bypassed loads whose forwarding is proven", reexecs));
+    if (groups < 0.9)
+      fail($sformatf("proven_bypass (i): %0.3f groups a cycle, expected about one", groups));
+
+    // (ii) the same loads with cm_forwarded low: forwarded values, then L1
+    // values read after status 2, first with cm_refetched low and then set
+    k_fwd_hide = 1'b1;
+    run_for(300);
+    bypass_window("(ii) forwarded, cm_forwarded low", 1000, groups, reexecs);
+    if (reexecs < w_byp * 9 / 10 || reexecs == 0)
+      fail($sformatf("proven_bypass (ii): %0d re-executions for %0d bypassed loads with cm_forwarded low", reexecs, w_byp));
+    k_ld_after_pass = 1'b1;
+    k_refetch_hide = 1'b1;
+    run_for(300);
+    bypass_window("(ii) L1 after status 2, cm_refetched low", 1000, groups, reexecs);
+    if (reexecs < w_byp * 9 / 10 || reexecs == 0)
+      fail($sformatf("proven_bypass (ii): %0d re-executions for %0d bypassed loads with L1 values and neither bit", reexecs, w_byp));
+    k_refetch_hide = 1'b0;
+    run_for(300);
+    bypass_window("(ii) L1 after status 2, cm_refetched set", 1000, groups, reexecs);
+    if (reexecs != 0)
+      fail($sformatf("proven_bypass (ii): %0d re-executions of refetched loads whose last writer is the predicted store", reexecs));
+    k_ld_after_pass = 1'b0;
+    k_fwd_hide = 1'b0;
+    if (c_flush != flushes)
+      fail($sformatf("proven_bypass (i) and (ii): %0d flushes of loads with correct values", c_flush - flushes));
+    stop_traffic("proven_bypass steady");
+    k_cm_full = 1'b0;
+    k_cm_min_lat = 6;
+
+    // (iii) a store of the same hash between the predicted store and the load
+    a = pool_addr(70);
+    bypass_train(a, 2'd3, 1'b1, pool_addr(71), a, 2'd3, 12'hF00, "(iii) training");
+    load = bypass_shape(a, 2'd3, 1'b1, pool_addr(71), a, 2'd3, 12'hF00);
+    wait_quiet(2000, "(iii)");
+    bypass_expect(load, "(iii) proven, other store of another hash", 1'b0, 1'b0);
+    load = bypass_shape(a, 2'd3, 1'b1, alias_of(a), a, 2'd3, 12'hF00);
+    wait_quiet(2000, "(iii)");
+    bypass_expect(load, "(iii) store of the same hash in between", 1'b1, 1'b0);
+
+    // (iv) a store one lap later executes into the predicted store's entry
+    // before the load commits, which leaves the proof unchanged
+    a = pool_addr(74);
+    tail_to(8, "(iv)");
+    bypass_train(a, 2'd3, 1'b0, 48'd0, a, 2'd3, 12'hF20, "(iv) training");
+    load = bypass_shape(a, 2'd3, 1'b0, 48'd0, a, 2'd3, 12'hF20);
+    wait_quiet(2000, "(iv)");
+    bypass_expect(load, "(iv) proven", 1'b0, 1'b0);
+    begin
+      int p;
+      int n;
+      gen_path = 16'hF0F0 ^ 16'h0F20;
+      p = put(K_STORE, a, 2'd3, rnd64(), 12'hF20, 1'b0, 1'b1);
+      load = put(K_LOAD, a, 2'd3, 64'd0, 12'hF28, 1'b1, 1'b1);
+      k_cm_gate_seq  = load;
+      k_cm_gate_open = -1;
+      store_run(sq_n - 1);
+      n = put(K_STORE, a, 2'd3, rnd64(), 12'hF24, 1'b1, 1'b1);
+      log_rx_edge.delete();
+      log_rx_dw.delete();
+      start = now_edge;
+      while (in_exec_edge[ri(n)] < 0 && now_edge - start < 3000 && stop_edge == 0)
+        @(negedge clk);
+      if (in_exec_edge[ri(n)] < 0)
+        fail("proven_bypass (iv): the store one lap after the predicted store never executed");
+      else if (in_pos[ri(n)] != {~in_pos[ri(p)][6], in_pos[ri(p)][5:0]})
+        fail($sformatf("proven_bypass (iv): store at %h, predicted store at %h", in_pos[ri(n)], in_pos[ri(p)]));
+      k_cm_gate_open = now_edge + 4;
+      wait_quiet(3000, "(iv)");
+      k_cm_gate_seq = -1;
+      note($sformatf("proven_bypass (iv): predicted store at %h drained at %0d, store at %h executed at %0d, load committed at %0d",
+                     in_pos[ri(p)], in_drain_edge[ri(p)], in_pos[ri(n)], in_exec_edge[ri(n)], in_commit_edge[ri(load)]));
+      bypass_expect(load, "(iv) entry rewritten", 1'b0, 1'b0);
+    end
+
+    // (iv) the store one lap later accepted at the load's commit edge and one edge after it
+    entry_edge_trial(a, 0);
+    entry_edge_trial(a, 1);
+
+    // (v) R1: the predicted store writes another doubleword of the same hash
+    a = pool_addr(78);
+    bypass_train(a, 2'd3, 1'b0, 48'd0, alias_of(a), 2'd3, 12'hF40, "(v) training");
+    load = bypass_shape(a, 2'd3, 1'b0, 48'd0, alias_of(a), 2'd3, 12'hF40);
+    wait_quiet(2000, "(v)");
+    bypass_expect(load, "(v) other doubleword", 1'b1, 1'b1);
+
+    // (vi) a four-byte store predicted for an eight-byte load
+    a = pool_addr(82);
+    bypass_train(a, 2'd2, 1'b0, 48'd0, a, 2'd3, 12'hF60, "(vi) training");
+    load = bypass_shape(a, 2'd2, 1'b0, 48'd0, a, 2'd3, 12'hF60);
+    wait_quiet(2000, "(vi)");
+    bypass_expect(load, "(vi) narrow store", 1'b1, 1'b1);
+
+    // (vii) refetched load with an older store of its address undrained
+    a = pool_addr(86);
+    bypass_train(a, 2'd3, 1'b1, pool_addr(87), a, 2'd3, 12'hF80, "(vii) training");
+    refetch_trial(a, 12'hF80, 1'b0, "(vii) S2 in the load's commit group");
+    bypass_train(a, 2'd3, 1'b1, pool_addr(87), a, 2'd3, 12'hF80, "(vii) training");
+    refetch_trial(a, 12'hF80, 1'b1, "(vii) S2 committed alone, its drain held");
+
+    // (viii) a store one lap later executes to the load's doubleword in the
+    // entry of a predicted store of another doubleword
+    a = pool_addr(90);
+    bypass_train(a, 2'd3, 1'b0, 48'd0, alias_of(a), 2'd3, 12'hFA0, "(viii) training");
+    entry_alias_trial(a, 12'hFA0, "(viii) entry rewritten to the load's doubleword");
+
+    // random traffic with the core's truthful cm_forwarded
+    knobs_random(0);
+    random_body(8);
+    k_gen = GEN_RANDOM;
+    run_for(3000);
+    stop_traffic("proven_bypass");
+    check_counters("proven_bypass");
+  endtask
+
+  // ==========================================================================
   // Start, watchdog and end of a run
   // ==========================================================================
 
@@ -3643,6 +4617,8 @@ module stlf_tb;
     cm_addr = 96'd0;
     cm_size = 4'd0;
     cm_value = 128'd0;
+    cm_forwarded = 2'd0;
+    cm_refetched = 2'd0;
     cm_store = 1'b0;
     cm_store_order = 2'd0;
     cm_rsp_ready = 1'b0;
@@ -3693,6 +4669,16 @@ module stlf_tb;
     k_gen = GEN_OFF;
     k_reset_probe = 1'b0;
     k_verdict_hold = -1;
+    k_once = 1'b0;
+    k_fwd_hide = 1'b0;
+    k_refetch_hide = 1'b0;
+    k_ld_after_pass = 1'b0;
+    k_gen_budget = -1;
+    k_cm_gate_seq = -1;
+    k_cm_gate_open = -1;
+    k_cm_open_seq = -1;
+    k_cm_open_gap = 0;
+    last_flush_edge = -1;
     rp_active = 1'b0;
     rp_accept = -1;
     probe_done = 0;
@@ -3784,6 +4770,10 @@ module stlf_tb;
       "hazards":        test_hazards();
       "predictor":      test_predictor();
       "flush_recovery": test_flush_recovery();
+      "flush_epoch":    test_flush_epoch();
+      "reexec_discard": test_reexec_discard();
+      "wrap_recovery":  test_wrap_recovery();
+      "proven_bypass":  test_proven_bypass();
       default:          fail($sformatf("unknown run %s", test_name));
     endcase
 
