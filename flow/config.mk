@@ -53,9 +53,9 @@ export SITE             = asap7sc7p5t
 export TAP_CELL         = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE     = 25
 export CORE_UTILIZATION = 46
-# Outline fixed at the RTL freeze: 416 rows of 0.27 um give a core of
-# 168.48 x 112.32 um from the frozen netlist at 46% and 1.5 to 1.
-export CORE_ROWS        = 416
+# Outline fixed at the RTL freeze: 456 rows of 0.27 um give a core of
+# 184.68 x 123.12 um from the frozen netlist at 46% and 1.5 to 1.
+export CORE_ROWS        = 456
 export ASPECT_RATIO     = 1.5
 export SIGNAL_LAYERS    = M1-M7
 export CLOCK_LAYERS     = M5-M7

@@ -143,12 +143,17 @@ proc place_at {name x y orient} {
 # least the 12 um that the pins need and at most 16.2 um.
 set north_pairs 5
 set least_channel 12.0
+# A pair's width is a whole number of 0.432 um, the common multiple of the
+# M3, M4 and M5 track pitches and the site, so every pair meets the track
+# grid as the first does. At one other offset the router found no access to
+# the lowest pins of a macro clear of its own obstruction.
+set track_period 0.432
 set channel [expr {min(16.2, ($core_width - $edge_gap - $wide_width) / $north_pairs - 2 * $wide_width)}]
-set channel [expr {$site_width * floor($channel / $site_width + 1e-6)}]
+set pair_width [expr {$track_period * floor((2 * $wide_width + $channel) / $track_period + 1e-6)}]
+set channel [expr {$pair_width - 2 * $wide_width}]
 if {$channel < $least_channel} {
     error [format "core of %.2f um is too narrow for the north row: channel %.2f um" $core_width $channel]
 }
-set pair_width [expr {2 * $wide_width + $channel}]
 
 # load record, then PC and path tables, north edge from the west corner
 set north_y [track_y [expr {$core_height - $wide_height}]]
