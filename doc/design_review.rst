@@ -34,11 +34,13 @@ covers each.
        writer equals the predicted SSN, so the value of A commits for B
        without a flush.
      - Serious
-     - Every bypassed load is re-executed at the L1. The table only
-       filters delayed and unpredicted loads, where an alias can only add a
-       re-execution (section 3.3).
-     - Testbench run ``hazards`` (a load from B trained on a store to A, then
-       bypassed, must flush). Message model of ``make model``.
+     - Every bypassed load is re-executed at the L1, unless the full
+       doubleword address of its predicted store proves the forwarding
+       (R20). The table only filters delayed and unpredicted loads, where
+       an alias can only add a re-execution (section 3.3).
+     - Testbench runs ``hazards`` (a load from B trained on a store to A,
+       then bypassed, must flush) and ``proven_bypass`` (the same with the
+       proof, re-executed). Message model of ``make model``.
    * - R2
      - A commit group holds a store S and a later unpredicted load L to one
        address. L is suspect and waits in C3 for every older store to
@@ -207,11 +209,9 @@ below after the plan was fixed. They are listed in the same form.
        stalls: 0.067 loads predicted, 0.133 loads verified and 0.067
        stores drained a cycle, with half the loads re-executed.
      - Serious
-     - None yet. The one re-execution port alone bounds the verified loads
-       at one bypassed load a cycle, so two forwarding load pipes at full
-       rate cannot meet 1.98 loads a cycle while every bypassed load is
-       re-executed (R1). The throughput goals stand open on the pending
-       list.
+     - Fixed by R20: a bypassed load whose forwarding is proven passes at
+       C3 without re-execution, which breaks the chain (sections 3.3 and
+       10.7).
      - Testbench run ``workload`` (figures ``bench_predict_rate``,
        ``bench_verify_rate``, ``bench_store_rate``; with bypassing off the
        same traffic gives 2.0, 2.0 and 1.0 as the ``delayed_`` figures).
@@ -235,7 +235,151 @@ below after the plan was fixed. They are listed in the same form.
      - Testbench runs ``reset_core``, ``random`` and ``full``, which failed
        before the fix.
 
-3. Surviving mutants
+3. Second review of the plan
+============================
+
+A second review of the plan, on the requirements and the plan alone,
+reported the four cases below. Each held for the plan as written. For each,
+a directed testbench run was added and run on the design as it stood, and
+the result is given with the fix.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R20
+     - Steady groups of two correctly bypassed loads and one store. Every
+       bypassed load is re-executed, the second verdict of a group comes
+       about 6 cycles after its first re-execution, the store drains only
+       then, and the next group's loads wait for that drain. About 0.29
+       loads and 0.14 stores a cycle result, against 1.98 and 0.99 (the
+       same cause as R17).
+     - Serious
+     - Failed on the design (R17). Fixed: the store queue keeps the
+       doubleword address and byte mask of each store from its commit until
+       the store one lap younger commits, and a bypassed load passes at C3
+       when the core committed forwarded data, the predicted store is the
+       last writer, and its doubleword address and bytes cover the load
+       (section 3.3). The commit port gains ``cm_forwarded``.
+     - Testbench runs ``proven_bypass`` and ``workload`` (figures
+       ``bench_predict_rate``, ``bench_verify_rate``,
+       ``bench_store_rate``). Both models.
+   * - R21
+     - A flush is decided at edge t, and the core, which first sees it in
+       the next cycle, is already presenting a younger group with a store
+       while ``cm_ready`` is high. If nothing marked the group as squashed,
+       its store would drain from its old queue entry.
+     - Serious
+     - Already handled. Every commit group carries ``cm_epoch``, a group
+       with an old epoch is taken and dropped, and a flush empties C0 to
+       C3 (Aarau-STLF Interface, section 6.2).
+     - Testbench run ``flush_epoch``, which passed on the design.
+   * - R22
+     - Loads A and B of one group are re-executed, A hits and B misses, and
+       A flushes while B's read is outstanding. A later load C is
+       re-executed before B's data returns, and B's data is compared as C's.
+     - Serious
+     - Already handled. The L1 answers in request order, and at a flush the
+       verifier counts the reads still outstanding and discards that many
+       responses (section 3.5). The interface now states the rule.
+     - Testbench run ``reexec_discard``, which passed on the design.
+   * - R23
+     - A branch checkpoint holds SSN 65,533, and the SSN wraps while the
+       branch is unresolved. Its recovery restores 65,533 while commit
+       counts from 1, so a stale unpredicted load of a store renamed after
+       the recovery passes.
+     - Serious
+     - Already handled. A recovered SSN tail larger than the current one
+       comes only from a checkpoint before a wrap, and SSN tail 1 is used
+       instead. The wrap waits for an empty queue, so this is exact
+       (section 13.1). The interface now states the rule.
+     - Testbench run ``wrap_recovery``, which passed on the design.
+
+4. Review of the proven forwarding
+==================================
+
+The change of R20 alters the architecture, so it was reviewed in the same
+way by a reviewer with no part in it, on the requirements, the plan, this
+specification and the RTL. No case was found in which a wrong value
+commits. The faults found are listed in the table below.
+
+.. list-table:: Review of the change
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R24
+     - The change adds about 2,400 flops and two 54-bit selects of 64
+       entries. In the outline fixed at the first RTL freeze (168.48 x
+       112.32 um) the starting utilization becomes about 52.5%. The table
+       of committed stores that replaced them adds more still.
+     - Moderate
+     - The RTL is frozen again after the change, and the outline is derived
+       from the new netlist at 46% and 1.5 to 1 (section 6.1).
+     - ``make check-floorplan`` (starting utilization within one point of
+       46%).
+   * - R25
+     - A bypassed load whose predicted store drains between its rename and
+       its load pipe lookup gets status 2 and takes L1 data. Without a proof
+       it is re-executed, and in a steady loop at that distance every
+       instance is, which brings back the chain of R17.
+     - Moderate
+     - The commit port gains ``cm_refetched``. A bypassed load that the
+       core read from the L1 only after status 2 follows the rule of a
+       delayed load (section 3.3).
+     - Testbench run ``proven_bypass``.
+   * - R26
+     - With both loads of every group passing at C3, two confirm trainings
+       arrive each cycle and one is written, so the training of load slot 1
+       is dropped every cycle and ``TRAININGS_DROPPED`` hides real losses.
+     - Minor
+     - A confirm at confidence 3 changes nothing and is no longer sent
+       (section 3.6).
+     - Testbench run ``workload`` (``TRAININGS_DROPPED`` in its counter
+       line).
+   * - R27
+     - A store one lap younger executing into the predicted store's entry
+       meets the commit of a bypassed load, and the outcome was not stated.
+     - Minor
+     - Stated in Aarau-STLF Interface, section 9. With the table of
+       committed stores (R29) that store no longer affects the verdict.
+     - Testbench run ``proven_bypass``.
+   * - R29
+     - The first form of the proof kept the address flops in the queue
+       entry, written at each execute. In the sustained workload the queue
+       stays full, the store one lap younger executes before the load that
+       forwarded from the older one commits, and the proof fails, so half
+       the loads are re-executed and the chain of R17 returns (0.067 loads
+       predicted a cycle). Found by the testbench.
+     - Serious
+     - The address and byte mask are kept from each store's commit in a
+       table of committed stores, written again only at the commit of the
+       store one lap younger, which is younger than every load that can
+       predict the older one. The address macro is read at commit, and the
+       drain reads the table (sections 3.3 and 13.2).
+     - Testbench runs ``workload`` and ``proven_bypass`` (case iv).
+   * - R28
+     - A store A writes bytes 0 to 3 of a doubleword and a younger store Z
+       bytes 4 to 7, and a load reads bytes 0 to 3. The last writer is Z,
+       the load's re-execution passes, and training replaces the distance
+       with Z's. The load then bypasses from Z, which does not cover it,
+       and flushes, once in every two instances.
+     - Minor
+     - None. It costs prediction accuracy only, never a wrong value. A
+       replace could be limited to a last writer whose bytes cover the load,
+       at the cost of a third select of the store queue. Listed as open.
+     - None.
+
+5. Surviving mutants
 ====================
 
 The mutant check of sign-off catches 29 of 30 mutants over all modules and

@@ -10,9 +10,9 @@ Aarau-STLF Integration
 ========
 
 Aarau-STLF is delivered as one hardened level, ``stlf``, in ASAP7. Its die
-is 188.73 x 125.82 um, fixed at the RTL freeze from the frozen netlist. The
+is 191.16 x 127.44 um, fixed at the RTL freeze from the frozen netlist. The
 outline grew from 174.96 x 116.64 um at the first freeze, because the proof
-of forwarding added about 6,700 cells after it. One instance sits beside the L1 data cache of each of the eight
+of forwarding added about 8,800 cells after it. One instance sits beside the L1 data cache of each of the eight
 cores. Its rename pins face the core's front end on the north edge, the load
 and store pipes the east, the L1 the south, and commit and APB the west. The
 clock pin is on the west edge at the southwest corner, where the cluster's

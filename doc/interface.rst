@@ -356,8 +356,6 @@ address.
 
 - ``cm_forwarded`` is set for the load.
 - The last writer is the predicted store.
-- The predicted store's queue entry has not been written since by a newer
-  store.
 - The predicted store's doubleword address equals the load's.
 - The predicted store's bytes cover every byte of the load.
 
@@ -546,10 +544,10 @@ order is free and either result is correct.
        that case, because the drain pointer moves only after the handshake.
    * - Store execute into the entry of a bypassed load's predicted store
      - The predicted store has drained and a store one lap younger holds
-       its entry. When that store is accepted on ``st_`` at or before the
-       edge of the load's commit transfer, the load is re-executed. When it
-       is accepted at a later edge, the load's forwarding can still be
-       proven and it passes without re-execution.
+       its entry and executes at any edge before the load commits. The
+       proof of forwarding reads the predicted store's address as it was at
+       the predicted store's commit, so the younger store has no effect on
+       the load's verdict.
    * - Verifier flush and core recovery
      - A recovery accepted in the same cycle as a flush is dropped, and so is
        any later recovery that carries the old epoch. A recovery accepted

@@ -21,7 +21,7 @@ data through the register file.
 
 The unit is one flat level, the module ``stlf``, in ASAP7 at 937.5 MHz,
 with 18 two-port SRAM macros. It was planned at about 50,000 cells, and its
-synthesis at the RTL freeze gave 28,977 (section 10.6). A partition would add
+synthesis at the RTL freeze gave 31,088 (section 10.6). A partition would add
 boundary budgets without relieving the wiring, which lies between the macro
 groups, so the level is not split. The chip has eight cores, and one
 instance sits beside the L1 data cache of each. Ports, registers and
@@ -78,26 +78,26 @@ the synthesis at the RTL freeze.
    ======================  ===================================================  ============  =======  =========  ======
    Unit                    Function                                             Macros        Planned  Synthesis  Freeze
    ======================  ===================================================  ============  =======  =========  ======
-   ``stlf_predictor``      PC and path tables, two lookups a cycle, tag         8 x 128x64    7,000    1,194      1,156
+   ``stlf_predictor``      PC and path tables, two lookups a cycle, tag         8 x 128x64    7,000    1,194      1,181
                            compare, threshold, training queue
-   ``stlf_seq_alloc``      Store numbering for a group of four, predicted                     6,000    1,670      1,659
+   ``stlf_seq_alloc``      Store numbering for a group of four, predicted                     6,000    1,670      1,626
                            index, load record allocation, occupancy, recovery
-   ``stlf_store_queue``    Entry state in flops, data and address macros,       4 x 64x64     16,000   3,955      9,925
-                           and both load pipes
+   ``stlf_store_queue``    Entry state in flops, data and address macros,       4 x 64x64     16,000   3,955      11,845
+                           committed stores, and both load pipes
    ``stlf_fwd_pipe`` (2)   Entry check, alignment, sign extension, status                     (above)  (above)    (above)
-   ``stlf_load_record``    256 entries in two banks, allocation and free        2 x 128x64    2,000    321        213
-   ``stlf_verifier``       Commit pipeline, last-writer check, verify window,                 9,000    11,144     11,718
+   ``stlf_load_record``    256 entries in two banks, allocation and free        2 x 128x64    2,000    321        230
+   ``stlf_verifier``       Commit pipeline, last-writer check, verify window,                 9,000    11,144     11,731
                            re-execution, flush, training
    ``stlf_last_writer``    Duplicated 1,024-entry table, write merge, sweep     4 x 128x64    2,500    88         85
-   ``stlf_drain``          Committed stores to the L1, in order                               2,500    1,244      1,241
-   ``stlf_apb``            APB slave, crossing, registers, event counters                     5,000    1,679      1,620
-   Top level               Synchronizers, wrappers, registers of the top                      500      924        1,019
+   ``stlf_drain``          Committed stores to the L1, in order                               2,500    1,244      1,215
+   ``stlf_apb``            APB slave, crossing, registers, event counters                     5,000    1,679      1,645
+   Top level               Synchronizers, wrappers, registers of the top                      500      924        1,059
    ======================  ===================================================  ============  =======  =========  ======
 
 The first synthesis gave 22,239 cells, of which 7,931 are registers, well
 below the 50,000 planned (section 10.6). The proof of forwarding added the
 address flops of the store queue and their two selects, and the synthesis
-at the RTL freeze gave 28,977 cells, of which 10,391 are registers. No logic
+at the RTL freeze gave 31,088 cells, of which 11,039 are registers. No logic
 is added to reach a size.
 
 Every SRAM, clock gate and synchronizer is reached through its wrapper
@@ -203,8 +203,9 @@ in program order. C0 registers the group. C1 reads the two load records,
 one from each bank, and hashes the load addresses. C2 reads the last-writer
 table, copy A for load 0 and copy B for load 1, and in the same cycle
 compares each load with the stores that the read can miss (section 3.4).
-For a bypassed load C2 also selects the predicted store's queue entry and
-registers its address, byte mask and execute color. C3 decides for each
+For a bypassed load C2 also selects its predicted store in the table of
+committed stores and registers that store's doubleword address and byte
+mask. C3 decides for each
 load whether it passes or is re-executed (section 3.3). No stage after C0
 stalls, so a table read and its compare are never stale.
 
@@ -242,7 +243,8 @@ accepted at commit advances them by one.
 
 The drain unit sends committed stores to the L1 in queue order, one at a
 time, each once every older load in the window has its verdict. It reads the
-drain data copy and the address macro in one cycle and presents a
+drain data copy and the store's row of the table of committed stores in one
+cycle and presents a
 doubleword address, the data in its byte lanes and the byte mask on
 ``l1_drain_*``. After the handshake the drain pointer advances, the entry is
 freed, and the store's SSN is written into both last-writer copies at its
@@ -290,7 +292,8 @@ are listed in the table below, least significant first.
    0        Bypass
    1        Delay
    17:2     Youngest older SSN (0 when no store is older)
-   24:18    Undrained older stores at rename (0 to 64)
+   24:18    Undrained older stores at rename (0 to 64), or, for a bypassed
+            load, the predicted store's queue position
    30:25    Predicted distance
    32:31    Confidence of the hit
    35:33    Hit, table (1 for the path table) and way
@@ -321,7 +324,7 @@ For delayed and not-predicted loads the table only filters, and a hash
 match can only add a re-execution. For a bypassed load a matching SSN alone
 proves nothing, because a store to another address with the same hash can
 be the bucket's last writer (Aarau-STLF Design Review, finding R1). The
-forwarding of a bypassed load is proven when all five terms below hold, and
+forwarding of a bypassed load is proven when all four terms below hold, and
 the load then passes at C3.
 
 .. table:: Proven forwarding
@@ -332,20 +335,23 @@ the load then passes at C3.
    Forwarded  ``cm_forwarded`` is set, so the committed value is the data
               that the load pipe read from the predicted store's entry
    Writer     LW equals the predicted store's SSN
-   Entry      The execute color of the predicted store's entry equals the
-              predicted store's color
-   Address    The entry's doubleword address equals the load's
-   Cover      The entry's byte mask covers every byte of the load
+   Address    The predicted store's doubleword address equals the load's
+   Cover      The predicted store's byte mask covers every byte of the load
    =========  ================================================================
 
 The writer term leaves no store between the predicted store and the load
 that writes the load's hash bucket, so none writes its doubleword. The
 address and cover terms make the predicted store write every byte of the
 load. The load's correct value is therefore the predicted store's data, and
-the forwarded term says that the core committed exactly that. The entry
-term guards the address and mask flops, which a newer store in the same
-entry overwrites at its execute. That store is one lap younger and records
-the other color.
+the forwarded term says that the core committed exactly that.
+
+The address and byte mask of each store are kept from its commit in a table
+of committed stores, one row for each queue entry (section 13.2). A row is
+written again only when the store one queue lap younger commits. That store
+is younger than every load that can predict the older one, because a
+distance is always less than ``SQ_ENTRIES``, so the row still holds the
+predicted store when such a load is checked, however long the load takes to
+commit.
 
 A bypassed load can also get status 2 because its predicted store drained
 before the load pipe looked. When the core then reads the L1 only after
@@ -403,10 +409,10 @@ load, in the order of the table below.
    ==========================================  =========  ===============================================
    Case                                        Kind       Effect on the table
    ==========================================  =========  ===============================================
-   Predicted, LW equals the predicted SSN     Confirm    Confidence plus 1
+   Predicted, LW equals the predicted SSN      Confirm    Confidence plus 1
    (for a re-executed load, the L1 value
    also matched), confidence below 3
-   Predicted, LW equals the predicted SSN,    None
+   Predicted, LW equals the predicted SSN,     None
    confidence 3
    Load flushed                                Clear      Confidence 0, with the new distance when valid,
                                                           else the entry is invalidated
@@ -629,8 +635,8 @@ over two halves by the top bit of the hash. Store queue rows at and above
    * - 18
      - Store address
      - 64x64
-     - 48-bit byte address
-     - Drain
+     - 48-bit byte address and byte mask
+     - Commit (C1)
      - Store execute (S1)
 
 Every table that two reads reach in one cycle is duplicated, because each
@@ -653,16 +659,16 @@ given in the table below for the plan and for the first synthesis.
    ==========================================  ===============  ===============  ===============
    Item                                        Plan             First synthesis  RTL freeze
    ==========================================  ===============  ===============  ===============
-   Cells                                       50,000           22,239           28,977
-   Cell area                                   6,000 um2        3,829 um2        5,155 um2
+   Cells                                       50,000           22,239           31,088
+   Cell area                                   6,000 um2        3,829 um2        5,546 um2
                                                (estimate)
    Fourteen 128x64 macros of 8.36 x 33.6 um    3,933 um2        3,933 um2        3,933 um2
    Four 64x64 macros of 8.36 x 28.0 um         936 um2          936 um2          936 um2
-   Cells and macros                            10,869 um2       8,698 um2        10,024 um2
-   Core at 46%                                 23,628 um2       18,924 um2       21,791 um2
-   Core at 1.5:1                               188 x 126 um     168.48 x 112.32  180.63 x 120.42
-                                                                um               um (446 rows)
-   Die                                                          174.96 x 116.64  188.73 x 125.82
+   Cells and macros                            10,869 um2       8,698 um2        10,415 um2
+   Core at 46%                                 23,628 um2       18,924 um2       22,641 um2
+   Core at 1.5:1                               188 x 126 um     168.48 x 112.32  184.68 x 123.12
+                                                                um               um (456 rows)
+   Die                                                          174.96 x 116.64  191.16 x 127.44
                                                                 um               um
    ==========================================  ===============  ===============  ===============
 
@@ -671,8 +677,8 @@ times the height. The die adds a margin of at least eight rows above and
 below and 1.5 times that at the sides, so the die is 1.5:1 as well. The
 outline follows the netlist until RTL freeze, when it is computed from the
 frozen netlist and then fixed. The RTL was frozen a second time after the
-change for proven forwarding (section 3.3), which added the address flops
-of the store queue, and the outline was derived again from that netlist.
+change for proven forwarding (section 3.3), which added the table of
+committed stores, and the outline was derived again from that netlist.
 The figures below are those of the first synthesis unless they are marked
 as the plan's.
 
@@ -1048,18 +1054,17 @@ history, hit information, kind, distance and confidence).
 
 ``SQ_ENTRIES`` is 64 in the plan, and any value from 48 to 64 is accepted.
 The macros have 64 rows whatever the value, so it moves only the entry flops
-and the logic that reads them. An entry holds 19 flops of state (the
-data-written flag, an 8-bit byte mask and a 10-bit hash), and both load
-pipes and the in-flight compare select from them. Whether an entry is in
-use follows from the drain pointer and the tail alone. Each entry also
-holds address bits 47 to 13 and the color of the store that executed into
-it, which the proof of forwarding reads (section 3.3), so an entry holds 55
-flops.
+and the logic that reads them. An entry holds 11 flops of state (the
+data-written flag and a 10-bit hash), and both load pipes and the
+in-flight compare select from them. Whether an entry is in use follows from
+the drain pointer and the tail alone. The table of committed stores adds 53
+flops for each entry (doubleword address and byte mask), which the drain
+and the proof of forwarding read (section 3.3).
 
 The value is set after the first synthesis to bring the cell count nearest
 50,000, and the outline is then derived from that netlist. The first
 synthesis at 64 entries, the largest value accepted, gave 22,239 cells, so
-``SQ_ENTRIES`` is 64. At the RTL freeze the level has 28,977 cells. The
+``SQ_ENTRIES`` is 64. At the RTL freeze the level has 31,088 cells. The
 gap to 50,000 is left open, because no logic is added to reach a size, and
 the outline follows the smaller netlist. The
 ceiling of 100,000 cells in the limits is twice the estimate, because
@@ -1089,26 +1094,45 @@ A group of three or four loads takes two cycles, which still averages two
 loads a cycle. The goals of 1.98 loads and 0.99 stores a cycle leave 1% for
 stalls. The SSN wrap costs 128 cycles of sweep every 65,535 stores, 0.2% at
 one store a cycle, plus the time that the core takes to empty its pipeline.
-Re-executions take the L1 port for at most half the loads. The sustained
-workload of the testbench measures all three rates and states the share of
-loads re-executed.
+The sustained workload of the testbench measures all three rates and states
+the share of loads re-executed.
 
 Stores and re-executed loads form a chain. A store drains only after every
 older load has its verdict, and a younger load is re-executed only after
-that drain. One link of store drain, re-execution of a younger bypassed load
-and grant of the next store takes about 12 cycles plus the L1 latency. The
-one re-execution port also bounds the verified loads at one bypassed load a
-cycle, so two load pipes that forward at full rate cannot reach 1.98 loads
-a cycle while every bypassed load is re-executed.
+that drain. One link of store drain, re-execution of a younger load and
+grant of the next store takes about 12 cycles plus the L1 latency, and the
+one re-execution port serves one load a cycle. A bypassed load whose
+forwarding is proven passes at C3 and stays out of that chain (section
+3.3), so the rate holds while re-executions stay rare. Each re-execution
+with a younger store behind it costs commit about 12 cycles, so 1.98 loads
+a cycle allows about one re-execution in 2,400 loads.
 
-The sustained workload of the testbench measures both cases on the same
-traffic, a store and two loads in every group. With bypassing on, one load
-of each group forwards on a load port and half the loads are re-executed,
-and the unit reaches 0.067 loads predicted, 0.133 loads verified and 0.067
-stores drained a cycle. With bypassing off every predicted load is delayed,
-no load is re-executed, and the unit reaches 2.0, 2.0 and 1.0. The goals
-are therefore not met when loads forward, and they stand open (Aarau-STLF
-Design Review, finding R17).
+A store holds its queue entry from rename until its drain, about 10 cycles
+after its commit. At one store a cycle the 64 entries therefore cover a
+rename-to-commit latency of the core of up to about 53 cycles (37 at 48
+entries). The load record of 255 loads covers about 120 cycles at two
+loads a cycle.
+
+The measured rates are given in the table below. The stated window runs
+groups of one store and two loads, each load bypassed from a store that
+covers it, 0 to 21 stores back, on a core that commits 29 cycles after
+rename. The same warm-up traffic is measured with bypassing off and with
+one load of each group never predicted, for comparison.
+
+.. table:: Throughput of the sustained workload
+
+   ==============================  ============  ===========  ===========  ============
+   Window                          Predicted     Verified     Stores       Re-executed
+                                   a cycle       a cycle      a cycle      share
+   ==============================  ============  ===========  ===========  ============
+   Stated (goals)                  2.0000        2.0000       1.0000       0
+   Bypassing off                   1.9995        1.9995       0.9998       0
+   One load never predicted        0.9997        1.9993       0.9997       0
+   ==============================  ============  ===========  ===========  ============
+
+Before the proof of forwarding every bypassed load was re-executed, and the
+window with one forwarded load a group reached only 0.067, 0.133 and 0.067
+(Aarau-STLF Design Review, findings R17 and R20).
 
 11. ECO provisions
 ==================
@@ -1142,15 +1166,15 @@ detection and a limit of 300 s. The results are given in the table below.
    =====================  ===============================================  ================  ======  ===================
    Model                  Size                                             States            Time    Result
    =====================  ===============================================  ================  ======  ===================
-   Messages               4 instructions, 2 addresses in one bucket,       2,647,262         215 s   No error
+   Messages               4 instructions, 2 addresses in one bucket,       2,619,972         218 s   No error
                           queue of 2, load record of 2, all 128 programs
-   Commit pipeline        3 instructions, 2 addresses in one bucket,       181,521           96 s    No error
+   Commit pipeline        3 instructions, 2 addresses in one bucket,       174,973           100 s   No error
                           window of 2 groups, 2 stores, 2 re-execution
                           slots, one reuse of each drained entry, all
                           32 programs
-   Commit pipeline, once  4 instructions, otherwise as above, without      more than         343 s   No error found,
-                          the refetched loads                              4,090,000                 search stopped
-                                                                                                     unfinished
+   Commit pipeline, once  4 instructions, an earlier version without the   more than         343 s   No error found,
+                          refetched loads and the table of committed       4,090,000                 search stopped
+                          stores                                                                     unfinished
    =====================  ===============================================  ================  ======  ===================
 
 Both models check in every state that no message arrives that its receiver
@@ -1180,9 +1204,12 @@ A bypassed load commits its predicted store's data, when the entry holds
 that store with its data written, L1 data read at any time, or L1 data read
 once its queue position has left the range from the drain pointer to the
 tail (status 2). The core reports the first on ``cm_forwarded`` and the last
-on ``cm_refetched``. A store's address and execute color stay in its entry
-after the drain, until the next store in the entry executes. The queue of 2
-lets the third store reuse the first store's entry.
+on ``cm_refetched``. Each store's address is copied at its commit into its
+entry's row of the table of committed stores, and a bypassed load takes its
+predicted store's row in the step of its own commit, after the rows of the
+older stores of its group. A store's address stays in its entry after the
+drain, until the next store in the entry executes. The queue of 2 lets the
+third store reuse the first store's entry and overwrite its row.
 
 It leaves out the SSN wrap and the sweeps, reset, the predictor tables and
 training, byte masks and sizes (every access is a whole doubleword, so the
@@ -1201,27 +1228,29 @@ stalls and bypasses that this specification states. One rule firing is one
 clock edge. The core, the L1 and the tail register of rename are its
 environment. A load that is not predicted or is delayed reads the L1 in any
 cycle after the drain pointer allows it. A bypassed load returns its
-predicted store's data while that store is in the queue, L1 data at any
-time, or L1 data with ``cm_refetched`` once the drain pointer has passed its
-predicted store. The program's stores lie in one lap of the queue, and once
-a store has drained, a store younger than the program can execute into its
-entry with either address.
+predicted store's data while that store is in the queue, L1 data at any time, or L1 data with ``cm_refetched`` once the
+drain pointer has passed its predicted store. A store's row of the table of
+committed stores is written as its group leaves C2. The program's stores
+lie in one lap of the queue, and once a store has drained, a store younger
+than the program can execute into its entry with either address.
 
 It leaves out the sizes of the RTL (a window of 16 groups, 16 stores and 8
 re-execution slots), the SSN wrap, the sweep and reset, training, access
 sizes, and rename beyond its tail register. It finds the predicted store's
-entry by its SSN rather than by the queue position of section 13.2, and
-compares whole addresses rather than the hash and bits 47 to 13. The drain
-takes one cycle from its grant to the ``l1_drain_*`` register.
+row by its SSN rather than by the queue position recorded at rename
+(section 13.2). The drain takes one cycle from its grant to the
+``l1_drain_*`` register.
 
 12.3 Seen to fail
 -----------------
 
 Each rule was broken on purpose in a copy of a model, and every copy failed.
-The copies are listed in the table below. The first four rows of each model
-drop one term of the proof of forwarding (section 3.3), and the next two
-break the rule of a refetched load. The cover term has no copy, because
-neither model has byte masks or sizes.
+The copies are listed in the table below. The first three rows of each model
+drop one term of the proof of forwarding (section 3.3), the fourth takes the
+predicted store's address from its entry as last written by an execute
+instead of from the table of committed stores, and the next two break the
+rule of a refetched load. The cover term has no copy, because neither model
+has byte masks or sizes.
 
 .. table:: Broken copies
 
@@ -1230,8 +1259,8 @@ neither model has byte masks or sizes.
    ===========  ============================================================  =======================================
    Messages     Proof of forwarding without the forwarded term                Committed load holds a wrong value
    Messages     Proof of forwarding without the writer term                   Committed load holds a wrong value
-   Messages     Proof of forwarding without the entry term                    Committed load holds a wrong value
    Messages     Proof of forwarding without the address term                  Committed load holds a wrong value
+   Messages     Address term from the entry's latest execute                  Committed load holds a wrong value
    Messages     A refetched load passes whatever LW is                        Committed load holds a wrong value
    Messages     The core sets ``cm_refetched`` for an L1 read at any time     Committed load holds a wrong value
    Messages     LW taken from the table alone, with no compare                Committed load holds a wrong value
@@ -1241,8 +1270,8 @@ neither model has byte masks or sizes.
    Messages     The retire count takes a load when it passes at C3            Retire of another load's record
    Pipeline     Proof of forwarding without the forwarded term                Committed load holds a wrong value
    Pipeline     Proof of forwarding without the writer term                   Committed load holds a wrong value
-   Pipeline     Proof of forwarding without the entry term                    Committed load holds a wrong value
    Pipeline     Proof of forwarding without the address term                  Committed load holds a wrong value
+   Pipeline     Address term from the entry's latest execute                  Committed load holds a wrong value
    Pipeline     A refetched load passes whatever LW is                        Committed load holds a wrong value
    Pipeline     The core sets ``cm_refetched`` for an L1 read at any time     Committed load holds a wrong value
    Pipeline     A re-execution also waits for the store of its own group      Deadlock
@@ -1262,9 +1291,9 @@ B sharing one bucket:
 
 - Forwarded. S to A, L from A takes L1 data before S drains.
 - Writer. S to A and a second store to A, then L from A.
-- Entry. S to B, L from A. S drains, and a younger store to A executes into
-  its entry before L reaches C2.
 - Address. S to B, L from A.
+- Latest execute. S to B, L from A. S drains, and a younger store to A
+  executes into its entry before the check of L reads the address.
 - Refetched, any LW. S to A and a second store to A, then L from A. S
   drains, L reads the L1 after status 2 and commits with the second store
   still undrained.
@@ -1620,20 +1649,26 @@ for a predicted load and yo minus the undrained count otherwise, and a load
 is re-executed when it is bypassed or when its last writer is above the
 threshold, except that a bypassed load whose forwarding is proven passes.
 
-The predicted store of a bypassed load lies d + 1 - s stores back from the
-group's commit position, where d is the record's distance and s is 1 when
-the group's store is older than the load. C2 subtracts this from the
-position with the wrap at ``SQ_ENTRIES``, flipping the color when it wraps,
-and the store queue registers the selected entry's address bits 47 to 13,
-hash, byte mask and execute color for C3. The hash and bits 47 to 13
-together fix bits 12 to 3, so comparing both compares the doubleword
-address. The execute color is the color of the entry's occupant at S1,
-which follows from the drain pointer, because an executing store is in
-use. A store commits at the earliest at the edge of its own execute, and
-its S1 write lands before the C2 of its own group, so a load never selects
-an entry that its predicted store has yet to write. The load's offset, size
-and bits 47 to 13 come from its load entry, and ``cm_forwarded`` travels
-with the group from C0.
+The address macro of the store queue holds each store's address and byte
+mask from its execute. It is read in C1 for the store of each committing
+group, and the row is written into the table of committed stores at the end
+of C2, at the store's queue position. The drain reads a store's address and
+mask from this table, so the macro's one read port serves commit alone. A
+store can commit at the edge of its own execute, and its S1 write then
+lands at the edge of the C1 read, so the row is passed on from S1 in that
+case, as the hash is.
+
+Rename records a bypassed load's predicted queue position in the record
+field of the undrained count, which only the other loads use, so C2 selects
+the predicted store's row straight from the record, without arithmetic. A
+predicted store in the load's own group (distance 0 behind an older store
+of the group) is taken from the row that C2 is writing. The selected
+address and mask are registered for C3, which compares them with the load's
+doubleword address, offset and size from its load entry. An assertion
+checks that the recorded position lies d + 1 - s stores back from the
+group's commit position, where d is the distance and s is 1 behind an older
+store of the group. ``cm_forwarded`` and ``cm_refetched`` travel with the
+group from C0.
 
 A store is granted once it is in the list and every older load
 has its verdict, one grant a cycle. A re-execution is issued in program
@@ -1728,7 +1763,7 @@ The testbench is written from this specification and Aarau-STLF Interface by
 someone other than the author of the RTL. Against a reference model it
 checks every rename response, load result, drain, re-execution and verdict,
 with an L1 that shows a write only at its handshake. It also checks, in four
-states, that no control output is unknown after reset. Its twelve runs are
+states, that no control output is unknown after reset. Its sixteen runs are
 listed in the table below.
 
 .. table:: Testbench runs
@@ -1736,8 +1771,13 @@ listed in the table below.
    ======================  ===============================================================
    Run                     Cases
    ======================  ===============================================================
-   ``workload``            Sustained traffic with a trained predictor. Measures the
-                           throughput of section 10.7 and the share of loads re-executed,
+   ``workload``            Sustained traffic with a trained predictor. A loop of groups of
+                           a store and two loads, each load bypassed from a covering store
+                           0 to 21 stores back, on a core that commits 29 cycles after
+                           rename, measures the throughput of section 10.7. The same
+                           traffic with bypassing off, and with one load in each group not
+                           predicted, is measured for comparison. States the share of
+                           loads re-executed and ``TRAININGS_DROPPED`` for each window,
                            and gives the activity for power
    ``random`` (2 seeds)    Random groups, back-pressure on every port, recoveries,
                            flushes, control changes and APB traffic
@@ -1756,6 +1796,32 @@ listed in the table below.
                            loads behind held drains
    ``flush_recovery``      Recoveries around a flush verdict, and random traffic with
                            frequent recoveries
+   ``flush_epoch``         A stale load flushes while younger groups with stores arrive
+                           one a cycle, one of them accepted with the old epoch in the
+                           cycle after the flush. No verdict and no drain for the dropped
+                           groups, their entries free, the drain pointer at the restored
+                           tail, traffic after it
+   ``reexec_discard``      Two loads of one group re-executed, a hit that flushes and a
+                           miss still in flight. A later load that committed the miss's
+                           data is re-executed before that data returns and must flush.
+                           Suspect loads on a slow L1 after it
+   ``wrap_recovery``       A checkpoint at SSN tail 65,533, a group of three stores that
+                           waits for the wrap, groups renamed after it and a recovery to
+                           the checkpoint. The next store gets SSN 1, and a stale load of
+                           its address is re-executed and flushes
+   ``proven_bypass``       Groups of two bypassed loads and a store pass with no
+                           re-execution at one group a cycle. A bypassed load is
+                           re-executed for each term that fails: ``cm_forwarded`` low, a
+                           store of its hash in between, another doubleword (R1) and a
+                           narrow store. A store one lap later that executes into the
+                           predicted store's entry before the load commits leaves the
+                           verdict unchanged. A proven load still passes, and a load
+                           bypassed on a store to another doubleword of its hash is
+                           still re-executed and flushes when the later store writes
+                           the load's own doubleword. ``cm_refetched`` loads pass, and
+                           one that read its predicted store from the L1 while a
+                           younger store to its address was still undrained is
+                           re-executed and flushes
    ======================  ===============================================================
 
 Each of the three configurations is signed off with the same locked limits.
