@@ -4736,6 +4736,97 @@ module stlf_tb;
     end
   end
 
+  // Each run starts from an initial block of its own, so that the compiled
+  // bench has one routine for each run rather than one for all of them.
+  string run_names [14] = '{"workload", "random", "random_dense", "reset_core", "reset_apb",
+                            "full", "ssn_wrap", "hazards", "predictor", "flush_recovery",
+                            "flush_epoch", "reexec_discard", "wrap_recovery", "proven_bypass"};
+  int    run_number = -1;
+  bit    run_finished;
+
+  initial begin
+    wait (run_number == 0);
+    test_workload();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 1);
+    test_random(0);
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 2);
+    test_random(1);
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 3);
+    test_reset_core();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 4);
+    test_reset_apb();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 5);
+    test_full();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 6);
+    test_ssn_wrap();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 7);
+    test_hazards();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 8);
+    test_predictor();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 9);
+    test_flush_recovery();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 10);
+    test_flush_epoch();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 11);
+    test_reexec_discard();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 12);
+    test_wrap_recovery();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 13);
+    test_proven_bypass();
+    run_finished = 1'b1;
+  end
   initial begin
     seed = 1;
     test_name = "workload";
@@ -4759,23 +4850,15 @@ module stlf_tb;
     cycles(1);
     note($sformatf("reset: rename ready %0d and commit ready %0d cycles after the release of rst_n", sweep_rise, cm_rise));
 
-    case (test_name)
-      "workload":       test_workload();
-      "random":         test_random(0);
-      "random_dense":   test_random(1);
-      "reset_core":     test_reset_core();
-      "reset_apb":      test_reset_apb();
-      "full":           test_full();
-      "ssn_wrap":       test_ssn_wrap();
-      "hazards":        test_hazards();
-      "predictor":      test_predictor();
-      "flush_recovery": test_flush_recovery();
-      "flush_epoch":    test_flush_epoch();
-      "reexec_discard": test_reexec_discard();
-      "wrap_recovery":  test_wrap_recovery();
-      "proven_bypass":  test_proven_bypass();
-      default:          fail($sformatf("unknown run %s", test_name));
-    endcase
+    run_number = -1;
+    foreach (run_names[index]) begin
+      if (run_names[index] == test_name)
+        run_number = index;
+    end
+    if (run_number < 0)
+      fail($sformatf("unknown run %s", test_name));
+    else
+      wait (run_finished);
 
     cycles(5);
     if (c_stale_rsp > 0)
