@@ -42,11 +42,7 @@
       "+test=ssn_wrap",
       "+test=hazards",
       "+test=predictor",
-      "+test=flush_recovery +seed=7",
-      "+test=flush_epoch",
-      "+test=reexec_discard",
-      "+test=wrap_recovery",
-      "+test=proven_bypass"
+      "+test=flush_recovery +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

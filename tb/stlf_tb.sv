@@ -4738,11 +4738,30 @@ module stlf_tb;
 
   // Each run starts from an initial block of its own, so that the compiled
   // bench has one routine for each run rather than one for all of them.
-  string run_names [14] = '{"workload", "random", "random_dense", "reset_core", "reset_apb",
-                            "full", "ssn_wrap", "hazards", "predictor", "flush_recovery",
-                            "flush_epoch", "reexec_discard", "wrap_recovery", "proven_bypass"};
+  // A run of several parts starts each later part behind a core reset.
+  string run_names [10] = '{"workload", "random", "random_dense", "reset_core", "reset_apb",
+                           "full", "ssn_wrap", "hazards", "predictor", "flush_recovery"};
   int    run_number = -1;
   bit    run_finished;
+
+  task automatic next_part(input string name);
+    stop_traffic(name);
+    core_reset_pulse(4);
+    wait_sweep();
+    knobs_full_rate();
+    k_gen = GEN_OFF;
+    k_once = 1'b0;
+    k_fwd_hide = 1'b0;
+    k_refetch_hide = 1'b0;
+    k_ld_after_pass = 1'b0;
+    k_gen_budget = -1;
+    k_cm_gate_seq = -1;
+    k_cm_gate_open = -1;
+    k_cm_open_seq = -1;
+    k_cm_open_gap = 0;
+    cycles(1);
+    note($sformatf("%s: part after a core reset", name));
+  endtask
 
   initial begin
     wait (run_number == 0);
@@ -4783,12 +4802,16 @@ module stlf_tb;
   initial begin
     wait (run_number == 6);
     test_ssn_wrap();
+    next_part("wrap_recovery");
+    test_wrap_recovery();
     run_finished = 1'b1;
   end
 
   initial begin
     wait (run_number == 7);
     test_hazards();
+    next_part("proven_bypass");
+    test_proven_bypass();
     run_finished = 1'b1;
   end
 
@@ -4801,30 +4824,10 @@ module stlf_tb;
   initial begin
     wait (run_number == 9);
     test_flush_recovery();
-    run_finished = 1'b1;
-  end
-
-  initial begin
-    wait (run_number == 10);
+    next_part("flush_epoch");
     test_flush_epoch();
-    run_finished = 1'b1;
-  end
-
-  initial begin
-    wait (run_number == 11);
+    next_part("reexec_discard");
     test_reexec_discard();
-    run_finished = 1'b1;
-  end
-
-  initial begin
-    wait (run_number == 12);
-    test_wrap_recovery();
-    run_finished = 1'b1;
-  end
-
-  initial begin
-    wait (run_number == 13);
-    test_proven_bypass();
     run_finished = 1'b1;
   end
   initial begin
