@@ -112,6 +112,8 @@ module stlf_xcheck_tb;
   logic [95:0]  cm_addr             = '0;
   logic [3:0]   cm_size             = '0;
   logic [127:0] cm_value            = '0;
+  logic [1:0]   cm_forwarded        = '0;
+  logic [1:0]   cm_refetched        = '0;
   logic         cm_store            = 1'b0;
   logic [1:0]   cm_store_order      = '0;
   logic         cm_rsp_valid;
