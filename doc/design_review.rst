@@ -38,9 +38,9 @@ covers each.
        doubleword address of its predicted store proves the forwarding
        (R20). The table only filters delayed and unpredicted loads, where
        an alias can only add a re-execution (section 3.3).
-     - Testbench runs ``hazards`` (a load from B trained on a store to A,
-       then bypassed, must flush) and ``proven_bypass`` (the same with the
-       proof, re-executed). Message model of ``make model``.
+     - Testbench run ``hazards`` (a load from B trained on a store to A, then
+       bypassed, must flush, and in part ``proven_bypass`` the same with
+       the proof, re-executed). Message model of ``make model``.
    * - R2
      - A commit group holds a store S and a later unpredicted load L to one
        address. L is suspect and waits in C3 for every older store to
@@ -266,7 +266,8 @@ the result is given with the fix.
        when the core committed forwarded data, the predicted store is the
        last writer, and its doubleword address and bytes cover the load
        (section 3.3). The commit port gains ``cm_forwarded``.
-     - Testbench runs ``proven_bypass`` and ``workload`` (figures
+     - Testbench runs ``hazards`` (part ``proven_bypass``) and ``workload``
+       (figures
        ``bench_predict_rate``, ``bench_verify_rate``,
        ``bench_store_rate``). Both models.
    * - R21
@@ -278,7 +279,8 @@ the result is given with the fix.
      - Already handled. Every commit group carries ``cm_epoch``, a group
        with an old epoch is taken and dropped, and a flush empties C0 to
        C3 (Aarau-STLF Interface, section 6.2).
-     - Testbench run ``flush_epoch``, which passed on the design.
+     - Testbench run ``flush_recovery``, part ``flush_epoch``, which passed
+       on the design.
    * - R22
      - Loads A and B of one group are re-executed, A hits and B misses, and
        A flushes while B's read is outstanding. A later load C is
@@ -287,7 +289,8 @@ the result is given with the fix.
      - Already handled. The L1 answers in request order, and at a flush the
        verifier counts the reads still outstanding and discards that many
        responses (section 3.5). The interface now states the rule.
-     - Testbench run ``reexec_discard``, which passed on the design.
+     - Testbench run ``flush_recovery``, part ``reexec_discard``, which
+       passed on the design.
    * - R23
      - A branch checkpoint holds SSN 65,533, and the SSN wraps while the
        branch is unresolved. Its recovery restores 65,533 while commit
@@ -298,7 +301,8 @@ the result is given with the fix.
        comes only from a checkpoint before a wrap, and SSN tail 1 is used
        instead. The wrap waits for an empty queue, so this is exact
        (section 13.1). The interface now states the rule.
-     - Testbench run ``wrap_recovery``, which passed on the design.
+     - Testbench run ``ssn_wrap``, part ``wrap_recovery``, which passed on
+       the design.
 
 4. Review of the proven forwarding
 ==================================
@@ -336,7 +340,7 @@ commits. The faults found are listed in the table below.
      - The commit port gains ``cm_refetched``. A bypassed load that the
        core read from the L1 only after status 2 follows the rule of a
        delayed load (section 3.3).
-     - Testbench run ``proven_bypass``.
+     - Testbench run ``hazards``, part ``proven_bypass``.
    * - R26
      - With both loads of every group passing at C3, two confirm trainings
        arrive each cycle and one is written, so the training of load slot 1
@@ -352,7 +356,7 @@ commits. The faults found are listed in the table below.
      - Minor
      - Stated in Aarau-STLF Interface, section 9. With the table of
        committed stores (R29) that store no longer affects the verdict.
-     - Testbench run ``proven_bypass``.
+     - Testbench run ``hazards``, part ``proven_bypass``.
    * - R29
      - The first form of the proof kept the address flops in the queue
        entry, written at each execute. In the sustained workload the queue
@@ -366,7 +370,8 @@ commits. The faults found are listed in the table below.
        store one lap younger, which is younger than every load that can
        predict the older one. The address macro is read at commit, and the
        drain reads the table (sections 3.3 and 13.2).
-     - Testbench runs ``workload`` and ``proven_bypass`` (case iv).
+     - Testbench runs ``workload`` and ``hazards`` (part ``proven_bypass``,
+       cases iv and viii).
    * - R28
      - A store A writes bytes 0 to 3 of a doubleword and a younger store Z
        bytes 4 to 7, and a load reads bytes 0 to 3. The last writer is Z,

@@ -1763,8 +1763,9 @@ The testbench is written from this specification and Aarau-STLF Interface by
 someone other than the author of the RTL. Against a reference model it
 checks every rename response, load result, drain, re-execution and verdict,
 with an L1 that shows a write only at its handshake. It also checks, in four
-states, that no control output is unknown after reset. Its sixteen runs are
-listed in the table below.
+states, that no control output is unknown after reset. Its twelve runs are
+listed in the table below. The sign-off command takes at most twelve, so a
+run can hold several parts, each later part starting behind a core reset.
 
 .. table:: Testbench runs
 
@@ -1789,39 +1790,39 @@ listed in the table below.
                            write
    ``full``                Entry status probes, a full store queue, load record and
                            window, held responses and drains
-   ``ssn_wrap``            65,535 stores at one a cycle, and traffic after the wrap
+   ``ssn_wrap``            65,535 stores at one a cycle, and traffic after the wrap. Then,
+                           behind a core reset, part ``wrap_recovery``: a checkpoint at
+                           SSN tail 65,533, a group of three stores that waits for the
+                           wrap, groups renamed after it and a recovery to the checkpoint.
+                           The next store gets SSN 1, and a stale load of its address is
+                           re-executed and flushes
    ``hazards``             Bypass across a shared hash, and a store with suspect loads in
-                           one group
+                           one group. Then, behind a core reset, part ``proven_bypass``:
+                           groups of two bypassed loads and a store pass with no
+                           re-execution at one group a cycle. A bypassed load is re-executed
+                           for each term that fails: ``cm_forwarded`` low, a store of its
+                           hash in between, another doubleword (R1) and a narrow store. A
+                           store one lap later that executes into the predicted store's
+                           entry before the load commits leaves the verdict unchanged. A
+                           proven load still passes, and a load bypassed on a store to
+                           another doubleword of its hash is still re-executed and flushes
+                           when the later store writes the load's own doubleword.
+                           ``cm_refetched`` loads pass, and one that read its predicted
+                           store from the L1 while a younger store to its address was
+                           still undrained is re-executed and flushes
    ``predictor``           Wide groups, training from delay to bypass and back, delayed
                            loads behind held drains
    ``flush_recovery``      Recoveries around a flush verdict, and random traffic with
-                           frequent recoveries
-   ``flush_epoch``         A stale load flushes while younger groups with stores arrive
-                           one a cycle, one of them accepted with the old epoch in the
-                           cycle after the flush. No verdict and no drain for the dropped
-                           groups, their entries free, the drain pointer at the restored
-                           tail, traffic after it
-   ``reexec_discard``      Two loads of one group re-executed, a hit that flushes and a
+                           frequent recoveries. Then, each behind a core reset, part
+                           ``flush_epoch``: a stale load flushes while younger groups with
+                           stores arrive one a cycle, one of them accepted with the old
+                           epoch in the cycle after the flush. No verdict and no drain for
+                           the dropped groups, their entries free, the drain pointer at
+                           the restored tail, traffic after it. Part ``reexec_discard``:
+                           two loads of one group re-executed, a hit that flushes and a
                            miss still in flight. A later load that committed the miss's
                            data is re-executed before that data returns and must flush.
                            Suspect loads on a slow L1 after it
-   ``wrap_recovery``       A checkpoint at SSN tail 65,533, a group of three stores that
-                           waits for the wrap, groups renamed after it and a recovery to
-                           the checkpoint. The next store gets SSN 1, and a stale load of
-                           its address is re-executed and flushes
-   ``proven_bypass``       Groups of two bypassed loads and a store pass with no
-                           re-execution at one group a cycle. A bypassed load is
-                           re-executed for each term that fails: ``cm_forwarded`` low, a
-                           store of its hash in between, another doubleword (R1) and a
-                           narrow store. A store one lap later that executes into the
-                           predicted store's entry before the load commits leaves the
-                           verdict unchanged. A proven load still passes, and a load
-                           bypassed on a store to another doubleword of its hash is
-                           still re-executed and flushes when the later store writes
-                           the load's own doubleword. ``cm_refetched`` loads pass, and
-                           one that read its predicted store from the L1 while a
-                           younger store to its address was still undrained is
-                           re-executed and flushes
    ======================  ===============================================================
 
 Each of the three configurations is signed off with the same locked limits.
