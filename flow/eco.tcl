@@ -43,10 +43,86 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# Pins used as jumpers: the router sometimes enters a cell's M1 pin with
+# two V1 vias 36 nm apart and runs its own M1 between them. Over the cell's
+# V0 that breaks the kit's rule V0.M1.AUX.3, which the router does not
+# know. The cell is mirrored, so that its nets are routed again from other
+# access points.
+proc pin_jumpers {def_file} {
+    set channel [open $def_file]
+    set in_nets 0
+    set net ""
+    set segments {}
+    set vias {}
+    set found {}
+    while {[gets $channel line] >= 0} {
+        if {!$in_nets} {
+            if {[string match "NETS *" $line]} { set in_nets 1 }
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        if {[regexp {^\s+- (\S+)} $line -> name]} {
+            lappend found {*}[jumpers_of $net $segments $vias]
+            set net $name
+            set segments {}
+            set vias {}
+        } elseif {[regexp {(?:ROUTED|NEW) M1 \( (\d+) (\d+) \) \( \* (\d+) \)} $line -> x y1 y2]} {
+            lappend segments [list $x [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
+        } elseif {[regexp {(?:ROUTED|NEW) M1 \( (\d+) (\d+) \) VIA12} $line -> x y]} {
+            dict set vias "$x $y" 1
+        }
+    }
+    lappend found {*}[jumpers_of $net $segments $vias]
+    close $channel
+    return $found
+}
+
+proc jumpers_of {net segments vias} {
+    set found {}
+    foreach a $segments {
+        lassign $a x a_low a_high
+        foreach b $segments {
+            lassign $b bx b_low b_high
+            if {$bx != $x || $b_low != $a_high || $b_high - $a_low != 36} continue
+            if {[dict exists $vias "$x $a_low"] && [dict exists $vias "$x $b_high"]} {
+                lappend found [list $net $x [expr {($a_low + $b_high) / 2}]]
+            }
+        }
+    }
+    return $found
+}
+
+# The cell is mirrored about its vertical axis in place, which moves its
+# pins without moving a neighbour.
+proc move_jumper_cells {jumpers} {
+    set block [ord::get_db_block]
+    set mirror {R0 MY MY R0 MX R180 R180 MX}
+    set moved {}
+    foreach jumper $jumpers {
+        lassign $jumper name x y
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "pin jumper on unknown net $name" }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set box [$inst getBBox]
+            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+            if {[dict exists $moved [$inst getName]]} continue
+            set left [$box xMin]
+            set bottom [$box yMin]
+            $inst setOrient [dict get $mirror [$inst getOrient]]
+            $inst setLocation $left $bottom
+            dict set moved [$inst getName] 1
+        }
+    }
+    return [dict size $moved]
+}
+
+set jumpers [pin_jumpers [stage_file route def]]
+
 set worst_setup [worst_of max]
 set worst_hold  [worst_of min]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d markers on %d nets" \
-    $worst_setup $worst_hold $markers [dict size $marker_nets]]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d markers on %d nets, %d pin jumpers" \
+    $worst_setup $worst_hold $markers [dict size $marker_nets] [llength $jumpers]]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -55,32 +131,29 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d markers on %d nets" \
 # Markers that name no signal net (between macro obstructions, say) are no
 # work for the router, and they stay in the report.
 set timing_work [expr {$worst_setup < $setup_margin || $worst_hold < $hold_margin}]
-if {$timing_work || [dict size $marker_nets]} {
 
-    # cells and connections before the repair
-    set cells_before {}
-    foreach inst [$block getInsts] {
-        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
-    set pins_before {}
-    foreach net [$block getNets] {
-        dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+    return $places
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
             string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
         }]]
     }
+    return $pins
+}
 
-    remove_fillers
-    global_route -start_incremental
-    if {$timing_work} {
-        repair_timing -setup -setup_margin $setup_margin
-        repair_timing -hold  -hold_margin  $hold_margin
-    }
-    detailed_placement
-    check_placement -verbose
-
-    # A net is routed again when its pins changed, or one of its cells was
-    # added, resized or moved, or a marker named it.
-    set touched $marker_nets
+# A net is routed again when its pins changed, or one of its cells was
+# added, resized or moved, or a marker named it.
+proc route_again {touched cells_before pins_before} {
+    set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         set name [$inst getName]
@@ -90,13 +163,11 @@ if {$timing_work || [dict size $marker_nets]} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
         }
     }
+    set pins_now [net_pins]
     foreach net [$block getNets] {
         set name [$net getName]
         if {[$net getSigType] in {POWER GROUND}} continue
-        set pins [lsort [lmap iterm [$net getITerms] {
-            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-        }]]
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_now $name]} {
             dict set touched $name 1
         }
     }
@@ -111,7 +182,23 @@ if {$timing_work || [dict size $marker_nets]} {
         }
     }
     puts "eco: [dict size $touched] nets touched, $cleared wires cleared"
+}
 
+if {$timing_work || [dict size $marker_nets] || [llength $jumpers]} {
+    set cells_before [cell_places]
+    set pins_before [net_pins]
+
+    remove_fillers
+    global_route -start_incremental
+    if {$timing_work} {
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold  -hold_margin  $hold_margin
+    }
+    puts "eco: [move_jumper_cells $jumpers] cells mirrored off pin jumpers"
+    detailed_placement
+    check_placement -verbose
+
+    route_again $marker_nets $cells_before $pins_before
     global_route -end_incremental
     detailed_route -output_drc [stage_file eco drc] -verbose 1
 
@@ -120,6 +207,15 @@ if {$timing_work || [dict size $marker_nets]} {
 } else {
     puts "eco: nothing to repair"
     file copy -force [stage_file eco drc_before] [stage_file eco drc]
+}
+
+# A jumper left after the repair stops the stage, since the layout would
+# break the kit's rule.
+set repaired [stage_file eco repaired.def]
+write_def $repaired
+set left [pin_jumpers $repaired]
+if {[llength $left]} {
+    error "[llength $left] pin jumpers left after the repair: [lrange $left 0 4]"
 }
 
 global_connect
