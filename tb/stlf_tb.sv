@@ -2911,13 +2911,9 @@ module stlf_tb;
 
     // reset in the middle of traffic
     k_gen = GEN_OFF;
-    fork
-      begin
-        @(posedge clk);
-        #(period_ns * 0.3);
-        rst_n = 1'b0;
-      end
-    join
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
     cycles(12);
 
     // APB during the core reset: ID served, core registers give an error
@@ -2977,14 +2973,19 @@ module stlf_tb;
   // Test: APB reset alone, and a short core reset during an APB write
   // ==========================================================================
 
-  task automatic apb_reset_during(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
-                                  input int at_cycles);
-    bit [31:0] value;
-    bit        err;
-    fork
-      apb_access(write, addr, wdata, value, err);
-      begin
-        repeat (at_cycles) @(posedge apb_pclk);
+  // A reset beside an APB access runs in a process of its own, which the
+  // access starts and then waits for. A fork here split badly in the
+  // compiled bench of the coverage and gate-level builds.
+  int  side_request = 0;
+  int  side_cycles;
+  real side_delay;
+  bit  side_done;
+
+  initial begin
+    forever begin
+      wait (side_request != 0);
+      if (side_request == 1) begin
+        repeat (side_cycles) @(posedge apb_pclk);
         #2.0;
         apb_presetn = 1'b0;
         repeat (3) @(posedge apb_pclk);
@@ -2995,7 +2996,25 @@ module stlf_tb;
         apb_presetn = 1'b1;
         repeat (3) @(posedge apb_pclk);
       end
-    join
+      else begin
+        @(negedge apb_pclk);
+        #(side_delay);
+        core_reset_pulse(4);
+      end
+      side_request = 0;
+      side_done = 1'b1;
+    end
+  end
+
+  task automatic apb_reset_during(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                                  input int at_cycles);
+    bit [31:0] value;
+    bit        err;
+    side_done = 1'b0;
+    side_cycles = at_cycles;
+    side_request = 1;
+    apb_access(write, addr, wdata, value, err);
+    wait (side_done);
     if (!apb_abandoned)
       note($sformatf("APB access to %h completed before the APB reset", addr));
     apb_psel    = 1'b0;
@@ -3153,14 +3172,11 @@ module stlf_tb;
 
     // core reset pulse of four clk cycles at several points of a CONTROL write
     for (int trial = 0; trial < 4 && stop_edge == 0; trial++) begin
-      fork
-        apb_access(1'b1, R_CONTROL, 32'h0, value, err);
-        begin
-          @(negedge apb_pclk);
-          #(1.0 + 3.0 * trial);
-          core_reset_pulse(4);
-        end
-      join
+      side_done = 1'b0;
+      side_delay = 1.0 + 3.0 * trial;
+      side_request = 2;
+      apb_access(1'b1, R_CONTROL, 32'h0, value, err);
+      wait (side_done);
       if (apb_abandoned)
         fail("APB write during a short core reset never completed");
       note($sformatf("reset_apb: short core reset in trial %0d, the write completed with error %0d", trial, err));
