@@ -18,70 +18,89 @@ and their records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Every figure below comes from run 05, the whole sign-off run of
-`make signoff` on a clean checkout of commit `b71bedc` (SIGNOFF OPEN: 27
-checks passed, the throughput goals open), or from the project's own
-scripts on the same layout; the records are in [runs/](runs/runs.rst).
+Every figure below comes from run 08, the whole sign-off run of
+`make signoff` on a clean checkout of commit `d5c45e6` (SIGNOFF PASS: 28
+checks passed, 6 not applicable), or from the project's own scripts on the
+same layout; the records are in [runs/](runs/runs.rst).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.066667 ns, slack >= 0 | +67.9 ps | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +20.2 ps SS, +2.0 ps FF | sign-off `slack` |
-| Scan shift at 100 MHz | slack >= 0 | setup +238 ps, hold +2.0 ps | sign-off `slack`, shift mode |
+| Core clock, setup at SS with 5% OCV | 1.066667 ns, slack >= 0 | +45.6 ps | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +14.5 ps SS, +2.6 ps FF | sign-off `slack` |
+| Scan shift at 100 MHz | slack >= 0 | setup +208 ps, hold +2.6 ps | sign-off `slack`, shift mode |
 | Port budgets, uncertainty, derates, drivers, loads | as locked | all held | sign-off `sdc`, `constrained`, `exceptions` |
-| Port registers about the mean clock arrival | 40 ps (sign-off 53 ps) | 15.5 ps SS, 13.3 ps FF | sign-off `clocks` |
-| Clock insertion delay, every sink with macro clock pins | 350 ps | 254.7 ps SS | `scripts/clock_report.tcl` |
-| Clock skew, every sink with macro clock pins | 80 ps | 26.2 ps SS | `scripts/clock_report.tcl` |
-| Clock pin slew at TT | 60 ps | 31.3 ps | sign-off `clocks` |
-| SLVT share of standard cells | 28% | 2.3% | `scripts/check_targets.py` |
-| Outline | 1.5:1, wider than tall | core 168.48 x 112.32 um, 1.500:1 | `scripts/check_targets.py` |
-| Starting utilization | 46% | 46.0% | `scripts/check_floorplan.tcl` |
+| Port registers about the mean clock arrival | 40 ps (sign-off 53 ps) | 19.9 ps SS, 8.7 ps FF | `scripts/clock_report.tcl` |
+| Clock insertion delay, every sink with macro clock pins | 350 ps | 278.5 ps SS | `scripts/clock_report.tcl` |
+| Clock skew, every sink with macro clock pins | 80 ps | 38.6 ps SS | `scripts/clock_report.tcl` |
+| Clock pin slew at TT | 60 ps | 32.9 ps | `scripts/clock_report.tcl` |
+| SLVT share of standard cells | 28% | 3.0% | `scripts/check_targets.py` |
+| Outline | 1.5:1, wider than tall | core 184.68 x 123.12 um, 1.500:1 | `scripts/check_targets.py` |
+| Starting utilization | 46% | 45.8% | `scripts/check_floorplan.tcl` |
 | Pin edges, clock pin at the southwest corner | as specified | held | `scripts/check_floorplan.tcl` |
 | Signal layers | M1 to M7 | nothing above M7 | sign-off `routing` |
-| Static IR drop per rail | 2% | 1.21% VDD, 1.16% VSS | sign-off `ir` |
-| Throughput, loads predicted a cycle | 1.98 | 0.067 | testbench `workload` (**open**) |
-| Throughput, loads verified a cycle | 1.98 | 0.133 | testbench `workload` (**open**) |
-| Throughput, stores drained a cycle | 0.99 | 0.067 | testbench `workload` (**open**) |
-| Cells, planned about 50,000 (ceiling 100,000) | 150,000 at most | 22,273 | sign-off `size` |
-| DRC and LVS | clean | 0 violations, clean | sign-off `drc`, `lvs` |
+| Static IR drop per rail | 2% | 1.28% VDD, 1.51% VSS | sign-off `ir` |
+| Throughput, loads predicted a cycle | 1.98 | 2.0000 | testbench `workload` |
+| Throughput, loads verified a cycle | 1.98 | 2.0000 | testbench `workload` |
+| Throughput, stores drained a cycle | 0.99 | 1.0000 | testbench `workload` |
+| Cells, planned about 50,000 (ceiling 100,000) | 150,000 at most | 31,054 | sign-off `size` |
+| DRC and LVS | clean | 0 violations in the 52 of 260 windows checked, LVS clean | sign-off `drc`, `lvs` |
 | Coverage | 90% of lines and branches | 100%, 100% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | sign-off `mutants` |
 
-With bypassing switched off the same workload reaches 2.0 loads predicted,
-2.0 loads verified and 1.0 store drained a cycle, with no load
-re-executed (figures `bench_delayed_*`). Power on the workload is 172.5 mW
-at TT, 72 mW of it the macros' estimate. Figures that rest on the register
-files' typical-only Liberty are estimates.
+The stated workload runs groups of a store and two loads, each load
+bypassed from a store that covers it, on a core that commits 29 cycles
+after rename; no load is re-executed. With bypassing switched off the same
+testbench reaches 1.9995, 1.9995 and 0.9998 (figures `bench_delayed_*`).
+Power on the workload is 176.2 mW at TT, 72 mW of it the macros'
+estimate. Figures that rest on the register files' typical-only Liberty
+are estimates.
 
 ## State
 
-The design is **not signed off**. The last whole sign-off run (run 05)
-gave SIGNOFF OPEN: every check passed but `goals`, which stands open on
-the pending list.
+The base revision is **signed off**: run 08, the whole `make signoff` on a
+clean checkout of commit `d5c45e6`, gave SIGNOFF PASS, and the project's
+own scripts passed on the same layout. The pending list is empty. The two
+ECO revisions are not built yet, so the delivery as a whole is not signed
+off.
 
-- `goals`: the throughput goals (finding R17 of the
-  [design review](doc/design_review.rst)). Every bypassed load is
-  re-executed on the one L1 re-execution port, a store drains only after
-  the verdicts of older loads, and a re-execution waits for the drains of
-  older stores, so with a load port forwarding in every group the three
-  form one serial chain. With two load pipes forwarding at full rate the
-  goals cannot be met while every bypassed load is re-executed. This needs
-  an architecture change and a new review.
+A second review of the plan reported four cases (findings R20 to R23 of
+the [design review](doc/design_review.rst)), each now shown by a directed
+testbench part:
 
-Closed: the specification and interface, the two Murphi models, the RTL
-(frozen at commit `fe72bc5`; the outline is fixed from its netlist at 416
-rows, 168.48 x 112.32 um), the testbench with twelve runs in both
+- R20, throughput with every bypassed load re-executed: fixed. A bypassed
+  load whose forwarding is proven passes at commit without re-execution.
+  The proof uses the new commit inputs `cm_forwarded` and `cm_refetched`
+  and a table of committed stores' addresses and byte masks (specification,
+  section 3.3). This change was reviewed again (R24 to R29).
+- R21, a group sent before the core sees a flush: already handled by the
+  commit epoch.
+- R22, L1 data of a cancelled re-execution: already handled by discarding
+  by count.
+- R23, a recovery to a checkpoint from before an SSN wrap: already handled
+  by restoring SSN tail 1.
+
+The RTL was frozen again after the change (commit `57675ec`, record field
+change included), and the outline was derived again from that netlist: 456
+rows, core 184.68 x 123.12 um, die 191.16 x 127.44 um (it was 168.48 x
+112.32 um at the first freeze).
+
+Closed: the specification and interface, the two Murphi models (with the
+proof of forwarding), the RTL, the testbench with twelve runs in both
 simulators, coverage and mutants, the constraints, the flow to GDS with its
 clock tree, routing and ECO stages, DRC, LVS, static IR drop, equivalence,
-gate-level simulation, crossings, and the project's own scripts: floorplan
-and scan targets, outline and SLVT share, clock insertion and skew, scan
-shift through every chain, and the four-state reset check.
+gate-level simulation, crossings, the throughput goals, and the project's
+own scripts: floorplan and scan targets, outline and SLVT share, clock
+insertion and skew, scan shift through every chain, and the four-state
+reset check.
 
-Open besides the sign-off item: the two ECO revisions (replay code,
-programmable threshold) are not built; hold at FF keeps only 2.0 ps; five
-mutants survive (one over all modules, four in control logic), each on
-logic that no legal input reaches or that shows only inside an APB reset,
-as listed in the [design review](doc/design_review.rst).
+Open: the two ECO revisions (replay code, programmable threshold) are not
+built; five mutants survive (one over all modules, four in control logic),
+each on logic that no legal input reaches or that shows only inside an APB
+reset; a load trained onto a store that covers only part of it keeps
+flushing every other time (finding R28, accuracy only); the random runs
+accept a proven bypass whether or not it is re-executed; the models leave
+out byte masks and sizes, so the cover term of the proof is checked by the
+testbench alone. These are listed in the [design review](doc/design_review.rst).
 
 ## Use
 
@@ -90,7 +109,7 @@ four-state simulator and in Verilator.
 
 | Command | What it does |
 |---|---|
-| `make test` | testbench, all runs, both simulators |
+| `make test` | testbench, all twelve runs, both simulators |
 | `make model` | the two Murphi models (rumur), outside CI |
 | `make synth` | synthesis at the slow corner |
 | `make floorplan`, `make place` | floorplan, pins, power grid, scan, stitching, placement |
