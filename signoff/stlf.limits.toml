@@ -5,9 +5,11 @@
 kind  = "block"
 kit   = "asap7"
 
-# Ceiling on synthesized logic cells, set at twice the planned 50,000
-# because synthesis settings alone move the count by half.
-cells = 100000
+# Ceiling on synthesized logic cells, set at twice the planned size.
+# The plan was 50,000. The frozen netlist has 31,070 cells with the store
+# queue at its full 64 entries, so the planned size is now 31,000, and
+# synthesis settings alone move the count by half.
+cells = 62000
 
 [limits]
 ir_drop_pct = 2.0
@@ -128,3 +130,20 @@ min    = 1.98
 [[goal]]
 figure = "bench_store_rate"
 min    = 0.99
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Die of 191.16 x 127.44 um, derived from the frozen netlist at 46% starting
+# utilization and 1.5:1, wider than tall
+[[goal]]
+figure = "die_area_um2"
+min    = 24360.0
+max    = 24362.0
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.499
+max    = 1.501
