@@ -24,7 +24,7 @@ foreach source [setting RTL_FILES] {
 # Libraries
 # ----------------------------------------------------------------------------
 
-set_thread_count [setting THREADS]
+set_thread_count [setting LAYOUT_THREADS]
 
 # The register files come last, because the first library sets the units.
 read_liberty {*}[setting SLOW_LIBS]

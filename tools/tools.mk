@@ -14,7 +14,7 @@ SYNTH          = gatesyn tools/synth.tcl
 # Place and route: one OpenROAD Tcl script a stage
 # ----------------------------------------------------------------------------
 
-PNR            = laypnr -no_init -no_splash -threads $(THREADS) -exit
+PNR            = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
 # ----------------------------------------------------------------------------
 # Simulation, four-state: SIM -f FILES.f --top TOP --seed N
