@@ -62,7 +62,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.inputs
 # $(call stage,NAME,PREVIOUS RESULT,MORE INPUTS)
 define stage
 $(PLACE_DIR)/$1.inputs: $2 FORCE
-	$$(call inputs,$(PLACE_DIR)/$1,$2 flow/$1.tcl $(STAGE_COMMON) $3,$(THREADS))
+	$$(call inputs,$(PLACE_DIR)/$1,$2 flow/$1.tcl $(STAGE_COMMON) $3,$(LAYOUT_THREADS))
 
 $(PLACE_DIR)/$1.odb: $(PLACE_DIR)/$1.inputs
 	$$(PNR) flow/$1.tcl 2>&1 | tee $(PLACE_DIR)/$1.log
@@ -161,6 +161,12 @@ scan-shift: $(PLACE_DIR)/place.odb
 check-targets: $(PLACE_DIR)/final.odb
 	python3 scripts/check_targets.py $(PLACE_DIR)/final.def
 	tests/cases/bad_targets.sh $(PLACE_DIR)/final.def $(BUILD)/targets
+
+.PHONY: eco-paths
+eco-paths: $(PLACE_DIR)/final.odb scripts/eco_paths.tcl
+	ECO_LAYOUT=$< ECO_REPORT=$(PLACE_DIR)/eco_paths.rpt ECO_MARGIN=$(ECO_PATH_MARGIN) \
+	    $(PNR) scripts/eco_paths.tcl 2>&1 | tee $(PLACE_DIR)/eco_paths.log
+	PNR="$(PNR)" tests/cases/bad_eco_paths.sh $(PLACE_DIR)
 
 .PHONY: xcheck
 xcheck:

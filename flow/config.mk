@@ -10,6 +10,11 @@ export DESIGN_TOP       = stlf
 export SDC_FUNC         = constraints/stlf_func.sdc
 export SDC_SHIFT        = constraints/stlf_shift.sdc
 export THREADS         ?= 4
+# Synthesis and every layout stage run at this fixed thread count, whatever
+# THREADS the caller gives, so that CI, the sign-off build and the start of
+# each ECO make the same database. THREADS sets only the simulators and the
+# sign-off command's parallel checks.
+export LAYOUT_THREADS   := 4
 
 # ----------------------------------------------------------------------------
 # Platform
@@ -113,6 +118,9 @@ export FILL_CELLS       = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_A
 # A round starts only where the routed slack falls below these margins.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 2
+
+# Setup slack that both ECO paths keep at the slow corner for their changes
+export ECO_PATH_MARGIN  = 60
 
 # ----------------------------------------------------------------------------
 # Stream-out
