@@ -15,6 +15,70 @@ check_constraints
 # The stitch stage left every cell placed, so placement goes on from there.
 global_placement -timing_driven -skip_initial_place -density [setting PLACE_DENSITY]
 
+# ----------------------------------------------------------------------------
+# Spare gates beside the two ECO paths
+# ----------------------------------------------------------------------------
+
+# Each group sits at the centre of its unit's placed cells, with its inputs
+# on a tie-low cell of its own. dont_touch keeps repair from removing them.
+# Spare flops are left out, because a dont_touch flop stops the tree builder.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set spare_masters {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 AOI22x1 OAI22x1
+                   AO22x1 AOI21x1 OAI21x1 XOR2x1 NAND3x1 NOR3x1 AND2x2 BUFx2}
+set spare_groups {
+    fwd0    u_store_queue.u_load_pipe0.*
+    fwd1    u_store_queue.u_load_pipe1.*
+    predict u_predictor.*
+}
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+
+foreach {group pattern} $spare_groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {!$count} { error "spare group $group: no cell matches $pattern" }
+    set centre_x [expr {int($sum_x / $count)}]
+    set centre_y [expr {int($sum_y / $count)}]
+
+    set low [odb::dbNet_create $block spare_${group}_low]
+    $low setDoNotTouch 1
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${group}_tie]
+    $tie setLocation $centre_x $centre_y
+    $tie setPlacementStatus PLACED
+    [$tie findITerm L] connect $low
+    $tie setDoNotTouch 1
+
+    set index 0
+    foreach name $spare_masters {
+        set master [$db findMaster ${name}_ASAP7_75t_R]
+        if {$master eq "NULL"} { error "spare cell ${name}_ASAP7_75t_R is missing" }
+        set inst [odb::dbInst_create $block $master [format "spare_%s_%02d" $group $index]]
+        set column [expr {$index % 4 - 2}]
+        set row    [expr {$index / 4 - 2}]
+        $inst setLocation [expr {$centre_x + $column * 4 * $row_height}] [expr {$centre_y + $row * $row_height}]
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+            $iterm connect $low
+        }
+        $inst setDoNotTouch 1
+        incr index
+    }
+    set dbu [$block getDefUnits]
+    puts [format "spare group %s: %d gates at (%.1f, %.1f) um" $group [llength $spare_masters] \
+        [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+}
+
 estimate_parasitics -placement
 repair_design
 
