@@ -292,7 +292,7 @@ are listed in the table below, least significant first.
    0        Bypass
    1        Delay
    17:2     Youngest older SSN (0 when no store is older)
-   24:18    Undrained older stores at rename (0 to 64), or, for a bypassed
+   24:18    Undrained older stores at rename (0 to 64), or, for a predicted
             load, the predicted store's queue position
    30:25    Predicted distance
    32:31    Confidence of the hit
@@ -409,19 +409,36 @@ load, in the order of the table below.
    ==========================================  =========  ===============================================
    Case                                        Kind       Effect on the table
    ==========================================  =========  ===============================================
-   Predicted, LW equals the predicted SSN      Confirm    Confidence plus 1
-   (for a re-executed load, the L1 value
-   also matched), confidence below 3
-   Predicted, LW equals the predicted SSN,     None
-   confidence 3
    Load flushed                                Clear      Confidence 0, with the new distance when valid,
                                                           else the entry is invalidated
+   Predicted, LW equals the predicted SSN,     Confirm    Confidence plus 1
+   predicted store supplies the load (for a
+   re-executed load, the L1 value also
+   matched), confidence below 3
+   Predicted, LW equals the predicted SSN,     None
+   predicted store supplies the load,
+   confidence 3
+   Predicted, LW equals the predicted SSN,     None
+   predicted store does not supply the load,
+   confidence 0
    Predicted, not confirmed, no flush          Replace    The new distance with confidence 0 when valid,
                                                           else Clear
    Not predicted, new distance valid           Replace    Hit entry rewritten, or a new entry allocated,
                                                           with confidence 0
    Any other load                              None
    ==========================================  =========  ===============================================
+
+The predicted store supplies the load when its doubleword address equals
+the load's and its byte mask covers the load, the address and cover terms
+of the proof of forwarding (section 3.3). Every predicted load, delayed as
+well as bypassed, reads its predicted store's row of the committed-store
+table for this. A store that is the last writer but writes only part of
+the load (two 4-byte stores to one doubleword, then a 4-byte load of the
+older one) therefore never reaches the threshold. Its loads stay delayed
+on it and pass without re-execution, where a confirm would lead to a bypass
+of the wrong bytes and a flush on every second instance (Aarau-STLF Design
+Review, finding R28). A replace with the same distance takes such an entry
+back to confidence 0.
 
 New entries start at confidence 0, so they first delay their loads.
 Confidence rises on every predicted load, bypassed or delayed, that is

@@ -442,10 +442,10 @@ module stlf_seq_alloc #(
       youngest_ssn = ssn_tail + {14'b0, older_stores} - 16'd1;
       record_index = lr_tail + 8'(lookup);
       lookup_fields[lookup] = {record_index, predicted[lookup] ? target : 7'd0, delay[lookup], bypass[lookup]};
-      // A bypassed load records its predicted store's queue position in
+      // A predicted load records its predicted store's queue position in
       // place of the undrained count, which only the other loads use, so
       // that commit selects the store without arithmetic.
-      count_or_target = bypass[lookup] ? target : undrained;
+      count_or_target = predicted[lookup] ? target : undrained;
       record[lookup] = {p3_path, p3_pc_hash[12*lookup +: 12], result_hit[lookup], result_table[lookup], result_way[lookup], result_confidence[2*lookup +: 2], distance, count_or_target, youngest_ssn, delay[lookup], bypass[lookup]};
     end
   end

@@ -118,6 +118,7 @@ module stlf_verifier #(
     logic [15:0] yo;
     logic        predicted;
     logic        equal;
+    logic        supplied;
     logic [5:0]  distance;
     logic        distance_valid;
     logic [11:0] pc_hash;
@@ -202,15 +203,20 @@ module stlf_verifier #(
   // Kind of training once a load's verdict is known. A confirm at full
   // confidence writes nothing new and is not sent, so that steady passes do
   // not fill the training queue.
-  function automatic logic [1:0] training_kind(input logic passed, input logic predicted, input logic equal, input logic distance_valid,
-                                               input logic [1:0] confidence);
+  // A predicted store that is the last writer but does not supply every byte
+  // of the load gains no confidence, and loses what it had through a replace
+  // with its own distance, because a bypass from it would flush.
+  function automatic logic [1:0] training_kind(input logic passed, input logic predicted, input logic equal, input logic supplied,
+                                               input logic distance_valid, input logic [1:0] confidence);
     logic [1:0] kind;
     if (!passed) begin
       kind = KIND_CLEAR;
-    end else if (predicted && equal && confidence == 2'd3) begin
+    end else if (predicted && equal && supplied && confidence == 2'd3) begin
       kind = KIND_NONE;
-    end else if (predicted && equal) begin
+    end else if (predicted && equal && supplied) begin
       kind = KIND_CONFIRM;
+    end else if (predicted && equal && confidence == 2'd0) begin
+      kind = KIND_NONE;
     end else if (distance_valid) begin
       kind = KIND_REPLACE;
     end else if (predicted) begin
@@ -282,6 +288,7 @@ module stlf_verifier #(
   logic [1:0]         distance_valid;
   logic [1:0]         c3_kind       [2];
   logic [1:0]         proven;
+  logic [1:0]         supplied;
   logic               enter;
 
   // window
@@ -389,6 +396,7 @@ module stlf_verifier #(
       decide_in[bank].yo = c3.yo[16*bank +: 16];
       decide_in[bank].predicted = c3.bypass[bank] | c3.delay[bank];
       decide_in[bank].equal = equal[bank];
+      decide_in[bank].supplied = supplied[bank];
       decide_in[bank].distance = distance_full[bank][5:0];
       decide_in[bank].distance_valid = distance_valid[bank];
       decide_in[bank].pc_hash = c3.pc_hash[12*bank +: 12];
@@ -578,11 +586,11 @@ module stlf_verifier #(
       logic [15:0] drained_at_rename;
       older_store = c2.store & (2'(slot) >= c2.store_order);
 
-      // A bypassed load's record holds its predicted store's queue position,
+      // A predicted load's record holds its predicted store's queue position,
       // and distance 0 behind an older store of the group names that store.
       check_index[6*slot +: 6] = record_word[slot][23:18];
       check_own[slot] = older_store & (record_word[slot][30:25] == 6'd0);
-      check_valid[slot] = c2_valid & c2.load[slot] & record_word[slot][0];
+      check_valid[slot] = c2_valid & c2.load[slot] & (record_word[slot][0] | record_word[slot][1]);
 
       yo = c2.base_ssn - 16'd1 + {15'd0, older_store};
       predicted_ssn = yo - {10'd0, record_word[slot][30:25]};
@@ -607,7 +615,7 @@ module stlf_verifier #(
   end
 
   // The record's youngest older SSN must equal the commit count, and a
-  // bypassed load's recorded position must lie distance + 1 - s stores back
+  // predicted load's recorded position must lie distance + 1 - s stores back
   // from the group's commit position, s being 1 behind an older store of
   // its own group.
   logic [6:0] expected_position [2];
@@ -681,7 +689,8 @@ module stlf_verifier #(
       endcase
       same_address = check_address[45*slot +: 45] == load_word.address;
       covered = (load_bytes & ~check_mask[8*slot +: 8]) == 8'd0;
-      proven[slot] = c3.forwarded[slot] & equal[slot] & same_address & covered;
+      supplied[slot] = same_address & covered;
+      proven[slot] = c3.forwarded[slot] & equal[slot] & supplied[slot];
       refetch_passes = c3.refetched[slot] & ~c3.forwarded[slot] & (last_writer[slot] <= c3.threshold[16*slot +: 16]);
       if (c3.bypass[slot]) begin
         reexec[slot] = c3.load[slot] & ~proven[slot] & ~refetch_passes;
@@ -691,7 +700,7 @@ module stlf_verifier #(
       pass[slot] = c3_valid & c3.load[slot] & ~reexec[slot];
       distance_full[slot] = c3.yo[16*slot +: 16] - last_writer[slot];
       distance_valid[slot] = (last_writer[slot] != 16'd0) & (distance_full[slot] < 16'(SQ_ENTRIES));
-      c3_kind[slot] = training_kind(1'b1, predicted, equal[slot], distance_valid[slot], c3.confidence[2*slot +: 2]);
+      c3_kind[slot] = training_kind(1'b1, predicted, equal[slot], supplied[slot], distance_valid[slot], c3.confidence[2*slot +: 2]);
     end
   end
 
@@ -1000,7 +1009,8 @@ module stlf_verifier #(
   end
 
   assign resolve_pass = x2_valid & ~x2_mismatch;
-  assign x2_kind = training_kind(~x2_mismatch, x2_decide.predicted, x2_decide.equal, x2_decide.distance_valid, x2_decide.confidence);
+  assign x2_kind = training_kind(~x2_mismatch, x2_decide.predicted, x2_decide.equal, x2_decide.supplied, x2_decide.distance_valid,
+                                 x2_decide.confidence);
 
   // ==========================================================================
   // Stage valids
