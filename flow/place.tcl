@@ -50,7 +50,6 @@ foreach {group pattern} $spare_groups {
     set centre_y [expr {int($sum_y / $count)}]
 
     set low [odb::dbNet_create $block spare_${group}_low]
-    $low setDoNotTouch 1
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${group}_tie]
     $tie setLocation $centre_x $centre_y
     $tie setPlacementStatus PLACED
@@ -74,6 +73,7 @@ foreach {group pattern} $spare_groups {
         $inst setDoNotTouch 1
         incr index
     }
+    $low setDoNotTouch 1
     set dbu [$block getDefUnits]
     puts [format "spare group %s: %d gates at (%.1f, %.1f) um" $group [llength $spare_masters] \
         [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
