@@ -484,6 +484,8 @@ usual during the handshake.
    0x02C    ``TRAININGS``          RO    Table writes by training
    0x030    ``TRAININGS_DROPPED``  RO    Trainings dropped for lack of room
    0x034    ``FORWARD_RETRIES``    RO    Load results with status 1
+   0x038    ``NARROW_FORWARDS``    RO    Load results with status 0 whose
+                                         store is narrower than the load
    =======  =====================  ====  ====================================
 
 The counters are 32 bits wide and wrap.

@@ -172,8 +172,8 @@ checkpoint that a rename response gave the core.
 F0 is the cycle in which a load request is on the port, and edge t
 registers it. In F1, the cycle after edge t, the pipe compares the load's
 queue position with the drain pointer and the tail, reads the entry's
-data-written flag, decides the status and drives the read address of its own
-data copy. F2 registers the read data at
+data-written flag and store size, decides the status and drives the read
+address of its own data copy. F2 registers the read data at
 edge t + 2. F3 aligns the doubleword by the load's offset. F4 cuts it to the
 load's size, extends it and registers data and status at edge t + 4 in the
 F5 output register. The core samples the result at edge t + 5, the L1 hit
@@ -183,15 +183,18 @@ The status codes are given in Aarau-STLF Interface, section 4. The byte mask
 is not checked in the base revision. A bypassed load whose bytes the store
 does not cover is given forwarded data, with zeros in the bytes that the
 store did not write, and its re-execution at commit finds the wrong value
-and flushes.
+and flushes. The pipe compares the store's size with the load's in F1 and
+carries the result to F4 in one flop a stage. A forwarded result from a
+store narrower than the load is counted in ``NARROW_FORWARDS``, and ECO (a)
+gives it the replay code instead.
 
 2.5 Store execute (S0, S1)
 --------------------------
 
 A store request accepted at edge t is held in the S0 register in the cycle
-after edge t. S1 writes the three data copies, the address macro and the
-entry flops (byte mask and hashed address), which take the store at edge
-t + 2. The data-written flag rises at the same edge, so a load whose
+after edge t. S1 writes the three data copies, the address macro (doubleword address
+and byte mask) and the entry flops (hashed address and size), which take the
+store at edge t + 2. The data-written flag rises at the same edge, so a load whose
 F1 falls in S0 or S1 reads the flag low and gets status 1. The data copies
 hold the store's doubleword in its byte lanes.
 
@@ -1071,9 +1074,9 @@ history, hit information, kind, distance and confidence).
 
 ``SQ_ENTRIES`` is 64 in the plan, and any value from 48 to 64 is accepted.
 The macros have 64 rows whatever the value, so it moves only the entry flops
-and the logic that reads them. An entry holds 11 flops of state (the
-data-written flag and a 10-bit hash), and both load pipes and the
-in-flight compare select from them. Whether an entry is in use follows from
+and the logic that reads them. An entry holds 13 flops of state (the
+data-written flag, a 10-bit hash and the 2-bit size code), and both load
+pipes and the in-flight compare select from them. Whether an entry is in use follows from
 the drain pointer and the tail alone. The table of committed stores adds 53
 flops for each entry (doubleword address and byte mask), which the drain
 and the proof of forwarding read (section 3.3).
@@ -1154,20 +1157,37 @@ window with one forwarded load a group reached only 0.067, 0.133 and 0.067
 11. ECO provisions
 ==================
 
-ECO (a) adds the replay code 3 on the forwarding valid term in F2 to F4,
-about 60 gates and 3 flops. ECO (b) adds a 2-bit threshold register in the
-core domain, read on the R2 select path, about 40 gates and 2 flops. The
-base keeps status code 3 reserved, and reserved bits of ``CONTROL`` for the
-threshold. The crossing carries whole 32-bit words, so the new field needs
-no new synchronizer.
+ECO (a) gives the replay code 3 to a forwarded load whose store is narrower
+than the load. The base already keeps each store's size code in its entry
+flops, compares it with the load's size in F1 and carries the result to F4
+in one flop a stage, for the ``NARROW_FORWARDS`` counter (section 2.4). The
+ECO then changes only the status that F1 decides and its use in F4, a few
+gates on the forwarding valid term. Without that provision the ECO would
+have to add the 128 size flops and a 64-way select in each load pipe, about
+300 cells, which is the whole allowance of an ECO. ECO (b) adds a 2-bit
+threshold register in the core domain, read on the R2 select path, about 40
+gates and 2 flops. The base keeps status code 3 reserved, and reserved bits
+of ``CONTROL`` for the threshold. The crossing carries whole 32-bit words,
+so the new field needs no new synchronizer.
 
-Spare gates are placed after global placement beside both paths, and both
-paths keep 60 ps of slack at base sign-off. The macros, the clock tree and
-the pins stay fixed. An ECO adds or resizes at most 300 cells and moves at
-most 2% of the instances. Its new flops join existing clock leaves and scan
-chains. Each ECO is proved equivalent to its changed RTL and signed off
-with the same limits as the base, with the base database as its frozen
-start.
+Spare gates are placed after global placement at the centre of each load
+pipe and of the predictor: 16 gates and a tie-low cell in each group (two
+NAND2, two NOR2, two inverters, AOI22, OAI22, AO22, AOI21, OAI21, XOR2,
+NAND3, NOR3, AND2 and a buffer), with every input tied low and dont_touch
+set. No spare flop is placed, because a dont_touch flop stops the tree
+builder. An ECO adds its flops as new cells instead.
+
+Both paths keep at least 60 ps of setup slack at SS at base sign-off. The
+check ``make eco-paths`` reads the final layout and reports the worst slack
+into the forwarding status and data registers from F1 to F5 of each load
+pipe, and into the predictor's result registers after the R2 compare and
+select. The measured figures are given in section 10.3.
+
+The macros, the clock tree and the pins stay fixed. An ECO adds or resizes
+at most 300 cells and moves at most 2% of the instances. Its new flops join
+existing clock leaves and scan chains. Each ECO is proved equivalent to its
+changed RTL and signed off with the same limits as the base, with the base
+database as its frozen start.
 
 12. Model checking
 ==================

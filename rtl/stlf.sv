@@ -251,6 +251,7 @@ module stlf #(
   logic [1:0]     ev_bypassed;
   logic [1:0]     ev_delayed;
   logic [1:0]     ev_retries;
+  logic [1:0]     ev_narrow;
   logic           ev_trainings;
   logic [1:0]     ev_trainings_dropped;
   logic [1:0]     ev_verified;
@@ -437,7 +438,8 @@ module stlf #(
     .drain_read_addr   (drain_read_addr),
     .drain_read_mask   (drain_read_mask),
     .drain_done        (drain_done),
-    .ev_retries        (ev_retries)
+    .ev_retries        (ev_retries),
+    .ev_narrow         (ev_narrow)
   );
 
   // ==========================================================================
@@ -584,7 +586,8 @@ module stlf #(
     .ev_trainings         (ev_trainings),
     .ev_trainings_dropped (ev_trainings_dropped),
     .ev_trainings_lost    (ev_trainings_lost),
-    .ev_retries           (ev_retries)
+    .ev_retries           (ev_retries),
+    .ev_narrow            (ev_narrow)
   );
 
 endmodule

@@ -36,7 +36,8 @@ module stlf_apb (
   input  logic        ev_trainings,
   input  logic [1:0]  ev_trainings_dropped,
   input  logic        ev_trainings_lost,
-  input  logic [1:0]  ev_retries
+  input  logic [1:0]  ev_retries,
+  input  logic [1:0]  ev_narrow
 );
 
   // ==========================================================================
@@ -48,7 +49,7 @@ module stlf_apb (
   localparam logic [3:0]  INDEX_CONTROL = 4'd1;
   localparam logic [3:0]  INDEX_STATUS  = 4'd2;
   localparam logic [3:0]  INDEX_COUNTER = 4'd4;
-  localparam int          COUNTERS      = 10;
+  localparam int          COUNTERS      = 11;
 
   // ==========================================================================
   // Crossing signals
@@ -336,6 +337,7 @@ module stlf_apb (
       event_count[7] <= {1'b0, ev_trainings};
       event_count[8] <= ev_trainings_dropped + {1'b0, ev_trainings_lost};
       event_count[9] <= ev_retries;
+      event_count[10] <= ev_narrow;
     end
   end
 

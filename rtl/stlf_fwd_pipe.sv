@@ -26,6 +26,8 @@ module stlf_fwd_pipe #(
   input  logic [6:0]  queue_tail,
   output logic [5:0]  entry_index,
   input  logic        entry_written,
+  input  logic [1:0]  entry_size,
+  output logic        narrow,
   output logic        data_read_en,
   input  logic [63:0] data_read_data
 );
@@ -88,6 +90,7 @@ module stlf_fwd_pipe #(
   logic [1:0] f1_status_next;
   logic       f1_valid;
   logic [1:0] f1_status;
+  logic       f1_narrow;
   logic [2:0] f1_offset;
   logic [1:0] f1_size;
   logic       f1_signed;
@@ -107,6 +110,7 @@ module stlf_fwd_pipe #(
   always_ff @(posedge clk) begin
     if (f0_valid) begin
       f1_status <= f1_status_next;
+      f1_narrow <= entry_size < f0_size;
       f1_offset <= f0_offset;
       f1_size <= f0_size;
       f1_signed <= f0_signed;
@@ -119,6 +123,7 @@ module stlf_fwd_pipe #(
 
   logic        f2_valid;
   logic [1:0]  f2_status;
+  logic        f2_narrow;
   logic [2:0]  f2_offset;
   logic [1:0]  f2_size;
   logic        f2_signed;
@@ -142,6 +147,7 @@ module stlf_fwd_pipe #(
 
   always_ff @(posedge f2_clock) begin
     f2_status <= f1_status;
+    f2_narrow <= f1_narrow;
     f2_offset <= f1_offset;
     f2_size <= f1_size;
     f2_signed <= f1_signed;
@@ -154,6 +160,7 @@ module stlf_fwd_pipe #(
 
   logic        f3_valid;
   logic [1:0]  f3_status;
+  logic        f3_narrow;
   logic [1:0]  f3_size;
   logic        f3_signed;
   logic [63:0] f3_data;
@@ -176,6 +183,7 @@ module stlf_fwd_pipe #(
 
   always_ff @(posedge f3_clock) begin
     f3_status <= f2_status;
+    f3_narrow <= f2_narrow;
     f3_size <= f2_size;
     f3_signed <= f2_signed;
     f3_data <= f2_data >> {f2_offset, 3'b000};
@@ -210,6 +218,10 @@ module stlf_fwd_pipe #(
     .test_enable (scan_en),
     .gated_clk   (f5_clock)
   );
+
+  // A forwarded result from a store narrower than the load, counted here
+  // and given the replay code by ECO (a)
+  assign narrow = f3_valid && (f3_status == STATUS_FORWARDED) && f3_narrow;
 
   // The status is a control output, so it is reset and known before the
   // first load returns; the data waits for its valid.

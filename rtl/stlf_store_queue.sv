@@ -67,7 +67,8 @@ module stlf_store_queue #(
   output logic [7:0]  drain_read_mask,
   input  logic        drain_done,
 
-  output logic [1:0]  ev_retries
+  output logic [1:0]  ev_retries,
+  output logic [1:0]  ev_narrow
 );
 
   function automatic logic [6:0] advance_position(input logic [6:0] position, input logic [2:0] amount);
@@ -230,16 +231,18 @@ module stlf_store_queue #(
   assign s1_hash = s1_address[12:3] ^ s1_address[22:13] ^ s1_address[32:23] ^ s1_address[42:33] ^ {5'b0, s1_address[47:43]};
 
   // --------------------------------------------------------------------------
-  // Entry state: data written flag, address hash
+  // Entry state: data written flag, address hash, size
   // --------------------------------------------------------------------------
 
   logic [SQ_ENTRIES-1:0] written;
   logic [9:0]            entry_hash [SQ_ENTRIES];
+  logic [1:0]            entry_size [SQ_ENTRIES];
 
   for (genvar entry = 0; entry < SQ_ENTRIES; entry++) begin : g_entry
     logic       execute;
     logic       entry_clock;
     logic [9:0] stored_hash;
+    logic [1:0] stored_size;
 
     assign execute = s1_valid && (s1_index == entry);
 
@@ -257,9 +260,11 @@ module stlf_store_queue #(
 
     always_ff @(posedge entry_clock) begin
       stored_hash <= s1_hash;
+      stored_size <= s1_size;
     end
 
     assign entry_hash[entry] = stored_hash;
+    assign entry_size[entry] = stored_size;
   end
 
   // A store can commit at the edge at which it executes, and the commit side
@@ -414,6 +419,7 @@ module stlf_store_queue #(
   // --------------------------------------------------------------------------
 
   logic [5:0] pipe_entry_index [2];
+  logic [1:0] narrow;
 
   stlf_fwd_pipe #(
     .SQ_ENTRIES (SQ_ENTRIES)
@@ -435,6 +441,8 @@ module stlf_store_queue #(
     .queue_tail     (tail),
     .entry_index    (pipe_entry_index[0]),
     .entry_written  (written[pipe_entry_index[0]]),
+    .entry_size     (entry_size[pipe_entry_index[0]]),
+    .narrow         (narrow[0]),
     .data_read_en   (load_read_enable[0]),
     .data_read_data (load_read_data[0])
   );
@@ -459,6 +467,8 @@ module stlf_store_queue #(
     .queue_tail     (tail),
     .entry_index    (pipe_entry_index[1]),
     .entry_written  (written[pipe_entry_index[1]]),
+    .entry_size     (entry_size[pipe_entry_index[1]]),
+    .narrow         (narrow[1]),
     .data_read_en   (load_read_enable[1]),
     .data_read_data (load_read_data[1])
   );
@@ -472,5 +482,8 @@ module stlf_store_queue #(
   assign retry[0] = ld0_rsp_valid && (ld0_rsp_status == 2'd1);
   assign retry[1] = ld1_rsp_valid && (ld1_rsp_status == 2'd1);
   assign ev_retries = {retry[0] && retry[1], retry[0] ^ retry[1]};
+
+  // Forwarded results from a store narrower than the load
+  assign ev_narrow = {narrow[0] && narrow[1], narrow[0] ^ narrow[1]};
 
 endmodule
