@@ -93,8 +93,9 @@ proc jumpers_of {net segments vias} {
 }
 
 # The cell is mirrored about its vertical axis in place, which moves its
-# pins without moving a neighbour.
-proc move_jumper_cells {jumpers} {
+# pins without moving a neighbour. A jumper that comes back in a later round
+# moves its cell by SHIFT sites as well, and the placer legalizes it.
+proc move_jumper_cells {jumpers {shift 0}} {
     set block [ord::get_db_block]
     set mirror {R0 MY MY R0 MX R180 R180 MX}
     set moved {}
@@ -107,7 +108,8 @@ proc move_jumper_cells {jumpers} {
             set box [$inst getBBox]
             if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
             if {[dict exists $moved [$inst getName]]} continue
-            set left [$box xMin]
+            set site [[[lindex [$block getRows] 0] getSite] getWidth]
+            set left [expr {[$box xMin] + $shift * $site}]
             set bottom [$box yMin]
             $inst setOrient [dict get $mirror [$inst getOrient]]
             $inst setLocation $left $bottom
@@ -209,11 +211,29 @@ if {$timing_work || [dict size $marker_nets] || [llength $jumpers]} {
     file copy -force [stage_file eco drc_before] [stage_file eco drc]
 }
 
-# A jumper left after the repair stops the stage, since the layout would
-# break the kit's rule.
+# A jumper left after the repair gets two more rounds, then stops the stage,
+# since the layout would break the kit's rule.
 set repaired [stage_file eco repaired.def]
 write_def $repaired
 set left [pin_jumpers $repaired]
+foreach shift {2 -4} {
+    if {![llength $left]} break
+    puts "eco: [llength $left] pin jumpers after the repair, round with a shift of $shift sites"
+    set cells_before [cell_places]
+    set pins_before [net_pins]
+    remove_fillers
+    global_route -start_incremental
+    puts "eco: [move_jumper_cells $left $shift] cells moved off pin jumpers"
+    detailed_placement
+    check_placement -verbose
+    route_again {} $cells_before $pins_before
+    global_route -end_incremental
+    detailed_route -output_drc [stage_file eco drc] -verbose 1
+    filler_placement [setting FILL_CELLS]
+    check_placement -verbose
+    write_def $repaired
+    set left [pin_jumpers $repaired]
+}
 if {[llength $left]} {
     error "[llength $left] pin jumpers left after the repair: [lrange $left 0 4]"
 }
