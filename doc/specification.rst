@@ -488,6 +488,15 @@ a request left from before the reset. While a domain is in reset its ports
 hold ready low, and an APB access to a core register completes with
 ``apb_pslverr``.
 
+The request and acknowledge toggles cross in synchronizer bits of their own,
+apart from the in-reset levels, and two bits of one synchronizer can resolve
+a cycle apart. A toggle therefore never changes at the edge at which its
+end's in-reset level rises. It keeps its value through its own end's reset
+and is cleared at the end of that end's handshake, when the other end is
+known to be clear, or as soon as the other end is seen in reset. The other
+end then sees the in-reset level first, and neither replays an old request
+nor completes an access without its error.
+
 4.2 One domain alone
 --------------------
 

@@ -170,7 +170,8 @@ module stlf_apb (
   // The ready is held until the access phase, so a transfer that starts in
   // its setup phase ends without a wait state.
   assign start_local = apb_idle & (~apb_target_core | core_active_seen);
-  assign start_core  = apb_idle & apb_target_core & ~core_active_seen & ~core_reset_seen & ~apb_reset_pending & ~apb_reset_request;
+  assign start_core  = apb_idle & apb_target_core & ~apb_rst & ~core_active_seen & ~core_reset_seen & ~apb_reset_pending
+                     & ~apb_reset_request;
   assign finish_core = apb_busy & (core_reset_seen | (ack_toggle_seen == request_toggle));
 
   always_ff @(posedge apb_pclk) begin
@@ -187,8 +188,13 @@ module stlf_apb (
     end
   end
 
+  // The toggle and the in-reset level cross in separate synchronizer bits,
+  // so the toggle must never change at the edge at which the level rises.
+  // It is held through its own end's reset and cleared at the end of the
+  // handshake, while the core end is known to be clear, or as soon as the
+  // core end is seen in reset.
   always_ff @(posedge apb_pclk) begin
-    if (apb_end_clear) begin
+    if ((apb_reset_request & core_ack_seen) | core_reset_seen) begin
       request_toggle <= 1'b0;
     end else if (start_core) begin
       request_toggle <= ~request_toggle;
@@ -283,10 +289,12 @@ module stlf_apb (
   assign request_pending = ~core_end_clear & (request_seen != ack_toggle);
   assign control_write   = request_pending & request_write & (request_index == INDEX_CONTROL);
 
+  // Held through the core end's own reset and cleared at the end of its
+  // handshake, for the same reason as the request toggle.
   always_ff @(posedge clk) begin
-    if (core_end_clear) begin
+    if ((core_reset_request & apb_ack_seen) | apb_reset_seen) begin
       ack_toggle <= 1'b0;
-    end else begin
+    end else if (!core_end_clear) begin
       ack_toggle <= request_seen;
     end
   end
