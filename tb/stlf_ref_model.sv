@@ -329,6 +329,306 @@ module stlf_ref_model;
   endfunction
 
   // ==========================================================================
+  // Last writer of each hash bucket, in commit order with an undo log
+  // ==========================================================================
+
+  // A load's LW is the SSN of the youngest older store of its hash since the
+  // last table clear, whether that store has drained or is still in flight,
+  // so the table is kept in commit order rather than in drain order.
+  int        lw_ssn      [1024];
+  int        lw_seq      [1024];
+  int        lw_undo_seq [$];
+  int        lw_undo_hash[$];
+  int        lw_undo_ssn [$];
+  int        lw_undo_wseq[$];
+  int        drained_at  [int];
+
+  function automatic void lw_clear();
+    for (int h = 0; h < 1024; h++) begin
+      lw_ssn[h] = 0;
+      lw_seq[h] = -1;
+    end
+    lw_undo_seq.delete();
+    lw_undo_hash.delete();
+    lw_undo_ssn.delete();
+    lw_undo_wseq.delete();
+  endfunction
+
+  function automatic void lw_store(int seq, bit [47:0] addr, int ssn);
+    int h;
+    h = int'(addr_hash(addr));
+    lw_undo_seq.push_back(seq);
+    lw_undo_hash.push_back(h);
+    lw_undo_ssn.push_back(lw_ssn[h]);
+    lw_undo_wseq.push_back(lw_seq[h]);
+    lw_ssn[h] = ssn;
+    lw_seq[h] = seq;
+  endfunction
+
+  function automatic void lw_release(int seq);
+    while (lw_undo_seq.size() > 0 && lw_undo_seq[0] <= seq) begin
+      void'(lw_undo_seq.pop_front());
+      void'(lw_undo_hash.pop_front());
+      void'(lw_undo_ssn.pop_front());
+      void'(lw_undo_wseq.pop_front());
+    end
+  endfunction
+
+  function automatic void lw_rollback(int seq);
+    while (lw_undo_seq.size() > 0 && lw_undo_seq[lw_undo_seq.size() - 1] > seq) begin
+      int h;
+      h = lw_undo_hash.pop_back();
+      lw_ssn[h] = lw_undo_ssn.pop_back();
+      lw_seq[h] = lw_undo_wseq.pop_back();
+      void'(lw_undo_seq.pop_back());
+    end
+  endfunction
+
+  function automatic void store_drained(int seq, int edge_no);
+    drained_at[seq] = edge_no;
+  endfunction
+
+  // ==========================================================================
+  // Re-execution rules of the verifier
+  // ==========================================================================
+
+  localparam int RULE_PASS   = 0;
+  localparam int RULE_REEXEC = 1;
+  localparam int RULE_OPEN   = 2;
+
+  int n_rule_pass;
+  int n_rule_reexec;
+  int n_rule_open;
+  int n_rule_squashed;
+
+  function automatic void rule_counts_clear();
+    n_rule_pass     = 0;
+    n_rule_reexec   = 0;
+    n_rule_open     = 0;
+    n_rule_squashed = 0;
+  endfunction
+
+  // Verdict at C3 for a load committed now, with LW from the table above.
+  // A load that is not predicted is re-executed when its LW store was still
+  // undrained at R3 of its rename. R3 lies after the rename transfer and
+  // before the response, so a drain between the two leaves it open.
+  function automatic int reexec_rule(bit [47:0] addr, bit [1:0] size, bit bypass, bit delay,
+                                     bit forwarded, bit refetched, int predicted_ssn,
+                                     bit [47:0] predicted_addr, bit [1:0] predicted_size,
+                                     int accept_edge, int answer_edge, output string why);
+    int h;
+    int lw;
+    int drained;
+    bit supplied;
+    h  = int'(addr_hash(addr));
+    lw = lw_ssn[h];
+    supplied = addr[47:3] == predicted_addr[47:3] &&
+               (byte_mask(addr[2:0], size) & ~byte_mask(predicted_addr[2:0], predicted_size)) == 8'd0;
+    if (bypass && forwarded) begin
+      if (lw != predicted_ssn)
+        why = $sformatf("bypassed on SSN %0d, last writer SSN %0d", predicted_ssn, lw);
+      else if (addr[47:3] != predicted_addr[47:3])
+        why = $sformatf("bypassed on SSN %0d at another doubleword, %h", predicted_ssn, predicted_addr);
+      else if (!supplied)
+        why = $sformatf("bypassed on SSN %0d, whose bytes do not cover the load", predicted_ssn);
+      else begin
+        why = $sformatf("bypassed, forwarding from SSN %0d proven", predicted_ssn);
+        return RULE_PASS;
+      end
+      return RULE_REEXEC;
+    end
+    if (bypass && refetched) begin
+      why = $sformatf("bypassed and refetched on SSN %0d, last writer SSN %0d", predicted_ssn, lw);
+      return lw > predicted_ssn ? RULE_REEXEC : RULE_PASS;
+    end
+    if (bypass) begin
+      why = "bypassed, committed with cm_forwarded and cm_refetched low";
+      return RULE_REEXEC;
+    end
+    if (delay) begin
+      why = $sformatf("delayed on SSN %0d, last writer SSN %0d", predicted_ssn, lw);
+      return lw > predicted_ssn ? RULE_REEXEC : RULE_PASS;
+    end
+    if (lw == 0) begin
+      why = "not predicted, no last writer";
+      return RULE_PASS;
+    end
+    drained = drained_at.exists(lw_seq[h]) ? drained_at[lw_seq[h]] : -1;
+    why = $sformatf("not predicted, last writer SSN %0d drained at %0d, load renamed from %0d to %0d",
+                    lw, drained, accept_edge, answer_edge);
+    if (drained < 0 || drained >= answer_edge)
+      return RULE_REEXEC;
+    if (drained <= accept_edge)
+      return RULE_PASS;
+    return RULE_OPEN;
+  endfunction
+
+  // ==========================================================================
+  // Expected re-execution requests
+  // ==========================================================================
+
+  // Loads that may or must be re-executed, in program order. The port shows
+  // only a doubleword, so every reading of the requests seen so far that
+  // skips only optional loads is kept, as a count of resolved entries.
+  int        rx_seq   [$];
+  bit [44:0] rx_dw    [$];
+  bit        rx_must  [$];
+  string     rx_why   [$];
+  int        rx_state [$];
+
+  // Loads younger than a flush whose request may still be held on the port
+  bit [44:0] rx_late_dw   [$];
+  int        rx_late_edge [$];
+
+  function automatic void rx_reset();
+    rx_seq.delete();
+    rx_dw.delete();
+    rx_must.delete();
+    rx_why.delete();
+    rx_state.delete();
+    rx_state.push_back(0);
+    rx_late_dw.delete();
+    rx_late_edge.delete();
+  endfunction
+
+  function automatic void rx_expect(int seq, bit [47:0] addr, bit must, string why);
+    rx_seq.push_back(seq);
+    rx_dw.push_back(addr[47:3]);
+    rx_must.push_back(must);
+    rx_why.push_back(why);
+  endfunction
+
+  function automatic bit state_known(int state [$], int p);
+    foreach (state[i])
+      if (state[i] == p)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A request for dw, with every store before first_undrained drained.
+  // Returns the seq of a load that it can serve, or -1.
+  function automatic int rx_match(bit [44:0] dw, int first_undrained, int valid_since);
+    int next [$];
+    int seq;
+    seq = -1;
+    foreach (rx_state[i])
+      for (int j = rx_state[i]; j < rx_seq.size(); j++) begin
+        if (rx_dw[j] == dw && rx_seq[j] < first_undrained && !state_known(next, j + 1)) begin
+          next.push_back(j + 1);
+          if (seq < 0)
+            seq = rx_seq[j];
+        end
+        if (rx_must[j])
+          break;
+      end
+    if (next.size() > 0) begin
+      rx_state = next;
+      return seq;
+    end
+    for (int i = 0; i < rx_late_dw.size(); i++)
+      if (rx_late_dw[i] == dw && valid_since <= rx_late_edge[i]) begin
+        rx_late_dw.delete(i);
+        rx_late_edge.delete(i);
+        return -2;
+      end
+    return -1;
+  endfunction
+
+  // Loads up to last_seq have their verdict. Returns "" or the load that
+  // needed a re-execution and got none.
+  function automatic string rx_verdict(int last_seq);
+    int    next [$];
+    int    low;
+    string miss;
+    miss = "";
+    foreach (rx_state[i]) begin
+      int  j;
+      bit  valid;
+      valid = 1'b1;
+      j = rx_state[i];
+      while (j < rx_seq.size() && rx_seq[j] <= last_seq) begin
+        if (rx_must[j] && valid) begin
+          valid = 1'b0;
+          if (miss == "")
+            miss = $sformatf("load seq %0d at %h got its verdict without the re-execution that the rules require (%s)",
+                             rx_seq[j], {rx_dw[j], 3'b0}, rx_why[j]);
+        end
+        j++;
+      end
+      if (valid && !state_known(next, j))
+        next.push_back(j);
+    end
+    if (next.size() == 0) begin
+      int j;
+      j = 0;
+      while (j < rx_seq.size() && rx_seq[j] <= last_seq)
+        j++;
+      next.push_back(j);
+    end
+    else
+      miss = "";
+    rx_state = next;
+
+    // entries that no reading can still reach
+    low = rx_state[0];
+    foreach (rx_state[i])
+      if (rx_state[i] < low)
+        low = rx_state[i];
+    for (int k = 0; k < low; k++) begin
+      void'(rx_seq.pop_front());
+      void'(rx_dw.pop_front());
+      void'(rx_must.pop_front());
+      void'(rx_why.pop_front());
+    end
+    foreach (rx_state[i])
+      rx_state[i] -= low;
+    return miss;
+  endfunction
+
+  // A flush of fseq decided by edge_no: the younger loads leave the list,
+  // and a request of theirs already on the port may still be sent
+  function automatic void rx_flush(int fseq, int edge_no);
+    while (rx_late_edge.size() > 0 && edge_no - rx_late_edge[0] > 200) begin
+      void'(rx_late_dw.pop_front());
+      void'(rx_late_edge.pop_front());
+    end
+    while (rx_seq.size() > 0) begin
+      if (rx_seq[0] > fseq) begin
+        rx_late_dw.push_back(rx_dw[0]);
+        rx_late_edge.push_back(edge_no);
+      end
+      void'(rx_seq.pop_front());
+      void'(rx_dw.pop_front());
+      void'(rx_must.pop_front());
+      void'(rx_why.pop_front());
+    end
+    rx_state.delete();
+    rx_state.push_back(0);
+  endfunction
+
+  // A committed load: its rule, counted, and its place among the requests
+  function automatic string load_committed(int seq, bit squashed, bit [47:0] addr, bit [1:0] size, bit bypass,
+                                           bit delay, bit forwarded, bit refetched, int predicted_ssn,
+                                           bit [47:0] predicted_addr, bit [1:0] predicted_size,
+                                           int accept_edge, int answer_edge);
+    int    rule;
+    string why;
+    rule = reexec_rule(addr, size, bypass, delay, forwarded, refetched, predicted_ssn, predicted_addr,
+                       predicted_size, accept_edge, answer_edge, why);
+    if (squashed)
+      n_rule_squashed++;
+    else if (rule == RULE_PASS)
+      n_rule_pass++;
+    else if (rule == RULE_REEXEC)
+      n_rule_reexec++;
+    else
+      n_rule_open++;
+    if (rule != RULE_PASS)
+      rx_expect(seq, addr, rule == RULE_REEXEC && !squashed, why);
+    return why;
+  endfunction
+
+  // ==========================================================================
   // Whole model
   // ==========================================================================
 
@@ -337,13 +637,21 @@ module stlf_ref_model;
     arch_from_l1();
     drain_clear();
     entries_reset();
+    lw_clear();
+    drained_at.delete();
+    rx_reset();
+    rule_counts_clear();
   endfunction
 
-  // Core reset: stores that had not drained are lost
+  // Core reset: stores that had not drained are lost, and the sweep clears
+  // the last-writer table
   function automatic void core_reset();
     arch_from_l1();
     drain_clear();
     entries_reset();
+    lw_clear();
+    drained_at.delete();
+    rx_reset();
   endfunction
 
   initial

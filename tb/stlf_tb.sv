@@ -215,6 +215,7 @@ module stlf_tb;
   localparam int GEN_LOADS   = 5;
   localparam int GEN_ALIAS   = 6;
   localparam int GEN_STREAM  = 7;
+  localparam int GEN_HALVES  = 8;
 
   int k_gen;
   int k_max_slots;
@@ -377,6 +378,7 @@ module stlf_tb;
   bit        in_l1_after_2 [RING];
   bit        in_cm_refetch [RING];
   string     in_why        [RING];
+  string     in_rule_why   [RING];
 
   int        frontier;
   int        rn_cursor;
@@ -468,7 +470,6 @@ module stlf_tb;
   int        pos_owner [128];
   bit        lr_busy   [256];
   int        ssn_wraps;
-  int        wrap_seq;
 
   function automatic int pos_lin(bit [6:0] p);
     return (p[6] ? sq_n : 0) + int'(p[5:0]);
@@ -592,10 +593,6 @@ module stlf_tb;
   int        rx_time [$];
   bit        rx_offer;
   int        rx_valid_since;
-  bit [44:0] squashed_dw [$];
-  int        squashed_at [$];
-  bit [44:0] rx_done_dw [$];
-  int        rx_done_edge [$];
   int        rx_lat_force [$];
 
   // Port history for the directed runs
@@ -785,10 +782,6 @@ module stlf_tb;
     rx_data.delete();
     rx_time.delete();
     rx_offer = 1'b0;
-    squashed_dw.delete();
-    squashed_at.delete();
-    rx_done_dw.delete();
-    rx_done_edge.delete();
     rx_lat_force.delete();
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < 8; i++)
@@ -844,6 +837,7 @@ module stlf_tb;
   localparam bit [47:0] RO_BASE = 48'h0000_0010_0800;
   localparam bit [47:0] RP_BASE = 48'h0000_0020_0000;
   localparam bit [47:0] ST_BASE = 48'h0000_0030_0000;
+  localparam bit [47:0] HV_BASE = 48'h0000_0044_0000;
   localparam int ST_GROUPS = 8;
 
   int wl_iter;
@@ -1012,6 +1006,29 @@ module stlf_tb;
     gen_count++;
   endfunction
 
+  // Two four-byte stores fill one doubleword, the older one first, and a
+  // four-byte load reads the older one's bytes
+  int hv_load    [$];
+  int hv_younger [$];
+
+  function automatic void gen_halves();
+    bit [47:0] d;
+    int        younger;
+    int        load;
+    d = HV_BASE + 48'(8 * (wl_iter % 256));
+    gen_path = 16'h2828;
+    void'(push(K_STORE, d, 2'd2, 1'b0, rnd64(), 12'hA40, 1'b0, 1'b0, 1'b0));
+    younger = push(K_STORE, d + 48'd4, 2'd2, 1'b0, rnd64(), 12'hA44, 1'b0, 1'b0, 1'b0);
+    load = push(K_LOAD, d, 2'd2, wl_iter % 2 == 1, 64'd0, 12'hA48, 1'b1, 1'b1, 1'b0);
+    hv_load.push_back(load);
+    hv_younger.push_back(younger);
+    if (hv_load.size() > 256) begin
+      void'(hv_load.pop_front());
+      void'(hv_younger.pop_front());
+    end
+    wl_iter++;
+  endfunction
+
   function automatic int oldest_needed();
     int o;
     o = cm_cursor;
@@ -1037,6 +1054,7 @@ module stlf_tb;
       GEN_LOADS:  gen_loads_group();
       GEN_ALIAS:  gen_alias_group();
       GEN_STREAM: gen_stream();
+      GEN_HALVES: gen_halves();
       default:    return 1'b0;
     endcase
     return 1'b1;
@@ -1218,44 +1236,26 @@ module stlf_tb;
   // L1: re-execution reads, drains and re-execution data
   // ==========================================================================
 
-  // The port carries only an address, so a re-execution is checked against
-  // every committed load of its doubleword
+  // The port carries only a doubleword, so a request is matched against the
+  // loads that the rules send to the L1, in program order
   function automatic void reexec_accept(int e, bit [47:0] addr);
-    bit eligible;
     int t;
-    eligible = 1'b0;
+    int first_undrained;
     c_reexec++;
     w_reexec++;
     if (addr[2:0] != 3'd0)
       fail($sformatf("re-execution address %h not doubleword aligned", addr));
-    for (int v = vq_head; v != vq_tail && !eligible; v++)
-      for (int k = 0; k < vq_n[v % VQ]; k++) begin
-        int s;
-        s = vq_seq[v % VQ][k];
-        if (in_kind[ri(s)] == K_LOAD && in_addr[ri(s)][47:3] == addr[47:3] &&
-            (live_stores.size() == 0 || live_stores[0] > s))
-          eligible = 1'b1;
-      end
-
-    // a request presented before a flush may complete after it
-    for (int i = 0; i < squashed_dw.size() && !eligible; i++)
-      if (squashed_dw[i] == addr[47:3] && rx_valid_since <= squashed_at[i]) begin
-        squashed_dw.delete(i);
-        squashed_at.delete(i);
-        eligible = 1'b1;
-      end
-    if (!eligible) begin
+    first_undrained = live_stores.size() > 0 ? live_stores[0] : 32'h7FFF_FFFF;
+    if (model.rx_match(addr[47:3], first_undrained, rx_valid_since) == -1) begin
       string seen;
       seen = "";
       for (int v = vq_head; v != vq_tail; v++)
         for (int k = 0; k < vq_n[v % VQ]; k++)
           if (in_kind[ri(vq_seq[v % VQ][k])] == K_LOAD && in_addr[ri(vq_seq[v % VQ][k])][47:3] == addr[47:3])
-            seen = {seen, $sformatf(" load seq %0d", vq_seq[v % VQ][k])};
-      fail($sformatf("re-execution of %h before the older stores of its load drained; oldest undrained store seq %0d; committed loads of that doubleword:%s",
+            seen = {seen, $sformatf(" load seq %0d (%s)", vq_seq[v % VQ][k], in_rule_why[ri(vq_seq[v % VQ][k])])};
+      fail($sformatf("re-execution of %h that no load needs at this point; oldest undrained store seq %0d; committed loads of that doubleword:%s",
                      addr, live_stores.size() > 0 ? live_stores[0] : -1, seen));
     end
-    rx_done_dw.push_back(addr[47:3]);
-    rx_done_edge.push_back(e);
     log_rx_edge.push_back(e);
     log_rx_dw.push_back(addr[47:3]);
     if (rx_lat_force.size() > 0)
@@ -1268,83 +1268,17 @@ module stlf_tb;
     rx_data.push_back(model.l1_read(addr[47:3]));
   endfunction
 
-  // Loads that the re-execution rules send to the L1 whatever their value: an
-  // unpredicted load with an older store of its hash still undrained at its
-  // rename, and a delayed load with an older store of its hash younger than
-  // the predicted one. The table or the compare against stores in flight
-  // gives such a store's SSN or a younger one as LW.
-  function automatic string reexec_reason(int seq);
-    int    r;
-    string why;
-    r = ri(seq);
-    if (in_byp[r] && in_cm_fwd[r])
-      return forwarding_proven(seq, why) == 0 ? why : "";
-    if (in_byp[r] && !in_cm_refetch[r])
-      return "bypassed, committed with cm_forwarded and cm_refetched low";
-    for (int s = seq - 1; s >= wrap_seq && s > seq - 600; s--) begin
-      int q;
-      q = ri(s);
-      if (in_dead[q] || in_kind[q] != K_STORE || in_state[q] < S_RENAMED ||
-          model.addr_hash(in_addr[q]) != model.addr_hash(in_addr[r]))
-        continue;
-      if ((in_dly[r] || in_byp[r]) && in_pred_seq[r] >= 0 && in_ssn[q] > in_ssn[ri(in_pred_seq[r])])
-        return $sformatf("%s on SSN %0d with older store seq %0d SSN %0d of the same hash",
-                         in_byp[r] ? "bypassed, refetched" : "delayed", in_ssn[ri(in_pred_seq[r])], s, in_ssn[q]);
-      if (!in_byp[r] && !in_dly[r] && (in_drain_edge[q] < 0 || in_drain_edge[q] > in_rsp_edge[r]))
-        return $sformatf("not predicted, with older store seq %0d SSN %0d of the same hash undrained at its rename", s, in_ssn[q]);
-      break;
-    end
-    return "";
-  endfunction
-
-  // Proven forwarding of a bypassed load: 1 when every term holds. The
-  // unit checks the predicted store's address as it was at that store's
-  // commit, so a store one lap younger in its entry has no effect.
-  function automatic int forwarding_proven(int seq, output string why);
+  // Re-execution rule of a load at its commit. A load behind a flush that
+  // the bench has already seen coming may be re-executed or not, depending
+  // on how far it got before the flush.
+  function automatic void reexec_expect(int seq, bit squashed);
     int r;
     int pr;
     r  = ri(seq);
-    why = "";
-    if (!in_cm_fwd[r]) begin
-      why = "bypassed, committed with cm_forwarded low";
-      return 0;
-    end
-    if (in_pred_seq[r] < 0) begin
-      why = "bypassed with no predicted store";
-      return 0;
-    end
-    pr = ri(in_pred_seq[r]);
-    if (in_addr[pr][47:3] != in_addr[r][47:3]) begin
-      why = $sformatf("bypassed on store seq %0d at another doubleword, %h", in_pred_seq[r], in_addr[pr]);
-      return 0;
-    end
-    if ((model.byte_mask(in_addr[r][2:0], in_size[r]) & ~model.byte_mask(in_addr[pr][2:0], in_size[pr])) != 8'd0) begin
-      why = $sformatf("bypassed on store seq %0d, whose bytes do not cover the load", in_pred_seq[r]);
-      return 0;
-    end
-    for (int s = seq - 1; s > in_pred_seq[r]; s--) begin
-      int q;
-      q = ri(s);
-      if (!in_dead[q] && in_kind[q] == K_STORE && in_state[q] >= S_RENAMED &&
-          model.addr_hash(in_addr[q]) == model.addr_hash(in_addr[r])) begin
-        why = $sformatf("bypassed, with store seq %0d of the same hash after the predicted store", s);
-        return 0;
-      end
-    end
-    return 1;
-  endfunction
-
-  // A bypassed load takes one re-execution of its doubleword after its commit
-  function automatic bit reexec_take(int seq);
-    int r;
-    r = ri(seq);
-    for (int i = 0; i < rx_done_dw.size(); i++)
-      if (rx_done_dw[i] == in_addr[r][47:3] && rx_done_edge[i] > in_commit_edge[r]) begin
-        rx_done_dw.delete(i);
-        rx_done_edge.delete(i);
-        return 1'b1;
-      end
-    return 1'b0;
+    pr = in_pred_seq[r] >= 0 ? ri(in_pred_seq[r]) : r;
+    in_rule_why[r] = model.load_committed(seq, squashed, in_addr[r], in_size[r], in_byp[r], in_dly[r], in_cm_fwd[r],
+                                          in_cm_refetch[r], in_pred_seq[r] >= 0 ? in_ssn[pr] : 0, in_addr[pr],
+                                          in_size[pr], in_accept[r], in_rsp_edge[r]);
   endfunction
 
   function automatic void drain_accept(int e);
@@ -1368,6 +1302,7 @@ module stlf_tb;
     else
       void'(live_stores.pop_front());
     in_drain_edge[r] = e;
+    model.store_drained(s, e);
     model.entry_drained(int'(in_pos[r][5:0]), s, e);
     m_drained_pos = pos_next(in_pos[r]);
     pass_list.push_back(s);
@@ -1472,7 +1407,7 @@ module stlf_tb;
       pw_lr    = ck_lr;
       pw_ssn   = ck_ssn;
       m_ssn_tail = 1;
-      wrap_seq = pend_seq[h][0];
+      model.lw_clear();
     end
 
     for (int k = 0; k < 4; k++) begin
@@ -1627,14 +1562,9 @@ module stlf_tb;
   function automatic string load_history(int seq);
     string h;
     int    r;
-    int    rx;
     r  = ri(seq);
-    rx = 0;
-    for (int i = 0; i < rx_done_dw.size(); i++)
-      if (rx_done_dw[i] == in_addr[r][47:3] && rx_done_edge[i] > in_commit_edge[r])
-        rx++;
-    h = $sformatf("load seq %0d: accepted at rename %0d, answered %0d, value read at %0d, committed %0d, re-executions of its doubleword since: %0d; youngest older SSN %0d",
-                  seq, in_accept[r], in_rsp_edge[r], in_read_edge[r], in_commit_edge[r], rx, in_tail_ssn[r] - 1);
+    h = $sformatf("load seq %0d: accepted at rename %0d, answered %0d, value read at %0d, committed %0d (%s); youngest older SSN %0d",
+                  seq, in_accept[r], in_rsp_edge[r], in_read_edge[r], in_commit_edge[r], in_rule_why[r], in_tail_ssn[r] - 1);
     for (int s = seq - 1, n = 0; s >= 0 && s > seq - 400 && n < 3; s--) begin
       int q;
       q = ri(s);
@@ -1698,28 +1628,23 @@ module stlf_tb;
       if (in_kind[r] == K_LOAD) begin
         if (in_why[r] != "")
           fail(in_why[r]);
-        begin
-          string reason;
-          reason = reexec_reason(s);
-          if (reason != "" && !reexec_take(s))
-            fail($sformatf("load seq %0d (entry %0d, address %h) passed without a re-execution; %s",
-                           s, in_lr[r], in_addr[r], reason));
-        end
         in_state[r] = S_RETIRED;
         c_ver_lo++;
         c_ver_hi++;
         w_ver++;
       end
     end
-    while (rx_done_edge.size() > 0 &&
-           (vq_head == vq_tail || rx_done_edge[0] <= vq_edge[vq_head % VQ])) begin
-      void'(rx_done_dw.pop_front());
-      void'(rx_done_edge.pop_front());
+    begin
+      string miss;
+      miss = model.rx_verdict(flush ? fseq : vq_seq[v][vq_n[v] - 1]);
+      if (miss != "")
+        fail(miss);
     end
     if (!flush) begin
       int last;
       last = vq_seq[v][vq_n[v] - 1];
       model.arch_release(last);
+      model.lw_release(last);
       return;
     end
 
@@ -1740,19 +1665,12 @@ module stlf_tb;
       if (!in_dead[r] && in_kind[r] == K_STORE && in_drain_edge[r] >= 0)
         fail($sformatf("store seq %0d, younger than flushed load seq %0d, was drained", s, fseq));
     end
-    while (squashed_dw.size() > 0 && e - squashed_at[0] > 200) begin
-      void'(squashed_dw.pop_front());
-      void'(squashed_at.pop_front());
-    end
-    for (int x = vq_head - 1; x != vq_tail; x++)
-      for (int k = 0; k < vq_n[x % VQ]; k++)
-        if (vq_seq[x % VQ][k] >= fseq && in_kind[ri(vq_seq[x % VQ][k])] == K_LOAD) begin
-          squashed_dw.push_back(in_addr[ri(vq_seq[x % VQ][k])][47:3]);
-          squashed_at.push_back(e);
-        end
+    model.rx_flush(fseq, e);
     vq_tail = vq_head;
     model.arch_rollback(fseq);
     model.arch_release(fseq);
+    model.lw_rollback(fseq);
+    model.lw_release(fseq);
     model.drain_squash(fseq);
     begin
       int r;
@@ -2203,6 +2121,7 @@ module stlf_tb;
     bit       flush;
     int       fseq;
     bit [7:0] flr;
+    bit       behind_flush;
     cm_offer = 1'b0;
     if (cm_offer_fgen != flush_gen)
       return;
@@ -2214,6 +2133,10 @@ module stlf_tb;
     flush = 1'b0;
     fseq  = -1;
     flr   = 8'd0;
+    behind_flush = 1'b0;
+    for (int x = vq_head; x != vq_tail; x++)
+      if (vq_flush[x % VQ])
+        behind_flush = 1'b1;
     for (int k = 0; k < cm_offer_n; k++) begin
       int s;
       int r;
@@ -2233,6 +2156,7 @@ module stlf_tb;
           w_fwd++;
         arch = model.arch_load(in_addr[r], in_size[r], in_sign[r]);
         lr_busy[in_lr[r]] = 1'b0;
+        reexec_expect(s, behind_flush || flush);
         if (!flush && !model.same_value(committed_value(r), arch, in_size[r])) begin
           flush = 1'b1;
           fseq  = s;
@@ -2242,6 +2166,7 @@ module stlf_tb;
       else begin
         model.arch_store(s, in_addr[r], in_size[r], in_data[r]);
         model.drain_expect(s, in_addr[r], in_size[r], in_data[r]);
+        model.lw_store(s, in_addr[r], in_ssn[r]);
       end
     end
     for (int s = cm_cursor; s < cm_offer_end; s++)
@@ -3502,37 +3427,80 @@ module stlf_tb;
   // Test: R1 hash alias and R2 store and suspect loads in one group
   // ==========================================================================
 
+  // One occurrence of R1: a store to st and the load of b, same PCs and path
+  function automatic int alias_occurrence(bit [47:0] st, bit [47:0] b);
+    int load;
+    gen_path = 16'h7777;
+    void'(put(K_STORE, st, 2'd3, rnd64(), 12'h700, 1'b0, 1'b0));
+    load = put(K_LOAD, b, 2'd3, 64'd0, 12'h704, 1'b1, 1'b1);
+    log_rx_edge.delete();
+    log_rx_dw.delete();
+    return load;
+  endfunction
+
   task automatic test_hazards();
     bit [47:0] a;
     bit [47:0] b;
     int        l;
-    note("hazards: R1 trained bypass between two addresses of one hash, R2 every order of a store and suspect loads");
+    note("hazards: R1 bypass between two addresses of one hash, R2 every order of a store and suspect loads");
     knobs_full_rate();
     k_cm_min_lat = 6;
 
-    // R1: the load learns the other address's store, then bypasses from it
+    // R1: a store to a is the last writer of the load of b, another
+    // doubleword of its hash. It never supplies the load, so the entry
+    // stays at confidence 0 and the load stays delayed on it.
     a = 48'h0000_0040_1000;
     b = alias_of(a);
     if (model.addr_hash(a) != model.addr_hash(b) || a[47:3] == b[47:3])
       fail("R1 addresses do not share a hash");
     k_np_conservative = 1'b1;
     for (int occ = 0; occ < 5 && stop_edge == 0; occ++) begin
-      gen_path = 16'h7777;
-      void'(put(K_STORE, a, 2'd3, rnd64(), 12'h700, 1'b0, 1'b0));
-      l = put(K_LOAD, b, 2'd3, 64'd0, 12'h704, 1'b1, 1'b1);
+      l = alias_occurrence(a, b);
       wait_quiet(2000, "R1");
       cycles(20);
-      note($sformatf("R1 occurrence %0d: first rename bypass %0d delay %0d, renamed %0d times, forwarded %0d",
-                     occ, in_first_byp[ri(l)], in_first_dly[ri(l)], in_renames[ri(l)], in_forwards[ri(l)]));
+      note($sformatf("R1 alias occurrence %0d: first rename bypass %0d delay %0d, renamed %0d times, %0d re-executions of %h",
+                     occ, in_first_byp[ri(l)], in_first_dly[ri(l)], in_renames[ri(l)], reexecs_of(b), b));
       if (occ == 0 && (in_first_byp[ri(l)] || in_first_dly[ri(l)]))
         fail("R1: load predicted before any training");
-      if (occ == 1 && !in_first_dly[ri(l)])
-        fail("R1: a new entry did not delay the load");
-      if (occ == 2 && !in_first_byp[ri(l)])
-        fail("R1: a confirmed entry did not bypass the load");
-      if (occ == 2 && in_renames[ri(l)] < 2)
-        fail("R1: the bypass from the aliasing store was not flushed");
+      if (occ >= 1 && (!in_first_dly[ri(l)] || in_renames[ri(l)] != 1 || in_flushes[ri(l)] != 0))
+        fail($sformatf("R1 alias occurrence %0d: the entry trained on the aliasing store did not keep the load delayed without a flush",
+                       occ));
+      if (occ >= 1 && reexecs_of(b) != 0)
+        fail($sformatf("R1 alias occurrence %0d: delayed load on its last writer re-executed", occ));
     end
+
+    // The same entry confirmed on a store to b itself, then a store to a at
+    // the same distance: the load bypasses from the aliasing store, its
+    // last writer matches, the address term fails, and the re-execution
+    // finds the other doubleword's data and flushes.
+    l = alias_occurrence(b, b);
+    wait_quiet(2000, "R1");
+    cycles(20);
+    note($sformatf("R1 own-address occurrence: first rename bypass %0d delay %0d, renamed %0d times, %0d re-executions of %h",
+                   in_first_byp[ri(l)], in_first_dly[ri(l)], in_renames[ri(l)], reexecs_of(b), b));
+    if (!in_first_dly[ri(l)] || in_flushes[ri(l)] != 0 || reexecs_of(b) != 0)
+      fail("R1: the load was not delayed and passed on a store to its own doubleword");
+    l = alias_occurrence(a, b);
+    wait_quiet(2000, "R1");
+    cycles(20);
+    note($sformatf("R1 bypass occurrence: first rename bypass %0d on store seq %0d, forwarded %0d, renamed %0d times, %0d re-executions of %h, %0d flushes",
+                   in_first_byp[ri(l)], in_first_pred[ri(l)], in_forwards[ri(l)], in_renames[ri(l)], reexecs_of(b), b,
+                   in_flushes[ri(l)]));
+    if (!in_first_byp[ri(l)] || in_forwards[ri(l)] == 0)
+      fail("R1: a confirmed entry did not bypass the load from the aliasing store");
+    if (reexecs_of(b) == 0)
+      fail("R1: the bypass from the aliasing store was not re-executed");
+    if (in_flushes[ri(l)] == 0 || in_renames[ri(l)] < 2)
+      fail("R1: the bypass from the aliasing store was not flushed");
+
+    // the flush cleared the entry, so the aliasing store delays the load again
+    l = alias_occurrence(a, b);
+    wait_quiet(2000, "R1");
+    cycles(20);
+    note($sformatf("R1 occurrence after the flush: first rename bypass %0d delay %0d, renamed %0d times",
+                   in_first_byp[ri(l)], in_first_dly[ri(l)], in_renames[ri(l)]));
+    if (!in_first_dly[ri(l)] || in_flushes[ri(l)] != 0 || reexecs_of(b) != 0)
+      fail("R1: after the flush the load was not delayed on the aliasing store without a flush");
     k_np_conservative = 1'b0;
 
     // R2: orders of a store and suspect loads in one commit group
@@ -3775,6 +3743,88 @@ module stlf_tb;
     stop_traffic("predictor");
     set_control(32'h3);
     check_counters("predictor");
+  endtask
+
+  // ==========================================================================
+  // Test: R28 two stores to one doubleword and a load of the older one
+  // ==========================================================================
+
+  // The younger store is the load's last writer but never supplies it, so
+  // the entry stays at confidence 0 and every load waits for that store's
+  // drain. The loop runs at full rate from an empty table.
+  task automatic test_partial_writer();
+    int  start;
+    int  flushes;
+    int  warm_flushes;
+    int  warm_loads;
+    int  window_flushes;
+    int  cycles_done;
+    int  checked;
+    int  wrong;
+    real per_loads;
+    note("partial_writer: R28 stores to both halves of a doubleword, then a load of the older half, in a loop");
+    knobs_full_rate();
+    wl_iter = 0;
+    hv_load.delete();
+    hv_younger.delete();
+    clear_counters();
+    k_gen = GEN_HALVES;
+
+    // warm-up: the first 300 loads, training from an empty table
+    start = now_edge;
+    flushes = c_flush;
+    window_start();
+    while (w_ver < 300 && now_edge - start < 20000 && stop_edge == 0)
+      @(negedge clk);
+    warm_flushes = c_flush - flushes;
+    warm_loads = w_ver;
+
+    // measured window of at least 1,000 loads
+    flushes = c_flush;
+    window_start();
+    while (w_ver < 1000 && now_edge - w_start < 60000 && stop_edge == 0)
+      @(negedge clk);
+    cycles_done = now_edge - w_start;
+    window_flushes = c_flush - flushes;
+
+    // the last loads renamed: delayed on the younger store of their own doubleword
+    checked = 0;
+    wrong = 0;
+    foreach (hv_load[i]) begin
+      int r;
+      r = ri(hv_load[i]);
+      if (in_state[r] != S_RETIRED || in_dead[r])
+        continue;
+      checked++;
+      if (!in_first_dly[r] || in_first_pred[r] != hv_younger[i])
+        wrong++;
+    end
+
+    per_loads = w_ver > 0 ? 1000.0 / real'(w_ver) : 0.0;
+    note($sformatf("partial_writer: warm-up of %0d loads with %0d flushes; window of %0d cycles, %0d loads renamed, %0d predicted (%0d bypassed), %0d verified, %0d re-executed, %0d stores drained, %0d flushes",
+                   warm_loads, warm_flushes, cycles_done, w_loads, w_pred, w_byp, w_ver, w_reexec, w_drained,
+                   window_flushes));
+    $display("partial_writer_warmup_flushes %0d", warm_flushes);
+    $display("partial_writer_flushes_per_1000_loads %0.2f", real'(window_flushes) * per_loads);
+    $display("partial_writer_predict_rate %0.4f", real'(w_pred) / real'(cycles_done));
+    $display("partial_writer_verify_rate %0.4f", real'(w_ver) / real'(cycles_done));
+    $display("partial_writer_store_rate %0.4f", real'(w_drained) / real'(cycles_done));
+    $display("partial_writer_reexec_per_1000_loads %0.2f", real'(w_reexec) * per_loads);
+
+    if (w_ver < 1000)
+      fail($sformatf("partial_writer: only %0d loads verified in %0d cycles", w_ver, cycles_done));
+    if (warm_flushes > 2)
+      fail($sformatf("partial_writer: %0d flushes in the warm-up, at most 2 expected", warm_flushes));
+    if (window_flushes != 0)
+      fail($sformatf("partial_writer: %0d flushes in the window of %0d loads, none expected", window_flushes, w_ver));
+    if (w_pred != w_loads || w_byp != 0)
+      fail($sformatf("partial_writer: %0d of %0d loads predicted and %0d bypassed in the window, every load delayed expected",
+                     w_pred, w_loads, w_byp));
+    if (checked < 100 || wrong != 0)
+      fail($sformatf("partial_writer: %0d of the last %0d loads not delayed on the younger store of their doubleword",
+                     wrong, checked));
+    stop_traffic("partial_writer");
+    check_counters("partial_writer");
   endtask
 
   // ==========================================================================
@@ -4556,16 +4606,20 @@ module stlf_tb;
     entry_edge_trial(a, 0);
     entry_edge_trial(a, 1);
 
+    // A store that does not supply the load never confirms its entry, so
+    // (v), (vi) and (viii) train on a covering store to the load's own
+    // doubleword and then put the other store at the same distance.
+
     // (v) R1: the predicted store writes another doubleword of the same hash
     a = pool_addr(78);
-    bypass_train(a, 2'd3, 1'b0, 48'd0, alias_of(a), 2'd3, 12'hF40, "(v) training");
+    bypass_train(alias_of(a), 2'd3, 1'b0, 48'd0, alias_of(a), 2'd3, 12'hF40, "(v) training");
     load = bypass_shape(a, 2'd3, 1'b0, 48'd0, alias_of(a), 2'd3, 12'hF40);
     wait_quiet(2000, "(v)");
     bypass_expect(load, "(v) other doubleword", 1'b1, 1'b1);
 
     // (vi) a four-byte store predicted for an eight-byte load
     a = pool_addr(82);
-    bypass_train(a, 2'd2, 1'b0, 48'd0, a, 2'd3, 12'hF60, "(vi) training");
+    bypass_train(a, 2'd3, 1'b0, 48'd0, a, 2'd3, 12'hF60, "(vi) training");
     load = bypass_shape(a, 2'd2, 1'b0, 48'd0, a, 2'd3, 12'hF60);
     wait_quiet(2000, "(vi)");
     bypass_expect(load, "(vi) narrow store", 1'b1, 1'b1);
@@ -4580,7 +4634,7 @@ module stlf_tb;
     // (viii) a store one lap later executes to the load's doubleword in the
     // entry of a predicted store of another doubleword
     a = pool_addr(90);
-    bypass_train(a, 2'd3, 1'b0, 48'd0, alias_of(a), 2'd3, 12'hFA0, "(viii) training");
+    bypass_train(alias_of(a), 2'd3, 1'b0, 48'd0, alias_of(a), 2'd3, 12'hFA0, "(viii) training");
     entry_alias_trial(a, 12'hFA0, "(viii) entry rewritten to the load's doubleword");
 
     // random traffic with the core's truthful cm_forwarded
@@ -4666,7 +4720,6 @@ module stlf_tb;
     sq_n_known = 1'b0;
     sq_full_seen = 0;
     ssn_wraps = 0;
-    wrap_seq = 0;
     for (int i = 0; i < RING; i++) begin
       in_token[i] = 0;
       in_dead[i] = 1'b1;
@@ -4723,6 +4776,14 @@ module stlf_tb;
     window_start();
   endfunction
 
+  function automatic void rules_summary();
+    $display("re-execution rules: %0d loads decided (%0d re-executed, %0d passed), %0d undecided, %0d behind a flush",
+             model.n_rule_reexec + model.n_rule_pass, model.n_rule_reexec, model.n_rule_pass, model.n_rule_open,
+             model.n_rule_squashed);
+    $display("undecided loads %0d (not predicted, last writer drained between rename transfer and response)",
+             model.n_rule_open);
+  endfunction
+
   // Watchdog: a hung run ends with a failure
   initial begin
     max_edges = 400000;
@@ -4734,6 +4795,7 @@ module stlf_tb;
         $finish;
       end
       if (stop_edge != 0 && now_edge >= stop_edge) begin
+        rules_summary();
         $display("BENCH FAIL: run %s, %0d checks failed", test_name, fail_count);
         $finish;
       end
@@ -4834,6 +4896,8 @@ module stlf_tb;
   initial begin
     wait (run_number == 8);
     test_predictor();
+    next_part("partial_writer");
+    test_partial_writer();
     run_finished = 1'b1;
   end
 
@@ -4880,6 +4944,7 @@ module stlf_tb;
       wait (run_finished);
 
     cycles(5);
+    rules_summary();
     if (c_stale_rsp > 0)
       note($sformatf("%0d rename responses of an old epoch arrived after the flush verdict", c_stale_rsp));
     if (fail_count == 0 && stop_edge == 0) begin
