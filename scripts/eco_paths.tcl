@@ -34,11 +34,15 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_
 # ECO (b) the confidence compare and select in R2.
 set groups {
     "F2 to F4 forwarding status, load pipe 0"
-        {u_store_queue.u_load_pipe0.f1_status* u_store_queue.u_load_pipe0.f2_status*
+        {u_store_queue.u_load_pipe0.f1_status* u_store_queue.u_load_pipe0.f1_narrow*
+         u_store_queue.u_load_pipe0.f2_narrow* u_store_queue.u_load_pipe0.f3_narrow*
+         u_store_queue.u_load_pipe0.f2_status*
          u_store_queue.u_load_pipe0.f3_status* u_store_queue.u_load_pipe0.ld_rsp_status*
          u_store_queue.u_load_pipe0.ld_rsp_data*}
     "F2 to F4 forwarding status, load pipe 1"
-        {u_store_queue.u_load_pipe1.f1_status* u_store_queue.u_load_pipe1.f2_status*
+        {u_store_queue.u_load_pipe1.f1_status* u_store_queue.u_load_pipe1.f1_narrow*
+         u_store_queue.u_load_pipe1.f2_narrow* u_store_queue.u_load_pipe1.f3_narrow*
+         u_store_queue.u_load_pipe1.f2_status*
          u_store_queue.u_load_pipe1.f3_status* u_store_queue.u_load_pipe1.ld_rsp_status*
          u_store_queue.u_load_pipe1.ld_rsp_data*}
     "R2 predictor select"
