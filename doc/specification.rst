@@ -206,7 +206,7 @@ in program order. C0 registers the group. C1 reads the two load records,
 one from each bank, and hashes the load addresses. C2 reads the last-writer
 table, copy A for load 0 and copy B for load 1, and in the same cycle
 compares each load with the stores that the read can miss (section 3.4).
-For a bypassed load C2 also selects its predicted store in the table of
+For a predicted load C2 also selects its predicted store in the table of
 committed stores and registers that store's doubleword address and byte
 mask. C3 decides for each
 load whether it passes or is re-executed (section 3.3). No stage after C0
@@ -1136,6 +1136,15 @@ forwarding is proven passes at C3 and stays out of that chain (section
 with a younger store behind it costs commit about 12 cycles, so 1.98 loads
 a cycle allows about one re-execution in 2,400 loads.
 
+A load delayed on a store just before it waits for that store's drain and
+its own L1 read, so commit is serialized behind it. In part
+``partial_writer`` of the testbench (two 4-byte stores and a 4-byte load of
+the older one, finding R28) each iteration takes about 13 cycles, 0.077
+loads a cycle, with no flush. Before the training rule of section 3.6 the
+same loop verified 0.073 loads a cycle with 42 flushes in 1,000 loads. The
+proof cannot pass such a load, because the younger store is the last writer
+of the doubleword.
+
 A store holds its queue entry from rename until its drain, about 10 cycles
 after its commit. At one store a cycle the 64 entries therefore cover a
 rename-to-commit latency of the core of up to about 53 cycles (37 at 48
@@ -1401,8 +1410,9 @@ to the program's. The cases are listed in the table below.
      - Expected
      - Run
    * - 1
-     - Bypass across a shared hash. A store S to A and a load L from B with
-       one PC, three times, so that L learns, delays and then bypasses.
+     - Bypass across a shared hash. A load L from B with one PC learns a
+       store to B and is confirmed, and then a store S to A, of B's hash,
+       stands at the same distance, so that L bypasses from S.
      - S drains, L is re-executed at B and flushes, and a clear training
        is sent for L's PC.
      - ``hazards``
@@ -1704,7 +1714,7 @@ store can commit at the edge of its own execute, and its S1 write then
 lands at the edge of the C1 read, so the row is passed on from S1 in that
 case, as the hash is.
 
-Rename records a bypassed load's predicted queue position in the record
+Rename records a predicted load's predicted queue position in the record
 field of the undrained count, which only the other loads use, so C2 selects
 the predicted store's row straight from the record, without arithmetic. A
 predicted store in the load's own group (distance 0 behind an older store
@@ -1847,7 +1857,9 @@ run can hold several parts, each later part starting behind a core reset.
                            groups of two bypassed loads and a store pass with no
                            re-execution at one group a cycle. A bypassed load is re-executed
                            for each term that fails: ``cm_forwarded`` low, a store of its
-                           hash in between, another doubleword (R1) and a narrow store. A
+                           hash in between, another doubleword (R1) and a narrow store,
+                           each met after the entry was confirmed on a store that
+                           supplies the load. A
                            store one lap later that executes into the predicted store's
                            entry before the load commits leaves the verdict unchanged. A
                            proven load still passes, and a load bypassed on a store to
@@ -1857,7 +1869,11 @@ run can hold several parts, each later part starting behind a core reset.
                            store from the L1 while a younger store to its address was
                            still undrained is re-executed and flushes
    ``predictor``           Wide groups, training from delay to bypass and back, delayed
-                           loads behind held drains
+                           loads behind held drains. Then, behind a core reset, part
+                           ``partial_writer`` (R28): two 4-byte stores to one doubleword
+                           and a 4-byte load of the older one, 1,300 times at full rate.
+                           After training no load flushes and every load is delayed on
+                           the younger store
    ``flush_recovery``      Recoveries around a flush verdict, and random traffic with
                            frequent recoveries. Then, each behind a core reset, part
                            ``flush_epoch``: a stale load flushes while younger groups with

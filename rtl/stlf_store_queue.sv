@@ -383,7 +383,7 @@ module stlf_store_queue #(
 
   assign drain_read_addr = {drain_address, 3'b000};
 
-  // Predicted store of each bypassed commit load, selected in C2. A store of
+  // Predicted store of each predicted commit load, selected in C2. A store of
   // the load's own group is taken from the row that C2 is writing.
   for (genvar slot = 0; slot < 2; slot++) begin : g_check
     logic        check_clock;
