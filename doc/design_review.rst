@@ -38,9 +38,11 @@ covers each.
        doubleword address of its predicted store proves the forwarding
        (R20). The table only filters delayed and unpredicted loads, where
        an alias can only add a re-execution (section 3.3).
-     - Testbench run ``hazards`` (a load from B trained on a store to A, then
-       bypassed, must flush, and in part ``proven_bypass`` the same with
-       the proof, re-executed). Message model of ``make model``.
+     - Testbench run ``hazards`` (a load from B trained on a store to A stays
+       delayed; trained on a store to B and then met by a store to A at the
+       same distance, it bypasses and must flush; in part ``proven_bypass``
+       the same with the proof, re-executed). Message model of ``make
+       model``.
    * - R2
      - A commit group holds a store S and a later unpredicted load L to one
        address. L is suspect and waits in C3 for every older store to
@@ -379,12 +381,97 @@ commits. The faults found are listed in the table below.
        with Z's. The load then bypasses from Z, which does not cover it,
        and flushes, once in every two instances.
      - Minor
-     - None. It costs prediction accuracy only, never a wrong value. A
-       replace could be limited to a last writer whose bytes cover the load,
-       at the cost of a third select of the store queue. Listed as open.
-     - None.
+     - Fixed at closure (R30). A predicted store that does not supply the
+       load gains no confidence, so the load stays delayed on it and never
+       bypasses from it (section 3.6).
+     - Testbench run ``predictor``, part ``partial_writer``.
 
-5. Surviving mutants
+5. Review of the closure changes
+================================
+
+Three changes were made to the frozen RTL at closure, with the outline kept:
+the training rule for finding R28, the store size in the queue entry for
+ECO (a), and the toggles of the APB crossing. The training rule was reviewed
+by a reviewer with no part in it, on the requirements, this specification,
+the interface and the change, working concrete cases and directed
+simulations. The other two were found by the reviews of the two ECO
+changes. No case was found in which a wrong value commits. The findings are
+listed in the table below.
+
+.. list-table:: Review of the closure changes
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R30
+     - Two 4-byte stores A and Z to one doubleword and a 4-byte load of A's
+       bytes, in a loop (R28). The entry learns Z, which is the last writer,
+       is confirmed, bypasses from Z and flushes every other instance: 42
+       flushes in 1,000 loads.
+     - Moderate
+     - A confirm needs the predicted store to supply the load, by the
+       address and cover terms of the proof. Every predicted load reads its
+       store's row of the committed-store table at C2 for this (section
+       3.6). The loop then runs with no flush, each load delayed on Z.
+     - Testbench run ``predictor``, part ``partial_writer``: 0 flushes in
+       1,000 loads after one in the warm-up, against 42 before.
+   * - R31
+     - With R30 an entry is never confirmed on a store to another
+       doubleword of its hash, so the directed cases of R1 and of the
+       address and cover terms no longer reached a bypass.
+     - Serious
+     - The cases first confirm the entry on a store that supplies the load
+       and then place the other store at the same distance. The random runs
+       also kill copies of the design without the address term or the cover
+       term.
+     - Testbench run ``hazards``, part R1 and part ``proven_bypass``,
+       cases v, vi and viii.
+   * - R32
+     - A load delayed on a store just before it waits for that store's
+       drain, so a loop of R30's kind verifies only 0.077 loads a cycle.
+     - Minor
+     - None. The proof cannot pass the load, because the younger store is
+       the last writer of the doubleword, and relaxing the writer term
+       would hide a store between the two. Stated in section 10.7.
+     - Testbench run ``predictor``, part ``partial_writer`` (its rate
+       line).
+   * - R33
+     - ECO (a) needs the predicted store's size in the load pipe. The plan
+       keeps it in the queue entry, but the frozen RTL kept only the
+       written flag and the hash there, so the ECO would add 128 flops and a
+       64-way select in each load pipe, about 300 cells, the whole
+       allowance of an ECO.
+     - Serious
+     - The base keeps the 2-bit size in each entry, compares it in F1 and
+       carries the result to F4, and counts forwards from a narrower store
+       in ``NARROW_FORWARDS`` (sections 2.4 and 11).
+     - Testbench counter checks of ``NARROW_FORWARDS``.
+   * - R34
+     - Either reset alone cleared a crossing toggle at the edge at which its
+       end's in-reset level rose. The two cross in separate synchronizer
+       bits, so with a cycle of skew the other end saw the toggle first: an
+       APB reset alone replayed the last core-register write, and a core
+       reset alone let a read complete with old data and no error.
+     - Serious
+     - Each toggle keeps its value through its own end's reset and is
+       cleared at the end of that end's handshake, or as soon as the other
+       end is seen in reset (section 4.1).
+     - Crossing testbench with a synchronizer model that resolves each bit
+       0 or 1 cycle late.
+   * - R35
+     - A store that writes zeros in the bytes that a narrower forwarded
+       store leaves zero lets the forwarded value match, and the entry
+       rose to confidence 3 and bypassed, re-executed, on every instance.
+     - Minor
+     - Mended by R30. The entry stays at confidence 0, or drops to it on
+       the first passing instance that its store does not supply.
+     - Review simulation only. Not in the testbench.
+
+6. Surviving mutants
 ====================
 
 The mutant check of sign-off catches 29 of 30 mutants over all modules and
