@@ -161,7 +161,7 @@ module stlf_apb (
   assign apb_index       = apb_paddr[5:2];
   assign apb_in_map      = (apb_paddr[11:6] == 6'd0) & (apb_paddr[1:0] == 2'd0);
   assign apb_target_id   = apb_in_map & (apb_index == INDEX_ID);
-  assign apb_target_core = apb_in_map & (apb_index != INDEX_ID) & (apb_index != 4'd3) & (apb_index < 4'd14);
+  assign apb_target_core = apb_in_map & (apb_index != INDEX_ID) & (apb_index != 4'd3) & (apb_index < 4'd15);
   assign apb_idle        = apb_psel & ~apb_busy & ~apb_pready;
 
   // ID, unmapped addresses and core registers in core reset end at once.
