@@ -39,3 +39,9 @@ PICTURE        = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exi
 # ----------------------------------------------------------------------------
 
 BENCH          = tools/run_bench.sh
+
+# ----------------------------------------------------------------------------
+# APB crossing bench: many seeds in the four-state simulator
+# ----------------------------------------------------------------------------
+
+CROSSING       = tools/run_crossing.sh
