@@ -180,8 +180,13 @@ xcheck:
 model:
 	model/run.sh
 
-test:
+test: crossing
 	$(BENCH)
+
+.PHONY: crossing
+crossing:
+	THREADS=$(THREADS) $(CROSSING)
+	tests/cases/bad_crossing.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off: every result from the RTL to GDS, the sign-off command and the

@@ -447,13 +447,14 @@ The APB port is a 32-bit APB3 slave on ``apb_pclk``.
 
 The ID register is served in the APB domain with no wait state. Every other
 register is in the core domain and is reached over the crossing, which adds
-three wait states at the clock periods of section 2. An access completes
+three wait states at the clock periods of section 2, or four when a
+synchronizer bit resolves a cycle late. An access completes
 with ``apb_pslverr`` when its address is not in the map, which includes every
 address with bit 1 or 0 set, or when the core domain is in reset. A write to
 a read-only register is ignored without an error. ``apb_prdata`` is 0 for a
 write and for an access that ends with an error.
 
-The APB end sees the core reset through a synchronizer, up to three
+The APB end sees the core reset through a synchronizer, up to four
 ``apb_pclk`` periods after ``rst_n`` changes. An access to a core register
 that starts while the core reset is seen completes at once with
 ``apb_pslverr``. An access in progress when the core reset is seen also
@@ -461,9 +462,10 @@ completes with ``apb_pslverr``, and a write of it took effect before the
 reset or not at all. After either reset is released, the two ends of the
 crossing finish a reset handshake, and an access to a core register that
 starts before it ends gets wait states until then. An access to a core
-register that starts three or more ``apb_pclk`` periods after either reset
-is released is served normally, and completes at most 13 ``apb_pclk``
-periods after the release. ``ID`` and unmapped addresses are answered as
+register that starts four or more ``apb_pclk`` periods after either reset
+is released is served normally, and completes at most 17 ``apb_pclk``
+periods after the release. These bounds allow each synchronizer bit to
+resolve a cycle late. ``ID`` and unmapped addresses are answered as
 usual during the handshake.
 
 .. table:: Register map

@@ -301,8 +301,9 @@ module stlf_ref_model;
     return status_allowed(entry_exec[index], entry_drain[index], entry_pass[index], t);
   endfunction
 
-  // Forwarded data: bytes that the store covers must match, and the bits
-  // above the load's size must be its extension
+  // Forwarded data: bytes that the store covers must match, bytes that it
+  // did not write are zero, and the bits above the load's size must be its
+  // extension
   function automatic bit forward_ok(bit [47:0] st_addr, bit [1:0] st_size, bit [63:0] st_data,
                                     bit [2:0] offset, bit [1:0] size, bit sign, bit [63:0] data,
                                     output string why);
@@ -318,6 +319,9 @@ module stlf_ref_model;
     for (int b = 0; b < nbytes; b++)
       if (covered[b] && data[8*b +: 8] != shifted[8*b +: 8])
         why = $sformatf("forwarded byte %0d is %h, store gives %h", b, data[8*b +: 8], shifted[8*b +: 8]);
+    for (int b = 0; b < nbytes; b++)
+      if (why == "" && !covered[b] && data[8*b +: 8] != 8'h00)
+        why = $sformatf("forwarded byte %0d is %h, which the store did not write, expected 00", b, data[8*b +: 8]);
     if (why == "" && size != 2'd3 && data != extend(data, size, sign))
       why = $sformatf("forwarded data %h is not %s-extended from %0d bytes", data, sign ? "sign" : "zero", nbytes);
     return why == "";

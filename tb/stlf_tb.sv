@@ -153,6 +153,7 @@ module stlf_tb;
   localparam bit [11:0] R_TRAININGS   = 12'h02C;
   localparam bit [11:0] R_DROPPED     = 12'h030;
   localparam bit [11:0] R_RETRIES     = 12'h034;
+  localparam bit [11:0] R_NARROW      = 12'h038;
   localparam bit [31:0] ID_VALUE      = 32'h5354_4C46;
 
   // ==========================================================================
@@ -657,6 +658,7 @@ module stlf_tb;
   int c_flush;
   int c_drained;
   int c_retry;
+  int c_narrow;
   int c_forward;
   int c_cm_loads;
   int c_stale_rsp;
@@ -695,6 +697,7 @@ module stlf_tb;
     c_flush     = 0;
     c_drained   = 0;
     c_retry     = 0;
+    c_narrow    = 0;
     c_forward   = 0;
     c_cm_loads  = 0;
   endfunction
@@ -1110,6 +1113,46 @@ module stlf_tb;
   endfunction
 
   // ==========================================================================
+  // Forwarding from narrower stores
+  // ==========================================================================
+
+  // Stores sent on st_, by entry, newest last. Squashed stores are kept,
+  // because their S1 write still sets the entry's size.
+  int       nw_edge [64][$];
+  bit [1:0] nw_size [64][$];
+
+  function automatic void narrow_store_sent(int e, bit [5:0] index, bit [1:0] size);
+    nw_edge[index].push_back(e);
+    nw_size[index].push_back(size);
+    if (nw_edge[index].size() > 4) begin
+      void'(nw_edge[index].pop_front());
+      void'(nw_size[index].pop_front());
+    end
+  endfunction
+
+  // A status 0 result of a load accepted at edge t forwards from the last
+  // store accepted on its entry at edge t - 2 or before
+  function automatic void narrow_result(int p, int slot, logic [1:0] status);
+    int t;
+    int index;
+    int found;
+    if (status !== 2'd0)
+      return;
+    t     = lf_t[p][slot];
+    index = int'(lf_index[p][slot]);
+    found = -1;
+    for (int i = nw_edge[index].size() - 1; i >= 0 && found < 0; i--)
+      if (nw_edge[index][i] <= t - 2)
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("ld%0d result with status 0 on entry %0d at edge %0d, which no store has written", p, index, t));
+      return;
+    end
+    if (nw_size[index][found] < lf_size[p][slot])
+      c_narrow++;
+  endfunction
+
+  // ==========================================================================
   // Load results
   // ==========================================================================
 
@@ -1140,6 +1183,7 @@ module stlf_tb;
       stat_status[status]++;
       if (status == 2'd1)
         c_retry++;
+      narrow_result(p, slot, status);
       if (status == 2'd3) begin
         fail($sformatf("ld%0d returned reserved status 3", p));
         continue;
@@ -1960,6 +2004,7 @@ module stlf_tb;
       in_exec_edge[r] = e;
       in_state[r]     = S_DONE;
       model.entry_exec_at(int'(in_pos[r][5:0]), pick, e, in_addr[r], in_size[r], in_data[r]);
+      narrow_store_sent(e, in_pos[r][5:0], in_size[r]);
     end
   endfunction
 
@@ -2100,6 +2145,8 @@ module stlf_tb;
         lf_seq[p][e & 7]   = s;
         lf_token[p][e & 7] = in_token[r];
         lf_probe[p][e & 7] = 1'b0;
+        lf_index[p][e & 7] = in_pred_pos[r][5:0];
+        lf_size[p][e & 7]  = in_size[r];
         lf_t[p][e & 7]     = e;
         issue_seq.delete(pick);
         issue_tok.delete(pick);
@@ -2584,6 +2631,7 @@ module stlf_tb;
     check_counter(R_FLUSHES, "FLUSHES", c_flush, c_flush);
     check_counter(R_DRAINED, "STORES_DRAINED", c_drained, c_drained);
     check_counter(R_RETRIES, "FORWARD_RETRIES", c_retry, c_retry);
+    check_counter(R_NARROW, "NARROW_FORWARDS", c_narrow, c_narrow);
     reg_read(R_TRAININGS, trainings);
     reg_read(R_DROPPED, dropped);
     // a load is trained once its verdict is known, even when an older flush
@@ -2593,8 +2641,8 @@ module stlf_tb;
     reg_read(R_STATUS, status);
     if (status !== {7'd0, 9'd0, 1'b0, 7'd0, 6'd0, core_epoch, 1'b0})
       fail($sformatf("STATUS reads %h when idle, expected epoch %0d and nothing in use", status, core_epoch));
-    note($sformatf("%s: counters match (predicted %0d, bypassed %0d, delayed %0d, verified %0d, re-executed %0d, flushes %0d, drained %0d, retries %0d, trainings %0d, dropped %0d)",
-                   where, c_pred, c_byp, c_dly, c_ver_lo, c_reexec, c_flush, c_drained, c_retry, trainings, dropped));
+    note($sformatf("%s: counters match (predicted %0d, bypassed %0d, delayed %0d, verified %0d, re-executed %0d, flushes %0d, drained %0d, retries %0d, narrow forwards %0d, trainings %0d, dropped %0d)",
+                   where, c_pred, c_byp, c_dly, c_ver_lo, c_reexec, c_flush, c_drained, c_retry, c_narrow, trainings, dropped));
   endtask
 
   task automatic clear_counters();
@@ -2606,6 +2654,7 @@ module stlf_tb;
       fail($sformatf("CONTROL reads %h after a counter clear, expected %h", back, ctrl_value));
     check_counter(R_VERIFIED, "LOADS_VERIFIED after clear", 0, 0);
     check_counter(R_DRAINED, "STORES_DRAINED after clear", 0, 0);
+    check_counter(R_NARROW, "NARROW_FORWARDS after clear", 0, 0);
   endtask
 
   task automatic core_reset_pulse(input int low_cycles);
@@ -2791,7 +2840,7 @@ module stlf_tb;
       end
       else begin
         int pickreg;
-        pickreg = rnd(11);
+        pickreg = rnd(12);
         reg_read(pickreg == 0 ? R_STATUS : 12'(R_PREDICTED + 4 * (pickreg - 1)), value);
       end
     end
@@ -3341,6 +3390,109 @@ module stlf_tb;
     end
     cycles(80);
     check_counters("full");
+  endtask
+
+  // ==========================================================================
+  // Part narrow_forwards: loads forwarded from narrower, equal and wider stores
+  // ==========================================================================
+
+  task automatic test_narrow_forwards();
+    int        stores [4];
+    bit [2:0]  offsets [4];
+    int        expected;
+    int        probes;
+    int        at;
+    int        counted;
+    int        load;
+    bit [47:0] a;
+    note("narrow_forwards: forwarded loads from narrower, equal and wider stores, counted in NARROW_FORWARDS");
+    knobs_full_rate();
+
+    // one store of each size in a doubleword of its own, held before execution
+    k_st_hold = 1'b1;
+    k_cm_hold = 1'b1;
+    gen_path = 16'h3838;
+    offsets = '{3'd5, 3'd2, 3'd4, 3'd0};
+    for (int size = 0; size < 4; size++)
+      stores[size] = put(K_STORE, pool_addr(20 + size) + 48'(offsets[size]), 2'(size), 64'h8F7E_6D5C_4B3A_2918,
+                         12'h700 + 12'(4 * size), size == 3, 1'b1);
+    while (in_state[ri(stores[3])] < S_RENAMED && stop_edge == 0)
+      @(negedge clk);
+
+    // unwritten entries give status 1, which is never counted
+    probes = probe_done;
+    for (int size = 0; size < 4; size++)
+      probe(now_edge + 3 + size, size % 2, in_pos[ri(stores[size])], 3'd0, 2'd3, 1'b0, 3'b010);
+    cycles(12);
+
+    for (int size = 0; size < 4; size++) begin
+      st_force_seq  = stores[size];
+      st_force_edge = now_edge + 2;
+      cycles(4);
+      if (in_exec_edge[ri(stores[size])] < 0)
+        fail($sformatf("narrow_forwards: store of size code %0d was not executed", size));
+    end
+
+    // Each load size against each store, at the aligned offset that holds
+    // the store's first byte, and a narrow load at the aligned offset beside
+    // it, which the store does not cover. The data check of a probe wants
+    // zero in every byte that the store did not write.
+    expected = 0;
+    at = now_edge + 3;
+    for (int size = 0; size < 4; size++)
+      for (int load_size = 0; load_size < 4; load_size++) begin
+        bit [2:0] base;
+        bit [6:0] pos;
+        pos  = in_pos[ri(stores[size])];
+        base = offsets[size] & ~3'((1 << load_size) - 1);
+        probe(at, 0, pos, base, 2'(load_size), 1'b0, 3'b001);
+        probe(at, 1, pos, base, 2'(load_size), 1'b1, 3'b001);
+        at++;
+        if (load_size > size) begin
+          expected += 2;
+          if (load_size < 3) begin
+            probe(at, 0, pos, base ^ 3'(1 << load_size), 2'(load_size), 1'b1, 3'b001);
+            expected++;
+            at++;
+          end
+        end
+      end
+    cycles(at - now_edge + 10);
+    note($sformatf("narrow_forwards: %0d probes checked, %0d of them on a narrower store", probe_done - probes, expected));
+    if (c_narrow != expected)
+      fail($sformatf("narrow_forwards: the bench counted %0d forwards from narrower stores, the probes hold %0d",
+                     c_narrow, expected));
+    check_counter(R_NARROW, "NARROW_FORWARDS after the probes", expected, expected);
+    check_counter(R_RETRIES, "FORWARD_RETRIES after the probes", 4, 4);
+
+    // drained entries give status 2, which is never counted
+    k_st_hold = 1'b0;
+    k_cm_hold = 1'b0;
+    wait_quiet(2000, "narrow_forwards drain");
+    for (int size = 0; size < 4; size++)
+      probe(now_edge + 3 + size, size % 2, in_pos[ri(stores[size])], 3'd0, 2'd3, 1'b0, 3'b100);
+    cycles(12);
+    check_counter(R_NARROW, "NARROW_FORWARDS after loads on drained entries", expected, expected);
+    clear_counters();
+
+    // a bypassed eight-byte load forwarded from a one-byte store
+    a = pool_addr(30);
+    bypass_train(a, 2'd3, 1'b0, 48'd0, a, 2'd3, 12'h740, "narrow_forwards training");
+    counted = c_narrow;
+    load = bypass_shape(a + 48'd6, 2'd0, 1'b0, 48'd0, a, 2'd3, 12'h740);
+    wait_quiet(2000, "narrow_forwards bypass");
+    note($sformatf("narrow_forwards: bypassed load seq %0d forwarded %0d times, %0d forwards from narrower stores counted",
+                   load, in_forwards[ri(load)], c_narrow - counted));
+    if (!in_first_byp[ri(load)] || in_forwards[ri(load)] == 0 || c_narrow == counted)
+      fail($sformatf("narrow_forwards: load seq %0d was not forwarded from the one-byte store", load));
+
+    // random traffic, and every counter since the clear
+    knobs_random(0);
+    random_body(8);
+    k_gen = GEN_RANDOM;
+    run_for(2000);
+    stop_traffic("narrow_forwards");
+    check_counters("narrow_forwards");
   endtask
 
   // ==========================================================================
@@ -4874,6 +5026,8 @@ module stlf_tb;
   initial begin
     wait (run_number == 5);
     test_full();
+    next_part("narrow_forwards");
+    test_narrow_forwards();
     run_finished = 1'b1;
   end
 
