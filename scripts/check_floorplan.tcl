@@ -277,7 +277,8 @@ proc clock_port {iterm} {
 }
 
 # The next scan flop from a net, and whether the port is reached, through
-# the buffers and inverters that repair may have put on the way.
+# the buffers and inverters that repair may have put on the way, clock
+# inverters among them where repair sized up a functional inverter.
 proc chain_step {net port} {
     set next ""
     set reached 0
@@ -292,7 +293,7 @@ proc chain_step {net port} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 set next $inst
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} { lappend nets [$output getNet] }
                 }

@@ -43,7 +43,7 @@ def next_flop(net):
             master, pins = instances[name][:2]
             if master.startswith('SDFH') and pin_name == 'SI':
                 found.append(name)
-            elif re.match(r'(BUF|INV|HB)', master) and pin_name == 'A' and pins.get('Y') not in seen:
+            elif re.match(r'(BUF|INV|HB|CKBUF|CKINV)', master) and pin_name == 'A' and pins.get('Y') not in seen:
                 seen.add(pins['Y'])
                 queue.append(pins['Y'])
     if len(found) > 1:
