@@ -61,12 +61,27 @@ The clock and reset ports are listed in the table below.
 
 Each reset passes a two-flop synchronizer in its own domain and then acts
 synchronously, so it must be asserted for at least two periods of its own
-clock. A domain leaves reset at the third rising edge of its clock after
-the release. While the core domain is in reset, ``rn_ready``,
+clock. A domain enters reset at the third rising edge of its clock after
+the assertion and leaves it at the third rising edge after the release. Its
+registers take their reset values at every edge from the one after it
+enters reset to the one at which it leaves. From the fourth rising edge of
+``clk`` after ``rst_n`` falls to the fourth after it rises, ``rn_ready``,
 ``rn_recover_ready``, ``ld0_ready``, ``ld1_ready``, ``st_ready``,
 ``cm_ready`` and ``l1_reexec_rsp_ready`` are low, and ``rn_rsp_valid``,
 ``cm_rsp_valid``, ``ld0_rsp_valid``, ``ld1_rsp_valid``, ``l1_drain_valid``
 and ``l1_reexec_valid`` are low.
+
+Because these outputs are registers, in the cycle in which the core domain
+enters reset they still hold the values that the unit gave them before,
+and a transfer can take place at the fourth edge on any port. What the unit
+takes up to that edge is lost with the rest of its state. A rename group
+transferred at or before that edge gets its response only if the response
+was given by that edge, and never after the reset. A rename
+group that the core presents from the first cycle after the release waits,
+because ``rn_ready`` stays low until the sweep ends, and is then renamed as
+the first group after reset: its first store gets SSN 1 and queue position
+0 with color 0, its first load gets load record entry 0, its response
+carries epoch 0 and none of its loads is predicted.
 
 After the core reset is released, the unit clears the eight predictor
 macros and the four last-writer macros in 128 cycles. ``rn_ready`` and
@@ -569,7 +584,10 @@ order is free and either result is correct.
        ``apb_pslverr`` and has no effect. ``ID`` and unmapped addresses are
        answered as usual (section 8).
    * - APB access during an APB reset
-     - ``apb_pready`` is low, and no access completes.
+     - ``apb_pready`` is low from the fourth rising edge of ``apb_pclk``
+       after ``apb_presetn`` falls until the release, and no access
+       completes. From the assertion to that edge it is high in one cycle at
+       most, which ends an access that the master has already abandoned.
    * - APB access in progress when either reset is asserted
      - An access in progress when the core reset is seen completes with
        ``apb_pslverr``, and one in progress when the APB reset is asserted

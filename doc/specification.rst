@@ -1818,8 +1818,15 @@ Three points are open on the commit side:
 The testbench is written from this specification and Aarau-STLF Interface by
 someone other than the author of the RTL. Against a reference model it
 checks every rename response, load result, drain, re-execution and verdict,
-with an L1 that shows a write only at its handshake. It also checks, in four
-states, that no control output is unknown after reset. Its twelve runs are
+with an L1 that shows a write only at its handshake. The reference model
+decides for every load whether the rules of section 3.3 require its
+re-execution, and a run fails on any difference. A load that is not
+predicted and whose last writer drained between its rename transfer and its
+response is left undecided, because the ports do not show where R3 fell,
+and each run prints the number of such loads. The testbench also checks, in
+four states, that no control output is unknown after reset, and a bench of
+its own runs the APB crossing with synchronizer bits that resolve a cycle
+late at random (section 4.1). Its twelve runs are
 listed in the table below. The sign-off command takes at most twelve, so a
 run can hold several parts, each later part starting behind a core reset.
 
@@ -1841,11 +1848,20 @@ run can hold several parts, each later part starting behind a core reset.
    ``random_dense``        The same on four addresses, with many conflicts and heavy
    (2 seeds)               back-pressure
    ``reset_core``          Core reset in mid-traffic, the first access after it and after
-                           the sweep
+                           the sweep. Part ``reset_rename``: rename groups presented at
+                           the last edge before the reset and at each of the four edges
+                           after it, and one held from the first cycle after the release
    ``reset_apb``           APB reset in mid-transfer, and a short core reset during an APB
-                           write
+                           write. Part ``apb_abandon``: an access that the master drops as
+                           the APB reset is asserted
    ``full``                Entry status probes, a full store queue, load record and
-                           window, held responses and drains
+                           window, held responses and drains. Then, each behind a core
+                           reset, part ``narrow_forwards``: loads of every size forwarded
+                           from stores of every size, with ``NARROW_FORWARDS`` and the
+                           zeros in the bytes a narrower store did not write. Part
+                           ``window_room``: the verify window's load entries and store
+                           list filled to their limits. Part ``queue_lw``: status probes of
+                           a full queue and stores of each last-writer half
    ``ssn_wrap``            65,535 stores at one a cycle, and traffic after the wrap. Then,
                            behind a core reset, part ``wrap_recovery``: a checkpoint at
                            SSN tail 65,533, a group of three stores that waits for the
@@ -1873,7 +1889,10 @@ run can hold several parts, each later part starting behind a core reset.
                            ``partial_writer`` (R28): two 4-byte stores to one doubleword
                            and a 4-byte load of the older one, 1,300 times at full rate.
                            After training no load flushes and every load is delayed on
-                           the younger store
+                           the younger store. Part ``train_rules``: the training kinds, their
+                           count and each table's state after a clear. Part
+                           ``reset_tables``: a load trained before a core reset is not
+                           predicted after the sweep
    ``flush_recovery``      Recoveries around a flush verdict, and random traffic with
                            frequent recoveries. Then, each behind a core reset, part
                            ``flush_epoch``: a stale load flushes while younger groups with

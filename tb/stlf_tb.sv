@@ -2405,6 +2405,8 @@ module stlf_tb;
     if (x_armed)
       check_known();
     check_reset_ports(e);
+    if (reset_rename_step(e))
+      return;
 
     if (rst_n !== 1'b1 || rst_high <= 2) begin
       idle_inputs();
@@ -2944,6 +2946,235 @@ module stlf_tb;
   endtask
 
   // ==========================================================================
+  // Test: rename groups at the entry of a core reset and after its release
+  // ==========================================================================
+
+  // While this part runs, the core model is idle and the functions below
+  // drive the rename request and response ports, in and out of reset.
+  bit        rr_active;
+  int        rr_enter;
+  bit        rr_g_armed;
+  bit        rr_g_offer;
+  int        rr_g_edge;
+  bit [3:0]  rr_g_load;
+  bit [3:0]  rr_g_store;
+  bit        rr_h_armed;
+  bit        rr_h_offer;
+  int        rr_h_edge;
+  int        rr_h_first;
+  bit [3:0]  rr_h_load;
+  bit [3:0]  rr_h_store;
+  int        rr_next_ssn;
+  bit [6:0]  rr_next_sq;
+  bit [7:0]  rr_next_lr;
+  int        rr_rsp_edge  [$];
+  int        rr_rsp_low   [$];
+  bit [99:0] rr_rsp_word  [$];
+
+  function automatic void rr_drive(bit [3:0] load, bit [3:0] store, bit [11:0] pc);
+    rn_valid   = 1'b1;
+    rn_epoch   = 1'b0;
+    rn_load    = load;
+    rn_store   = store;
+    rn_path    = 16'hC3C3;
+    rn_pc_hash = '0;
+    for (int k = 0; k < 4; k++)
+      rn_pc_hash[12*k +: 12] = pc + 12'(4 * k);
+  endfunction
+
+  // Engine hook: returns 1 when this part owns the rename ports
+  function automatic bit reset_rename_step(int e);
+    if (!rr_active)
+      return 1'b0;
+    idle_inputs();
+    rn_rsp_ready = 1'b1;
+    if (rn_rsp_valid === 1'b1) begin
+      rr_rsp_edge.push_back(e);
+      rr_rsp_low.push_back(rst_n === 1'b1 ? 0 : rst_low);
+      rr_rsp_word.push_back({rn_rsp_epoch, rn_rsp_ssn_tail, rn_rsp_lr_tail, rn_rsp_sq_tail, rn_rsp_lr_index,
+                             rn_rsp_sq_color, rn_rsp_sq_index, rn_rsp_delay, rn_rsp_bypass});
+    end
+    rn_valid = 1'b0;
+
+    // group G, for the edge rr_enter counted from the assertion of rst_n
+    if (rr_g_armed && ((rr_enter == 0 && rst_n === 1'b1) || (rst_n !== 1'b1 && rst_low == rr_enter))) begin
+      rr_g_armed = 1'b0;
+      rr_g_offer = 1'b1;
+    end
+    if (rr_g_offer && rst_n !== 1'b1 && rst_low > 4)
+      rr_g_offer = 1'b0;
+    if (rr_g_offer) begin
+      rr_drive(rr_g_load, rr_g_store, 12'hD00);
+      if (rn_ready === 1'b1) begin
+        rr_g_edge  = e;
+        rr_g_offer = 1'b0;
+      end
+    end
+
+    // group H, from the first cycle after the release
+    if (rr_h_armed && rst_n === 1'b1) begin
+      rr_h_armed = 1'b0;
+      rr_h_offer = 1'b1;
+      rr_h_first = e;
+    end
+    if (rr_h_offer) begin
+      rr_drive(rr_h_load, rr_h_store, 12'hD40);
+      if (rn_ready === 1'b1) begin
+        rr_h_edge  = e;
+        rr_h_offer = 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Expected response of a group renamed at the tails rr_next_*
+  function automatic bit [99:0] rr_expect(bit [3:0] load, bit [3:0] store);
+    bit [3:0]  bypass;
+    bit [3:0]  delay;
+    bit [23:0] sq_index;
+    bit [3:0]  sq_color;
+    bit [31:0] lr_index;
+    bit [6:0]  sq_tail;
+    bit [7:0]  lr_tail;
+    int        stores;
+    sq_tail  = rr_next_sq;
+    lr_tail  = rr_next_lr;
+    stores   = 0;
+    bypass   = '0;
+    delay    = '0;
+    sq_index = '0;
+    sq_color = '0;
+    lr_index = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (store[k]) begin
+        sq_index[6*k +: 6] = sq_tail[5:0];
+        sq_color[k]        = sq_tail[6];
+        sq_tail            = pos_next(sq_tail);
+        stores++;
+      end
+      if (load[k]) begin
+        lr_index[8*k +: 8] = lr_tail;
+        lr_tail++;
+      end
+    end
+    return {1'b0, 16'(rr_next_ssn + stores), lr_tail, sq_tail, lr_index, sq_color, sq_index, delay, bypass};
+  endfunction
+
+  // Response fields that the interface defines: load slots' store index is
+  // left out, since no load of this part is predicted
+  function automatic bit [99:0] rr_defined(bit [3:0] load);
+    bit [99:0] keep;
+    keep = '1;
+    for (int k = 0; k < 4; k++)
+      if (load[k]) begin
+        keep[8 + 6*k +: 6] = 6'd0;
+        keep[32 + k]       = 1'b0;
+      end
+    return keep;
+  endfunction
+
+  task automatic reset_rename_trial(input int enter, input bit [3:0] g_load, input bit [3:0] g_store,
+                                    input bit [3:0] h_load, input bit [3:0] h_store);
+    int        start;
+    int        first;
+    bit [99:0] g_word;
+    bit [99:0] h_word;
+    string     name;
+    name = $sformatf("reset_rename, group G of loads %b and stores %b for edge %0d of the assertion", g_load, g_store, enter);
+    if (rn_ready !== 1'b1)
+      fail($sformatf("%s: rename not ready before the trial", name));
+    g_word = rr_expect(g_load, g_store);
+    rr_rsp_edge.delete();
+    rr_rsp_low.delete();
+    rr_rsp_word.delete();
+    rr_enter   = enter;
+    rr_g_load  = g_load;
+    rr_g_store = g_store;
+    rr_h_load  = h_load;
+    rr_h_store = h_store;
+    rr_g_edge  = -1;
+    rr_h_edge  = -1;
+    rr_g_offer = 1'b0;
+    rr_h_offer = 1'b0;
+    rr_h_armed = 1'b0;
+    rr_active  = 1'b1;
+
+    // core reset asserted just after edge E0; G is offered for edge E(enter)
+    @(posedge clk);
+    #(period_ns * 0.1);
+    rr_g_armed = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    first = now_edge;
+    rr_h_armed = 1'b1;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 1'b1;
+
+    // H is held from the first cycle after the release until rn_ready rises
+    start = now_edge;
+    while (rr_h_edge < 0 && now_edge - start < 400)
+      @(negedge clk);
+    cycles(12);
+    rr_active  = 1'b0;
+    rr_g_armed = 1'b0;
+    rr_h_offer = 1'b0;
+    rn_valid   = 1'b0;
+
+    // G: transferred at E(enter), answered only when its response leaves by E4
+    if (rr_g_edge != first + enter)
+      fail($sformatf("%s: G transferred at edge %0d of the assertion, expected %0d", name,
+                     rr_g_edge < 0 ? -1 : rr_g_edge - first, enter));
+    rr_next_ssn = 1;
+    rr_next_sq  = 7'd0;
+    rr_next_lr  = 8'd0;
+    h_word = rr_expect(h_load, h_store);
+    if (enter == 0) begin
+      if (rr_rsp_word.size() < 1 || rr_rsp_low[0] != 4)
+        fail($sformatf("%s: G's response not transferred at the edge at which the reset acts", name));
+      else if (((rr_rsp_word[0] ^ g_word) & rr_defined(g_load)) != '0)
+        fail($sformatf("%s: G's response %h, expected %h", name, rr_rsp_word[0], g_word));
+      else begin
+        void'(rr_rsp_edge.pop_front());
+        void'(rr_rsp_low.pop_front());
+        void'(rr_rsp_word.pop_front());
+      end
+    end
+
+    // H: the only response after the reset, renamed as the first group
+    if (rr_h_edge < 0)
+      fail($sformatf("%s: H, offered from the first cycle after the release, was never taken", name));
+    else if (rr_rsp_word.size() != 1)
+      fail($sformatf("%s: %0d rename responses after the reset, expected only H's", name, rr_rsp_word.size()));
+    else if (rr_rsp_edge[0] < rr_h_edge + 4)
+      fail($sformatf("%s: response at edge %0d, before H's, which was taken at %0d", name, rr_rsp_edge[0], rr_h_edge));
+    else if (((rr_rsp_word[0] ^ h_word) & rr_defined(h_load)) != '0)
+      fail($sformatf("%s: H's response %h, expected the first group's %h", name, rr_rsp_word[0], h_word));
+    note($sformatf("%s: G taken at edge %0d, H offered %0d cycles after the release and taken %0d cycles after it",
+                   name, rr_g_edge - first, rr_h_first - first - 8, rr_h_edge - first - 8));
+    rr_next_ssn = int'(h_word[98:83]);
+    rr_next_sq  = h_word[74:68];
+    rr_next_lr  = h_word[82:75];
+  endtask
+
+  task automatic test_reset_rename();
+    note("reset_rename: rename groups at the edges up to the one at which a core reset acts, and after its release");
+    rr_next_ssn = 1;
+    rr_next_sq  = 7'd0;
+    rr_next_lr  = 8'd0;
+    reset_rename_trial(0, 4'b0101, 4'b0010, 4'b0101, 4'b1010);
+    for (int enter = 1; enter <= 4 && stop_edge == 0; enter++)
+      reset_rename_trial(enter, 4'b1111, 4'b0000, 4'b0011, 4'b0100);
+    reset_rename_trial(4, 4'b1110, 4'b0001, 4'b0001, 4'b0000);
+    reset_rename_trial(3, 4'b0011, 4'b1100, 4'b1011, 4'b0100);
+
+    // the unit holds H's entries, which the core model never saw
+    core_reset_pulse(4);
+    wait_sweep();
+  endtask
+
+  // ==========================================================================
   // Test: APB reset alone, and a short core reset during an APB write
   // ==========================================================================
 
@@ -3176,6 +3407,74 @@ module stlf_tb;
     run_for(1500);
     stop_traffic("reset_apb end");
     check_counters("reset_apb after core resets");
+  endtask
+
+  // ==========================================================================
+  // Test: APB access dropped by a master that is reset with the slave
+  // ==========================================================================
+
+  // The master drops apb_psel and apb_penable at the assertion of
+  // apb_presetn, after waits access cycles or when apb_pready is up.
+  // apb_pready may then be high in one cycle at most, and is low from
+  // the fourth rising edge of apb_pclk after the assertion.
+  task automatic apb_abandon(input bit [11:0] addr, input int waits, input string name);
+    int        high;
+    int        cycle;
+    bit [31:0] value;
+    bit        err;
+    while (apb_busy)
+      @(negedge apb_pclk);
+    apb_busy = 1'b1;
+    @(negedge apb_pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = addr;
+    apb_pwdata  = 32'd0;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    cycle = 0;
+    while (apb_pready !== 1'b1 && cycle < waits) begin
+      @(negedge apb_pclk);
+      cycle++;
+    end
+    #1.0;
+    high = apb_pready === 1'b1 ? 1 : 0;
+    apb_presetn = 1'b0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    for (int i = 1; i <= 6; i++) begin
+      @(negedge apb_pclk);
+      if (apb_pready === 1'b1) begin
+        high++;
+        if (i >= 4)
+          fail($sformatf("apb_abandon %s: apb_pready high after the fourth edge of the APB reset", name));
+      end
+    end
+    if (high > 1)
+      fail($sformatf("apb_abandon %s: apb_pready high in %0d cycles after the master dropped the access in the APB reset",
+                     name, high));
+    note($sformatf("apb_abandon %s: dropped after %0d access cycles, apb_pready high in %0d cycles from the assertion",
+                   name, cycle + 1, high));
+    apb_presetn = 1'b1;
+    repeat (4) @(negedge apb_pclk);
+    apb_busy = 1'b0;
+    apb_access(1'b0, R_ID, 32'd0, value, err);
+    if (err || value !== ID_VALUE)
+      fail($sformatf("apb_abandon %s: ID reads %h with error %0d after the APB reset", name, value, err));
+    apb_access(1'b0, R_CONTROL, 32'd0, value, err);
+    if (err || value !== ctrl_value)
+      fail($sformatf("apb_abandon %s: CONTROL reads %h with error %0d after the APB reset, expected %h kept",
+                     name, value, err, ctrl_value));
+  endtask
+
+  task automatic test_apb_abandon();
+    note("apb_abandon: accesses dropped by the master at the assertion of an APB reset");
+    apb_abandon(R_ID, 0, "ID read, ready up");
+    apb_abandon(12'h0F0, 0, "unmapped read, ready up");
+    for (int waits = 0; waits <= 4 && stop_edge == 0; waits++)
+      apb_abandon(R_STATUS, waits, $sformatf("STATUS read, %0d wait states", waits));
+    apb_abandon(R_CONTROL, 20, "CONTROL read, ready up");
   endtask
 
   // ==========================================================================
@@ -3493,6 +3792,161 @@ module stlf_tb;
     run_for(2000);
     stop_traffic("narrow_forwards");
     check_counters("narrow_forwards");
+  endtask
+
+  // ==========================================================================
+  // Test: verify window room for load entries and stores
+  // ==========================================================================
+
+  // Commit groups offered back to back with the drains held back, counted
+  // until cm_ready has stayed low for 40 cycles
+  task automatic room_fill(input string what, input int last, output int taken);
+    int start;
+    int low;
+    int taken_before;
+    start = now_edge;
+    while (in_state[ri(last)] < S_DONE && now_edge - start < 2000 && stop_edge == 0)
+      @(negedge clk);
+    if (in_state[ri(last)] < S_DONE)
+      fail($sformatf("window_room %s: program not renamed and executed within 2000 cycles", what));
+    taken_before = log_cm_edge.size();
+    k_cm_hold = 1'b0;
+    low = 0;
+    start = now_edge;
+    while (low < 40 && now_edge - start < 2000 && stop_edge == 0) begin
+      @(negedge clk);
+      low = (cm_offer && cm_ready !== 1'b1) ? low + 1 : 0;
+    end
+    taken = log_cm_edge.size() - taken_before;
+  endtask
+
+  task automatic test_window_room();
+    int        last;
+    int        load;
+    int        taken;
+    bit [47:0] a;
+    note("window_room: commit groups taken until the load entries or the store list are full");
+    knobs_full_rate();
+
+    // Load entries: a store, then pairs of loads of its address. Each load
+    // waits for a re-execution behind the store's drain, so it keeps its
+    // entry, and each bank takes eight loads.
+    set_control(32'h0);
+    k_drain_block = 1'b1;
+    k_cm_hold = 1'b1;
+    gen_path = 16'h5A5A;
+    a = pool_addr(100);
+    void'(put(K_STORE, a, 2'd3, rnd64(), 12'hE00, 1'b1, 1'b1));
+    for (int pair = 0; pair < 10; pair++) begin
+      void'(put(K_LOAD, a, 2'd3, 64'd0, 12'hE04, 1'b0, 1'b0));
+      last = put(K_LOAD, a, 2'd3, 64'd0, 12'hE08, 1'b1, 1'b1);
+    end
+    room_fill("load entries", last, taken);
+    note($sformatf("window_room: %0d commit groups taken, the store and %0d pairs of loads", taken, taken - 1));
+    if (taken != 9)
+      fail($sformatf("window_room: %0d pairs of waiting loads taken at commit, expected 8, one for each entry of a bank",
+                     taken - 1));
+    k_drain_block = 1'b0;
+    wait_quiet(3000, "window_room load entries");
+
+    // Store list: sixteen stores, each in a commit group of its own, then a
+    // load of the first one's address that read the L1 before that store
+    // drained. The stores fill the list, and the load is taken only after
+    // the first store has left it, so its last writer comes from the table.
+    k_drain_block = 1'b1;
+    k_cm_hold = 1'b1;
+    for (int i = 0; i < 16; i++)
+      void'(put(K_STORE, pool_addr(110 + i), 2'd3, rnd64(), 12'hE40 + 12'(4 * i), i % 4 == 3, 1'b1));
+    load = put(K_LOAD, pool_addr(110), 2'd3, 64'd0, 12'hE80, 1'b1, 1'b1);
+    room_fill("store list", load, taken);
+    note($sformatf("window_room: %0d commit groups of one store taken", taken));
+    if (taken != 16)
+      fail($sformatf("window_room: %0d stores taken at commit with the drains held back, expected 16", taken));
+    cycles(20);
+    k_drain_block = 1'b0;
+    wait_quiet(3000, "window_room store list");
+    if (in_flushes[ri(load)] == 0)
+      fail($sformatf("window_room: load seq %0d, which read the L1 before its store drained, was not flushed", load));
+    set_control(32'h3);
+    check_counters("window_room");
+  endtask
+
+  // ==========================================================================
+  // Test: entry status with the queue full, last-writer copies and halves
+  // ==========================================================================
+
+  // A store S and a load L of another hash that differs from S's only in
+  // bit 9, the macro half. L is renamed while S is undrained and commits
+  // after S's last-writer write, in slot 0 or 1 of its commit group, so
+  // the table's copy for that slot gives its last writer, which is not S.
+  task automatic lw_half_trial(input int k, input int slot);
+    int        s;
+    int        l;
+    int        start;
+    bit [47:0] a;
+    bit [47:0] b;
+    a = pool_addr(k);
+    b = a ^ 48'h1000;
+    if ((model.addr_hash(a) ^ model.addr_hash(b)) != 10'h200)
+      fail($sformatf("lw_halves: addresses %h and %h do not differ in hash bit 9 alone", a, b));
+    log_rx_edge.delete();
+    log_rx_dw.delete();
+    gen_path = 16'h7E7E;
+    s = put(K_STORE, a, 2'd3, rnd64(), 12'hB00 + 12'(16 * slot), 1'b0, 1'b1);
+    if (slot == 1)
+      void'(put(K_LOAD, pool_addr(k + 1), 2'd3, 64'd0, 12'hB04 + 12'(16 * slot), 1'b0, 1'b0));
+    l = put(K_LOAD, b, 2'd3, 64'd0, 12'hB08 + 12'(16 * slot), 1'b1, 1'b1);
+    k_cm_gate_seq  = slot == 1 ? l - 1 : l;
+    k_cm_gate_open = -1;
+    start = now_edge;
+    while (in_drain_edge[ri(s)] < 0 && now_edge - start < 2000 && stop_edge == 0)
+      @(negedge clk);
+    k_cm_gate_open = now_edge + 6;
+    k_cm_exact = 1'b1;
+    wait_quiet(2000, "lw_halves");
+    k_cm_exact = 1'b0;
+    k_cm_gate_seq = -1;
+    note($sformatf("lw_halves: store at %h (hash %h) drained at %0d, load at %h (hash %h) in slot %0d committed at %0d, %0d re-executions",
+                   a, model.addr_hash(a), in_drain_edge[ri(s)], b, model.addr_hash(b), slot, in_commit_edge[ri(l)],
+                   reexecs_of(b)));
+    if (in_commit_edge[ri(l)] <= in_drain_edge[ri(s)] + 4 || (slot == 1 && in_commit_edge[ri(l - 1)] != in_commit_edge[ri(l)]))
+      fail("lw_halves: stimulus missed, the load committed before the store's last-writer write or not in its slot");
+    if (reexecs_of(b) != 0 || in_flushes[ri(l)] != 0)
+      fail($sformatf("lw_halves: load of hash %h in slot %0d re-executed %0d times after a store of hash %h, whose last writer it is not",
+                     model.addr_hash(b), slot, reexecs_of(b), model.addr_hash(a)));
+  endtask
+
+  task automatic test_queue_lw();
+    int        first;
+    int        start;
+    bit [6:0]  pos;
+    note("queue_lw: entry status with the store queue full, last-writer copies and halves");
+    knobs_full_rate();
+
+    // queue full of executed stores: every entry, the oldest first, forwards
+    k_cm_hold = 1'b1;
+    first = frontier;
+    store_run(sq_n);
+    start = now_edge;
+    while (in_exec_edge[ri(frontier - 1)] < 0 && now_edge - start < 2000)
+      @(negedge clk);
+    cycles(4);
+    for (int i = 0; i < 6; i++) begin
+      pos = in_pos[ri(first + (i < 3 ? i : sq_n - 6 + i))];
+      probe(now_edge + 2 + 3 * i, 0, pos, 3'd0, 2'd3, 1'b0, 3'd0);
+      probe(now_edge + 3 + 3 * i, 1, pos, 3'd4, 2'd2, 1'b1, 3'd0);
+    end
+    cycles(30);
+    note($sformatf("queue_lw: %0d entry probes checked with %0d stores in the queue", probe_done, busy_entries()));
+    k_cm_hold = 1'b0;
+    wait_quiet(3000, "queue_lw full queue");
+
+    // last-writer halves, each store hash bit 9 and each load slot
+    for (int slot = 0; slot < 2 && stop_edge == 0; slot++) begin
+      lw_half_trial(40 + 8 * slot, slot);
+      lw_half_trial(104 + 8 * slot, slot);
+    end
+    check_counters("queue_lw");
   endtask
 
   // ==========================================================================
@@ -3977,6 +4431,224 @@ module stlf_tb;
                      wrong, checked));
     stop_traffic("partial_writer");
     check_counters("partial_writer");
+  endtask
+
+  // ==========================================================================
+  // Test: training kinds, counts and table state across resets
+  // ==========================================================================
+
+  // One occurrence of S_a, fill stores, an optional S_b and the load L, all
+  // in one rename path. Each store commits alone and L with the group's
+  // end. Returns L's seq, and S_a's and S_b's through the outputs.
+  function automatic int clear_shape(bit [15:0] path, bit [11:0] pc, bit [47:0] a, bit [47:0] b, int fill,
+                                     bit use_b, bit once, output int s_a, output int s_b);
+    int l;
+    gen_path = path;
+    s_a = put(K_STORE, a, 2'd3, rnd64(), pc, 1'b0, 1'b1);
+    for (int i = 0; i < fill; i++)
+      void'(put(K_STORE, pool_addr(200 + i), 2'd3, rnd64(), pc + 12'h10, i % 4 == 3, 1'b1));
+    s_b = -1;
+    if (use_b)
+      s_b = put(K_STORE, b, 2'd3, rnd64(), pc + 12'd4, 1'b0, 1'b1);
+    k_once = once;
+    l = put(K_LOAD, a, 2'd3, 64'd0, pc + 12'd8, 1'b1, 1'b1);
+    k_once = 1'b0;
+    return l;
+  endfunction
+
+  // A bypass on the wrong store flushes and clears the entry, with the new
+  // distance when it is valid and without it otherwise. The flushed load is
+  // not renamed again, so the next occurrence finds the clear's result.
+  task automatic train_clear(input bit [15:0] path, input bit [11:0] pc, input string name);
+    int        l;
+    int        s_a;
+    int        s_b;
+    bit [47:0] a;
+    bit [47:0] b;
+    a = pool_addr(140);
+    b = pool_addr(141);
+    for (int i = 0; i < 64; i++)
+      if (model.addr_hash(pool_addr(200 + i)) == model.addr_hash(a))
+        fail($sformatf("train_clear %s: fill store %0d shares the load's hash", name, i));
+
+    // new entry, then confirmed: bypass from distance 0
+    k_np_conservative = 1'b1;
+    for (int occ = 0; occ < 2 && stop_edge == 0; occ++) begin
+      l = clear_shape(path, pc, a, b, 0, 1'b0, 1'b0, s_a, s_b);
+      wait_quiet(2000, name);
+      if (occ == 0 && (in_first_byp[ri(l)] || in_first_dly[ri(l)]))
+        fail($sformatf("train_clear %s: load predicted before any training", name));
+      if (occ == 1 && !(in_first_dly[ri(l)] && in_first_pred[ri(l)] == s_a))
+        fail($sformatf("train_clear %s: new entry did not delay the load on its store", name));
+    end
+    k_np_conservative = 1'b0;
+
+    // S_b comes between: the bypass forwards S_b, flushes, and the clear
+    // leaves distance 1 with confidence 0
+    l = clear_shape(path, pc, a, b, 0, 1'b1, 1'b1, s_a, s_b);
+    wait_quiet(2000, name);
+    if (!in_first_byp[ri(l)] || in_first_pred[ri(l)] != s_b || in_flushes[ri(l)] != 1)
+      fail($sformatf("train_clear %s: stimulus missed, the load was not bypassed on S_b and flushed (bypass %0d, predicted seq %0d, S_b seq %0d, %0d flushes)",
+                     name, in_first_byp[ri(l)], in_first_pred[ri(l)], s_b, in_flushes[ri(l)]));
+    l = clear_shape(path, pc, a, b, 0, 1'b1, 1'b0, s_a, s_b);
+    wait_quiet(2000, name);
+    note($sformatf("train_clear %s: after a clear with distance 1, bypass %0d delay %0d on seq %0d (S_a %0d, S_b %0d)",
+                   name, in_first_byp[ri(l)], in_first_dly[ri(l)], in_first_pred[ri(l)], s_a, s_b));
+    if (!(in_first_dly[ri(l)] && in_first_pred[ri(l)] == s_a))
+      fail($sformatf("train_clear %s: after a flush with a valid distance the entry did not delay the load on S_a", name));
+
+    // 64 stores more between S_a and the load: the wrong bypass at distance
+    // 1 flushes with a distance of 65, which is not valid, and the hit way is
+    // cleared. The entry of the other table, written only at allocation, then
+    // predicts distance 0.
+    l = clear_shape(path, pc, a, b, 64, 1'b1, 1'b1, s_a, s_b);
+    wait_quiet(3000, name);
+    if (!in_first_byp[ri(l)] || in_first_pred[ri(l)] != s_b - 1 || in_flushes[ri(l)] != 1)
+      fail($sformatf("train_clear %s: stimulus missed, the load was not bypassed on the last fill store and flushed (bypass %0d, predicted seq %0d, %0d flushes)",
+                     name, in_first_byp[ri(l)], in_first_pred[ri(l)], in_flushes[ri(l)]));
+    l = clear_shape(path, pc, a, b, 0, 1'b1, 1'b0, s_a, s_b);
+    wait_quiet(2000, name);
+    note($sformatf("train_clear %s: after a clear without a distance, bypass %0d delay %0d on seq %0d (S_a %0d, S_b %0d)",
+                   name, in_first_byp[ri(l)], in_first_dly[ri(l)], in_first_pred[ri(l)], s_a, s_b));
+    if (!(in_first_dly[ri(l)] && !in_first_byp[ri(l)] && in_first_pred[ri(l)] == s_b))
+      fail($sformatf("train_clear %s: after a clear without a distance the load was not delayed on S_b by the table written at allocation", name));
+  endtask
+
+  // Confidence rises by one for each confirm and stops at 3, so a load
+  // confirmed on every occurrence trains exactly four times: its new entry
+  // and three confirms. The counted load is in slot 0 or slot 1 of its
+  // commit group, beside a load of a doubleword that no store writes.
+  task automatic train_count(input int slot, input bit [11:0] pc, input string name);
+    int        l;
+    int        s;
+    bit [47:0] a;
+    bit [47:0] c;
+    bit [31:0] trainings;
+    bit [31:0] dropped;
+    bit [31:0] trainings_end;
+    bit [31:0] dropped_end;
+    a = pool_addr(150 + slot);
+    c = pool_addr(160 + slot);
+    reg_read(R_TRAININGS, trainings);
+    reg_read(R_DROPPED, dropped);
+    for (int occ = 0; occ < 6 && stop_edge == 0; occ++) begin
+      // loads that wait for the store's drain let it commit alone
+      k_np_conservative = occ == 0;
+      k_cm_exact = occ >= 2;
+      gen_path = 16'h2D2D;
+      s = put(K_STORE, a, 2'd3, rnd64(), pc, 1'b0, 1'b0);
+      if (slot == 1)
+        void'(put(K_LOAD, c, 2'd3, 64'd0, pc + 12'd4, 1'b0, 1'b0));
+      l = put(K_LOAD, a, 2'd3, 64'd0, pc + 12'd8, slot == 1, slot == 1);
+      if (slot == 0)
+        void'(put(K_LOAD, c, 2'd3, 64'd0, pc + 12'd4, 1'b1, 1'b1));
+      wait_quiet(2000, name);
+      cycles(10);
+      if (occ >= 2 && (in_commit_edge[ri(s)] != in_commit_edge[ri(l)] || in_commit_edge[ri(s + 1)] != in_commit_edge[ri(s + 2)]))
+        fail($sformatf("train_count %s: stimulus missed, the store and both loads did not commit in one group", name));
+      if (occ == 1 && !in_first_dly[ri(l)])
+        fail($sformatf("train_count %s: new entry did not delay the load", name));
+      if (occ >= 2 && !(in_first_byp[ri(l)] && in_forwards[ri(l)] > 0 && in_flushes[ri(l)] == 0))
+        fail($sformatf("train_count %s: occurrence %0d was not bypassed and forwarded", name, occ));
+    end
+    k_np_conservative = 1'b0;
+    k_cm_exact = 1'b0;
+    reg_read(R_TRAININGS, trainings_end);
+    reg_read(R_DROPPED, dropped_end);
+    note($sformatf("train_count %s: %0d trainings and %0d dropped for six occurrences", name,
+                   trainings_end - trainings, dropped_end - dropped));
+    if (trainings_end - trainings != 32'd4 || dropped_end != dropped)
+      fail($sformatf("train_count %s: %0d trainings and %0d dropped, expected 4 (allocation and three confirms) and none",
+                     name, trainings_end - trainings, dropped_end - dropped));
+  endtask
+
+  // Sixteen loads hold every load entry while their re-executions are held
+  // back, then each trains a new entry from its re-execution's verdict. On
+  // the next occurrence every one of them must be predicted.
+  task automatic train_entries(input bit [11:0] pc_flip, input bit [15:0] path, input string name);
+    int        loads [16];
+    int        s;
+    int        start;
+    int        missed;
+    bit [47:0] a;
+    bit [11:0] pc;
+    a = pool_addr(170);
+    k_cm_exact = 1'b1;
+    for (int round = 0; round < 2 && stop_edge == 0; round++) begin
+      k_np_conservative = 1'b1;
+      k_reexec_block = round == 0;
+      gen_path = path;
+      s = put(K_STORE, a, 2'd3, rnd64(), 12'h900 ^ pc_flip, 1'b1, 1'b1);
+      for (int i = 0; i < 16; i++) begin
+        pc = (i < 8 ? 12'h920 + 12'(4 * i) : 12'h9A0 + 12'(4 * (i - 8))) ^ pc_flip;
+        loads[i] = put(K_LOAD, a, 2'd3, 64'd0, pc, i % 2 == 1, i % 2 == 1);
+      end
+      if (round == 0) begin
+        start = now_edge;
+        while (!(cm_offer && cm_ready !== 1'b1 && in_state[ri(loads[15])] >= S_COMMITTED) && now_edge - start < 2000)
+          @(negedge clk);
+        cycles(10);
+        k_reexec_block = 1'b0;
+      end
+      wait_quiet(3000, name);
+      cycles(10);
+      k_np_conservative = 1'b0;
+      missed = 0;
+      foreach (loads[i])
+        if (round == 1 && !(in_first_dly[ri(loads[i])] && in_first_pred[ri(loads[i])] == s)) begin
+          missed++;
+          fail($sformatf("train_entries %s: load %0d with PC hash %h was not delayed on its store after training from its re-execution",
+                         name, i, in_pc[ri(loads[i])]));
+        end
+      if (round == 1)
+        note($sformatf("train_entries %s: %0d of 16 loads predicted after training from every load entry", name, 16 - missed));
+    end
+    k_cm_exact = 1'b0;
+  endtask
+
+  task automatic test_train_rules();
+    note("train_rules: clears with and without a distance, confidence limit and counts, training from every load entry");
+    knobs_full_rate();
+    k_cm_min_lat = 6;
+    train_clear(16'h0F0F, 12'hC00, "path 0F0F");
+    train_clear(16'hF0F0, 12'hC80, "path F0F0");
+    clear_counters();
+    train_count(0, 12'hD00, "slot 0");
+    train_count(1, 12'hD80, "slot 1");
+    train_entries(12'h000, 16'h3C5A, "PC hashes 92x and 9Ax");
+    train_entries(12'hFFF, 16'hC3A5, "complemented PC hashes");
+    check_counters("train_rules");
+  endtask
+
+  // The sweep after a core reset clears every table entry, so the first
+  // group after it is not predicted even when its load trained just before
+  // the reset. Trial 1 uses table rows with index bit 7 clear, trial 2 set.
+  task automatic test_reset_tables();
+    int        l;
+    int        s_a;
+    int        s_b;
+    bit [15:0] path;
+    bit [11:0] pc;
+    note("reset_tables: a load trained just before a core reset is not predicted after it");
+    knobs_full_rate();
+    for (int trial = 0; trial < 2 && stop_edge == 0; trial++) begin
+      path = trial == 0 ? 16'h1111 : 16'h2222;
+      pc = trial == 0 ? 12'hE10 : 12'hE90;
+      k_np_conservative = 1'b1;
+      l = clear_shape(path, pc, pool_addr(180), pool_addr(181), 0, 1'b0, 1'b0, s_a, s_b);
+      wait_quiet(2000, "reset_tables training");
+      k_np_conservative = 1'b0;
+      cycles(20);
+      core_reset_pulse(4);
+      wait_sweep();
+      cycles(1);
+      l = clear_shape(path, pc, pool_addr(180), pool_addr(181), 0, 1'b0, 1'b0, s_a, s_b);
+      wait_quiet(2000, "reset_tables");
+      note($sformatf("reset_tables trial %0d: load with PC hash %h, path %h after the reset: bypass %0d delay %0d",
+                     trial, pc + 12'd8, path, in_first_byp[ri(l)], in_first_dly[ri(l)]));
+      if (in_first_byp[ri(l)] || in_first_dly[ri(l)])
+        fail($sformatf("reset_tables trial %0d: load trained before the core reset predicted after the sweep", trial));
+    end
   endtask
 
   // ==========================================================================
@@ -5014,12 +5686,15 @@ module stlf_tb;
   initial begin
     wait (run_number == 3);
     test_reset_core();
+    next_part("reset_rename");
+    test_reset_rename();
     run_finished = 1'b1;
   end
 
   initial begin
     wait (run_number == 4);
     test_reset_apb();
+    test_apb_abandon();
     run_finished = 1'b1;
   end
 
@@ -5028,6 +5703,10 @@ module stlf_tb;
     test_full();
     next_part("narrow_forwards");
     test_narrow_forwards();
+    next_part("window_room");
+    test_window_room();
+    next_part("queue_lw");
+    test_queue_lw();
     run_finished = 1'b1;
   end
 
@@ -5052,6 +5731,10 @@ module stlf_tb;
     test_predictor();
     next_part("partial_writer");
     test_partial_writer();
+    next_part("train_rules");
+    test_train_rules();
+    next_part("reset_tables");
+    test_reset_tables();
     run_finished = 1'b1;
   end
 
