@@ -43,11 +43,12 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# Pins used as jumpers: the router sometimes enters a cell's M1 pin with
-# two V1 vias 36 nm apart and runs its own M1 between them. Over the cell's
-# V0 that breaks the kit's rule V0.M1.AUX.3, which the router does not
-# know. The cell is mirrored, so that its nets are routed again from other
-# access points.
+# Pins used as jumpers: the router sometimes runs its own M1 along a cell's
+# M1 pin between two V1 vias, in pieces that meet at the pin's access point.
+# Over the cell's V0 that breaks the kit's rule V0.M1.AUX.3, which the
+# router does not know. Every such run of two or more pieces is taken as a
+# jumper at each inner joint without a via, and its cell is mirrored, so
+# that its nets are routed again from other access points.
 proc pin_jumpers {def_file} {
     set channel [open $def_file]
     set in_nets 0
@@ -79,14 +80,29 @@ proc pin_jumpers {def_file} {
 
 proc jumpers_of {net segments vias} {
     set found {}
-    foreach a $segments {
-        lassign $a x a_low a_high
-        foreach b $segments {
-            lassign $b bx b_low b_high
-            if {$bx != $x || $b_low != $a_high || $b_high - $a_low != 36} continue
-            if {[dict exists $vias "$x $a_low"] && [dict exists $vias "$x $b_high"]} {
-                lappend found [list $net $x [expr {($a_low + $b_high) / 2}]]
-            }
+    foreach segment [lsort -integer -index 1 [lsort -integer -index 0 $segments]] {
+        lassign $segment x low high
+        if {[info exists run] && [lindex $run 0] == $x && $low <= [lindex $run 2]} {
+            lset run 2 [expr {max([lindex $run 2], $high)}]
+            lappend joints $low
+            continue
+        }
+        if {[info exists run]} { lappend found {*}[run_jumpers $net $run $joints $vias] }
+        set run [list $x $low $high]
+        set joints {}
+    }
+    if {[info exists run]} { lappend found {*}[run_jumpers $net $run $joints $vias] }
+    return $found
+}
+
+proc run_jumpers {net run joints vias} {
+    lassign $run x low high
+    if {![llength $joints]} { return {} }
+    if {![dict exists $vias "$x $low"] || ![dict exists $vias "$x $high"]} { return {} }
+    set found {}
+    foreach y [lsort -integer -unique $joints] {
+        if {$y > $low && $y < $high && ![dict exists $vias "$x $y"]} {
+            lappend found [list $net $x $y]
         }
     }
     return $found
