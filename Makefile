@@ -197,5 +197,5 @@ crossing:
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: final check-floorplan check-targets equiv scan-shift xcheck
+signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths
 	signoff run signoff/stlf.toml -j $(THREADS) $(SIGNOFF_ARGS)
