@@ -474,32 +474,87 @@ listed in the table below.
 6. Surviving mutants
 ====================
 
-The mutant check of sign-off catches 29 of 30 mutants over all modules and
-16 of 20 in control logic. The survivors are listed in the table below with
-the reason that no test of the ports shows them. They stay listed as
-weaknesses of the testbench.
+The five mutants that survived the default draw before closure were each
+run in the simulator to see what they change. Three were reachable by a
+legal input and are now killed by new testbench parts, one by a changed
+part, and one is not reachable. Two more draws (``--seed 11`` and
+``--seed 12``) probed the testbench further. Their figures are given in run
+record 14, and every survivor of the three draws is listed in the table
+below with what it changes and why no test of the ports shows it.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
    :widths: 30 70
 
    * - Mutant
-     - Why no test shows it
-   * - Verifier, re-execution list, a stray write at its tail
-     - The tail slot is always free, because the list of 16 cannot fill
-       while each bank holds at most seven load entries.
-   * - Verifier, store list, a stray hash write at its tail
-     - The same holds for the store list of 16, which holds at most 15
-       stores.
-   * - Verifier, load entry allocation compare inverted
-     - Most likely it hits entry 7 of a bank, which is never allocated
-       because a bank holds at most seven loads and the lowest free entry is
-       taken first. This was not confirmed.
-   * - Sequence allocator, rename input registers without reset
-     - The later stages are reset and the sweep holds ``rn_ready`` low, so
-       a stale group never reaches a port. At most one cycle differs as
-       reset is entered, and the specification does not fix that cycle.
+     - What it changes, and why no test shows it
+   * - Verifier, re-execution list, a stray write at its tail (default
+       draw)
+     - Every group entering the window writes the list slot at its tail.
+       That slot is live only while the list holds 16 loads, and
+       ``cm_ready`` is then already low, so no group enters. Part
+       ``window_room`` filled the list to 16, and no group entered while it
+       was full in any run.
+   * - APB, event counter register without reset (``--seed 11``)
+     - The register is cleared by the second edge of the reset, and a reset
+       of at least two periods always gives two. Tried in 54 core resets.
+   * - Store queue, clock gate of one entry inverted (``--seed 11``)
+     - The entry's flops are written half a cycle early, and every reader
+       samples at a rising edge. A shadow register saw no difference in
+       6,081 reads.
+   * - Verifier, decided word of bank 1 written for groups without a slot 1
+       load (``--seed 11``)
+     - The entry is always written again by its own load before anything
+       reads it. None of 152,544 such writes was read.
+   * - Store queue, bit 0 of the tail's wrap compare inverted
+       (``--seed 12``)
+     - Equivalent for any even queue size.
+   * - Last-writer copy, read enable stuck at 1 (``--seed 12``)
+     - Equivalent. The read data is used only in the cycle after its own
+       read. This rests mainly on the structure, because a shadow compare
+       saw only 79 reads.
+   * - Load pipe 1, data read enable stuck at 1 (``--seed 12``)
+     - Equivalent. The data is kept only for status 0 results, which read
+       anyway. No mismatch in 10,584 reads.
+
+The earlier survivors that are now killed are listed in the table below
+with the part that kills each.
+
+.. list-table:: Survivors killed at closure
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Mutant
+     - What it changes
+     - Killed by
    * - APB, ``apb_psel`` inverted in the ready term
-     - ``apb_pready`` differs only while ``apb_psel`` is low, which an APB3
-       master causes only for an access abandoned inside the APB reset
-       synchronizer delay.
+     - A master that drops an access as ``apb_presetn`` falls while
+       ``apb_pready`` is high sees it high for about three more cycles.
+     - Run ``reset_apb``, part ``apb_abandon``
+   * - Verifier, store list, hash write enable stuck at 1
+     - With 16 stores in the list, the oldest store's last-writer write
+       goes to the youngest store's hash, and a load read before that drain
+       passes with a stale value. The old reason (the list holds at most
+       15 stores) was wrong.
+     - Run ``full``, part ``window_room``
+   * - Sequence allocator, rename input register without reset
+     - A group of three or four loads transferred at the third or fourth
+       edge after ``rst_n`` falls survives the reset and gets a response
+       during the sweep. The interface now fixes the reset-entry cycle.
+     - Run ``reset_core``, part ``reset_rename``
+   * - Verifier, load entry allocation compare inverted
+     - Entry 7 of bank 1 is marked in use and never freed, so ``cm_ready``
+       falls after seven pairs of loads instead of eight. The old reason
+       (entry 7 is never allocated) was wrong.
+     - Run ``full``, part ``window_room``
+   * - Predictor, table write enables and clear (``--seed 11`` and
+       ``--seed 12``), training confidence and distance-valid bits, path
+       bit of re-execution trainings, PC hash bit of a load entry
+     - Trainings land in the wrong set, clears do nothing or rewrite the
+       entry, or a load trains more often.
+     - Run ``predictor``, parts ``train_rules`` and ``reset_tables``
+   * - Last-writer write enable stuck at 1 (``--seed 11``), data-written
+       flag lost at the tail (``--seed 12``)
+     - Needless re-executions of loads of the matching hash, and status 1
+       for the two oldest stores of a full queue.
+     - Run ``full``, part ``queue_lw``

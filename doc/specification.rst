@@ -21,7 +21,8 @@ data through the register file.
 
 The unit is one flat level, the module ``stlf``, in ASAP7 at 937.5 MHz,
 with 18 two-port SRAM macros. It was planned at about 50,000 cells, and its
-synthesis at the RTL freeze gave 31,088 (section 10.6). A partition would add
+synthesis at the RTL freeze gave 31,088, and 31,734 with the changes made at
+closure (section 10.6). A partition would add
 boundary budgets without relieving the wiring, which lies between the macro
 groups, so the level is not split. The chip has eight cores, and one
 instance sits beside the L1 data cache of each. Ports, registers and
@@ -97,8 +98,11 @@ the synthesis at the RTL freeze.
 The first synthesis gave 22,239 cells, of which 7,931 are registers, well
 below the 50,000 planned (section 10.6). The proof of forwarding added the
 address flops of the store queue and their two selects, and the synthesis
-at the RTL freeze gave 31,088 cells, of which 11,039 are registers. No logic
-is added to reach a size.
+at the RTL freeze gave 31,088 cells, of which 11,039 are registers. The
+three changes made at closure (the training rule of section 3.6, the store
+size in the queue entry and the crossing toggles of section 4.1) brought it
+to 31,734 cells, of which 11,224 are registers, in the same outline. No
+logic is added to reach a size.
 
 Every SRAM, clock gate and synchronizer is reached through its wrapper
 (``stlf_sram_2p``, ``stlf_clock_gate``, ``stlf_sync``). The wrapper
@@ -1093,11 +1097,12 @@ and the proof of forwarding read (section 3.3).
 The value is set after the first synthesis to bring the cell count nearest
 50,000, and the outline is then derived from that netlist. The first
 synthesis at 64 entries, the largest value accepted, gave 22,239 cells, so
-``SQ_ENTRIES`` is 64. At the RTL freeze the level has 31,088 cells. The
-gap to 50,000 is left open, because no logic is added to reach a size, and
-the outline follows the smaller netlist. The
-ceiling of 100,000 cells in the limits is twice the estimate, because
-synthesis settings alone move the count by half.
+``SQ_ENTRIES`` is 64. At the RTL freeze the level has 31,088 cells, and
+31,734 after the closure changes, with a starting utilization of 46.3% in
+the frozen outline. The gap to 50,000 is left open, because no logic is
+added to reach a size, and the outline follows the smaller netlist. The
+ceiling of 62,000 cells in the limits is twice the planned size of about
+31,000, because synthesis settings alone move the count by half.
 
 10.7 Throughput
 ---------------
