@@ -1030,6 +1030,22 @@ verifier to the training registers. The worst had 46.4 ps of slack, with
 239.8 ps of macro clock to output (218 ps derated by 10%), so the figure is
 an estimate. The SLVT share was 5.2% of the placed cells.
 
+The two ECO paths of section 11 are read on the final layout by ``make
+eco-paths`` at SS with extracted parasitics. At closure (run 12) they keep
+the slack given in the table below, above the 60 ps kept for the ECOs.
+
+.. table:: ECO path slack at closure
+
+   ==============================================  =========  ==========
+   Path group                                      Endpoints  Worst
+   ==============================================  =========  ==========
+   Forwarding status and narrow flags, F1 to F5,   75         +230.9 ps
+   load pipe 0
+   The same, load pipe 1                           75         +215.0 ps
+   R2 compare and select to the predictor's        24         +152.8 ps
+   result registers
+   ==============================================  =========  ==========
+
 10.4 Verify window
 ------------------
 
