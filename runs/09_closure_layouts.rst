@@ -2,9 +2,9 @@
 .. 09_closure_layouts.rst : trial layouts of the closure changes
 .. ============================================================================
 
-=========================================
+============================================
 Run 09: trial layouts of the closure changes
-=========================================
+============================================
 
 1. Runs
 =======

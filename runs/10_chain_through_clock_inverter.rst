@@ -2,9 +2,9 @@
 .. 10_chain_through_clock_inverter.rst : scan chain behind a clock inverter
 .. ============================================================================
 
-==============================================
+==========================================
 Run 10: scan chain behind a clock inverter
-==============================================
+==========================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. 11_jumper_at_a_joint.rst : DRC marker from a pin jumper with a joint
 .. ============================================================================
 
-=============================================
+=================================================
 Run 11: DRC marker from a pin jumper with a joint
-=============================================
+=================================================
 
 1. Run
 ======

@@ -7,10 +7,10 @@ Runs table
 ==========
 
 Every run that decided something is listed in the table below, with its
-record. ``signoff.csv`` holds the main figures of run 08, written by
+record. ``signoff.csv`` holds the main figures of run 12, written by
 ``make signoff SIGNOFF_ARGS=--record``. Slacks are in ps at the corner
 named, with TNS 0 unless given.
-``layout.png`` is drawn by ``flow/picture.tcl`` from the final DEF of run 08
+``layout.png`` is drawn by ``flow/picture.tcl`` from the final DEF of run 12
 and reduced to 640 pixels with ImageMagick.
 
 .. table:: Runs
@@ -26,10 +26,21 @@ and reduced to 640 pixels with ImageMagick.
    06   06_first_proof.rst          fe8b98a     GDS            +41.2       +8.5        0         0      n/a
    07   07_route_loop.rst           57675ec     routing        n/a         n/a         0         92     n/a
    08   08_signoff_proof.rst        d5c45e6     sign-off       +45.6       +2.6        0         0      7,124
+   09   09_closure_layouts.rst      6c22b3e     GDS            +45.5       +6.9        0         0      n/a
+   10   10_chain_through_clo...     54ee5b4     sign-off       n/a         n/a         0         n/a    n/a
+   11   11_jumper_at_a_joint.rst    956896c     DRC seeds      n/a         n/a         0         1      n/a
+   12   12_closure_signoff.rst      259c501     sign-off       +50.7       +1.7        0         0      7,377
+   13   13_drc_windows.rst          259c501     DRC seeds      n/a         n/a         n/a       0      n/a
+   14   14_mutant_draws.rst         956896c     mutants        n/a         n/a         n/a       n/a    n/a
    ===  ==========================  ==========  =============  ==========  ==========  ========  =====  ===========
 
 Area is that of the standard cells, except in run 01, where it includes the
 18 register files (4,869 um2). The WNS of runs 02, 03 and 06 is the flow's
 own figure, and those of runs 04, 05 and 08 are sign-off's. The DRC count of
 runs 03, 06 and 07 is the router's; those of runs 04, 05 and 08 are the kit
-deck's. Run 07 was stopped in detailed routing.
+deck's. Run 07 was stopped in detailed routing. Run 09 lists the second of
+three trial layouts; its record gives all three. Run 10 is
+``10_chain_through_clock_inverter.rst``; it stopped in the floorplan and scan
+check and was continued only through part of the sign-off command. The WNS
+of run 12 is sign-off's, the DRC count of runs 11 and 13 the kit deck's over
+the windows of their seeds.

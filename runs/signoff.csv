@@ -7,16 +7,17 @@ stlf,bench_predict_rate,2
 stlf,bench_reexec_share,0
 stlf,bench_store_rate,1
 stlf,bench_verify_rate,2
-stlf,cell_area_um2,7124.43
+stlf,cell_area_um2,7377.32
 stlf,core_area_um2,22737.8
 stlf,die_area_um2,24361.4
+stlf,die_aspect,1.5
 stlf,excepted_endpoints,312
 stlf,exceptions,16
-stlf,hold_slack_ns,0.002559
+stlf,hold_slack_ns,0.001652
 stlf,max_delays_ns,6.56
 stlf,period_ns,1.06667
-stlf,power_mw,176.238
-stlf,setup_slack_ns,0.045614
-stlf,synth_cells,31070
-stlf,timed_endpoints,49752
-stlf,wire_length_um,324536
+stlf,power_mw,176.747
+stlf,setup_slack_ns,0.050741
+stlf,synth_cells,31716
+stlf,timed_endpoints,50492
+stlf,wire_length_um,340519
