@@ -199,3 +199,60 @@ SIGNOFF_ARGS ?=
 
 signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths
 	signoff run signoff/stlf.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# ----------------------------------------------------------------------------
+# Functional ECO on the frozen, routed layout
+# ----------------------------------------------------------------------------
+
+# The changed RTL is synthesized on its own, compared with the layout by
+# function, and only its new logic is patched into the routed database.
+# ECO_BASE_DIR holds the frozen layout: final.odb, .def, .v, .spef and the
+# chain report. These targets never rebuild it, so they name its files only
+# inside their recipes.
+ECO_RTL_FILES ?= $(RTL_FILES)
+ECO_BASE_DIR  ?= $(PLACE_DIR)
+ECO_DIR       ?= $(BUILD)/eco_change
+ECO_TAG       ?= eco
+ECO_SYNTH_DIR  = $(ECO_DIR)/synth
+ECO_EQUIV      = tools/eco_equiv.sh
+
+# Synthesis of the frozen RTL, from which the frozen layout was built
+ECO_BASE_NETLIST ?= $(SYNTH_DIR)/stlf_synth.v
+
+.PHONY: eco-change eco-synth eco-patch eco-route eco-equiv eco-scan check-eco-patch
+
+eco-change:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-patch
+	$(MAKE) --no-print-directory eco-route
+	$(MAKE) --no-print-directory eco-equiv
+	$(MAKE) --no-print-directory eco-scan
+
+eco-synth:
+	@mkdir -p $(ECO_SYNTH_DIR)
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) $(SYNTH) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+
+eco-patch:
+	@mkdir -p $(ECO_DIR)
+	python3 flow/eco_patch.py --layout $(ECO_BASE_DIR)/final.v --def $(ECO_BASE_DIR)/final.def \
+	    --changed $(ECO_SYNTH_DIR)/stlf_synth.v --liberty $(SLOW_LIBS) --macro-liberty $(MACRO_LIBS) \
+	    --chains $(ECO_BASE_DIR)/stitch.chains --chains-out $(ECO_DIR)/eco_change.chains \
+	    --scan-chains $(SCAN_CHAINS) --tag $(ECO_TAG) --out $(ECO_DIR)/edits.tcl \
+	    2>&1 | tee $(ECO_DIR)/patch.log
+
+eco-route:
+	BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE_DIR)/final.odb ECO_BASE_SPEF=$(ECO_BASE_DIR)/final.spef \
+	    ECO_EDITS=$(ECO_DIR)/edits.tcl $(PNR) flow/eco_change.tcl 2>&1 | tee $(ECO_DIR)/eco_change.log
+
+eco-equiv:
+	ECO_RTL_FILES="$(ECO_RTL_FILES)" ECO_SYNTH_DIR=$(ECO_SYNTH_DIR) ECO_LAYOUT=$(ECO_DIR)/eco_change.odb \
+	    ECO_EQUIV_DIR=$(ECO_DIR)/equiv $(ECO_EQUIV)
+
+eco-scan:
+	SCAN_BUILD=$(ECO_DIR)/scan SCAN_CHAIN_REPORT=$(ECO_DIR)/eco_change.chains THREADS=$(THREADS) \
+	    scripts/scan_shift.sh $(ECO_DIR)/eco_change.v
+
+# The patch script must find no change between the frozen layout and its own
+# synthesis, and must stop on broken netlists.
+check-eco-patch:
+	tests/cases/bad_eco_patch.sh $(ECO_BASE_DIR) $(ECO_BASE_NETLIST) $(BUILD)/eco_patch_cases

@@ -1,0 +1,477 @@
+# ============================================================================
+# eco_change.tcl : functional ECO edits on the routed layout
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+set started [clock seconds]
+set base      [setting ECO_BASE]
+set base_spef [setting ECO_BASE_SPEF]
+set edits     [setting ECO_EDITS]
+foreach input [list $base $base_spef $edits] {
+    if {![file exists $input]} { error "$input is missing" }
+}
+
+read_corner_platform
+read_db $base
+read_tree_constraints
+
+# One extraction serves both corners, read once for each so that hold at
+# the fast corner is timed on it too.
+read_spef -corner slow $base_spef
+read_spef -corner fast $base_spef
+
+set block [ord::get_db_block]
+file delete -force [stage_file eco_change failed.odb]
+
+# ----------------------------------------------------------------------------
+# Base figures
+# ----------------------------------------------------------------------------
+
+proc slack_table {} {
+    set table {}
+    foreach corner {slow fast} {
+        foreach {check side} {setup max hold min} {
+            dict set table "$corner $check" [worst_slack_at $corner $side]
+        }
+    }
+    return $table
+}
+
+# Fillers are left out: they all go and come back.
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set names [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]
+        lappend names {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+set slack_before [slack_table]
+report_stage eco_change_base
+set cells_before [cell_places]
+set pins_before  [net_pins]
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+remove_fillers
+foreach {layers share} [setting GRT_ADJUSTMENTS] {
+    set_global_routing_layer_adjustment $layers $share
+}
+global_route -start_incremental
+
+source $edits
+puts "eco_change: [llength $::eco_new_cells] cells added, [llength $::eco_removed_cells] removed by the edits"
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Mean place of the other pins on the nets of a cell, new cells counting
+# where they already have one; nets of more pins than the limit do not pull,
+# and clock nets never do.
+proc pull_of {inst places cells limit} {
+    set name  [$inst getName]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set others [$net getITerms]
+        set ports  [$net getBTerms]
+        if {[llength $others] + [llength $ports] > $limit} continue
+        foreach other $others {
+            set other_name [[$other getInst] getName]
+            if {$other_name eq $name} continue
+            if {[dict exists $cells $other_name]} {
+                if {![dict exists $places $other_name]} continue
+                lassign [dict get $places $other_name] x y
+            } else {
+                lassign [box_centre [[$other getInst] getBBox]] x y
+            }
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        foreach port $ports {
+            lassign [box_centre [$port getBBox]] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {!$count} { return "" }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# Each new cell goes to the mean place of the pins on its nets of up to 16
+# pins, or of all its nets where it has no such net, new cells counting from
+# the previous pass.
+proc place_new_cells {names} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        dict set cells [$inst getName] $inst
+    }
+    set places {}
+    for {set pass 0} {$pass < 30} {incr pass} {
+        set moved 0
+        dict for {name inst} $cells {
+            set place [pull_of $inst $places $cells 16]
+            if {$place eq ""} { set place [pull_of $inst $places $cells 1000000] }
+            if {$place eq ""} continue
+            if {![dict exists $places $name] || [dict get $places $name] ne $place} {
+                dict set places $name $place
+                incr moved
+            }
+        }
+        if {!$moved} break
+    }
+    dict for {name inst} $cells {
+        if {![dict exists $places $name]} { error "new cell $name connects to nothing placed" }
+        lassign [dict get $places $name] x y
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+place_new_cells $::eco_new_cells
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# New paths are timed on the base extraction, with estimates for the nets
+# that the edits changed. Repair runs only where the new nets break a slew,
+# load or fanout limit, or slack falls below the ECO margins. The clock tree
+# is held under dont_touch meanwhile, so that repair neither moves its cells
+# nor resizes them, and hold repair mends missed ends only, since it would
+# otherwise pad every narrow end of the block.
+proc worst_of {side} {
+    set worst {}
+    foreach corner {slow fast} {
+        set slack [worst_slack_at $corner $side]
+        if {$slack ne ""} { lappend worst $slack }
+    }
+    tcl::mathfunc::min {*}$worst
+}
+
+proc limit_violations {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}
+}
+
+set setup_margin [setting ECO_SETUP_MARGIN]
+set hold_margin  [setting ECO_HOLD_MARGIN]
+set limits       [limit_violations]
+set worst_setup  [worst_of max]
+set worst_hold   [worst_of min]
+puts [format "eco_change: after the edits %d limit violations, setup %.1f ps, hold %.1f ps" \
+    $limits $worst_setup $worst_hold]
+if {$limits || $worst_setup < $setup_margin || $worst_hold < $hold_margin} {
+    set held_clock {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend held_clock $inst
+            }
+        }
+    }
+    if {$limits} {
+        repair_design
+    }
+    if {[worst_of max] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves
+    }
+    if {[worst_of min] < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+    }
+    foreach inst $held_clock { $inst setDoNotTouch 0 }
+    puts [format "eco_change: after repair %d limit violations, setup %.1f ps, hold %.1f ps" \
+        [limit_violations] [worst_of max] [worst_of min]]
+}
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Every cell that the edits and the repair left as it was is locked, so that
+# only new and resized cells move. These keep a free site on each side,
+# because one pressed between routed neighbours left the router an open pin.
+set moving {}
+set held   {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $place} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    } else {
+        dict set moving $name $inst
+    }
+}
+if {[dict size $moving]} {
+    set_placement_padding -instances [dict values $moving] -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances [dict values $moving] -left 0 -right 0
+}
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set dbu [$block getDefUnits]
+dict for {name inst} $moving {
+    lassign [$inst getLocation] x y
+    puts [format "eco_change: %-40s %-22s at %8.3f %8.3f" $name [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# A net is routed again when its pins changed, or one of its cells was
+# added, resized or moved.
+set cells_after [cell_places]
+set pins_after  [net_pins]
+set changed_cells {}
+dict for {name place} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+        dict set changed_cells $name 1
+    }
+}
+set rerouted {}
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set rerouted $name 1
+    }
+}
+dict for {name unused} $changed_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set rerouted [$net getName] 1 }
+    }
+}
+set cleared 0
+foreach name [dict keys $rerouted] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "eco_change: [dict size $rerouted] nets to route, $cleared wires cleared"
+
+global_route -end_incremental
+set drc [stage_file eco_change drc]
+detailed_route -output_drc $drc -verbose 1
+
+proc router_violations {report} {
+    set count 0
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" $line]} { incr count }
+    }
+    close $channel
+    return $count
+}
+
+# Pins used as jumpers: the router sometimes enters a cell's M1 pin with two
+# V1 vias 36 nm apart and runs its own M1 between them, which breaks the
+# kit's rule V0.M1.AUX.3 over the cell's V0. The router does not know it.
+proc pin_jumpers {def_file} {
+    set channel [open $def_file]
+    set in_nets 0
+    set net ""
+    set segments {}
+    set vias {}
+    set found {}
+    while {[gets $channel line] >= 0} {
+        if {!$in_nets} {
+            if {[string match "NETS *" $line]} { set in_nets 1 }
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        if {[regexp {^\s+- (\S+)} $line -> name]} {
+            lappend found {*}[jumpers_of $net $segments $vias]
+            set net $name
+            set segments {}
+            set vias {}
+        } elseif {[regexp {(?:ROUTED|NEW) M1 \( (\d+) (\d+) \) \( \* (\d+) \)} $line -> x y1 y2]} {
+            lappend segments [list $x [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
+        } elseif {[regexp {(?:ROUTED|NEW) M1 \( (\d+) (\d+) \) VIA12} $line -> x y]} {
+            dict set vias "$x $y" 1
+        }
+    }
+    lappend found {*}[jumpers_of $net $segments $vias]
+    close $channel
+    return $found
+}
+
+proc jumpers_of {net segments vias} {
+    set found {}
+    foreach a $segments {
+        lassign $a x a_low a_high
+        foreach b $segments {
+            lassign $b bx b_low b_high
+            if {$bx != $x || $b_low != $a_high || $b_high - $a_low != 36} continue
+            if {[dict exists $vias "$x $a_low"] && [dict exists $vias "$x $b_high"]} {
+                lappend found [list $net $x [expr {($a_low + $b_high) / 2}]]
+            }
+        }
+    }
+    return $found
+}
+
+# The router reworks wires well away from the edits, and can leave a knot
+# there, at a pin of a net that it was not asked to route. Clearing the nets
+# at the knot and routing them again only left opens at their pins, so every
+# signal wire is then cleared and routed again from new guides, which
+# closed. Clock nets keep their wires. Each jumper of a try gets a V1
+# blockage over its upper via for the tries after it, which gave a route
+# without jumpers within eight tries where no cell may be mirrored. The
+# blockages go once routing is done.
+set v1       [[[ord::get_db] getTech] findLayer V1]
+set blocked  {}
+set tries    0
+set scratch  [stage_file eco_change routed.def]
+while {1} {
+    write_def $scratch
+    set jumpers [pin_jumpers $scratch]
+    set left    [router_violations $drc]
+    puts "eco_change: route [expr {$tries + 1}] leaves $left violations and [llength $jumpers] pin jumpers $jumpers"
+    if {(!$left && ![llength $jumpers]) || $tries == 8} break
+
+    foreach jumper $jumpers {
+        lassign $jumper name x y
+        lappend blocked [odb::dbObstruction_create $block $v1 \
+            [expr {$x - 9}] [expr {$y + 9}] [expr {$x + 9}] [expr {$y + 27}]]
+    }
+    global_route -start_incremental
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        dict set rerouted [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc -verbose 1
+    incr tries
+}
+foreach blockage $blocked { odb::dbObstruction_destroy $blockage }
+
+# The kit's LEF has no antenna rules, so the repair only runs on a kit that
+# has them.
+set antenna_nets [check_antennas -report_file [stage_file eco_change antenna]]
+if {$antenna_nets} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $drc -verbose 1
+    write_def $scratch
+    set jumpers [pin_jumpers $scratch]
+    set antenna_nets [check_antennas -report_file [stage_file eco_change antenna]]
+    if {$antenna_nets} { error "$antenna_nets nets break the antenna rules after repair" }
+}
+file delete $scratch
+
+set channel [open [stage_file eco_change nets] w]
+puts $channel [join [lsort [dict keys $rerouted]] \n]
+close $channel
+
+# A layout that the router could not close is kept for a look, under a name
+# that no later step reads.
+set violations [router_violations $drc]
+if {$violations || [llength $jumpers]} {
+    write_db [stage_file eco_change failed.odb]
+    error "the router left $violations violations, listed in [file tail $drc], and [llength $jumpers] pin jumpers"
+}
+
+# ----------------------------------------------------------------------------
+# Fill and views
+# ----------------------------------------------------------------------------
+
+filler_placement [setting FILL_CELLS]
+global_connect
+check_supply_pins
+check_placement -verbose
+
+write_stage eco_change
+write_verilog [stage_file eco_change v]
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file [setting RC_RULES] -allow_connection_faults
+write_spef [stage_file eco_change spef]
+read_spef -corner slow [stage_file eco_change spef]
+read_spef -corner fast [stage_file eco_change spef]
+set slack_after [slack_table]
+report_stage eco_change
+
+set final_places [cell_places]
+set added   0
+set resized 0
+set moved   0
+dict for {name place} $final_places {
+    if {![dict exists $cells_before $name]} {
+        incr added
+        continue
+    }
+    set start [dict get $cells_before $name]
+    if {[lindex $start 0] ne [lindex $place 0]} { incr resized }
+    if {[lrange $start 1 end] ne [lrange $place 1 end]} { incr moved }
+}
+set removed 0
+dict for {name place} $cells_before {
+    if {![dict exists $final_places $name]} { incr removed }
+}
+
+set lines {}
+lappend lines [format "%-24s %10d" "cells added" $added]
+lappend lines [format "%-24s %10d" "cells removed" $removed]
+lappend lines [format "%-24s %10d" "cells resized" $resized]
+lappend lines [format "%-24s %10d" "cells moved" $moved]
+lappend lines [format "%-24s %10d" "nets rerouted" [dict size $rerouted]]
+lappend lines [format "%-24s %10d" "router violations" $violations]
+lappend lines [format "%-24s %10d" "pin jumpers" [llength $jumpers]]
+lappend lines [format "%-24s %10d" "full signal routes" $tries]
+lappend lines [format "%-24s %10d" "V1 blockages used" [llength $blocked]]
+lappend lines [format "%-24s %10d" "antenna nets" $antenna_nets]
+lappend lines [format "%-24s %10d" "run time s" [expr {[clock seconds] - $started}]]
+lappend lines ""
+lappend lines [format "%-14s %12s %12s" "slack ps" before after]
+dict for {key value} $slack_before {
+    lappend lines [format "%-14s %12.1f %12.1f" $key $value [dict get $slack_after $key]]
+}
+set summary [join $lines \n]
+puts "eco_change summary\n$summary"
+set channel [open [stage_file eco_change summary] w]
+puts $channel $summary
+close $channel
