@@ -1200,7 +1200,7 @@ ECO (a) gives the replay code 3 to a forwarded load whose store is narrower
 than the load. The base already keeps each store's size code in its entry
 flops, compares it with the load's size in F1 and carries the result to F4
 in one flop a stage, for the ``NARROW_FORWARDS`` counter (section 2.4). The
-ECO then changes only the status that F1 decides and its use in F4, a few
+ECO then changes only the status and the data that F4 registers, a few
 gates on the forwarding valid term. Without that provision the ECO would
 have to add the 128 size flops and a 64-way select in each load pipe, about
 300 cells, which is the whole allowance of an ECO. ECO (b) adds a 2-bit
