@@ -561,6 +561,8 @@ module stlf_tb;
   int rec_offer_fgen;
   int rec_force_edge;
   int rec_edge;
+  int rec_drop_edge;
+  int rec_drop_groups;
 
   // Last answered group, the checkpoint for a recovery
   bit        ck_valid;
@@ -774,6 +776,7 @@ module stlf_tb;
     pass_list.delete();
     pend_head = 0;
     pend_tail = 0;
+    rec_drop_groups = 0;
     vq_head = 0;
     vq_tail = 0;
     rn_offer  = 1'b0;
@@ -1394,7 +1397,11 @@ module stlf_tb;
     int nst;
     bit wrapped;
     if (pend_head == pend_tail) begin
-      fail("rename response with no group waiting");
+      if (rec_drop_groups > 0)
+        fail($sformatf("rename response with no group waiting, after the recovery at edge %0d dropped %0d groups",
+                       rec_drop_edge, rec_drop_groups));
+      else
+        fail("rename response with no group waiting");
       return;
     end
 
@@ -1424,6 +1431,7 @@ module stlf_tb;
     end
     h = pend_head % PEND;
     pend_head++;
+    rec_drop_groups = 0;
     n = pend_n[h];
     last_progress = e;
     stat_groups++;
@@ -1786,6 +1794,15 @@ module stlf_tb;
     squash_from(wp_last_good + 1);
     m_sq_tail  = wp_sq;
     m_lr_tail  = wp_lr;
+
+    // Groups still waiting for a response are dropped here, because the
+    // unit never answers them and no later response may come to clear them.
+    rec_drop_edge   = e;
+    rec_drop_groups = pend_tail - pend_head;
+    while (pend_head != pend_tail) begin
+      c_drop_loads += pend_loads[pend_head % PEND];
+      pend_head++;
+    end
 
     // a checkpoint from before an SSN wrap holds a larger SSN tail, and the
     // unit restarts at 1 instead
@@ -3536,8 +3553,13 @@ module stlf_tb;
     gen_path = 16'h3333;
     s_a = put(K_STORE, pool_addr(9), 2'd3, 64'h8877_6655_4433_2211, 12'h600, 1'b0, 1'b0);
     s_b = put(K_STORE, pool_addr(10) + 48'd2, 2'd1, 64'h0000_0000_0000_C0DE, 12'h604, 1'b1, 1'b0);
-    while (in_state[ri(s_b)] < S_RENAMED)
+    x = now_edge;
+    while (in_state[ri(s_b)] < S_RENAMED && now_edge - x < 1000)
       @(negedge clk);
+    if (in_state[ri(s_b)] < S_RENAMED) begin
+      fail($sformatf("full: stores seq %0d and %0d not renamed within 1000 cycles", s_a, s_b));
+      return;
+    end
     x = now_edge + 10;
     probe(x - 4, 0, in_pos[ri(s_a)], 3'd0, 2'd3, 1'b0, 3'b010);
     probe(x - 4, 1, {~in_pos[ri(s_a)][6], in_pos[ri(s_a)][5:0]}, 3'd0, 2'd3, 1'b0, 3'b100);
@@ -3658,6 +3680,10 @@ module stlf_tb;
       start = now_edge;
       while (!(rn_cursor >= frontier && !rn_offer && pend_head == pend_tail) && now_edge - start < 1000)
         @(negedge clk);
+      if (!(rn_cursor >= frontier && !rn_offer && pend_head == pend_tail)) begin
+        fail($sformatf("full: %0d stores across the wrap not renamed within 1000 cycles", used));
+        return;
+      end
       wrong_path_start(1);
       while (wp_active && now_edge - start < 2000)
         @(negedge clk);
