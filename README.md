@@ -21,7 +21,7 @@ and their records are in [runs/](runs/runs.rst).
 | Revision | Sign-off configuration | State |
 |---|---|---|
 | Base | `signoff/stlf.toml` | signed off in run 12, commit `259c501` |
-| ECO (a), replay code | `signoff/stlf_eco_a.toml` (to come) | not built |
+| ECO (a), replay code | `signoff/stlf_eco_a.toml` (to come) | change written as `eco/stlf_eco_a.patch`, not built |
 | ECO (b), programmable threshold | `signoff/stlf_eco_b.toml` (to come) | not built |
 
 Both ECO revisions start from the routed base database of commit
@@ -30,9 +30,11 @@ Both ECO revisions start from the routed base database of commit
 ## Targets and results
 
 Every figure below comes from run 12, the whole `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit `259c501`
-(SIGNOFF PASS: 28 checks passed, 6 not applicable), or from the project's own scripts on the same layout. The
-records are in [runs/](runs/runs.rst).
+SIGNOFF_ARGS=--record` on a clean checkout of commit `259c501` (SIGNOFF
+PASS: 28 checks passed, 6 not applicable), or from the project's own
+scripts on the same layout. The records are in [runs/](runs/runs.rst).
+Later commits change the testbench, the documents and the ECO files only,
+and rebuild the same base database.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -105,6 +107,14 @@ database.
 Open and weak points:
 
 - ECO revisions (a) and (b) are not built, and finding R10 is not covered.
+  ECO (a)'s change to the RTL, testbench and documents is written as a
+  patch (`eco/stlf_eco_a.patch`), and both ECO changes were reviewed. The
+  ECO stage (`flow/eco_patch.py`, `flow/eco_change.tcl`, `make eco-change`)
+  adds only the new logic of a changed synthesis to the routed base and
+  proves it equal to the changed RTL, but in its first form it routes every
+  signal net again, because the router could not close an incremental route
+  on this layout. Its sign-off configurations, the hand-off views, the
+  closure report and release 1.0 are still to come.
 - The kit's DRC deck checks 52 of the die's 260 windows a draw. The union
   of the draws recorded in run 13 is given there, and windows no draw
   reached are unchecked.
