@@ -12,9 +12,9 @@ Run 13: the kit's DRC deck over more of the die
 The die of 191.16 x 127.44 um splits into 260 windows of 9.56 x 9.80 um,
 20 columns by 13 rows. The sign-off command runs the kit's deck on 52 of
 them a draw, favouring the windows that hold more wires, and ``--seed``
-draws others. On the final layout of run 12 the default draw and 17 more,
-``signoff run signoff/stlf.toml --only drc --seed N`` for N from 1 to 15,
-17 and 18, each with its own ``--out``, ran in the background beside other
+draws others. On the final layout of run 12 the default draw and 18 more,
+``signoff run signoff/stlf.toml --only drc --seed N`` for N from 1 to 18,
+each with its own ``--out``, ran in the background beside other
 work, two cores each. Each took about 21 minutes. Every draw passed, with
 no marker outside the rules that stock blocks break too.
 
@@ -44,34 +44,35 @@ draw added to the union are given in the table below.
    13         2            186          0
    14         3            189          0
    15         2            191          0
-   17         2            193          0
-   18         3            196          0
+   16         3            194          0
+   17         2            196          0
+   18         2            198          0
    =========  ===========  ===========  =======
 
 2. Share of the die
 ===================
 
-The union covers 196 of the 260 windows (75%), which hold 92.9% of the
-signal wire of the layout (316,500 of 340,508 um, summed from the final
-DEF by window). Of the 64 windows that no draw reached, 35 lie more than
+The union covers 198 of the 260 windows (76%), which hold 93.3% of the
+signal wire of the layout (317,700 of 340,508 um, summed from the final
+DEF by window). Of the 62 windows that no draw reached, 33 lie more than
 half over a register file, which the deck takes as a black box of its pin
 shapes. The others lie mostly along the north and east edges. The median
-unchecked window holds 227 um of signal wire, against 1,607 um for a
+unchecked window holds 196 um of signal wire, against 1,593 um for a
 checked one, and the most wired unchecked window, column 12 row 10, holds
-1,973 um. Each new draw added two or three windows at the end, so the
+1,973 um. The last draws added two or three windows each, so the
 unchecked windows are left as stated. The map below shows the checked
 windows (``#``) with north at the top.
 
 .. code-block:: text
 
    #.#.###.##.....#.#..
-   ###.######.#...#..#.
+   ##########.#...#..#.
    .##..##.##.#......#.
    #########..#.#.####.
    ##########..#...###.
    ###.###############.
    ##.#################
-   .#..################
+   .##.################
    ################..##
    ################..##
    ################.##.
@@ -89,5 +90,6 @@ layout passed in draw 3. The final layout gave no marker in any draw.
 4. Not checked
 ==============
 
-Draws 16 and 19 were still running when this record was written. The 64
-windows listed as unchecked were not run through the deck.
+A draw with seed 19 was still running when this record was written and is
+not counted. The 62 windows shown as unchecked were not run through the
+deck.

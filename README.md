@@ -56,7 +56,7 @@ and rebuild the same base database.
 | Throughput, loads verified a cycle | 1.98 | 2.0000 | testbench `workload` |
 | Throughput, stores drained a cycle | 0.99 | 1.0000 | testbench `workload` |
 | Cells, planned about 31,000 | 62,000 at most | 31,716 | sign-off `size` |
-| DRC and LVS | clean | 0 violations in the 52 windows of the default draw and in 17 more draws, 196 of 260 windows with 92.9% of the signal wire (run 13); LVS clean | sign-off `drc`, `lvs` |
+| DRC and LVS | clean | 0 violations in the 52 windows of the default draw and in 18 more draws, 198 of 260 windows with 93.3% of the signal wire (run 13); LVS clean | sign-off `drc`, `lvs` |
 | Coverage | 90% of lines and branches | 100%, 100% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 | ECO paths, setup slack at SS | 60 ps | +215.0 ps forwarding status, +152.8 ps predictor select | `scripts/eco_paths.tcl` |
@@ -115,9 +115,9 @@ Open and weak points:
   signal net again, because the router could not close an incremental route
   on this layout. Its sign-off configurations, the hand-off views, the
   closure report and release 1.0 are still to come.
-- The kit's DRC deck checks 52 of the die's 260 windows a draw. Eighteen
-  draws (run 13) reached 196 windows, which hold 92.9% of the signal wire.
-  The other 64, 35 of them mostly over register files, are unchecked.
+- The kit's DRC deck checks 52 of the die's 260 windows a draw. Nineteen
+  draws (run 13) reached 198 windows, which hold 93.3% of the signal wire.
+  The other 62, 33 of them mostly over register files, are unchecked.
 - Hold at FF keeps only 1.7 ps, on a scan path.
 - Seven mutants of the three draws survive, each unreachable by a legal
   input or equivalent to the design (design review, section 6).
