@@ -90,6 +90,6 @@ layout passed in draw 3. The final layout gave no marker in any draw.
 4. Not checked
 ==============
 
-A draw with seed 19 was still running when this record was written and is
-not counted. The 62 windows shown as unchecked were not run through the
+A draw with seed 19 ended after the count, also with no marker, and is not
+counted in the union. The 62 windows shown as unchecked were not run through the
 deck.
