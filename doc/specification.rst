@@ -1619,8 +1619,8 @@ in any case.
 
 A store writes its bytes into their lanes, shifted left by 8 times the low
 three address bits, and zeros into the other lanes of the row. The address
-macro holds the 48-bit address as executed. The byte mask and the hash are
-kept in entry flops. The data-written flag clears one cycle after the entry
+macro holds the doubleword address and the byte mask as executed. The hash
+and the 2-bit size code are kept in entry flops. The data-written flag clears one cycle after the entry
 is allocated and rises at edge t + 2 for a store accepted at edge t. In F1 a
 load gets status 0 when its position lies between the drain pointer and the
 tail and the flag is set, status 1 when it lies there and the flag is clear,
