@@ -471,7 +471,101 @@ listed in the table below.
        the first passing instance that its store does not supply.
      - Review simulation only. Not in the testbench.
 
-6. Surviving mutants
+6. Review of the ECO changes
+============================
+
+The changes of both ECO revisions to the specification were reviewed before
+their RTL by a reviewer with no part in them, on the requirements, this
+specification, the interface, the RTL and the two changes, working concrete
+cases by hand. No case was found in which a wrong value commits or the
+unit hangs, and each ECO works alone on the base (R10). The findings are
+listed in the table below. The tests named for ECO (a) are parts of the
+testbench in ``eco/stlf_eco_a.patch``. Those of ECO (b) are still to be
+written into its patch.
+
+.. list-table:: Review of the ECO changes
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R36
+     - ECO (a) has the core commit a replayed load with ``cm_refetched``
+       after the drain pointer passes its store, but the interface allowed
+       ``cm_refetched`` only after status 2.
+     - Moderate
+     - Interface sections 4, 6.1 and 6.3 of ECO (a) allow it after status 3
+       once the drain pointer has passed the predicted store. The drain
+       pointer moves only after the drain handshake, so the read includes
+       the store.
+     - ECO (a), run ``hazards``, part ``replay`` (refetch path passes, early
+       read re-executed).
+   * - R37
+     - Status 3 was reserved in the interface, the specification and the
+       testbench, which failed on it.
+     - Minor
+     - ECO (a) changes interface sections 4 and 8, specification sections
+       2.4 and 14, and the testbench.
+     - ECO (a), all twelve runs on the patched copy.
+   * - R38
+     - The specification put the byte mask in the entry flops, where the
+       RTL keeps the hash and now the size, and the mask in the address
+       macro.
+     - Minor
+     - Sections 2.5, 10.6 and 13.1 corrected.
+     - None needed.
+   * - R39
+     - The slack of both ECO paths was promised in section 10.3 but not
+       recorded.
+     - Minor
+     - Recorded from run 12 (section 10.3), and ``make eco-paths`` checks
+       60 ps at every sign-off.
+     - Run 12, ECO path check.
+   * - R40
+     - With a plain threshold field that resets to 1, base software that
+       writes 0x3 to ``CONTROL`` gets threshold 0, which bypasses every
+       hit and brings back the flushes of R28 and of hash aliases.
+     - Serious
+     - The field holds the threshold minus 1, modulo 4, so 0 gives the
+       base threshold of 1 and ``CONTROL`` still reads 0x3 after reset.
+     - ECO (b) testbench, to be written.
+   * - R41
+     - The threshold acts in R2 and ``BYPASS_EN`` in R3, so a group in
+       flight during a write of ``CONTROL`` can take the old value of one
+       field and the new value of the other.
+     - Moderate
+     - Stated in ECO (b)'s interface: a group in flight can take either
+       value of each field, and groups transferred after the write take the
+       new values. The compare stays in R2, where the plan keeps 60 ps for
+       it. Every prediction is verified, so no value is wrong.
+     - ECO (b) testbench, writes in mid-traffic.
+   * - R42
+     - Under either reset alone a crossing toggle could be seen before the
+       in-reset level (a fault of the base, made worse by a
+       read-modify-write of ``CONTROL``).
+     - Moderate
+     - Fixed in the base (R34).
+     - Crossing testbench.
+   * - R43
+     - The rule "an entry needs two or three confirms" does not hold,
+       because a confirm writes the confidence its load saw at rename plus
+       1, and a late confirm can raise an entry that was just replaced.
+     - Minor
+     - ECO (b)'s text states only the threshold compare. Each step of
+       confidence takes about one round from rename to training.
+     - ECO (b) testbench, count of delayed loads at each threshold.
+   * - R44
+     - ECO (b) needs 4 flops, not 2: the base synthesis removed the APB
+       side's copy of write data bits 3 and 2 as unread.
+     - Minor
+     - Counted in the ECO's change targets. The reason of the unread
+       ``apb_pwdata`` allowance changes in its sign-off configuration.
+     - ECO (b) change figures, to come.
+
+7. Surviving mutants
 ====================
 
 The five mutants that survived the default draw before closure were each

@@ -15,7 +15,7 @@ with ``signoff run signoff/stlf.toml --only mutants --seed 11`` and
 ``--seed 12``, each with its own ``--out``. Every survivor was run in the
 simulator, as its mutated netlist or as the same change by hand in a copy
 of the RTL, to see what it changes, and each one that a legal input
-reaches got a test (Aarau-STLF Design Review, section 6).
+reaches got a test (Aarau-STLF Design Review, section 7).
 
 2. Kill rates
 =============

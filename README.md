@@ -120,7 +120,7 @@ Open and weak points:
   The other 62, 33 of them mostly over register files, are unchecked.
 - Hold at FF keeps only 1.7 ps, on a scan path.
 - Seven mutants of the three draws survive, each unreachable by a legal
-  input or equivalent to the design (design review, section 6).
+  input or equivalent to the design (design review, section 7).
 - Non-predicted loads whose last writer drained between rename transfer
   and response are left undecided by the reference model, and counted.
 - A loop of a load delayed on a store just before it verifies 0.077 loads
