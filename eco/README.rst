@@ -19,7 +19,8 @@ base database.
    ======================  ==========================  =================================
    ``stlf_eco_a.patch``    ECO (a), replay code        RTL, testbench, specification and
                                                        interface
-   ``stlf_eco_b.patch``    ECO (b), threshold          not written
+   ``stlf_eco_b.patch``    ECO (b), threshold          RTL, testbench, specification and
+                                                       interface
    ======================  ==========================  =================================
 
 Each patch is written by ``diff_patch.sh`` from a checkout of the base and a

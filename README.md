@@ -22,7 +22,7 @@ and their records are in [runs/](runs/runs.rst).
 |---|---|---|
 | Base | `signoff/stlf.toml` | signed off in run 12, commit `259c501` |
 | ECO (a), replay code | `signoff/stlf_eco_a.toml` (to come) | change written as `eco/stlf_eco_a.patch`, not built |
-| ECO (b), programmable threshold | `signoff/stlf_eco_b.toml` (to come) | not built |
+| ECO (b), programmable threshold | `signoff/stlf_eco_b.toml` (to come) | change written as `eco/stlf_eco_b.patch`, not built |
 
 Both ECO revisions start from the routed base database of commit
 `259c501`, each on its own, so that either can ship on its own approval.
@@ -107,8 +107,11 @@ database.
 Open and weak points:
 
 - ECO revisions (a) and (b) are not built, and finding R10 is not covered.
-  ECO (a)'s change to the RTL, testbench and documents is written as a
-  patch (`eco/stlf_eco_a.patch`), and both ECO changes were reviewed. The
+  Both ECO changes were reviewed (findings R36 to R44), and each is written
+  as a patch of the RTL, testbench and documents (`eco/stlf_eco_a.patch`,
+  `eco/stlf_eco_b.patch`). All twelve testbench runs pass in both
+  simulators on each patched copy. Coverage and mutants were run on the
+  ECO (a) copy only. The
   ECO stage (`flow/eco_patch.py`, `flow/eco_change.tcl`, `make eco-change`)
   adds only the new logic of a changed synthesis to the routed base and
   proves it equal to the changed RTL, but in its first form it routes every
