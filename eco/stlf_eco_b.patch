@@ -172,15 +172,17 @@ diff -ruN a/rtl/stlf_predictor.sv b/rtl/stlf_predictor.sv
    output logic [1:0]  result_hit,
    output logic [1:0]  result_table,
    output logic [1:0]  result_way,
-@@ -37,7 +38,6 @@
+@@ -36,9 +37,6 @@
+   output logic [1:0]  ev_trainings_dropped
  );
  
-   // Bypass needs confidence at or above this value
+-  // Bypass needs confidence at or above this value
 -  localparam logic [1:0] FORWARD_THRESHOLD = 2'd1;
- 
+-
    localparam logic [1:0] KIND_CONFIRM = 2'd0;
    localparam logic [1:0] KIND_REPLACE = 2'd1;
-@@ -76,7 +76,9 @@
+   localparam logic [1:0] KIND_CLEAR   = 2'd2;
+@@ -76,7 +74,9 @@
  
    logic [1:0] forward_threshold;
  
@@ -638,10 +640,10 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
 +      wait_quiet(2000, "reset_core threshold");
 +      note($sformatf("reset_core: occurrence %0d after the reset, bypass %0d delay %0d on seq %0d",
 +                     occ, in_first_byp[ri(l)], in_first_dly[ri(l)], in_first_pred[ri(l)]));
-+      if ((occ == 1 && !(in_first_dly[ri(l)] && in_first_pred[ri(l)] == s)) ||
-+          (occ == 2 && !(in_first_byp[ri(l)] && in_first_pred[ri(l)] == s)))
-+        fail($sformatf("reset_core: occurrence %0d of a new entry after the reset not %s, threshold 1 expected",
-+                       occ, occ == 1 ? "delayed" : "bypassed"));
++      if (occ == 1 && !(in_first_dly[ri(l)] && in_first_pred[ri(l)] == s))
++        fail("reset_core: occurrence 1 of a new entry after the reset not delayed, threshold 1 expected");
++      if (occ == 2 && !(in_first_byp[ri(l)] && in_first_pred[ri(l)] == s))
++        fail("reset_core: occurrence 2 of a new entry after the reset not bypassed, threshold 1 expected");
 +    end
 +    k_np_conservative = 1'b0;
 +
@@ -752,7 +754,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
      for (int gap = 12; gap <= 60 && stop_edge == 0; gap += 6)
        core_reset_pair(gap);
  
-@@ -4678,6 +4885,433 @@
+@@ -4678,6 +4885,435 @@
    endtask
  
    // ==========================================================================
@@ -1028,8 +1030,10 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
 +
 +  // A CONTROL write with COUNTER_CLEAR while traffic runs. An event near the
 +  // clear may be counted on either side of it, so the bench counts again
-+  // from 60 cycles after the write and allows on top what it counted from
-+  // the start of the access until then.
++  // from 8 cycles after the write and allows on top what it counted from
++  // the start of the access until then. The clear lands two APB periods
++  // before apb_pready at the latest, so this holds while the core takes
++  // every response at once.
 +  function automatic int bench_count(int index);
 +    case (index)
 +      4:       return c_pred;
@@ -1057,7 +1061,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
 +    dropped = c_drop_loads;
 +    loads   = c_cm_loads;
 +    reg_write(R_CONTROL, word | 32'h10);
-+    cycles(60);
++    cycles(8);
 +    foreach (late[i]) begin
 +      late[i] = bench_count(i);
 +      clear_slack[i] = late[i] - early[i];
@@ -1186,7 +1190,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
    // Test: R7 flush and recovery in the same and adjacent cycles
    // ==========================================================================
  
-@@ -5761,6 +6395,10 @@
+@@ -5761,6 +6397,10 @@
      test_train_rules();
      next_part("reset_tables");
      test_reset_tables();

@@ -110,8 +110,9 @@ Open and weak points:
   Both ECO changes were reviewed (findings R36 to R44), and each is written
   as a patch of the RTL, testbench and documents (`eco/stlf_eco_a.patch`,
   `eco/stlf_eco_b.patch`). All twelve testbench runs pass in both
-  simulators on each patched copy. Coverage and mutants were run on the
-  ECO (a) copy only. The
+  simulators on each patched copy, and on the testbench of each patch
+  coverage reached 100% of lines and branches and the mutant check passed
+  (29 of 30, 20 of 20), run on that patch's working copy. The
   ECO stage (`flow/eco_patch.py`, `flow/eco_change.tcl`, `make eco-change`)
   adds only the new logic of a changed synthesis to the routed base and
   proves it equal to the changed RTL, but in its first form it routes every
