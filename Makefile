@@ -12,6 +12,7 @@ SHELL       := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/config.mk
+include flow/eco.mk
 include tools/tools.mk
 
 BUILD      := build
@@ -201,58 +202,138 @@ signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths
 	signoff run signoff/stlf.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
-# Functional ECO on the frozen, routed layout
+# ECO revisions on the frozen, routed base layout
 # ----------------------------------------------------------------------------
 
-# The changed RTL is synthesized on its own, compared with the layout by
-# function, and only its new logic is patched into the routed database.
-# ECO_BASE_DIR holds the frozen layout: final.odb, .def, .v, .spef and the
-# chain report. These targets never rebuild it, so they name its files only
-# inside their recipes.
-ECO_RTL_FILES ?= $(RTL_FILES)
-ECO_BASE_DIR  ?= $(PLACE_DIR)
-ECO_DIR       ?= $(BUILD)/eco_change
-ECO_TAG       ?= eco
-ECO_SYNTH_DIR  = $(ECO_DIR)/synth
+# Each revision applies its patch in eco/ to a copy of the frozen RTL,
+# testbench and documents, synthesizes the changed RTL on its own, compares
+# it with the base layout by function and patches only its new logic into
+# the routed base database. Every revision starts from the base database,
+# never from another revision. REV names the revision for the targets below
+# (make revision REV=stlf_eco_a); the base stays in build/place.
+ECO_REVISIONS := stlf_eco_a stlf_eco_b
+REV           ?= stlf_eco_a
+REV_DIR        = $(BUILD)/$(REV)
+REV_SRC        = $(REV_DIR)/src
+REV_RTL        = $(addprefix $(REV_SRC)/,$(RTL_FILES))
+REV_SYNTH      = $(REV_DIR)/synth
+REV_PLACE      = $(REV_DIR)/place
+REV_GDS        = $(REV_DIR)/gds/stlf.gds
+FROZEN_FILES   = $(shell find rtl tb doc -type f | sort)
 ECO_EQUIV      = tools/eco_equiv.sh
 
-# Synthesis of the frozen RTL, from which the frozen layout was built
-ECO_BASE_NETLIST ?= $(SYNTH_DIR)/stlf_synth.v
+.PHONY: revision revision-layout revisions eco-source eco-synth eco-patch eco-change \
+        eco-final eco-gds eco-clock-report eco-check-targets eco-check-floorplan \
+        eco-equiv eco-scan-shift eco-xcheck eco-views check-eco-patch
 
-.PHONY: eco-change eco-synth eco-patch eco-route eco-equiv eco-scan check-eco-patch
+revisions:
+	$(foreach rev,$(ECO_REVISIONS),$(MAKE) --no-print-directory revision REV=$(rev) &&) true
 
-eco-change:
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-patch
-	$(MAKE) --no-print-directory eco-route
-	$(MAKE) --no-print-directory eco-equiv
-	$(MAKE) --no-print-directory eco-scan
+# Layout, views and the project's own scripts of one revision
+revision: revision-layout eco-clock-report eco-check-targets eco-check-floorplan eco-equiv \
+          eco-scan-shift eco-xcheck eco-views
 
-eco-synth:
-	@mkdir -p $(ECO_SYNTH_DIR)
-	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) $(SYNTH) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+revision-layout: eco-gds
 
-eco-patch:
-	@mkdir -p $(ECO_DIR)
-	python3 flow/eco_patch.py --layout $(ECO_BASE_DIR)/final.v --def $(ECO_BASE_DIR)/final.def \
-	    --changed $(ECO_SYNTH_DIR)/stlf_synth.v --liberty $(SLOW_LIBS) --macro-liberty $(MACRO_LIBS) \
-	    --chains $(ECO_BASE_DIR)/stitch.chains --chains-out $(ECO_DIR)/eco_change.chains \
-	    --scan-chains $(SCAN_CHAINS) --tag $(ECO_TAG) --out $(ECO_DIR)/edits.tcl \
-	    2>&1 | tee $(ECO_DIR)/patch.log
+# Patched copy of the frozen files
+eco-source: $(REV_DIR)/src.done
 
-eco-route:
-	BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE_DIR)/final.odb ECO_BASE_SPEF=$(ECO_BASE_DIR)/final.spef \
-	    ECO_EDITS=$(ECO_DIR)/edits.tcl $(PNR) flow/eco_change.tcl 2>&1 | tee $(ECO_DIR)/eco_change.log
+$(REV_DIR)/src.inputs: FORCE
+	$(call inputs,$(REV_DIR)/src,eco/$(REV).patch $(FROZEN_FILES),)
 
-eco-equiv:
-	ECO_RTL_FILES="$(ECO_RTL_FILES)" ECO_SYNTH_DIR=$(ECO_SYNTH_DIR) ECO_LAYOUT=$(ECO_DIR)/eco_change.odb \
-	    ECO_EQUIV_DIR=$(ECO_DIR)/equiv $(ECO_EQUIV)
+$(REV_DIR)/src.done: $(REV_DIR)/src.inputs
+	rm -rf $(REV_SRC)
+	mkdir -p $(REV_SRC)
+	cp -r rtl tb doc $(REV_SRC)/
+	patch -p1 --no-backup-if-mismatch --quiet -d $(REV_SRC) < eco/$(REV).patch
+	touch $@
 
-eco-scan:
-	SCAN_BUILD=$(ECO_DIR)/scan SCAN_CHAIN_REPORT=$(ECO_DIR)/eco_change.chains THREADS=$(THREADS) \
-	    scripts/scan_shift.sh $(ECO_DIR)/eco_change.v
+# Synthesis of the changed RTL
+eco-synth: $(REV_SYNTH)/stlf_synth.v
 
-# The patch script must find no change between the frozen layout and its own
+$(REV_SYNTH)/synth.inputs: $(REV_DIR)/src.done FORCE
+	$(call inputs,$(REV_SYNTH)/synth,design.json $(REV_RTL) $(SDC_FUNC) tools/synth.tcl flow/config.mk tools/tools.mk,$(SQ_ENTRIES))
+
+$(REV_SYNTH)/stlf_synth.v: $(REV_SYNTH)/synth.inputs
+	RTL_FILES="$(REV_RTL)" SYNTH_DIR=$(REV_SYNTH) $(SYNTH) 2>&1 | tee $(REV_SYNTH)/synth.log
+
+# Edits: the changed registers' cones, new flops on clock leaves and chains
+eco-patch: $(REV_PLACE)/edits.tcl
+
+$(REV_PLACE)/edits.inputs: $(REV_SYNTH)/stlf_synth.v $(PLACE_DIR)/final.odb FORCE
+	$(call inputs,$(REV_PLACE)/edits,$(REV_SYNTH)/stlf_synth.v $(PLACE_DIR)/final.v $(PLACE_DIR)/final.def \
+	    $(PLACE_DIR)/stitch.chains flow/eco_patch.py flow/config.mk,$(REV))
+
+$(REV_PLACE)/edits.tcl: $(REV_PLACE)/edits.inputs
+	python3 flow/eco_patch.py --layout $(PLACE_DIR)/final.v --def $(PLACE_DIR)/final.def \
+	    --changed $(REV_SYNTH)/stlf_synth.v --liberty $(SLOW_LIBS) --macro-liberty $(MACRO_LIBS) \
+	    --chains $(PLACE_DIR)/stitch.chains --chains-out $(REV_PLACE)/eco.chains \
+	    --scan-chains $(SCAN_CHAINS) --tag $(REV) --out $@.part 2>&1 | tee $(REV_PLACE)/patch.log
+	mv $@.part $@
+
+# ECO stage on the routed base database, then the final stage as in the base
+eco-change: $(REV_PLACE)/eco.odb
+
+$(REV_PLACE)/eco.inputs: $(REV_PLACE)/edits.tcl $(PLACE_DIR)/final.odb FORCE
+	$(call inputs,$(REV_PLACE)/eco,$(REV_PLACE)/edits.tcl $(PLACE_DIR)/final.odb $(PLACE_DIR)/final.spef \
+	    flow/eco_change.tcl flow/pin_jumpers.tcl flow/eco.mk $(STAGE_COMMON) $(LATE_COMMON),$(LAYOUT_THREADS))
+
+$(REV_PLACE)/eco.odb: $(REV_PLACE)/eco.inputs
+	BUILD_DIR=$(REV_PLACE) ECO_BASE=$(PLACE_DIR)/final.odb ECO_BASE_SPEF=$(PLACE_DIR)/final.spef \
+	    ECO_EDITS=$(REV_PLACE)/edits.tcl $(PNR) flow/eco_change.tcl 2>&1 | tee $(REV_PLACE)/eco.log
+
+eco-final: $(REV_PLACE)/final.odb
+
+$(REV_PLACE)/final.inputs: $(REV_PLACE)/eco.odb FORCE
+	$(call inputs,$(REV_PLACE)/final,$(REV_PLACE)/eco.odb flow/final.tcl $(STAGE_COMMON) $(LATE_COMMON),$(LAYOUT_THREADS))
+
+$(REV_PLACE)/final.odb: $(REV_PLACE)/final.inputs
+	BUILD_DIR=$(REV_PLACE) $(PNR) flow/final.tcl 2>&1 | tee $(REV_PLACE)/final.log
+
+eco-gds: $(REV_GDS) $(REV_PLACE)/final.png
+
+$(REV_DIR)/gds/gds.inputs: $(REV_PLACE)/final.odb FORCE
+	$(call inputs,$(REV_DIR)/gds/gds,$(REV_PLACE)/final.def flow/gds.py flow/config.mk,$(GDS_ALLOW_EMPTY))
+
+$(REV_GDS): $(REV_DIR)/gds/gds.inputs
+	GDS_DEF=$(REV_PLACE)/final.def GDS_OUT=$@ $(STREAM) 2>&1 | tee $(REV_DIR)/gds/gds.log
+
+$(REV_PLACE)/final.png: $(REV_PLACE)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(REV_PLACE)/final.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(REV_PLACE)/final_picture.log 2>&1
+
+# The project's own scripts on the revision's layout
+eco-clock-report: $(foreach corner,$(CLOCK_CORNERS),$(REV_PLACE)/clock_$(corner).rpt)
+
+$(REV_PLACE)/clock_%.rpt: $(REV_PLACE)/final.odb scripts/clock_report.tcl
+	CLOCK_LAYOUT=$< CLOCK_CORNER=$* CLOCK_REPORT=$@.part \
+	    $(PNR) scripts/clock_report.tcl 2>&1 | tee $(REV_PLACE)/clock_$*.log
+	mv $@.part $@
+
+eco-check-targets: $(REV_PLACE)/final.odb
+	python3 scripts/check_targets.py $(REV_PLACE)/final.def
+
+eco-check-floorplan: $(REV_PLACE)/final.odb
+	CHECK_DEF=$(REV_PLACE)/final.def CHECK_START_DEF=$(PLACE_DIR)/floorplan.def \
+	    $(PNR) scripts/check_floorplan.tcl
+	PNR="$(PNR)" tests/cases/bad_floorplan.sh $(PLACE_DIR) $(REV_PLACE)/final.def
+
+eco-equiv: $(REV_PLACE)/final.odb
+	ECO_RTL_FILES="$(REV_RTL)" ECO_SYNTH_DIR=$(REV_SYNTH) ECO_LAYOUT=$(REV_PLACE)/final.odb \
+	    ECO_EQUIV_DIR=$(REV_DIR)/equiv $(ECO_EQUIV)
+
+eco-scan-shift: $(REV_PLACE)/final.odb
+	SCAN_BUILD=$(REV_DIR)/scan SCAN_CHAIN_REPORT=$(REV_PLACE)/eco.chains THREADS=$(THREADS) \
+	    scripts/scan_shift.sh $(REV_PLACE)/final.v
+
+eco-views: revision-layout
+	$(MAKE) --no-print-directory views REV=$(REV) VIEW_NAME=$(REV) VIEW_LAYOUT=$(REV_PLACE) VIEW_GDS=$(REV_GDS)
+
+eco-xcheck: $(REV_DIR)/src.done
+	XCHECK_BUILD=$(REV_DIR)/xcheck THREADS=$(THREADS) tools/xcheck.sh $(REV_SRC)/rtl
+
+# The patch script must find no change between the base layout and its own
 # synthesis, and must stop on broken netlists.
-check-eco-patch:
-	tests/cases/bad_eco_patch.sh $(ECO_BASE_DIR) $(ECO_BASE_NETLIST) $(BUILD)/eco_patch_cases
+check-eco-patch: $(PLACE_DIR)/final.odb
+	tests/cases/bad_eco_patch.sh $(PLACE_DIR) $(NETLIST) $(BUILD)/eco_patch_cases
+
+include flow/views.mk

@@ -1,31 +1,73 @@
 .. ============================================================================
-.. README.rst : the ECO revisions' changes to the frozen files
+.. README.rst : the ECO revisions and their patches
 .. ============================================================================
 
-===========
-ECO patches
-===========
+=============
+ECO revisions
+=============
+
+1. Revisions
+============
+
+Two functional ECOs are built on the routed base layout, each as a revision
+of its own. Each starts from the base database of the same checkout and
+never from the other, so that either can ship on its own approval. The
+revisions are listed in the table below.
+
+.. table:: ECO revisions
+
+   ==============  ==================================  ============================
+   Revision        Change                              Sign-off configuration
+   ==============  ==================================  ============================
+   ``stlf_eco_a``  Replay code for a narrower store    ``signoff/stlf_eco_a.toml``
+   ``stlf_eco_b``  Programmable forwarding threshold   ``signoff/stlf_eco_b.toml``
+   ==============  ==================================  ============================
+
+2. Patches
+==========
 
 The frozen RTL, testbench and documents of the base stay as they are, so
-that ``make`` still rebuilds the base database. Each ECO revision keeps its
-change to them as one patch, which ``make`` applies to a copy of the
-frozen files before it synthesizes the changed RTL and patches the routed
-base database.
+that ``make`` still rebuilds the base database. Each revision keeps its
+change to them as one patch, ``eco/REVISION.patch``, which covers the RTL,
+the reference model, the testbench, the specification and the interface.
+``make eco-source REV=REVISION`` applies it to a copy of the frozen files in
+``build/REVISION/src``, and the revision's design file in ``designs/`` names
+that copy.
 
-.. table:: Patches
-
-   ======================  ==========================  =================================
-   Patch                   Revision                    State
-   ======================  ==========================  =================================
-   ``stlf_eco_a.patch``    ECO (a), replay code        RTL, testbench, specification and
-                                                       interface
-   ``stlf_eco_b.patch``    ECO (b), threshold          RTL, testbench, specification and
-                                                       interface
-   ======================  ==========================  =================================
-
-Each patch is written by ``diff_patch.sh`` from a checkout of the base and a
+A patch is written by ``diff_patch.sh`` from a checkout of the base and a
 copy edited by hand:
 
 .. code-block:: sh
 
    eco/diff_patch.sh BASE_CHECKOUT EDITED_COPY > eco/stlf_eco_a.patch
+
+3. Layout
+=========
+
+``make revision REV=REVISION`` builds the revision in ``build/REVISION``
+and runs the project's own scripts on it. The steps are given in the table
+below.
+
+.. table:: Steps of a revision
+
+   =================  ==============================================================
+   Target             Step
+   =================  ==============================================================
+   ``eco-source``     Patched copy of the frozen files
+   ``eco-synth``      Synthesis of the changed RTL alone
+   ``eco-patch``      Registers whose next state changed, found by comparing the
+                      changed netlist with the base layout's netlist by function,
+                      and the edits that add their new cones, new flops and chain
+                      links to the routed database (``flow/eco_patch.py``)
+   ``eco-change``     Edits on the routed base database with every other cell
+                      locked, hold repair of missed ends only, placement of the new
+                      cells, incremental routing of the changed nets, and fill
+                      (``flow/eco_change.tcl``)
+   ``eco-final``      Checks, final database, netlist and parasitics, as in the
+                      base (``flow/final.tcl``)
+   ``eco-gds``        GDS and layout picture
+   =================  ==============================================================
+
+New flops join the clock leaf net of the nearest register of the same clock
+and gating, and the scan chain of that register. The base's macros, clock
+tree, pins and outline stay as they are.

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] pin_jumpers.tcl]
 
 set started [clock seconds]
 set base      [setting ECO_BASE]
@@ -22,7 +23,7 @@ read_spef -corner slow $base_spef
 read_spef -corner fast $base_spef
 
 set block [ord::get_db_block]
-file delete -force [stage_file eco_change failed.odb]
+file delete -force [stage_file eco failed.odb]
 
 # ----------------------------------------------------------------------------
 # Base figures
@@ -63,7 +64,7 @@ proc net_pins {} {
 }
 
 set slack_before [slack_table]
-report_stage eco_change_base
+report_stage eco_base
 set cells_before [cell_places]
 set pins_before  [net_pins]
 
@@ -211,7 +212,8 @@ if {$limits || $worst_setup < $setup_margin || $worst_hold < $hold_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves
     }
     if {[worst_of min] < $hold_margin} {
-        repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+        repair_timing -hold -hold_margin $hold_margin -hold_beyond [setting ECO_HOLD_BEYOND] -hold_missed_only \
+            -skip_cell_moves
     }
     foreach inst $held_clock { $inst setDoNotTouch 0 }
     puts [format "eco_change: after repair %d limit violations, setup %.1f ps, hold %.1f ps" \
@@ -290,7 +292,7 @@ foreach name [dict keys $rerouted] {
 puts "eco_change: [dict size $rerouted] nets to route, $cleared wires cleared"
 
 global_route -end_incremental
-set drc [stage_file eco_change drc]
+set drc [stage_file eco drc]
 detailed_route -output_drc $drc -verbose 1
 
 proc router_violations {report} {
@@ -303,104 +305,71 @@ proc router_violations {report} {
     return $count
 }
 
-# Pins used as jumpers: the router sometimes enters a cell's M1 pin with two
-# V1 vias 36 nm apart and runs its own M1 between them, which breaks the
-# kit's rule V0.M1.AUX.3 over the cell's V0. The router does not know it.
-proc pin_jumpers {def_file} {
-    set channel [open $def_file]
-    set in_nets 0
-    set net ""
-    set segments {}
-    set vias {}
-    set found {}
-    while {[gets $channel line] >= 0} {
-        if {!$in_nets} {
-            if {[string match "NETS *" $line]} { set in_nets 1 }
-            continue
-        }
-        if {[string match "END NETS*" $line]} break
-        if {[regexp {^\s+- (\S+)} $line -> name]} {
-            lappend found {*}[jumpers_of $net $segments $vias]
-            set net $name
-            set segments {}
-            set vias {}
-        } elseif {[regexp {(?:ROUTED|NEW) M1 \( (\d+) (\d+) \) \( \* (\d+) \)} $line -> x y1 y2]} {
-            lappend segments [list $x [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
-        } elseif {[regexp {(?:ROUTED|NEW) M1 \( (\d+) (\d+) \) VIA12} $line -> x y]} {
-            dict set vias "$x $y" 1
+# Signal nets that the markers of a router report name
+proc marker_nets {report} {
+    set names {}
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni {VDD VSS}} { dict set names $name 1 }
         }
     }
-    lappend found {*}[jumpers_of $net $segments $vias]
     close $channel
-    return $found
+    return [dict keys $names]
 }
 
-proc jumpers_of {net segments vias} {
-    set found {}
-    foreach a $segments {
-        lassign $a x a_low a_high
-        foreach b $segments {
-            lassign $b bx b_low b_high
-            if {$bx != $x || $b_low != $a_high || $b_high - $a_low != 36} continue
-            if {[dict exists $vias "$x $a_low"] && [dict exists $vias "$x $b_high"]} {
-                lappend found [list $net $x [expr {($a_low + $b_high) / 2}]]
-            }
-        }
-    }
-    return $found
-}
-
-# The router reworks wires well away from the edits, and can leave a knot
-# there, at a pin of a net that it was not asked to route. Clearing the nets
-# at the knot and routing them again only left opens at their pins, so every
-# signal wire is then cleared and routed again from new guides, which
-# closed. Clock nets keep their wires. Each jumper of a try gets a V1
-# blockage over its upper via for the tries after it, which gave a route
-# without jumpers within eight tries where no cell may be mirrored. The
-# blockages go once routing is done.
+# Markers and jumpers are mended incrementally. Each round clears the wires
+# of the nets that a marker names and routes them again, and a jumper's net
+# gets a V1 blockage over its upper via as well, so that the router enters
+# the pin from elsewhere. The blockages go once routing is done.
 set v1       [[[ord::get_db] getTech] findLayer V1]
 set blocked  {}
-set tries    0
-set scratch  [stage_file eco_change routed.def]
+set rounds   0
+set scratch  [stage_file eco routed.def]
 while {1} {
     write_def $scratch
     set jumpers [pin_jumpers $scratch]
     set left    [router_violations $drc]
-    puts "eco_change: route [expr {$tries + 1}] leaves $left violations and [llength $jumpers] pin jumpers $jumpers"
-    if {(!$left && ![llength $jumpers]) || $tries == 8} break
+    puts "eco_change: round [expr {$rounds + 1}] leaves $left violations and [llength $jumpers] pin jumpers $jumpers"
+    if {(!$left && ![llength $jumpers]) || $rounds == 8} break
 
+    set again [marker_nets $drc]
     foreach jumper $jumpers {
         lassign $jumper name x y
+        lappend again $name
         lappend blocked [odb::dbObstruction_create $block $v1 \
             [expr {$x - 9}] [expr {$y + 9}] [expr {$x + 9}] [expr {$y + 27}]]
     }
     global_route -start_incremental
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        dict set rerouted [$net getName] 1
+    foreach name [lsort -unique $again] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        dict set rerouted $name 1
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+    puts "eco_change: [llength [lsort -unique $again]] nets routed again"
     global_route -end_incremental
     detailed_route -output_drc $drc -verbose 1
-    incr tries
+    incr rounds
 }
 foreach blockage $blocked { odb::dbObstruction_destroy $blockage }
 
 # The kit's LEF has no antenna rules, so the repair only runs on a kit that
 # has them.
-set antenna_nets [check_antennas -report_file [stage_file eco_change antenna]]
+set antenna_nets [check_antennas -report_file [stage_file eco antenna]]
 if {$antenna_nets} {
     repair_antennas -jumper_only
     detailed_route -output_drc $drc -verbose 1
     write_def $scratch
     set jumpers [pin_jumpers $scratch]
-    set antenna_nets [check_antennas -report_file [stage_file eco_change antenna]]
+    set antenna_nets [check_antennas -report_file [stage_file eco antenna]]
     if {$antenna_nets} { error "$antenna_nets nets break the antenna rules after repair" }
 }
 file delete $scratch
 
-set channel [open [stage_file eco_change nets] w]
+set channel [open [stage_file eco nets] w]
 puts $channel [join [lsort [dict keys $rerouted]] \n]
 close $channel
 
@@ -408,7 +377,7 @@ close $channel
 # that no later step reads.
 set violations [router_violations $drc]
 if {$violations || [llength $jumpers]} {
-    write_db [stage_file eco_change failed.odb]
+    write_db [stage_file eco failed.odb]
     error "the router left $violations violations, listed in [file tail $drc], and [llength $jumpers] pin jumpers"
 }
 
@@ -421,19 +390,19 @@ global_connect
 check_supply_pins
 check_placement -verbose
 
-write_stage eco_change
-write_verilog [stage_file eco_change v]
+write_stage eco
+write_verilog [stage_file eco v]
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file [setting RC_RULES] -allow_connection_faults
-write_spef [stage_file eco_change spef]
-read_spef -corner slow [stage_file eco_change spef]
-read_spef -corner fast [stage_file eco_change spef]
+write_spef [stage_file eco spef]
+read_spef -corner slow [stage_file eco spef]
+read_spef -corner fast [stage_file eco spef]
 set slack_after [slack_table]
-report_stage eco_change
+report_stage eco
 
 set final_places [cell_places]
 set added   0
@@ -461,7 +430,7 @@ lappend lines [format "%-24s %10d" "cells moved" $moved]
 lappend lines [format "%-24s %10d" "nets rerouted" [dict size $rerouted]]
 lappend lines [format "%-24s %10d" "router violations" $violations]
 lappend lines [format "%-24s %10d" "pin jumpers" [llength $jumpers]]
-lappend lines [format "%-24s %10d" "full signal routes" $tries]
+lappend lines [format "%-24s %10d" "mending rounds" $rounds]
 lappend lines [format "%-24s %10d" "V1 blockages used" [llength $blocked]]
 lappend lines [format "%-24s %10d" "antenna nets" $antenna_nets]
 lappend lines [format "%-24s %10d" "run time s" [expr {[clock seconds] - $started}]]
@@ -472,6 +441,6 @@ dict for {key value} $slack_before {
 }
 set summary [join $lines \n]
 puts "eco_change summary\n$summary"
-set channel [open [stage_file eco_change summary] w]
+set channel [open [stage_file eco summary] w]
 puts $channel $summary
 close $channel

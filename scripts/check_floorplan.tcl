@@ -241,16 +241,20 @@ foreach name {SIGNAL_LAYERS CLOCK_LAYERS} {
         pass "$name $::env($name)"
     }
 }
+# Signal wires are read from the DEF's NETS section, which also serves a
+# routed layout.
 set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > 7} { incr high_wires }
+set channel [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+    if {!$in_nets} {
+        if {[string match "NETS *" $line]} { set in_nets 1 }
+        continue
     }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {(?:ROUTED|NEW) M(\d+) } $line -> level] && $level > 7} { incr high_wires }
 }
+close $channel
 if {$high_wires} { miss "$high_wires signal wires above M7" }
 
 # ----------------------------------------------------------------------------

@@ -4,10 +4,12 @@
 # ============================================================================
 # Writes a copy of the placed DEF in which the westernmost register file that
 # faces east is turned to face west, against the core edge, and passes only
-# if the floorplan check then fails.
+# if the floorplan check then fails. Given a routed DEF as well, it moves one
+# signal wire of a copy to M8, which the check must also fail.
 set -euo pipefail
 
-place_dir=${1:?usage: bad_floorplan.sh PLACE_DIR}
+place_dir=${1:?usage: bad_floorplan.sh PLACE_DIR [ROUTED_DEF]}
+routed_def=${2:-}
 good_def=$place_dir/place.def
 bad_def=$place_dir/bad_floorplan.def
 test -r "$good_def" || { echo "bad_floorplan: $good_def is missing"; exit 1; }
@@ -31,3 +33,19 @@ if CHECK_DEF=$bad_def CHECK_START_DEF=$place_dir/floorplan.def $PNR scripts/chec
 fi
 grep MISS "$place_dir/bad_floorplan.log"
 echo "bad_floorplan: the check failed on the turned macro, as it must"
+
+# Signal wire above M7
+[[ -n $routed_def ]] || exit 0
+test -r "$routed_def" || { echo "bad_floorplan: $routed_def is missing"; exit 1; }
+high_def=${routed_def%.def}.bad_wire.def
+awk '/^NETS / { nets = 1 } nets && !moved && / NEW M4 / { sub(/ NEW M4 /, " NEW M8 "); moved = 1 } { print }' \
+    "$routed_def" > "$high_def"
+grep -q ' NEW M8 ' "$high_def" || { echo "bad_floorplan: no M4 wire to move in $routed_def"; exit 1; }
+if CHECK_DEF=$high_def CHECK_START_DEF=$place_dir/floorplan.def $PNR scripts/check_floorplan.tcl \
+        > "${high_def%.def}.log" 2>&1; then
+    echo "bad_floorplan: the check passed a signal wire on M8"
+    exit 1
+fi
+grep MISS "${high_def%.def}.log"
+rm -f "$high_def"
+echo "bad_floorplan: the check failed on the wire above M7, as it must"
