@@ -161,25 +161,142 @@ budget.
 9. Views
 ========
 
-The hand-off views of each revision are built by the Makefile from its
-routed database. They are listed in the table below. No routed database
-exists yet, so none of them has been built, and their targets are not yet in
-the Makefile.
+The hand-off views of a revision are built from its routed layout by
+``make views`` into ``build/views/NAME/``, where NAME is the revision
+(``stlf`` for the base, ``stlf_eco_a`` or ``stlf_eco_b`` for an ECO). Every
+file is named after the revision, and the cell in every view is ``stlf``.
+The views are listed in the table below.
 
 .. table:: Hand-off views
 
-   ========  ===================================================================
-   View      Contents
-   ========  ===================================================================
-   GDS       Layout of the level, with the standard cells merged in
-   LEF       Abstract with pins, obstructions and supply pins
-   Liberty   Timing model, one file for each corner, each written alone
-   Netlist   Routed gate-level Verilog with the scan chains stitched
-   SPEF      Extracted parasitics, one file for each corner
-   SDC       Constraints of the functional and scan shift modes
-   ========  ===================================================================
+   ========  ===========================  ============================================
+   View      Files                        Contents
+   ========  ===========================  ============================================
+   GDS       ``NAME.gds``                 Merged layout of the revision, with the
+                                          standard cells
+   LEF       ``NAME.lef``                 Abstract with the die outline, every port
+                                          as a pin, and obstructions
+   Liberty   ``NAME_slow.lib``,           Timing model of the block, one file for
+             ``NAME_typical.lib``,        each corner
+             ``NAME_fast.lib``
+   Netlist   ``NAME.v``                   Routed gate-level Verilog with the scan
+                                          chains stitched
+   SPEF      ``NAME_slow.spef``,          Extracted parasitics, one file for each
+             ``NAME_typical.spef``,       corner
+             ``NAME_fast.spef``
+   SDC       ``NAME_func.sdc``,           Constraints of the functional and scan
+             ``NAME_shift.sdc``           shift modes
+   ========  ===========================  ============================================
+
+9.1 Building
+------------
+
+``make views`` builds the base revision from the final layout stage
+(``build/place/final.odb`` and its netlist) and from the merged GDS in
+``build/gds``. An ECO revision is built by naming its folders, for example::
+
+   make views VIEW_NAME=stlf_eco_a VIEW_LAYOUT=build/stlf_eco_a/place \
+              VIEW_GDS=build/stlf_eco_a/gds/stlf.gds
+
+The GDS, the netlist and both SDC files are copies. The abstract is written
+in one session of the layout tool. Each corner's model and parasitics are
+written in a session of their own, in which only that corner's cell
+libraries are loaded. With several corners in one session, the model takes
+its clock-to-output from the slowest of them, which hides hold misses at the
+top. Each session reads the routed database, extracts it with the kit's
+rules, reads the result back and times the block in functional mode with
+propagated clocks.
+
+The model is timed from the functional SDC of the view without its
+``set_driving_cell`` line. With the driver in place, the model would count
+the driver's delay into every input arc, and the top would count its own
+driver again. The corners are given in the table below.
+
+.. table:: Corners of the models
+
+   =========  ===================  ==============================================
+   Corner     Conditions           Libraries
+   =========  ===================  ==============================================
+   slow       SS, 0.63 V, 100 C    SS cells, register files at TT
+   typical    TT, 0.70 V, 25 C     TT cells, register files at TT
+   fast       FF, 0.77 V, 0 C      FF cells, register files at TT
+   =========  ===================  ==============================================
+
+9.2 Check
+---------
+
+``make views`` ends with a check of the views against the revision's routed
+DEF, and fails on any miss. It requires the following:
+
+- Every file of the table above is present and not empty.
+- The GDS has ``stlf`` as its only top cell, and it spans the die.
+- The LEF macro has the size of the die, and each port of the layout is a
+  pin with the same direction, ``VDD`` and ``VSS`` included.
+- The netlist's ports are those of the layout.
+- Each Liberty file has the corner's library name, nominal voltage and
+  temperature from the table above, and a time unit of 1 ps. Its cell has
+  every signal port of the layout with the same direction.
+- At every output with a clock-to-output arc from ``clk`` in all three
+  models, that arc is faster at FF than at TT, and faster at TT than at SS.
+  The arc is compared at the smallest input slew and load of its table.
+- Each SPEF belongs to ``stlf``, lists every signal port and holds the same
+  nets as the others.
+- Each SDC file equals the constraints of its mode.
+
+The check is run once more on a copy of the views in which the FF model is
+the SS one renamed, the LEF has lost a pin and the shift SDC is empty. That
+run must report all three faults. For the base revision, the check gave the
+clock-to-output arcs in the table below.
+
+.. table:: Clock-to-output of the base revision, smallest slew and load
+
+   =============================  ========  ========  ========
+   Arc                            FF        TT        SS
+   =============================  ========  ========  ========
+   ``clk`` to ``rn_ready``        235.8 ps  309.1 ps  438.3 ps
+   ``clk`` to ``ld0_ready``       232.1 ps  304.4 ps  432.6 ps
+   ``clk`` to ``l1_drain_valid``  262.2 ps  343.1 ps  488.7 ps
+   =============================  ========  ========  ========
+
+9.3 Limits
+----------
 
 The kit's register files come as abstracts with no layout, so the GDS holds
 the 18 SRAMs as references to ``fakeregfile_128x64`` and
 ``fakeregfile_64x64`` with no shapes of their own. The chip must supply
-their layouts under those names.
+their layouts under those names. The register files also have a typical
+view only, which stands in for them at every corner.
+
+The Liberty file is a boundary model of the whole block in functional mode,
+with ``scan_en`` held at 0. It holds the checks and arcs between the ports
+and the first and last registers, the clock tree's delays and the pin loads,
+and nothing of the paths inside. Scan shift is not in it, and is timed with
+the netlist, the SPEF and ``NAME_shift.sdc``. Exceptions given with ``-to``
+or ``-through`` are left out of the model. In the functional constraints
+these are the bounds of the APB crossing, which lies inside the block.
+
+The derates of the constraints enter the model's setup, hold and pulse-width
+checks, but not its clock-to-output or clock-tree arcs, which came out the
+same when the model was written with the derates removed. The top must
+derate those arcs itself, and must not derate the checks again.
+
+The kit's extraction rules hold a single process corner, and no minimum or
+maximum RC set exists for ASAP7. Each corner's SPEF is extracted afresh with
+those rules in that corner's session. The three files give every net the
+same total capacitance, and differ only in how a few nets' resistors and
+couplings are split (about one line in two thousand). They are not RC
+corners, and the slow file holds no more wire delay than the fast one.
+
+The abstract obstructs every layer that the block uses, M1 to M9 and the
+threshold-voltage implants, over the whole die, so the top routes no wire
+over the block. The signal pins lie on the die edge on M4 and M5, and the
+supply pins are the M9 straps of the block's mesh. The abstract carries no
+antenna values, so the top's antenna check does not see the gate area behind
+the pins.
+
+The SDC files are the constraints exactly as the sign-off reads them. They
+source the sign-off helper that places the port budgets at the mean clock
+arrival, and they propagate the clocks and refer the budgets to that
+arrival only where the Tcl variable ``clock_tree_built`` is 1. A reader must
+set it before reading them to time the routed block. They keep the ports'
+driving cell, which the models were written without.
