@@ -195,11 +195,16 @@ crossing:
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff
-# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv,
+# and SIGNOFF_ARGS=--release holds every configuration to the release bars.
 SIGNOFF_ARGS ?=
 
-signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths
+# The base is signed off first, then each ECO revision is built from the
+# base's routed database and signed off in turn.
+signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths views
 	signoff run signoff/stlf.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(foreach rev,$(ECO_REVISIONS),$(MAKE) --no-print-directory revision REV=$(rev) && \
+	    signoff run signoff/$(rev).toml -j $(THREADS) $(SIGNOFF_ARGS) &&) true
 
 # ----------------------------------------------------------------------------
 # ECO revisions on the frozen, routed base layout

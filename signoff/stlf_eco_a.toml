@@ -113,7 +113,7 @@ reason = "the occupancy count is the distance from the drain pointer to the queu
 [frozen]
 start  = "build/place/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO (a), replay code is patched into the routed base layout, whose ports, pins, outline and clock tree must stay as the chip integrated them"
+reason = "ECO (a) is patched into the routed base layout, whose ports, pins, outline and clock tree must stay as the chip integrated them"
 
 # Change size: cells added plus cells resized
 [[goal]]

@@ -113,7 +113,14 @@ reason = "the occupancy count is the distance from the drain pointer to the queu
 [frozen]
 start  = "build/place/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO (b), programmable threshold is patched into the routed base layout, whose ports, pins, outline and clock tree must stay as the chip integrated them"
+
+# The four new flops are the only new clock sinks. CONTROL bits 3 and 2 hold
+# the threshold select in the core domain, and request word bits 3 and 2
+# carry it across from the APB domain. Each joins an existing clock leaf
+# net, and no clock tree cell is added, moved or resized.
+except = ["u_apb.control[2]$_DFFE_PP_", "u_apb.control[3]$_DFFE_PP_",
+          "u_apb.request_data[2]$_DFF_P_", "u_apb.request_data[3]$_DFF_P_"]
+reason = "ECO (b) is patched into the routed base layout, whose ports, pins, outline and clock tree must stay as the chip integrated them. The excepted flops are the new CONTROL bits 3 and 2 and the request word bits that carry them across the APB crossing, added as sinks on existing clock leaf nets"
 
 # Change size: cells added plus cells resized
 [[goal]]
