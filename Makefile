@@ -131,7 +131,7 @@ clock-report: $(foreach corner,$(CLOCK_CORNERS),$(PLACE_DIR)/clock_$(corner).rpt
 
 # The report is kept only when every figure passes.
 $(PLACE_DIR)/clock_%.rpt: $(PLACE_DIR)/final.odb scripts/clock_report.tcl
-	CLOCK_LAYOUT=$< CLOCK_CORNER=$* CLOCK_REPORT=$@.part \
+	CLOCK_LAYOUT=$< CLOCK_CORNER=$* CLOCK_REPORT=$@.part CLOCK_ARRIVALS=$(PLACE_DIR)/clock_$*.arrivals \
 	    $(PNR) scripts/clock_report.tcl 2>&1 | tee $(PLACE_DIR)/clock_$*.log
 	mv $@.part $@
 
@@ -201,7 +201,7 @@ SIGNOFF_ARGS ?=
 
 # The base is signed off first, then each ECO revision is built from the
 # base's routed database and signed off in turn.
-signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths views
+signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths check-eco-patch views
 	signoff run signoff/stlf.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(foreach rev,$(ECO_REVISIONS),$(MAKE) --no-print-directory revision REV=$(rev) && \
 	    signoff run signoff/$(rev).toml -j $(THREADS) $(SIGNOFF_ARGS) &&) true
@@ -265,14 +265,15 @@ $(REV_SYNTH)/stlf_synth.v: $(REV_SYNTH)/synth.inputs
 # Edits: the changed registers' cones, new flops on clock leaves and chains
 eco-patch: $(REV_PLACE)/edits.tcl
 
-$(REV_PLACE)/edits.inputs: $(REV_SYNTH)/stlf_synth.v $(PLACE_DIR)/final.odb FORCE
+$(REV_PLACE)/edits.inputs: $(REV_SYNTH)/stlf_synth.v $(PLACE_DIR)/final.odb $(PLACE_DIR)/clock_slow.rpt FORCE
 	$(call inputs,$(REV_PLACE)/edits,$(REV_SYNTH)/stlf_synth.v $(PLACE_DIR)/final.v $(PLACE_DIR)/final.def \
-	    $(PLACE_DIR)/stitch.chains flow/eco_patch.py flow/config.mk,$(REV))
+	    $(PLACE_DIR)/stitch.chains $(PLACE_DIR)/clock_slow.arrivals flow/eco_patch.py flow/eco.mk flow/config.mk,$(REV))
 
 $(REV_PLACE)/edits.tcl: $(REV_PLACE)/edits.inputs
 	python3 flow/eco_patch.py --layout $(PLACE_DIR)/final.v --def $(PLACE_DIR)/final.def \
 	    --changed $(REV_SYNTH)/stlf_synth.v --liberty $(SLOW_LIBS) --macro-liberty $(MACRO_LIBS) \
 	    --chains $(PLACE_DIR)/stitch.chains --chains-out $(REV_PLACE)/eco.chains \
+	    --clock-arrivals $(PLACE_DIR)/clock_slow.arrivals --leaf-radius $(ECO_LEAF_RADIUS) \
 	    --scan-chains $(SCAN_CHAINS) --tag $(REV) --out $@.part 2>&1 | tee $(REV_PLACE)/patch.log
 	mv $@.part $@
 

@@ -6,3 +6,9 @@
 # because sign-off reads hold at the fast corner a few picoseconds below
 # the layout's own timing.
 export ECO_HOLD_BEYOND  = 8
+
+# A new flop joins the clock leaf, among those of the registers of its own
+# clock and gate within this distance (um), whose arrival at the slow
+# corner lies nearest the mean of that clock's registers, from which the
+# port budgets and the other paths of the block are counted.
+export ECO_LEAF_RADIUS  = 25

@@ -919,6 +919,31 @@ class Layout(Model):
 # Patch
 # ============================================================================
 
+def read_arrivals(path):
+    """Clock arrival of each register, from the base's clock report."""
+    arrivals = {}
+    if not path:
+        return arrivals, {}
+    sums = defaultdict(float)
+    counts = defaultdict(int)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 3:
+                fail(f"{path}:{number}: expected a clock, a register and an arrival")
+            clock, register, value = fields
+            try:
+                value = float(value)
+            except ValueError:
+                fail(f"{path}:{number}: arrival {value} is not a number")
+            arrivals[register.replace('\\', '')] = (clock, value)
+            sums[clock] += value
+            counts[clock] += 1
+    if not arrivals:
+        fail(f"{path} lists no register")
+    return arrivals, {clock: sums[clock] / counts[clock] for clock in sums}
+
+
 class Patch:
     def __init__(self, layout, changed, options):
         self.layout = layout
@@ -933,6 +958,7 @@ class Patch:
         self.new_registers = []
         self.positions = {}
         self.notes = []
+        self.arrivals, self.arrival_means = read_arrivals(options.clock_arrivals)
         self.weak_copies = 0
         self.reused = 0
         self.inverted = 0
@@ -1227,8 +1253,10 @@ class Patch:
             if place is None:
                 fail(f"new register {name} connects to nothing placed, so it has no place")
 
-            # Clock: the leaf net of the nearest register on the same source
-            best = None
+            # Clock: among the registers on the same source within the
+            # radius, the one whose arrival lies nearest the mean of its
+            # clock; the nearest register where none has an arrival
+            candidates = []
             for key, other in layout.registers.items():
                 if key in self.removed or layout.register_sources[key] != register['source']:
                     continue
@@ -1236,14 +1264,24 @@ class Patch:
                 if other_place is None:
                     continue
                 distance = abs(other_place[0] - place[0]) + abs(other_place[1] - place[1])
-                if best is None or distance < best[0]:
-                    best = (distance, other)
-            if best is None:
+                candidates.append((distance, other))
+            if not candidates:
                 fail(f"no register of the layout shares clock {register['source'][1]} with new register {name}")
+            nearest = min(candidates)
+            best = nearest
+            arrival = self.arrivals.get(nearest[1])
+            if self.arrivals:
+                near = [(abs(self.arrivals[other][1] - self.arrival_means[self.arrivals[other][0]]), distance, other)
+                        for distance, other in candidates
+                        if distance <= self.options.leaf_radius * layout.units and other in self.arrivals]
+                if near:
+                    _, distance, other = min(near)
+                    best = (distance, other)
+                    arrival = self.arrivals[other]
             master, pins = netlist.insts[best[1]]
             clock_pin = next(pin for pin in pins if LIBRARY[master].pin(pin)['clock'])
             self.connect(name, 'CLK', pins[clock_pin])
-            self.clock_choices.append((name, pins[clock_pin], best[1], best[0]))
+            self.clock_choices.append((name, pins[clock_pin], best[1], best[0], arrival))
             if not register['chained']:
                 continue
 
@@ -1621,6 +1659,9 @@ def main():
     parser.add_argument('--out', required=True, help='Tcl file of database edits')
     parser.add_argument('--chains', help='chain report of the base layout, checked against the trace')
     parser.add_argument('--chains-out', help='chain report of the patched layout')
+    parser.add_argument('--clock-arrivals', help='clock arrival of each register in the base layout')
+    parser.add_argument('--leaf-radius', type=float, default=25.0,
+                        help='um within which a new flop may take a register\'s clock leaf')
     parser.add_argument('--tag', default='eco', help='word in the names of new cells and nets')
     parser.add_argument('--top', default='stlf')
     parser.add_argument('--scan-chains', type=int, default=8)
@@ -1705,8 +1746,10 @@ def main():
         chain = register.get('chain')
         where = f'chain {chain[0]} between {chain[1]} and {chain[2]}' if chain else 'no chain'
         print(f"  added    {register['name']} {register['master']}, {where}")
-    for name, net, neighbour, distance in patch.clock_choices:
-        print(f'  clock    {name} on {net}, as {neighbour} {distance / layout.units:.1f} um away')
+    for name, net, neighbour, distance, arrival in patch.clock_choices:
+        timing = f', arrival {arrival[1]:.1f} ps against a mean of {patch.arrival_means[arrival[0]]:.1f}' \
+            if arrival else ''
+        print(f'  clock    {name} on {net}, as {neighbour} {distance / layout.units:.1f} um away{timing}')
     for key in patch.removed:
         print(f'  removed  {layout.registers[key]}')
     for key in patch.weak_equal[:5]:

@@ -192,6 +192,17 @@ if {![dict size $port_cells]} { error "no register lies on a port path" }
 set channel [open $::env(CLOCK_REPORT) w]
 puts $channel [join $lines \n]
 close $channel
+
+# Arrival at every register's clock pin, for the ECO's choice of leaf
+if {[info exists ::env(CLOCK_ARRIVALS)] && $::env(CLOCK_ARRIVALS) ne ""} {
+    set channel [open $::env(CLOCK_ARRIVALS) w]
+    foreach clock {clk apb_pclk} {
+        foreach pin [registers_of $clock] {
+            puts $channel [format "%s %s %.2f" $clock [get_full_name [$pin instance]] [arrival $pin]]
+        }
+    }
+    close $channel
+}
 puts [join $lines \n]
 
 if {[llength $misses]} {

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # ============================================================================
-# bad_eco_patch.sh : ECO patch on unchanged and on broken netlists
+# bad_eco_patch.sh : ECO patch on unchanged and on broken inputs
 # ============================================================================
 # Compares the layout netlist with the synthesized netlist it was built from,
-# which must give no change, and with two broken copies of that netlist, on
-# which flow/eco_patch.py must stop with exit 1 and name the fault. Needs
+# which must give no change, and with two broken copies of that netlist and
+# a broken list of clock arrivals, on which flow/eco_patch.py must stop with
+# exit 1 and name the fault. Needs
 # SLOW_LIBS and MACRO_LIBS from make.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -26,7 +27,7 @@ failed=0
 run_patch() {
     python3 flow/eco_patch.py --layout "$layout_dir/final.v" --def "$layout_dir/final.def" \
         --changed "$1" --liberty $SLOW_LIBS --macro-liberty $MACRO_LIBS \
-        --chains "$layout_dir/stitch.chains" --tag check --out "$work/$2.tcl" > "$work/$2.log" 2>&1
+        --chains "$layout_dir/stitch.chains" --tag check --out "$work/$2.tcl" "${@:3}" > "$work/$2.log" 2>&1
 }
 
 verdict() {
@@ -80,6 +81,20 @@ if (( status == 1 )) && grep -q 'sinks of the changed netlist are not in the lay
     verdict missing_macro pass
 else
     verdict missing_macro fail "exit $status without the missing sinks named"
+fi
+
+# ----------------------------------------------------------------------------
+# Broken clock arrivals
+# ----------------------------------------------------------------------------
+
+# One register of the arrival list loses its arrival.
+printf 'clk u_apb.control[0]$_DFFE_PP_ 269.0\nclk u_apb.control[1]$_DFFE_PP_\n' > "$work/arrivals.txt"
+run_patch "$netlist" broken_arrivals --clock-arrivals "$work/arrivals.txt"
+status=$?
+if (( status == 1 )) && grep -q 'expected a clock, a register and an arrival' "$work/broken_arrivals.log"; then
+    verdict broken_arrivals pass
+else
+    verdict broken_arrivals fail "exit $status without the broken line named"
 fi
 
 echo "$passed passed, $failed failed"
