@@ -201,7 +201,8 @@ SIGNOFF_ARGS ?=
 
 # The base is signed off first, then each ECO revision is built from the
 # base's routed database and signed off in turn.
-signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths check-eco-patch views
+signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths check-eco-patch \
+         check-pin-jumpers views
 	signoff run signoff/stlf.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(foreach rev,$(ECO_REVISIONS),$(MAKE) --no-print-directory revision REV=$(rev) && \
 	    signoff run signoff/$(rev).toml -j $(THREADS) $(SIGNOFF_ARGS) &&) true
@@ -336,6 +337,11 @@ eco-views: revision-layout
 
 eco-xcheck: $(REV_DIR)/src.done
 	XCHECK_BUILD=$(REV_DIR)/xcheck THREADS=$(THREADS) tools/xcheck.sh $(REV_SRC)/rtl
+
+# The jumper search must find a jumper between pieces of another net.
+.PHONY: check-pin-jumpers
+check-pin-jumpers:
+	tests/cases/bad_pin_jumpers.sh $(BUILD)/pin_jumper_cases
 
 # The patch script must find no change between the base layout and its own
 # synthesis, and must stop on broken netlists.

@@ -7,7 +7,9 @@
 # that breaks the kit's rule V0.M1.AUX.3, which the router does not know.
 # Every such run of two or more pieces is taken as a jumper at each inner
 # joint without a via. The layout stage eco.tcl keeps its own copy of these
-# procedures, because it is frozen with the base.
+# procedures, because it is frozen with the base. That copy orders the
+# pieces by their low end before their x, so a piece of another x can split
+# a run there. The base's final layout has no jumper under this search.
 proc pin_jumpers {def_file} {
     set channel [open $def_file]
     set in_nets 0
@@ -37,9 +39,10 @@ proc pin_jumpers {def_file} {
     return $found
 }
 
+# Pieces in order of x, then of their low end
 proc jumpers_of {net segments vias} {
     set found {}
-    foreach segment [lsort -integer -index 1 [lsort -integer -index 0 $segments]] {
+    foreach segment [lsort -integer -index 0 [lsort -integer -index 1 $segments]] {
         lassign $segment x low high
         if {[info exists run] && [lindex $run 0] == $x && $low <= [lindex $run 2]} {
             lset run 2 [expr {max([lindex $run 2], $high)}]
