@@ -225,8 +225,10 @@ if {$limits || $worst_setup < $setup_margin || $worst_hold < $hold_margin} {
 # ----------------------------------------------------------------------------
 
 # Every cell that the edits and the repair left as it was is locked, so that
-# only new and resized cells move. These keep a free site on each side,
-# because one pressed between routed neighbours left the router an open pin.
+# only new and resized cells move. These keep two free sites on each side,
+# because one pressed between routed neighbours left the router an open pin,
+# and ECO (a)'s cluster of new cells at the load pipe's data registers still
+# left pins without a free track at one site.
 set moving {}
 set held   {}
 foreach inst [$block getInsts] {
@@ -241,7 +243,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[dict size $moving]} {
-    set_placement_padding -instances [dict values $moving] -left 1 -right 1
+    set_placement_padding -instances [dict values $moving] -left 2 -right 2
     detailed_placement
     set_placement_padding -instances [dict values $moving] -left 0 -right 0
 }
@@ -305,26 +307,98 @@ proc router_violations {report} {
     return $count
 }
 
-# Signal nets that the markers of a router report name
-proc marker_nets {report} {
-    set names {}
+# Markers of a router report, each as its signal nets and the centre of
+# its box in database units. An entry without a box stops the stage.
+proc markers {report} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set entries {}
     set channel [open $report]
     foreach line [split [read $channel] \n] {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-            if {$name ni {VDD VSS}} { dict set names $name 1 }
+        if {[string match "violation type:*" $line]} {
+            lappend entries $line
+        } elseif {[llength $entries]} {
+            lset entries end "[lindex $entries end]\n$line"
         }
     }
     close $channel
+    set found {}
+    set box {bbox\s*=\s*\(\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\)}
+    foreach entry $entries {
+        if {![regexp $box $entry -> x1 y1 x2 y2]} { error "router marker without a box: $entry" }
+        set names {}
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $entry] {
+            if {$name ni {VDD VSS}} { lappend names $name }
+        }
+        lappend found [list [lsort -unique $names] [expr {round(($x1 + $x2) / 2 * $dbu)}] \
+            [expr {round(($y1 + $y2) / 2 * $dbu)}]]
+    }
+    return $found
+}
+
+# Signal nets with a pin on a standard cell within a box about the point
+proc nets_near {x y reach} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        if {$x < [$box xMin] - $reach || $x > [$box xMax] + $reach} continue
+        if {$y < [$box yMin] - $reach || $y > [$box yMax] + $reach} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set names [$net getName] 1 }
+        }
+    }
     return [dict keys $names]
 }
 
+# Cells of the given nets whose box holds the point, standard cells only
+proc cells_at {names x y} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] ne "CORE"} continue
+            set box [$inst getBBox]
+            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+            dict set cells [$inst getName] $inst
+        }
+    }
+    return [dict values $cells]
+}
+
+# A cell is mirrored about its vertical axis in place, which moves its pins
+# and keeps its footprint, so that no neighbour moves. Its nets are routed
+# again.
+proc mirror {inst} {
+    set turned {R0 MY MY R0 MX R180 R180 MX}
+    set box [$inst getBBox]
+    set left [$box xMin]
+    set bottom [$box yMin]
+    $inst setOrient [dict get $turned [$inst getOrient]]
+    $inst setLocation $left $bottom
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend names [$net getName] }
+    }
+    return $names
+}
+
 # Markers and jumpers are mended incrementally. Each round clears the wires
-# of the nets that a marker names and routes them again, and a jumper's net
-# gets a V1 blockage over its upper via as well, so that the router enters
-# the pin from elsewhere. The blockages go once routing is done.
+# of the nets that a marker names, and of every net with a pin within 1 um
+# of it, and routes them again. A jumper's cell is
+# mirrored, so that the router enters its pins from other access points, and
+# so is a cell under a marker that came back after its nets were routed
+# again. A jumper on a cell that was already mirrored gets a V1 blockage
+# over its upper via instead. The blockages go once routing is done.
 set v1       [[[ord::get_db] getTech] findLayer V1]
 set blocked  {}
+set mirrored {}
+set seen     {}
 set rounds   0
 set scratch  [stage_file eco routed.def]
 while {1} {
@@ -334,14 +408,37 @@ while {1} {
     puts "eco_change: round [expr {$rounds + 1}] leaves $left violations and [llength $jumpers] pin jumpers $jumpers"
     if {(!$left && ![llength $jumpers]) || $rounds == 8} break
 
-    set again [marker_nets $drc]
+    global_route -start_incremental
+    set again {}
+    foreach marker [markers $drc] {
+        lassign $marker names x y
+        puts "eco_change: marker of nets {$names} at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
+        lappend again {*}$names {*}[nets_near $x $y $dbu]
+        set place "[expr {$x / 200}] [expr {$y / 200}]"
+        if {[dict exists $seen $place]} {
+            foreach inst [cells_at $names $x $y] {
+                if {[dict exists $mirrored [$inst getName]]} continue
+                dict set mirrored [$inst getName] 1
+                lappend again {*}[mirror $inst]
+            }
+        }
+        dict set seen $place 1
+    }
     foreach jumper $jumpers {
         lassign $jumper name x y
         lappend again $name
-        lappend blocked [odb::dbObstruction_create $block $v1 \
-            [expr {$x - 9}] [expr {$y + 9}] [expr {$x + 9}] [expr {$y + 27}]]
+        set turned 0
+        foreach inst [cells_at [list $name] $x $y] {
+            if {[dict exists $mirrored [$inst getName]]} continue
+            dict set mirrored [$inst getName] 1
+            lappend again {*}[mirror $inst]
+            incr turned
+        }
+        if {!$turned} {
+            lappend blocked [odb::dbObstruction_create $block $v1 \
+                [expr {$x - 9}] [expr {$y + 9}] [expr {$x + 9}] [expr {$y + 27}]]
+        }
     }
-    global_route -start_incremental
     foreach name [lsort -unique $again] {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
@@ -349,7 +446,7 @@ while {1} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    puts "eco_change: [llength [lsort -unique $again]] nets routed again"
+    puts "eco_change: [llength [lsort -unique $again]] nets routed again, [dict size $mirrored] cells mirrored"
     global_route -end_incremental
     detailed_route -output_drc $drc -verbose 1
     incr rounds
@@ -431,6 +528,7 @@ lappend lines [format "%-24s %10d" "nets rerouted" [dict size $rerouted]]
 lappend lines [format "%-24s %10d" "router violations" $violations]
 lappend lines [format "%-24s %10d" "pin jumpers" [llength $jumpers]]
 lappend lines [format "%-24s %10d" "mending rounds" $rounds]
+lappend lines [format "%-24s %10d" "cells mirrored" [dict size $mirrored]]
 lappend lines [format "%-24s %10d" "V1 blockages used" [llength $blocked]]
 lappend lines [format "%-24s %10d" "antenna nets" $antenna_nets]
 lappend lines [format "%-24s %10d" "run time s" [expr {[clock seconds] - $started}]]
