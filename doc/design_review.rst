@@ -129,8 +129,8 @@ covers each.
      - Moderate
      - Each ECO is a script on the frozen base database (sections 1 and
        11).
-     - Not yet covered. Sign-off of each ECO configuration from the frozen
-       base is planned.
+     - Runs 15 and 17: ``make signoff`` builds each ECO revision from the
+       base database of the same checkout, and signs it off on its own.
    * - R11
      - The locked ceiling of 100,000 cells lets synthesis reach 150,000
        cells, far beyond the 50,000 planned.
@@ -479,9 +479,9 @@ their RTL by a reviewer with no part in them, on the requirements, this
 specification, the interface, the RTL and the two changes, working concrete
 cases by hand. No case was found in which a wrong value commits or the
 unit hangs, and each ECO works alone on the base (R10). The findings are
-listed in the table below. The tests named for ECO (a) are parts of the
-testbench in ``eco/stlf_eco_a.patch``. Those of ECO (b) are still to be
-written into its patch.
+listed in the table below. The tests named are parts of the testbench in
+``eco/stlf_eco_a.patch`` and ``eco/stlf_eco_b.patch``, and each ECO
+revision's sign-off runs all twelve runs on its patched copy.
 
 .. list-table:: Review of the ECO changes
    :header-rows: 1
@@ -531,7 +531,8 @@ written into its patch.
      - Serious
      - The field holds the threshold minus 1, modulo 4, so 0 gives the
        base threshold of 1 and ``CONTROL`` still reads 0x3 after reset.
-     - ECO (b) testbench, to be written.
+     - ECO (b), run ``predictor``, part ``threshold`` (the loop at every
+       value, and ``CONTROL`` read back after reset and after each write).
    * - R41
      - The threshold acts in R2 and ``BYPASS_EN`` in R3, so a group in
        flight during a write of ``CONTROL`` can take the old value of one
@@ -541,7 +542,8 @@ written into its patch.
        value of each field, and groups transferred after the write take the
        new values. The compare stays in R2, where the plan keeps 60 ps for
        it. Every prediction is verified, so no value is wrong.
-     - ECO (b) testbench, writes in mid-traffic.
+     - ECO (b), run ``predictor``, part ``threshold_writes`` (``CONTROL``
+       written during bursts of rename, every value taken).
    * - R42
      - Under either reset alone a crossing toggle could be seen before the
        in-reset level (a fault of the base, made worse by a
@@ -556,14 +558,16 @@ written into its patch.
      - Minor
      - ECO (b)'s text states only the threshold compare. Each step of
        confidence takes about one round from rename to training.
-     - ECO (b) testbench, count of delayed loads at each threshold.
+     - ECO (b), run ``predictor``, part ``threshold`` (delayed and bypassed
+       occurrences of a new entry at each threshold).
    * - R44
      - ECO (b) needs 4 flops, not 2: the base synthesis removed the APB
        side's copy of write data bits 3 and 2 as unread.
      - Minor
      - Counted in the ECO's change targets. The reason of the unread
        ``apb_pwdata`` allowance changes in its sign-off configuration.
-     - ECO (b) change figures, to come.
+     - Runs 15 and 17, ECO (b) change figures (4 flops added, listed
+       under the frozen clock tree's exceptions).
 
 7. Surviving mutants
 ====================
