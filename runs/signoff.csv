@@ -21,3 +21,51 @@ stlf,setup_slack_ns,0.050741
 stlf,synth_cells,31716
 stlf,timed_endpoints,50492
 stlf,wire_length_um,340519
+stlf_eco_a,bench_delayed_predict_rate,1.9995
+stlf_eco_a,bench_delayed_reexec_share,0
+stlf_eco_a,bench_delayed_store_rate,0.9998
+stlf_eco_a,bench_delayed_verify_rate,1.9995
+stlf_eco_a,bench_predict_rate,2
+stlf_eco_a,bench_reexec_share,0
+stlf_eco_a,bench_store_rate,1
+stlf_eco_a,bench_verify_rate,2
+stlf_eco_a,cell_area_um2,7377.52
+stlf_eco_a,core_area_um2,22737.8
+stlf_eco_a,die_area_um2,24361.4
+stlf_eco_a,die_aspect,1.5
+stlf_eco_a,eco_cells_changed,174
+stlf_eco_a,eco_cells_moved,0
+stlf_eco_a,excepted_endpoints,312
+stlf_eco_a,exceptions,16
+stlf_eco_a,hold_slack_ns,0.001658
+stlf_eco_a,max_delays_ns,6.56
+stlf_eco_a,period_ns,1.06667
+stlf_eco_a,power_mw,176.748
+stlf_eco_a,setup_slack_ns,0.052557
+stlf_eco_a,synth_cells,31511
+stlf_eco_a,timed_endpoints,50492
+stlf_eco_a,wire_length_um,340726
+stlf_eco_b,bench_delayed_predict_rate,1.9995
+stlf_eco_b,bench_delayed_reexec_share,0
+stlf_eco_b,bench_delayed_store_rate,0.9998
+stlf_eco_b,bench_delayed_verify_rate,1.9995
+stlf_eco_b,bench_predict_rate,2
+stlf_eco_b,bench_reexec_share,0
+stlf_eco_b,bench_store_rate,1
+stlf_eco_b,bench_verify_rate,2
+stlf_eco_b,cell_area_um2,7381.87
+stlf_eco_b,core_area_um2,22737.8
+stlf_eco_b,die_area_um2,24361.4
+stlf_eco_b,die_aspect,1.5
+stlf_eco_b,eco_cells_changed,54
+stlf_eco_b,eco_cells_moved,0
+stlf_eco_b,excepted_endpoints,320
+stlf_eco_b,exceptions,16
+stlf_eco_b,hold_slack_ns,0.001556
+stlf_eco_b,max_delays_ns,6.56
+stlf_eco_b,period_ns,1.06667
+stlf_eco_b,power_mw,176.754
+stlf_eco_b,setup_slack_ns,0.052203
+stlf_eco_b,synth_cells,31536
+stlf_eco_b,timed_endpoints,50508
+stlf_eco_b,wire_length_um,342187
