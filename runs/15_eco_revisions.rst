@@ -143,6 +143,7 @@ base of run 12.
 The ECO stage routed 416 nets on ECO (a), in three rounds with one cell
 mirrored, and 145 on ECO (b) in one round. Sign-off counts 2,846 and 1,099
 nets rerouted, because the router also moved the wires of neighbouring
-nets around the new cells. ECO (b)'s wire grew by 1,669 um, mostly in the
-request word flops' clock and data wires, whose only leaf is the APB
-request gate's net, 67 and 79 um away.
+nets around the new cells. ECO (b)'s wire grew by 1,669 um. Its two
+request word flops are clocked from the APB request gate's net, whose
+nearest register lies 67 and 79 um from them, and its two ``CONTROL``
+flops from leaves 17 and 20 um away.

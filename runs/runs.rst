@@ -7,11 +7,13 @@ Runs table
 ==========
 
 Every run that decided something is listed in the table below, with its
-record. ``signoff.csv`` holds the main figures of run 12, written by
-``make signoff SIGNOFF_ARGS=--record``. Slacks are in ps at the corner
-named, with TNS 0 unless given.
-``layout.png`` is drawn by ``flow/picture.tcl`` from the final DEF of run 12
-and reduced to 640 pixels with ImageMagick.
+record. ``signoff.csv`` holds the main figures of the base from run 12,
+written by ``make signoff SIGNOFF_ARGS=--record``, and of both ECO
+revisions from run 15, written by ``signoff run --record``. The release run
+17 compared its figures with them. Slacks are in ps at the corner named,
+with TNS 0 unless given. ``layout.png`` is drawn by ``flow/picture.tcl``
+from the final DEF of run 12, which run 17 rebuilt byte for byte, and
+reduced to 640 pixels with ImageMagick.
 
 .. table:: Runs
 
@@ -32,6 +34,9 @@ and reduced to 640 pixels with ImageMagick.
    12   12_closure_signoff.rst      259c501     sign-off       +50.7       +1.7        0         0      7,377
    13   13_drc_windows.rst          259c501     DRC seeds      n/a         n/a         n/a       0      n/a
    14   14_mutant_draws.rst         956896c     mutants        n/a         n/a         n/a       n/a    n/a
+   15   15_eco_revisions.rst        9b799df     sign-off       +52.6       +1.7        0         0      7,378
+   16   16_eco_drc_windows.rst      9b799df     DRC seeds      n/a         n/a         n/a       0      n/a
+   17   17_release.rst              e450126     sign-off       +50.7       +1.7        0         0      7,377
    ===  ==========================  ==========  =============  ==========  ==========  ========  =====  ===========
 
 Area is that of the standard cells, except in run 01, where it includes the
@@ -43,4 +48,9 @@ three trial layouts; its record gives all three. Run 10 is
 ``10_chain_through_clock_inverter.rst``; it stopped in the floorplan and scan
 check and was continued only through part of the sign-off command. The WNS
 of run 12 is sign-off's, the DRC count of runs 11 and 13 the kit deck's over
-the windows of their seeds.
+the windows of their seeds. Run 15 gives the ECO (a) revision's figures;
+ECO (b) gave +52.2 and +1.6 ps with 7,382 um2, and the first sign-off of
+ECO (a), at the start of that record, failed DRC with one marker. Run 16
+is the kit deck over the windows of both ECOs' new cells. Run 17 is the
+release run of all three revisions and gives the base's figures; its
+record gives those of each revision.

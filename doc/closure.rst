@@ -1,0 +1,196 @@
+.. ============================================================================
+.. closure.rst : closure datasheet of the three revisions
+.. ============================================================================
+
+===========================
+Aarau-STLF Closure Report
+===========================
+
+1. Revisions
+============
+
+Aarau-STLF is released as version 1.0 in three revisions of the one flat
+level ``stlf``, listed in the table below. The two ECO revisions are built on
+the routed base database, each on its own, and keep its die, pins, macros
+and clock tree.
+
+.. table:: Revisions of release 1.0
+
+   ==============  ===============================  ============================
+   Revision        Change                           Sign-off configuration
+   ==============  ===============================  ============================
+   ``stlf``        Base                             ``signoff/stlf.toml``
+   ``stlf_eco_a``  Replay code for a narrower       ``signoff/stlf_eco_a.toml``
+                   store (ECO (a))
+   ``stlf_eco_b``  Programmable forwarding          ``signoff/stlf_eco_b.toml``
+                   threshold (ECO (b))
+   ==============  ===============================  ============================
+
+Every figure below comes from run 17, unless another run is named: the
+release run ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+commit ``e450126``, which rebuilt all three revisions from synthesis and ran
+the sign-off command on each, with the project's own scripts on each
+layout. The run records are in ``runs/``.
+
+2. Targets
+==========
+
+Each target of Aarau-STLF Specification, section 1, and of the locked
+limits is given in the table below against the figure of each revision.
+Slack is sign-off's, at the corner named, in functional mode unless
+stated.
+
+.. table:: Targets and measured figures
+
+   ==========================  ================  ==============  ==============  ==============  =======================
+   Target                      Limit             ``stlf``        ``stlf_eco_a``  ``stlf_eco_b``  Check
+   ==========================  ================  ==============  ==============  ==============  =======================
+   Setup, SS, 5% OCV           slack >= 0        +50.7 ps        +52.6 ps        +52.2 ps        sign-off slack
+   Hold, SS                    slack >= 0        +28.1 ps        +28.1 ps        +28.1 ps        sign-off slack
+   Hold, FF                    slack >= 0        +1.7 ps         +1.7 ps         +1.6 ps         sign-off slack
+   Scan shift setup, SS        slack >= 0        +204.4 ps       +206.2 ps       +205.8 ps       sign-off slack, shift
+   Clock insertion, SS         350 ps            280.5 ps        280.5 ps        280.5 ps        own clock report
+   Clock skew, SS              80 ps             33.2 ps         33.2 ps         33.2 ps         own clock report
+   Port registers about the    40 ps             16.3 ps         16.3 ps         16.3 ps         own clock report
+   mean, SS
+   Clock slew at sinks, TT     60 ps             31.6 ps         31.8 ps         31.6 ps         own clock report
+   SLVT share                  28%               3.2%            3.2%            3.2%            own target check
+   Die area                    24,360 to         24,361.4 um2    24,361.4 um2    24,361.4 um2    sign-off goals
+                               24,362 um2
+   Die aspect                  1.499 to 1.501    1.500           1.500           1.500           sign-off goals
+   Starting utilization        46%               46.29%          46.29%          46.29%          own floorplan check
+   Signal layers               M1 to M7          held            held            held            sign-off routing
+   Static IR drop, worse rail  2%                1.51%           1.51%           1.51%           sign-off ir
+   Loads predicted a cycle     1.98              2.0000          2.0000          2.0000          sign-off bench
+   Loads verified a cycle      1.98              2.0000          2.0000          2.0000          sign-off bench
+   Stores drained a cycle      0.99              1.0000          1.0000          1.0000          sign-off bench
+   Synthesized cells           62,000            31,716          31,511          31,536          sign-off size
+   Coverage, lines, branches   90%               100%, 100%      100%, 100%      100%, 100%      sign-off coverage
+   Mutants, all and control    85%, 70%          29/30, 20/20    29/30, 20/20    29/30, 20/20    sign-off mutants
+   DRC, kit deck               no marker         0               0               0               sign-off drc
+   LVS                         clean             clean           clean           clean           sign-off lvs
+   Equivalence to the RTL      proved            proved          proved          proved          sign-off equiv, own
+                                                                                                 equivalence
+   Scan shift, every chain     passes            11,213 flops    11,213 flops    11,217 flops    own scan shift
+   ECO cells added plus        300               n/a             174             54              sign-off goals
+   resized
+   ECO cells moved             821               n/a             0               0               sign-off goals
+   ==========================  ================  ==============  ==============  ==============  =======================
+
+The cells moved limit is 2% of the 41,087 placed cells of the base in run
+12. Power on the sustained workload at TT is 176.7 mW on the base and on
+ECO (a), and 176.8 mW on ECO (b). The 18 register files count 4 mW each in
+it, an estimate.
+
+3. Closure by violation class
+=============================
+
+Each class of violation was closed as the table below gives, with the runs
+that decided it.
+
+.. list-table:: Closure by class
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Class
+     - How it was closed
+     - Runs
+   * - Setup
+     - Synthesis for delay with all three flavours, clock wires priced on
+       M5, and repair after the tree. The base keeps +50.7 ps at SS, and
+       both ECO paths keep over 60 ps for their changes. Neither ECO lowers
+       the worst slack.
+     - 02, 05, 08, 12, 15, 17
+   * - Hold
+     - Repair at SS and FF in the flow with a 10 ps margin, and repair of
+       missed ends only in each ECO stage, aimed 8 ps past its margin. The
+       worst end at FF is the scan input of ``u_verifier.in_flight[1]`` in
+       all three revisions (1.7, 1.7 and 1.6 ps), and ECO (b)'s new APB
+       inputs keep 8.3 ps.
+     - 04, 05, 08, 12, 15, 17
+   * - IR drop
+     - A mesh up to M9 with straps over the register files, fed from the M9
+       pins. The drop was 8.27% before the grid was changed, and is 1.51%.
+     - 04, 05, 17
+   * - DRC
+     - The kit's deck on 52 windows a draw, 19 draws on the base and four
+       or five draws over the new cells of each ECO. Pin jumpers that break
+       V0.M1.AUX.3 are found and mended in the layout's ECO stages.
+     - 03, 08, 11, 13, 15, 16, 17
+   * - Routing
+     - No overflow at global route, and 0 router violations at the end of
+       every stage. A route loop at one register file was ended by stepping
+       the north row on the track period.
+     - 03, 07, 12, 15, 17
+
+4. ECO changes
+==============
+
+The change figures of both ECO revisions are given in the table below.
+Cells added, removed, resized and moved and nets rerouted are sign-off's
+frozen-check figures against the base's final DEF. The ECO stage itself
+routes only the nets whose pins or cells changed, and the router then also
+moves the wires of neighbouring nets around the new cells, which sign-off
+counts as rerouted.
+
+.. table:: ECO change figures
+
+   ======================================  ===================  ===================
+   Figure                                  ``stlf_eco_a``       ``stlf_eco_b``
+   ======================================  ===================  ===================
+   Registers whose next state changed      132                  4
+   Flops added                             0                    4
+   Cells added                             174                  54
+   Cells removed                           154                  18
+   Cells resized                           0                    0
+   Cells moved                             0                    0
+   Nets routed by the ECO stage            416                  145
+   Nets rerouted (sign-off)                2,846                1,099
+   Mending rounds, cells mirrored          2, 1                 0, 0
+   ECO stage run time                      109 s                35 s
+   Setup, SS, before and after             +50.7, +52.6 ps      +50.7, +52.2 ps
+   Hold, SS, before and after              +28.1, +28.1 ps      +28.1, +28.1 ps
+   Hold, FF, before and after              +1.7, +1.7 ps        +1.7, +1.6 ps
+   ======================================  ===================  ===================
+
+"Before" is the base of run 17 and "after" the revision of run 17. ECO (a)
+needs no flop, because the base keeps each store's size and carries the
+narrower-store bit to F4 (Aarau-STLF Specification, section 11). Its cells
+rebuild the last gates of the 128 data bits, which a replay sets to 0, and
+of the status and counter terms. ECO (b) adds the two ``CONTROL`` flops and
+two request word flops of the APB crossing, which the base's synthesis had
+removed as unread, with the threshold compare. The spare gates of the base
+were not needed, because the free sites at 46% utilization held every new
+cell.
+
+5. What was not checked
+=======================
+
+The following were not checked, or rest on an estimate:
+
+- The register files have typical timing only, so every path through them
+  is timed with typical delays at SS and FF, and their power (4 mW each) is
+  an estimate, which the IR drop figure rests on.
+- The kit's DRC deck checks 52 of the die's 260 windows a draw. On the base,
+  19 draws reached 198 windows with 93.3% of the signal wire (run 13). On
+  each ECO, the draws of run 16 covered every window of ECO (a)'s new cells
+  and 11 of the 13 windows of ECO (b)'s. Windows (9, 9) and (10, 9), with 6
+  new cells of ECO (b) beside the predictor's register files, are
+  unchecked, as are windows that hold only neighbouring wires that the
+  router moved.
+- The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device.
+- The kit has no antenna rules.
+- One set of RC rules serves every corner, so the SPEF of each corner is
+  one extraction.
+- Sign-off's rtl check rests 22 of 36,773 compare points on random cycles,
+  on each revision. The equivalence of the routed netlist with the
+  synthesized netlist is a full proof.
+- Hold at FF keeps only 1.7 ps (1.6 ps on ECO (b)), at the scan input of
+  ``u_verifier.in_flight[1]``. No ECO adds a cell on that path, but ECO
+  (b)'s rerouted neighbours took 0.1 ps from it.
+- The timing views are boundary models of functional mode and leave out
+  the APB crossing's bounds (Aarau-STLF Integration, section 9.3).
+- One mutant survives the default draw on every revision; seven survive
+  over three draws on the base (design review, section 7). The ECO
+  revisions were run on the default draw only.
