@@ -68,6 +68,11 @@ below.
    ``eco-gds``        GDS and layout picture
    =================  ==============================================================
 
-New flops join the clock leaf net of the nearest register of the same clock
-and gating, and the scan chain of that register. The base's macros, clock
-tree, pins and outline stay as they are.
+A new flop joins the clock leaf net of a register of the same clock and
+gating within 25 um, the one whose arrival at SS in the base's clock report
+lies nearest the mean of that clock's registers. It joins the scan chain
+between the pair of neighbouring flops of the same clock nearest to it.
+The base's macros, clock tree, pins and outline stay as they are. The
+stage locks every unchanged cell while the new ones are legalized, routes
+only the nets whose pins or cells changed, and mends any router marker or
+pin jumper on those nets and the nets around it.
