@@ -217,12 +217,20 @@ signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths c
 # the routed base database. Every revision starts from the base database,
 # never from another revision. REV names the revision for the targets below
 # (make revision REV=stlf_eco_a); the base stays in build/place.
-ECO_REVISIONS := stlf_eco_a stlf_eco_b
+ECO_REVISIONS := stlf_eco_a stlf_eco_b stlf_eco_a_metal
 REV           ?= stlf_eco_a
 REV_DIR        = $(BUILD)/$(REV)
-REV_SRC        = $(REV_DIR)/src
+# A metal-only revision takes the patched source and its synthesis from the
+# revision whose change it makes again, and an edit file in place of the
+# patch script's cones: REV_SOURCE_<revision> names that revision.
+REV_SOURCE_stlf_eco_a_metal := stlf_eco_a
+REV_METAL      = $(REV_SOURCE_$(REV))
+REV_FROM       = $(or $(REV_METAL),$(REV))
+REV_SRC_DIR    = $(BUILD)/$(REV_FROM)
+REV_SRC        = $(REV_SRC_DIR)/src
 REV_RTL        = $(addprefix $(REV_SRC)/,$(RTL_FILES))
-REV_SYNTH      = $(REV_DIR)/synth
+REV_SYNTH      = $(REV_SRC_DIR)/synth
+REV_CHAINS     = $(if $(REV_METAL),$(PLACE_DIR)/stitch.chains,$(REV_PLACE)/eco.chains)
 REV_PLACE      = $(REV_DIR)/place
 REV_GDS        = $(REV_DIR)/gds/stlf.gds
 FROZEN_FILES   = $(shell find rtl tb doc -type f | sort)
@@ -237,32 +245,33 @@ revisions:
 
 # Layout, views and the project's own scripts of one revision
 revision: revision-layout eco-clock-report eco-check-targets eco-check-floorplan eco-equiv \
-          eco-scan-shift eco-xcheck eco-views
+          eco-scan-shift eco-xcheck eco-views $(if $(filter stlf_eco_a,$(REV_FROM)),eco-changed-paths)
 
 revision-layout: eco-gds
 
 # Patched copy of the frozen files
-eco-source: $(REV_DIR)/src.done
+eco-source: $(REV_SRC_DIR)/src.done
 
-$(REV_DIR)/src.inputs: FORCE
-	$(call inputs,$(REV_DIR)/src,eco/$(REV).patch $(FROZEN_FILES),)
+$(REV_SRC_DIR)/src.inputs: FORCE
+	$(call inputs,$(REV_SRC_DIR)/src,eco/$(REV_FROM).patch $(FROZEN_FILES),)
 
-$(REV_DIR)/src.done: $(REV_DIR)/src.inputs
+$(REV_SRC_DIR)/src.done: $(REV_SRC_DIR)/src.inputs
 	rm -rf $(REV_SRC)
 	mkdir -p $(REV_SRC)
 	cp -r rtl tb doc $(REV_SRC)/
-	patch -p1 --no-backup-if-mismatch --quiet -d $(REV_SRC) < eco/$(REV).patch
+	patch -p1 --no-backup-if-mismatch --quiet -d $(REV_SRC) < eco/$(REV_FROM).patch
 	touch $@
 
 # Synthesis of the changed RTL
 eco-synth: $(REV_SYNTH)/stlf_synth.v
 
-$(REV_SYNTH)/synth.inputs: $(REV_DIR)/src.done FORCE
+$(REV_SYNTH)/synth.inputs: $(REV_SRC_DIR)/src.done FORCE
 	$(call inputs,$(REV_SYNTH)/synth,design.json $(REV_RTL) $(SDC_FUNC) tools/synth.tcl flow/config.mk tools/tools.mk,$(SQ_ENTRIES))
 
 $(REV_SYNTH)/stlf_synth.v: $(REV_SYNTH)/synth.inputs
 	RTL_FILES="$(REV_RTL)" SYNTH_DIR=$(REV_SYNTH) $(SYNTH) 2>&1 | tee $(REV_SYNTH)/synth.log
 
+ifeq ($(REV_METAL),)
 # Edits: the changed registers' cones, new flops on clock leaves and chains
 eco-patch: $(REV_PLACE)/edits.tcl
 
@@ -288,6 +297,27 @@ $(REV_PLACE)/eco.inputs: $(REV_PLACE)/edits.tcl $(PLACE_DIR)/final.odb FORCE
 $(REV_PLACE)/eco.odb: $(REV_PLACE)/eco.inputs
 	BUILD_DIR=$(REV_PLACE) ECO_BASE=$(PLACE_DIR)/final.odb ECO_BASE_SPEF=$(PLACE_DIR)/final.spef \
 	    ECO_EDITS=$(REV_PLACE)/edits.tcl $(PNR) flow/eco_change.tcl 2>&1 | tee $(REV_PLACE)/eco.log
+else
+# Metal-only: the pins of eco/REV.edits move on the routed base database,
+# and only the nets whose connections changed are routed, with every other
+# wire held (flow/eco_metal.tcl).
+eco-patch:
+
+eco-change: $(REV_PLACE)/eco.odb
+
+$(REV_PLACE)/eco.inputs: $(PLACE_DIR)/final.odb FORCE
+	$(call inputs,$(REV_PLACE)/eco,eco/$(REV).edits $(PLACE_DIR)/final.odb flow/eco_metal.tcl \
+	    flow/def_splice.py flow/eco.mk $(STAGE_COMMON),$(LAYOUT_THREADS))
+
+$(REV_PLACE)/eco.odb: $(REV_PLACE)/eco.inputs
+	export BUILD_DIR=$(REV_PLACE) ECO_BASE=$(PLACE_DIR)/final.odb \
+	    ECO_METAL_EDITS=eco/$(REV).edits; \
+	ECO_METAL_STEP=edit  $(PNR) flow/eco_metal.tcl 2>&1 | tee $(REV_PLACE)/edit.log && \
+	ECO_METAL_STEP=route $(PNR) flow/eco_metal.tcl 2>&1 | tee $(REV_PLACE)/route.log && \
+	python3 flow/def_splice.py --edited $(REV_PLACE)/edited.def --routed $(REV_PLACE)/routed.def \
+	    --nets $(REV_PLACE)/changed.nets --out $(REV_PLACE)/eco.def && \
+	ECO_METAL_STEP=load  $(PNR) flow/eco_metal.tcl 2>&1 | tee $(REV_PLACE)/load.log
+endif
 
 eco-final: $(REV_PLACE)/final.odb
 
@@ -329,13 +359,25 @@ eco-equiv: $(REV_PLACE)/final.odb
 	    ECO_EQUIV_DIR=$(REV_DIR)/equiv $(ECO_EQUIV)
 
 eco-scan-shift: $(REV_PLACE)/final.odb
-	SCAN_BUILD=$(REV_DIR)/scan SCAN_CHAIN_REPORT=$(REV_PLACE)/eco.chains THREADS=$(THREADS) \
+	SCAN_BUILD=$(REV_DIR)/scan SCAN_CHAIN_REPORT=$(REV_CHAINS) THREADS=$(THREADS) \
 	    scripts/scan_shift.sh $(REV_PLACE)/final.v
+
+# Slack of the paths that ECO (a) changes, on the base and on a form of it
+.PHONY: changed-paths eco-changed-paths
+changed-paths: $(PLACE_DIR)/changed_paths.rpt
+
+$(PLACE_DIR)/changed_paths.rpt: $(PLACE_DIR)/final.odb flow/changed_paths.tcl
+	BUILD_DIR=$(PLACE_DIR) $(PNR) flow/changed_paths.tcl 2>&1 | tee $(PLACE_DIR)/changed_paths.log
+
+eco-changed-paths: changed-paths $(REV_PLACE)/changed_paths.rpt
+
+$(REV_PLACE)/changed_paths.rpt: $(REV_PLACE)/final.odb flow/changed_paths.tcl
+	BUILD_DIR=$(REV_PLACE) $(PNR) flow/changed_paths.tcl 2>&1 | tee $(REV_PLACE)/changed_paths.log
 
 eco-views: revision-layout
 	$(MAKE) --no-print-directory views REV=$(REV) VIEW_NAME=$(REV) VIEW_LAYOUT=$(REV_PLACE) VIEW_GDS=$(REV_GDS)
 
-eco-xcheck: $(REV_DIR)/src.done
+eco-xcheck: $(REV_SRC_DIR)/src.done
 	XCHECK_BUILD=$(REV_DIR)/xcheck THREADS=$(THREADS) tools/xcheck.sh $(REV_SRC)/rtl
 
 # The jumper search must find a jumper between pieces of another net.

@@ -12,3 +12,7 @@ export ECO_HOLD_BEYOND  = 8
 # corner lies nearest the mean of that clock's registers, from which the
 # port budgets and the other paths of the block are counted.
 export ECO_LEAF_RADIUS  = 25
+
+# A metal-only revision routes its changed nets on these layers and the cut
+# layers between them. Everything from V4 and M5 up stays as in the base.
+export ECO_METAL_LAYERS = M1-M4

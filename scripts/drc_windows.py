@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+# ============================================================================
+# drc_windows.py : which DRC windows of a revision's changed wires the
+#                  sign-off draws have checked
+# ============================================================================
+"""List the windows that hold a changed net's wiring, before or after the
+change, and the windows that each DRC draw of the sign-off command cut.
+
+The die splits into COLUMNS x ROWS windows. A draw's folder holds one cut
+GDS a window; its window is the one that holds the centre of the common
+extent of the V1, V2 and V3 shapes that it holds (a window over a register
+file may lack some), which the command cuts with a margin.
+Exits 1 when a window with a changed wire is in no draw, and on any GDS,
+DEF or folder that cannot be read.
+"""
+import argparse
+import glob
+import os
+import re
+import sys
+
+# GDS layers of the cut layers V1, V2 and V3 in the kit's layer map
+CUT_LAYERS = [(21, 0), (25, 0), (35, 0)]
+
+
+def fail(message):
+    print(f"drc_windows: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def net_points(def_path, names):
+    """Wire and via points of each named net in a DEF's NETS section."""
+    with open(def_path) as handle:
+        text = handle.read()
+    start, end = text.find("\nNETS "), text.find("\nEND NETS")
+    if start < 0 or end < start:
+        fail(f"{def_path} has no NETS section")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        fail(f"{def_path} has no UNITS line")
+    dbu = float(units.group(1))
+    points = {}
+    for match in re.finditer(r"^\s+- (\S+)(.*?);\s*$", text[start:end], re.S | re.M):
+        if match.group(1) not in names:
+            continue
+        body = re.sub(r"RECT \([^)]*\)", "", match.group(2))
+        found = []
+        last = None
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", body):
+            if x == "*" and last:
+                x = last[0]
+            if y == "*" and last:
+                y = last[1]
+            if not re.fullmatch(r"-?\d+", str(x)) or not re.fullmatch(r"-?\d+", str(y)):
+                continue
+            last = (x, y)
+            found.append((int(x) / dbu, int(y) / dbu))
+        points[match.group(1)] = found
+    return points
+
+
+def window_of(x, y, args):
+    return (int(x / (args.die_width / args.columns)), int(y / (args.die_height / args.rows)))
+
+
+def draw_windows(folder, args):
+    import klayout.db as kdb
+    files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+    if not files:
+        fail(f"{folder}/drc holds no window GDS")
+    windows = set()
+    for path in files:
+        layout = kdb.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        box = None
+        for number, datatype in CUT_LAYERS:
+            index = layout.find_layer(number, datatype)
+            if index is None:
+                continue
+            extent = top.dbbox_per_layer(index)
+            if extent.empty():
+                continue
+            box = extent if box is None else box & extent
+        if box is None or box.empty():
+            fail(f"{path}: no cut layer of V1 to V3, or no common extent of them")
+        windows.add(window_of(box.center().x, box.center().y, args))
+    return windows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="defs", nargs="+", required=True,
+                        help="the revision's final DEF and its start DEF")
+    parser.add_argument("--nets", required=True, help="file of the changed nets, one a line")
+    parser.add_argument("--draws", nargs="+", required=True, help="sign-off output folders of DRC draws")
+    parser.add_argument("--die-width", type=float, required=True)
+    parser.add_argument("--die-height", type=float, required=True)
+    parser.add_argument("--columns", type=int, default=20)
+    parser.add_argument("--rows", type=int, default=13)
+    args = parser.parse_args()
+
+    with open(args.nets) as handle:
+        names = {line.strip() for line in handle if line.strip()}
+    if not names:
+        fail(f"{args.nets} names no net")
+    changed = set()
+    for def_path in args.defs:
+        for name, points in net_points(def_path, names).items():
+            changed |= {window_of(x, y, args) for x, y in points}
+    if not changed:
+        fail("no changed net has wiring in the DEF files")
+
+    checked = set()
+    for folder in args.draws:
+        windows = draw_windows(folder, args)
+        hits = sorted(windows & changed)
+        checked |= windows
+        print(f"{folder}: {len(windows)} windows, with changed wires: "
+              + (", ".join(f"({c}, {r})" for c, r in hits) or "none"))
+    left = sorted(changed - checked)
+    print(f"windows with changed wires: {len(changed)}; checked: {len(changed) - len(left)}")
+    if left:
+        print("unchecked: " + ", ".join(f"({c}, {r})" for c, r in left))
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
