@@ -202,7 +202,7 @@ SIGNOFF_ARGS ?=
 # The base is signed off first, then each ECO revision is built from the
 # base's routed database and signed off in turn.
 signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths check-eco-patch \
-         check-pin-jumpers views
+         check-eco-metal check-pin-jumpers views
 	signoff run signoff/stlf.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(foreach rev,$(ECO_REVISIONS),$(MAKE) --no-print-directory revision REV=$(rev) && \
 	    signoff run signoff/$(rev).toml -j $(THREADS) $(SIGNOFF_ARGS) &&) true
@@ -354,7 +354,7 @@ eco-check-floorplan: $(REV_PLACE)/final.odb
 	    $(PNR) scripts/check_floorplan.tcl
 	PNR="$(PNR)" tests/cases/bad_floorplan.sh $(PLACE_DIR) $(REV_PLACE)/final.def
 
-eco-equiv: $(REV_PLACE)/final.odb
+eco-equiv: $(REV_PLACE)/final.odb $(REV_SYNTH)/stlf_synth.v
 	ECO_RTL_FILES="$(REV_RTL)" ECO_SYNTH_DIR=$(REV_SYNTH) ECO_LAYOUT=$(REV_PLACE)/final.odb \
 	    ECO_EQUIV_DIR=$(REV_DIR)/equiv $(ECO_EQUIV)
 
@@ -379,6 +379,13 @@ eco-views: revision-layout
 
 eco-xcheck: $(REV_SRC_DIR)/src.done
 	XCHECK_BUILD=$(REV_DIR)/xcheck THREADS=$(THREADS) tools/xcheck.sh $(REV_SRC)/rtl
+
+# The metal-only stage must stop on edit lines that do not match the base,
+# the splice on nets whose connections differ, and the window listing on a
+# changed window that no draw checked.
+.PHONY: check-eco-metal
+check-eco-metal: $(PLACE_DIR)/final.odb
+	PNR="$(PNR)" tests/cases/bad_eco_metal.sh $(PLACE_DIR) eco/stlf_eco_a_metal.edits $(BUILD)/eco_metal_cases
 
 # The jumper search must find a jumper between pieces of another net.
 .PHONY: check-pin-jumpers

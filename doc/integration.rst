@@ -19,28 +19,32 @@ clock pin is on the west edge at the southwest corner, where the cluster's
 clock spine arrives. Ports and registers are specified in Aarau-STLF
 Interface, and the design in Aarau-STLF Specification.
 
-The block is delivered in three revisions, listed in the table below. The
-two ECO revisions are built on the routed base layout, each on its own, so
-they keep its die, pins, macros and clock tree, and any one of the three
+The block is delivered in four revisions, listed in the table below. The
+three ECO revisions are built on the routed base layout, each on its own,
+so they keep its die, pins, macros and clock tree, and any one of the four
 can be placed in the same slot. Each ECO changes the function only as its
-own copy of the specification and interface states.
+own copy of the specification and interface states. ``stlf_eco_a_metal``
+has the function of ``stlf_eco_a`` and differs from the base only in M1 to
+M4 and the vias between them, for a chip whose base layers are made.
 
 .. table:: Revisions
 
-   ==============  ============================================================
-   Revision        Change seen by the core and by software
-   ==============  ============================================================
-   ``stlf``        Base
-   ``stlf_eco_a``  A load predicted on a store narrower than itself gets
-                   status 3 (replay) with data 0 instead of forwarded data. The
-                   core reads the L1 once the drain pointer has passed the store
-                   and commits with ``cm_refetched``. ``NARROW_FORWARDS``
-                   counts these results.
-   ``stlf_eco_b``  ``CONTROL`` bits 3 and 2 (``THRESHOLD_SELECT``) set the
-                   forwarding confidence threshold to the field plus 1, modulo 4.
-                   The field resets to 0, so ``CONTROL`` still reads 0x3 and
-                   software that never writes it sees the base.
-   ==============  ============================================================
+   ====================  ============================================================
+   Revision              Change seen by the core and by software
+   ====================  ============================================================
+   ``stlf``              Base
+   ``stlf_eco_a``        A load predicted on a store narrower than itself gets
+                         status 3 (replay) with data 0 instead of forwarded data. The
+                         core reads the L1 once the drain pointer has passed the store
+                         and commits with ``cm_refetched``. ``NARROW_FORWARDS``
+                         counts these results.
+   ``stlf_eco_b``        ``CONTROL`` bits 3 and 2 (``THRESHOLD_SELECT``) set the
+                         forwarding confidence threshold to the field plus 1, modulo 4.
+                         The field resets to 0, so ``CONTROL`` still reads 0x3 and
+                         software that never writes it sees the base.
+   ``stlf_eco_a_metal``  As ``stlf_eco_a``, made in metal alone on the base's spare
+                         gates, with the same function
+   ====================  ============================================================
 
 2. Clocks and resets
 ====================
@@ -186,7 +190,8 @@ budget.
 
 The hand-off views of a revision are built from its routed layout by
 ``make views`` into ``build/views/NAME/``, where NAME is the revision
-(``stlf`` for the base, ``stlf_eco_a`` or ``stlf_eco_b`` for an ECO). Every
+(``stlf`` for the base, ``stlf_eco_a``, ``stlf_eco_b`` or ``stlf_eco_a_metal``
+for an ECO). Every
 file is named after the revision, and the cell in every view is ``stlf``.
 The views are listed in the table below.
 
@@ -217,13 +222,14 @@ The views are listed in the table below.
 ``make views`` builds the base revision from the final layout stage
 (``build/place/final.odb`` and its netlist) and from the merged GDS in
 ``build/gds``. The views of an ECO revision are built with its layout by
-``make revision REV=stlf_eco_a`` (or ``stlf_eco_b``), which names its
+``make revision REV=stlf_eco_a`` (or ``stlf_eco_b``, ``stlf_eco_a_metal``),
+which names its
 folders, for example::
 
    make views VIEW_NAME=stlf_eco_a VIEW_LAYOUT=build/stlf_eco_a/place \
               VIEW_GDS=build/stlf_eco_a/gds/stlf.gds
 
-``make signoff`` builds the views of all three revisions.
+``make signoff`` builds the views of all four revisions.
 
 The GDS, the netlist and both SDC files are copies. The abstract is written
 in one session of the layout tool. Each corner's model and parasitics are

@@ -1216,6 +1216,30 @@ NAND3, NOR3, AND2 and a buffer), with every input tied low and dont_touch
 set. No spare flop is placed, because a dont_touch flop stops the tree
 builder. An ECO adds its flops as new cells instead.
 
+ECO (a) is also made as a metal-only change on these spares, the revision
+``stlf_eco_a_metal``. It forms the replay code once after the F3 status
+registers of each load pipe and moves no cell. The spares that it takes and
+those left in each group are given in the table below.
+
+.. table:: Spare gates used by the metal-only form of ECO (a)
+
+   =======  ==========================================  ===========================================
+   Group    Used                                        Left
+   =======  ==========================================  ===========================================
+   fwd0     ``spare_fwd0_10`` OAI21 (status bit 0),     13: NAND2, two NOR2, two inverters, AOI22,
+            ``spare_fwd0_07`` OAI22 (status bit 1),     AO22, AOI21, XOR2, NAND3, NOR3, AND2 and
+            ``spare_fwd0_00`` NAND2 (old condition      the buffer
+            for ``NARROW_FORWARDS``)
+   fwd1     ``spare_fwd1_10``, ``spare_fwd1_07`` and    13, as in fwd0
+            ``spare_fwd1_00``, as in fwd0
+   predict  none                                        all 16
+   =======  ==========================================  ===========================================
+
+The base provides no spare flop, and spares only at the two load pipes and
+the predictor. A change that needs a new register, such as ECO (b), or
+that lies in another unit, cannot be made in metal alone on this base: it
+needs new cells, and so new base layers.
+
 Both paths keep at least 60 ps of setup slack at SS at base sign-off. The
 check ``make eco-paths`` reads the final layout and reports the worst slack
 into the forwarding status and data registers from F1 to F5 of each load

@@ -16,12 +16,14 @@ revisions are listed in the table below.
 
 .. table:: ECO revisions
 
-   ==============  ==================================  ============================
-   Revision        Change                              Sign-off configuration
-   ==============  ==================================  ============================
-   ``stlf_eco_a``  Replay code for a narrower store    ``signoff/stlf_eco_a.toml``
-   ``stlf_eco_b``  Programmable forwarding threshold   ``signoff/stlf_eco_b.toml``
-   ==============  ==================================  ============================
+   ====================  ==================================  ==================================
+   Revision              Change                              Sign-off configuration
+   ====================  ==================================  ==================================
+   ``stlf_eco_a``        Replay code for a narrower store    ``signoff/stlf_eco_a.toml``
+   ``stlf_eco_b``        Programmable forwarding threshold   ``signoff/stlf_eco_b.toml``
+   ``stlf_eco_a_metal``  ECO (a) again, in metal alone on    ``signoff/stlf_eco_a_metal.toml``
+                         the base's spare gates
+   ====================  ==================================  ==================================
 
 2. Patches
 ==========
@@ -76,3 +78,52 @@ The base's macros, clock tree, pins and outline stay as they are. The
 stage locks every unchanged cell while the new ones are legalized, routes
 only the nets whose pins or cells changed, and mends any router marker or
 pin jumper on those nets and the nets around it.
+
+4. Metal-only revision
+======================
+
+``stlf_eco_a_metal`` makes the change of ``stlf_eco_a`` again for a chip
+whose base layers are already made. It has no patch of its own: it takes
+the patched source and the synthesis of ``stlf_eco_a`` (the same RTL,
+reference model, testbench and documents), and in place of the patch
+script's cones an edit file, ``eco/stlf_eco_a_metal.edits``, written by
+hand from the base layout's netlist. Each line of the file moves one pin
+from one net to another and gives its reason; a line names the pin's net
+in the base, and the stage stops if the base differs.
+
+The edit forms the replay code once after the F3 status registers of each
+load pipe, with three spare gates of the pipe's group: an OAI21 and an
+OAI22 drive the two nets that carried the status bits, so that the F4
+status gates and the data gate's OR2 see the new condition with no pin of
+theirs moved, and a NAND2 gives the ``NARROW_FORWARDS`` event gate the old
+condition. No cell is added, removed, moved or resized, and fill stays.
+
+``make revision REV=stlf_eco_a_metal`` runs the same targets as the other
+revisions, with ``eco-change`` done by ``flow/eco_metal.tcl`` in three
+sessions:
+
+.. table:: Steps of the metal-only ECO stage
+
+   =========  ==================================================================
+   Step       Work
+   =========  ==================================================================
+   ``edit``   Moves the pins of the edit file on the base's final database,
+              clears the wiring of each net whose connections changed (which
+              must lie on M1 to M4), prints those nets and writes
+              ``edited.def`` and ``changed.nets``
+   ``route``  A scratch session from ``edited.def``: every other net becomes a
+              special net, its wires and vias copied shape by shape, so that
+              the router holds them; the changed nets are routed on M1 to M4
+              (``ECO_METAL_LAYERS`` in ``flow/eco.mk``) and must end with no
+              marker
+   splice     ``flow/def_splice.py`` writes ``eco.def``: ``edited.def`` with
+              the changed nets' entries of the routed DEF, after checking that
+              their connections agree, so every other line is the base's
+   ``load``   Reads ``eco.def`` and writes ``eco.odb`` for the final stage
+   =========  ==================================================================
+
+The sign-off configuration holds placement, base layers and every layer
+from V4 up, and sets goals of no cell added, removed, resized or moved, and
+no more nets rerouted than the stage's changed nets.
+``tests/cases/bad_eco_metal.sh`` (``make check-eco-metal``) shows the edit
+step, the splice and the DRC window listing failing on broken inputs.
