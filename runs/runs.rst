@@ -9,8 +9,9 @@ Runs table
 Every run that decided something is listed in the table below, with its
 record. ``signoff.csv`` holds the main figures of the base from run 12,
 written by ``make signoff SIGNOFF_ARGS=--record``, and of both ECO
-revisions from run 15, written by ``signoff run --record``. The release run
-17 compared its figures with them. Slacks are in ps at the corner named,
+revisions from run 15 and of the metal-only revision from run 18, written
+by ``signoff run --record``. The release run 17 compared its figures with
+those of the first three. Slacks are in ps at the corner named,
 with TNS 0 unless given. ``layout.png`` is drawn by ``flow/picture.tcl``
 from the final DEF of run 12, which run 17 rebuilt byte for byte, and
 reduced to 640 pixels with ImageMagick.
@@ -37,6 +38,7 @@ reduced to 640 pixels with ImageMagick.
    15   15_eco_revisions.rst        9b799df     sign-off       +52.6       +1.7        0         0      7,378
    16   16_eco_drc_windows.rst      9b799df     DRC seeds      n/a         n/a         n/a       0      n/a
    17   17_release.rst              e450126     sign-off       +50.7       +1.7        0         0      7,377
+   18   18_eco_a_metal.rst          3193749     sign-off       +50.7       +1.7        0         0      7,377
    ===  ==========================  ==========  =============  ==========  ==========  ========  =====  ===========
 
 Area is that of the standard cells, except in run 01, where it includes the
@@ -53,4 +55,5 @@ ECO (b) gave +52.2 and +1.6 ps with 7,382 um2, and the first sign-off of
 ECO (a), at the start of that record, failed DRC with one marker. Run 16
 is the kit deck over the windows of both ECOs' new cells. Run 17 is the
 release run of all three revisions and gives the base's figures; its
-record gives those of each revision.
+record gives those of each revision. Run 18 is the metal-only form of
+ECO (a), with its DRC draws over the changed wires.

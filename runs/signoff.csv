@@ -45,6 +45,33 @@ stlf_eco_a,setup_slack_ns,0.052557
 stlf_eco_a,synth_cells,31511
 stlf_eco_a,timed_endpoints,50492
 stlf_eco_a,wire_length_um,340726
+stlf_eco_a_metal,bench_delayed_predict_rate,1.9995
+stlf_eco_a_metal,bench_delayed_reexec_share,0
+stlf_eco_a_metal,bench_delayed_store_rate,0.9998
+stlf_eco_a_metal,bench_delayed_verify_rate,1.9995
+stlf_eco_a_metal,bench_predict_rate,2
+stlf_eco_a_metal,bench_reexec_share,0
+stlf_eco_a_metal,bench_store_rate,1
+stlf_eco_a_metal,bench_verify_rate,2
+stlf_eco_a_metal,cell_area_um2,7377.32
+stlf_eco_a_metal,core_area_um2,22737.8
+stlf_eco_a_metal,die_area_um2,24361.4
+stlf_eco_a_metal,die_aspect,1.5
+stlf_eco_a_metal,eco_cells_added,0
+stlf_eco_a_metal,eco_cells_moved,0
+stlf_eco_a_metal,eco_cells_removed,0
+stlf_eco_a_metal,eco_cells_resized,0
+stlf_eco_a_metal,eco_nets_rerouted,20
+stlf_eco_a_metal,excepted_endpoints,312
+stlf_eco_a_metal,exceptions,16
+stlf_eco_a_metal,hold_slack_ns,0.001652
+stlf_eco_a_metal,max_delays_ns,6.56
+stlf_eco_a_metal,period_ns,1.06667
+stlf_eco_a_metal,power_mw,176.748
+stlf_eco_a_metal,setup_slack_ns,0.050741
+stlf_eco_a_metal,synth_cells,31511
+stlf_eco_a_metal,timed_endpoints,50492
+stlf_eco_a_metal,wire_length_um,340633
 stlf_eco_b,bench_delayed_predict_rate,1.9995
 stlf_eco_b,bench_delayed_reexec_share,0
 stlf_eco_b,bench_delayed_store_rate,0.9998
