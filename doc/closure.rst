@@ -1,5 +1,5 @@
 .. ============================================================================
-.. closure.rst : closure datasheet of the three revisions
+.. closure.rst : closure datasheet of the four revisions
 .. ============================================================================
 
 ===========================
@@ -9,26 +9,30 @@ Aarau-STLF Closure Report
 1. Revisions
 ============
 
-Aarau-STLF is released as version 1.0 in three revisions of the one flat
-level ``stlf``, listed in the table below. The two ECO revisions are built on
-the routed base database, each on its own, and keep its die, pins, macros
-and clock tree.
+Aarau-STLF is released as version 1.1 in four revisions of the one flat
+level ``stlf``, listed in the table below. The three ECO revisions are built
+on the routed base database, each on its own, and keep its die, pins, macros
+and clock tree. ``stlf_eco_a_metal`` makes the change of ``stlf_eco_a`` again
+in metal alone, on the base's spare gates, for a chip whose base layers are
+made.
 
-.. table:: Revisions of release 1.0
+.. table:: Revisions of release 1.1
 
-   ==============  ===============================  ============================
-   Revision        Change                           Sign-off configuration
-   ==============  ===============================  ============================
-   ``stlf``        Base                             ``signoff/stlf.toml``
-   ``stlf_eco_a``  Replay code for a narrower       ``signoff/stlf_eco_a.toml``
-                   store (ECO (a))
-   ``stlf_eco_b``  Programmable forwarding          ``signoff/stlf_eco_b.toml``
-                   threshold (ECO (b))
-   ==============  ===============================  ============================
+   ====================  ===============================  ==================================
+   Revision              Change                           Sign-off configuration
+   ====================  ===============================  ==================================
+   ``stlf``              Base                             ``signoff/stlf.toml``
+   ``stlf_eco_a``        Replay code for a narrower       ``signoff/stlf_eco_a.toml``
+                         store (ECO (a))
+   ``stlf_eco_b``        Programmable forwarding          ``signoff/stlf_eco_b.toml``
+                         threshold (ECO (b))
+   ``stlf_eco_a_metal``  ECO (a) in metal alone, on the   ``signoff/stlf_eco_a_metal.toml``
+                         spare gates
+   ====================  ===============================  ==================================
 
-Every figure below comes from run 17, unless another run is named: the
+Every figure below comes from run 19, unless another run is named: the
 release run ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
-commit ``e450126``, which rebuilt all three revisions from synthesis and ran
+commit ``a2ee0b7``, which rebuilt all four revisions from synthesis and ran
 the sign-off command on each, with the project's own scripts on each
 layout. The run records are in ``runs/``.
 
@@ -42,44 +46,52 @@ stated.
 
 .. table:: Targets and measured figures
 
-   ==========================  ================  ==============  ==============  ==============  =======================
-   Target                      Limit             ``stlf``        ``stlf_eco_a``  ``stlf_eco_b``  Check
-   ==========================  ================  ==============  ==============  ==============  =======================
-   Setup, SS, 5% OCV           slack >= 0        +50.7 ps        +52.6 ps        +52.2 ps        sign-off slack
-   Hold, SS                    slack >= 0        +28.1 ps        +28.1 ps        +28.1 ps        sign-off slack
-   Hold, FF                    slack >= 0        +1.7 ps         +1.7 ps         +1.6 ps         sign-off slack
-   Scan shift setup, SS        slack >= 0        +204.4 ps       +206.2 ps       +205.8 ps       sign-off slack, shift
-   Clock insertion, SS         350 ps            280.5 ps        280.5 ps        280.5 ps        own clock report
-   Clock skew, SS              80 ps             33.2 ps         33.2 ps         33.2 ps         own clock report
-   Port registers about the    40 ps             16.3 ps         16.3 ps         16.3 ps         own clock report
+   ==========================  ================  ==============  ==============  ==============  ====================  =======================
+   Target                      Limit             ``stlf``        ``stlf_eco_a``  ``stlf_eco_b``  ``stlf_eco_a_metal``    Check
+   ==========================  ================  ==============  ==============  ==============  ====================  =======================
+   Setup, SS, 5% OCV           slack >= 0        +50.7 ps        +52.6 ps        +52.2 ps        +50.7 ps              sign-off slack
+   Hold, SS                    slack >= 0        +28.1 ps        +28.1 ps        +28.1 ps        +28.1 ps              sign-off slack
+   Hold, FF                    slack >= 0        +1.7 ps         +1.7 ps         +1.6 ps         +1.7 ps               sign-off slack
+   Scan shift setup, SS        slack >= 0        +204.4 ps       +206.2 ps       +205.8 ps       +204.4 ps             sign-off slack, shift
+   Clock insertion, SS         350 ps            280.5 ps        280.5 ps        280.5 ps        280.5 ps              own clock report
+   Clock skew, SS              80 ps             33.2 ps         33.2 ps         33.2 ps         33.2 ps               own clock report
+   Port registers about the    40 ps             16.3 ps         16.3 ps         16.3 ps         16.3 ps               own clock report
    mean, SS
-   Clock slew at sinks, TT     60 ps             31.6 ps         31.8 ps         31.6 ps         own clock report
-   SLVT share                  28%               3.2%            3.2%            3.2%            own target check
-   Die area                    24,360 to         24,361.4 um2    24,361.4 um2    24,361.4 um2    sign-off goals
+   Clock slew at sinks, TT     60 ps             31.6 ps         31.8 ps         31.6 ps         31.7 ps               own clock report
+   SLVT share                  28%               3.2%            3.2%            3.2%            3.2%                  own target check
+   Die area                    24,360 to         24,361.4 um2    24,361.4 um2    24,361.4 um2    24,361.4 um2          sign-off goals
                                24,362 um2
-   Die aspect                  1.499 to 1.501    1.500           1.500           1.500           sign-off goals
-   Starting utilization        46%               46.29%          46.29%          46.29%          own floorplan check
-   Signal layers               M1 to M7          held            held            held            sign-off routing
-   Static IR drop, worse rail  2%                1.51%           1.51%           1.51%           sign-off ir
-   Loads predicted a cycle     1.98              2.0000          2.0000          2.0000          sign-off bench
-   Loads verified a cycle      1.98              2.0000          2.0000          2.0000          sign-off bench
-   Stores drained a cycle      0.99              1.0000          1.0000          1.0000          sign-off bench
-   Synthesized cells           62,000            31,716          31,511          31,536          sign-off size
-   Coverage, lines, branches   90%               100%, 100%      100%, 100%      100%, 100%      sign-off coverage
-   Mutants, all and control    85%, 70%          29/30, 20/20    29/30, 20/20    29/30, 20/20    sign-off mutants
-   DRC, kit deck               no marker         0               0               0               sign-off drc
-   LVS                         clean             clean           clean           clean           sign-off lvs
-   Equivalence to the RTL      proved            proved          proved          proved          sign-off equiv, own
-                                                                                                 equivalence
-   Scan shift, every chain     passes            11,213 flops    11,213 flops    11,217 flops    own scan shift
-   ECO cells added plus        300               n/a             174             54              sign-off goals
+   Die aspect                  1.499 to 1.501    1.500           1.500           1.500           1.500                 sign-off goals
+   Starting utilization        46%               46.29%          46.29%          46.29%          46.29%                own floorplan check
+   Signal layers               M1 to M7          held            held            held            held                  sign-off routing
+   Static IR drop, worse rail  2%                1.51%           1.51%           1.51%           1.51%                 sign-off ir
+   Loads predicted a cycle     1.98              2.0000          2.0000          2.0000          2.0000                sign-off bench
+   Loads verified a cycle      1.98              2.0000          2.0000          2.0000          2.0000                sign-off bench
+   Stores drained a cycle      0.99              1.0000          1.0000          1.0000          1.0000                sign-off bench
+   Synthesized cells           62,000            31,716          31,511          31,536          31,511                sign-off size
+   Coverage, lines, branches   90%               100%, 100%      100%, 100%      100%, 100%      100%, 100%            sign-off coverage
+   Mutants, all and control    85%, 70%          29/30, 20/20    29/30, 20/20    29/30, 20/20    29/30, 20/20          sign-off mutants
+   DRC, kit deck               no marker         0               0               0               0                     sign-off drc
+   LVS                         clean             clean           clean           clean           clean                 sign-off lvs
+   Equivalence to the RTL      proved            proved          proved          proved          proved                sign-off equiv, own
+                                                                                                                       equivalence
+   Scan shift, every chain     passes            11,213 flops    11,213 flops    11,217 flops    11,213 flops          own scan shift
+   ECO cells added plus        300               n/a             174             54              0                     sign-off goals
    resized
-   ECO cells moved             821               n/a             0               0               sign-off goals
-   ==========================  ================  ==============  ==============  ==============  =======================
+   ECO cells moved             821               n/a             0               0               0                     sign-off goals
+   Metal-only: cells added,    0 each            n/a             n/a             n/a             0, 0, 0, 0            sign-off goals
+   removed, resized, moved
+   Metal-only: nets            20, the stage's   n/a             n/a             n/a             20                    sign-off goals
+   rerouted                    changed nets
+   Metal-only: placement,      unchanged         n/a             n/a             n/a             unchanged             sign-off frozen
+   base and held layers
+   ==========================  ================  ==============  ==============  ==============  ====================  =======================
 
 The cells moved limit is 2% of the 41,087 placed cells of the base in run
-12. Power on the sustained workload at TT is 176.7 mW on the base and on
-ECO (a), and 176.8 mW on ECO (b). The 18 register files count 4 mW each in
+12, and the metal-only revision's limit of nets rerouted is the count of
+changed nets that its ECO stage printed in run 18. Power on the sustained
+workload at TT is 176.7 mW on the base and on both forms of ECO (a), and
+176.8 mW on ECO (b). The 18 register files count 4 mW each in
 it, an estimate.
 
 3. Closure by violation class
@@ -98,70 +110,126 @@ that decided it.
    * - Setup
      - Synthesis for delay with all three flavours, clock wires priced on
        M5, and repair after the tree. The base keeps +50.7 ps at SS, and
-       both ECO paths keep over 60 ps for their changes. Neither ECO lowers
-       the worst slack.
-     - 02, 05, 08, 12, 15, 17
+       both ECO paths keep over 60 ps for their changes. No ECO lowers the
+       worst slack.
+     - 02, 05, 08, 12, 15, 17, 18, 19
    * - Hold
      - Repair at SS and FF in the flow with a 10 ps margin, and repair of
        missed ends only in each ECO stage, aimed 8 ps past its margin. The
        worst end at FF is the scan input of ``u_verifier.in_flight[1]`` in
-       all three revisions (1.7, 1.7 and 1.6 ps), and ECO (b)'s new APB
-       inputs keep 8.3 ps.
-     - 04, 05, 08, 12, 15, 17
+       all four revisions (1.7, 1.7, 1.6 and 1.7 ps), and ECO (b)'s new
+       APB inputs keep 8.3 ps.
+     - 04, 05, 08, 12, 15, 17, 18, 19
    * - IR drop
      - A mesh up to M9 with straps over the register files, fed from the M9
        pins. The drop was 8.27% before the grid was changed, and is 1.51%.
      - 04, 05, 17
    * - DRC
-     - The kit's deck on 52 windows a draw, 19 draws on the base and four
-       or five draws over the new cells of each ECO. Pin jumpers that break
-       V0.M1.AUX.3 are found and mended in the layout's ECO stages.
-     - 03, 08, 11, 13, 15, 16, 17
+     - The kit's deck on 52 windows a draw, 19 draws on the base, four or
+       five draws over the new cells of each ECO, and four over the changed
+       wires of the metal-only form. Pin jumpers that break V0.M1.AUX.3 are
+       found and mended in the layout's ECO stages.
+     - 03, 08, 11, 13, 15, 16, 17, 18
    * - Routing
      - No overflow at global route, and 0 router violations at the end of
        every stage. A route loop at one register file was ended by stepping
-       the north row on the track period.
-     - 03, 07, 12, 15, 17
+       the north row on the track period. The metal-only ECO routed its 20
+       changed nets on M1 to M4 around the held wiring of every other net
+       at the first attempt.
+     - 03, 07, 12, 15, 17, 18, 19
 
 4. ECO changes
 ==============
 
-The change figures of both ECO revisions are given in the table below.
-Cells added, removed, resized and moved and nets rerouted are sign-off's
-frozen-check figures against the base's final DEF. The ECO stage itself
-routes only the nets whose pins or cells changed, and the router then also
-moves the wires of neighbouring nets around the new cells, which sign-off
-counts as rerouted.
+The change figures of the three ECO revisions are given in the table
+below. Cells added, removed, resized and moved and nets rerouted are
+sign-off's frozen-check figures against the base's final DEF. The ECO
+stages of ``stlf_eco_a`` and ``stlf_eco_b`` route only the nets whose pins
+or cells changed, and the router then also moves the wires of neighbouring
+nets around the new cells, which sign-off counts as rerouted. The
+metal-only stage holds every other wire as it is, so only its changed nets
+are rerouted.
 
 .. table:: ECO change figures
 
-   ======================================  ===================  ===================
-   Figure                                  ``stlf_eco_a``       ``stlf_eco_b``
-   ======================================  ===================  ===================
-   Registers whose next state changed      132                  4
-   Flops added                             0                    4
-   Cells added                             174                  54
-   Cells removed                           154                  18
-   Cells resized                           0                    0
-   Cells moved                             0                    0
-   Nets routed by the ECO stage            416                  145
-   Nets rerouted (sign-off)                2,846                1,099
-   Mending rounds, cells mirrored          2, 1                 0, 0
-   ECO stage run time                      109 s                35 s
-   Setup, SS, before and after             +50.7, +52.6 ps      +50.7, +52.2 ps
-   Hold, SS, before and after              +28.1, +28.1 ps      +28.1, +28.1 ps
-   Hold, FF, before and after              +1.7, +1.7 ps        +1.7, +1.6 ps
-   ======================================  ===================  ===================
+   ======================================  ===================  ===================  ====================
+   Figure                                  ``stlf_eco_a``       ``stlf_eco_b``       ``stlf_eco_a_metal``
+   ======================================  ===================  ===================  ====================
+   Registers whose next state changed      132                  4                    132
+   Flops added                             0                    4                    0
+   Cells added                             174                  54                   0
+   Cells removed                           154                  18                   0
+   Cells resized                           0                    0                    0
+   Cells moved                             0                    0                    0
+   Spare gates used                        0                    0                    6
+   Pins moved                              n/a                  n/a                  28
+   Nets routed by the ECO stage            416                  145                  20
+   Nets rerouted (sign-off)                2,846                1,099                20
+   Layers with changed wires               M1 to M7, V1 to V6   M1 to M7, V1 to V6   M1 to M4, V1 to V3
+   Mending rounds, cells mirrored          2, 1                 0, 0                 0, 0
+   ECO stage run time                      109 s                35 s                 11 s
+   Setup, SS, before and after             +50.7, +52.6 ps      +50.7, +52.2 ps      +50.7, +50.7 ps
+   Hold, SS, before and after              +28.1, +28.1 ps      +28.1, +28.1 ps      +28.1, +28.1 ps
+   Hold, FF, before and after              +1.7, +1.7 ps        +1.7, +1.6 ps        +1.7, +1.7 ps
+   ======================================  ===================  ===================  ====================
 
-"Before" is the base of run 17 and "after" the revision of run 17. ECO (a)
-needs no flop, because the base keeps each store's size and carries the
-narrower-store bit to F4 (Aarau-STLF Specification, section 11). Its cells
-rebuild the last gates of the 128 data bits, which a replay sets to 0, and
-of the status and counter terms. ECO (b) adds the two ``CONTROL`` flops and
-two request word flops of the APB crossing, which the base's synthesis had
-removed as unread, with the threshold compare. The spare gates of the base
-were not needed, because the free sites at 46% utilization held every new
+"Before" is the base of run 19 and "after" the revision of run 19. The
+layers with changed wires were counted from the final DEF files against the
+base's (run 18, section 7). ECO (a) needs no flop, because the base keeps
+each store's size and carries the narrower-store bit to F4 (Aarau-STLF
+Specification, section 11). The cells of ``stlf_eco_a`` rebuild the last
+gates of the 128 data bits, which a replay sets to 0, and of the status and
+counter terms. ECO (b) adds the two ``CONTROL`` flops and two request word
+flops of the APB crossing, which the base's synthesis had removed as
+unread, with the threshold compare. ``stlf_eco_a`` and ``stlf_eco_b`` use
+no spare gate, because the free sites at 46% utilization held every new
 cell.
+
+4.1 The two forms of ECO (a)
+----------------------------
+
+``stlf_eco_a`` copies the changed registers' cones from a new synthesis
+into the database and routes them with the router free to move other
+wires. ``stlf_eco_a_metal`` moves 28 pins on 12 cells that the base already
+holds (``eco/stlf_eco_a_metal.edits``): in each load pipe an OAI21 and an
+OAI22 spare drive the two nets that carried the F3 status bits, with the
+replay condition formed in, and a NAND2 spare gives the ``NARROW_FORWARDS``
+event gate the old condition. Both are proved equivalent to the same
+patched RTL and run the same testbench.
+
+The worst slack into the registers that ECO (a) changes, and into the
+event counters that it must leave as they were, is given in the table
+below, in ps, from ``flow/changed_paths.tcl`` on the layouts of run 17 and
+run 18 (the same layouts as run 19).
+
+.. table:: Slack of the changed paths
+
+   ========================  ====================  ====================  ====================
+   Registers                 Base, setup SS /      ``stlf_eco_a``        ``stlf_eco_a_metal``
+                             hold SS / hold FF
+   ========================  ====================  ====================  ====================
+   F4 status, load pipe 0    586.2 / 103.9 / 43.7  582.0 / 119.0 / 49.4  586.3 / 114.9 / 47.6
+   F4 data, load pipe 0      372.0 / 69.7 / 23.8   404.7 / 66.7 / 23.2   347.9 / 69.7 / 23.8
+   F4 status, load pipe 1    593.7 / 92.6 / 37.0   600.7 / 113.9 / 44.3  593.9 / 127.6 / 54.6
+   F4 data, load pipe 1      356.9 / 72.6 / 28.5   324.2 / 69.3 / 27.6   259.6 / 72.6 / 28.5
+   Event counters (u_apb)    453.1 / 88.9 / 38.0   453.2 / 88.9 / 38.0   453.1 / 88.9 / 38.0
+   ========================  ====================  ====================  ====================
+
+The metal-only form puts a spare gate between the F3 status flops and the
+OR2 that gates the data, and its wires run to the spare group and back,
+which costs the data of load pipe 1 97 ps of setup slack. Every changed
+path keeps over 250 ps.
+
+4.2 Spares left
+---------------
+
+The metal-only form used the OAI21, the OAI22 and one NAND2 of each of the
+groups fwd0 and fwd1, and none of the predictor's group. Each load pipe's
+group keeps 13 of its 16 gates, and the predictor's all 16 (Aarau-STLF
+Specification, section 11). The base has no spare flop, and spares only at
+the two load pipes and the predictor: a change that needs state, such as
+ECO (b), or that lies in another unit cannot be made in metal alone on
+this base.
 
 5. What was not checked
 =======================
@@ -177,7 +245,15 @@ The following were not checked, or rest on an estimate:
   and 11 of the 13 windows of ECO (b)'s. Windows (9, 9) and (10, 9), with 6
   new cells of ECO (b) beside the predictor's register files, are
   unchecked, as are windows that hold only neighbouring wires that the
-  router moved.
+  router moved. On the metal-only form, the default draw and seeds 3, 8
+  and 9 checked all six windows that hold a changed wire (run 18).
+- The metal-only stage's global route saw the held wiring only as far as
+  the detailed router does; its congestion report counts the 20 changed
+  nets alone. The detailed router routed them around the held wires with
+  no marker, and the router's check of the final layout found none, but a
+  larger metal change might need guides that allow for the held wires.
+- The pin-jumper search was not run on the metal-only route; the DRC draws
+  over its six changed windows, which would show V0.M1.AUX.3, found none.
 - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins and extracts no device.
 - The kit has no antenna rules.
@@ -187,10 +263,11 @@ The following were not checked, or rest on an estimate:
   on each revision. The equivalence of the routed netlist with the
   synthesized netlist is a full proof.
 - Hold at FF keeps only 1.7 ps (1.6 ps on ECO (b)), at the scan input of
-  ``u_verifier.in_flight[1]``. No ECO adds a cell on that path, but ECO
+  ``u_verifier.in_flight[1]``, on all four revisions. No ECO adds a cell on that path, but ECO
   (b)'s rerouted neighbours took 0.1 ps from it.
 - The timing views are boundary models of functional mode and leave out
   the APB crossing's bounds (Aarau-STLF Integration, section 9.3).
 - One mutant survives the default draw on every revision; seven survive
   over three draws on the base (design review, section 7). The ECO
-  revisions were run on the default draw only.
+  revisions were run on the default draw only; both forms of ECO (a) share
+  one RTL and testbench, so their mutant runs are the same.

@@ -18,59 +18,99 @@ integration notes and hand-off views are in
 every revision is [doc/closure.rst](doc/closure.rst). The runs and their
 records are in [runs/](runs/runs.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 holds three revisions of the block. Both ECO revisions are
-built by scripts on the routed base database, each on its own, so either
-can ship on its own approval.
+Release 1.1 holds four revisions of the block. The three ECO revisions are
+built by scripts on the routed base database, each on its own, so any one
+can ship on its own approval. `stlf_eco_a_metal` is ECO (a) again, for a
+chip whose base layers are made: it only moves 28 pins on 12 cells that the
+base holds, six of them spare gates, and routes its 20 changed nets on M1
+to M4 with every other wire held. Release 1.0 (run 17) held the first
+three.
 
 | Revision | Change | Sign-off configuration | Verdict |
 |---|---|---|---|
 | `stlf` | base | `signoff/stlf.toml` | SIGNOFF PASS |
 | `stlf_eco_a` | ECO (a), replay code for a load predicted on a narrower store | `signoff/stlf_eco_a.toml`, patch `eco/stlf_eco_a.patch` | SIGNOFF PASS |
 | `stlf_eco_b` | ECO (b), forwarding threshold in `CONTROL` bits 3:2 | `signoff/stlf_eco_b.toml`, patch `eco/stlf_eco_b.patch` | SIGNOFF PASS |
+| `stlf_eco_a_metal` | ECO (a) in metal alone on the spare gates | `signoff/stlf_eco_a_metal.toml`, edit `eco/stlf_eco_a_metal.edits` | SIGNOFF PASS |
 
-Every figure below comes from run 17, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of commit `e450126`, which
-rebuilt the three revisions from synthesis and ran the sign-off command on
-each with the release bars, and the project's own scripts on each layout.
-Later commits change only the documents and run records. The records are
-in [runs/](runs/runs.rst).
+Every figure below comes from run 19, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit `a2ee0b7`, which
+rebuilt the four revisions from synthesis and ran the sign-off command on
+each with the release bars, and the project's own scripts on each layout,
+unless another run is named. Later commits change only the documents and
+run records. The records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-| Target (specification) | Limit | `stlf` | `stlf_eco_a` | `stlf_eco_b` | Check |
-|---|---|---|---|---|---|
-| Setup at SS with 5% OCV | 1.066667 ns, slack >= 0 | +50.7 ps | +52.6 ps | +52.2 ps | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +28.1, +1.7 ps | +28.1, +1.7 ps | +28.1, +1.6 ps | sign-off `slack` |
-| Scan shift setup at SS, 100 MHz | slack >= 0 | +204.4 ps | +206.2 ps | +205.8 ps | sign-off `slack`, shift mode |
-| Port budgets, uncertainty, derates, drivers, loads | as locked | held | held | held | sign-off `sdc`, `constrained`, `exceptions` |
-| Clock insertion delay, every sink with macro clock pins | 350 ps | 280.5 ps | 280.5 ps | 280.5 ps | `scripts/clock_report.tcl` |
-| Clock skew, every sink with macro clock pins | 80 ps | 33.2 ps | 33.2 ps | 33.2 ps | `scripts/clock_report.tcl` |
-| Port registers about the mean clock arrival, SS | 40 ps | 16.3 ps | 16.3 ps | 16.3 ps | `scripts/clock_report.tcl` |
-| Clock pin slew at TT | 60 ps | 31.6 ps | 31.8 ps | 31.6 ps | `scripts/clock_report.tcl` |
-| SLVT share of standard cells | 28% | 3.2% | 3.2% | 3.2% | `scripts/check_targets.py` |
-| Die, fixed at RTL freeze | 24,360 to 24,362 um2, 1.5:1 | 191.16 x 127.44 um | same | same | sign-off `goals`, `frozen` |
-| Starting utilization | 46% | 46.29% | 46.29% | 46.29% | `scripts/check_floorplan.tcl` |
-| Signal layers | M1 to M7 | held | held | held | sign-off `routing`, `scripts/check_floorplan.tcl` |
-| Static IR drop per rail | 2% | 1.51% | 1.51% | 1.51% | sign-off `ir` |
-| Loads predicted, verified a cycle | 1.98 | 2.0000, 2.0000 | 2.0000, 2.0000 | 2.0000, 2.0000 | sign-off `bench` |
-| Stores drained a cycle | 0.99 | 1.0000 | 1.0000 | 1.0000 | sign-off `bench` |
-| Synthesized cells, planned about 31,000 | 62,000 | 31,716 | 31,511 | 31,536 | sign-off `size` |
-| DRC (kit deck, default draw) and LVS | clean | clean | clean | clean | sign-off `drc`, `lvs`; runs 13 and 16 |
-| Equivalence with the RTL | proved | proved | proved | proved | sign-off `equiv`, `make equiv`, `make revision` |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| Mutants, all and control | 85% of 30, 70% of 20 | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 | sign-off `mutants` |
-| ECO cells added plus resized | 300 | n/a | 174 | 54 | sign-off `goals` |
-| ECO cells moved, 2% of 41,087 | 821 | n/a | 0 | 0 | sign-off `goals` |
-| ECO paths, setup slack at SS | 60 ps | +215.0, +152.8 ps | n/a | n/a | `scripts/eco_paths.tcl` |
+| Target (specification) | Limit | `stlf` | `stlf_eco_a` | `stlf_eco_b` | `stlf_eco_a_metal` | Check |
+|---|---|---|---|---| --- |---|
+| Setup at SS with 5% OCV | 1.066667 ns, slack >= 0 | +50.7 ps | +52.6 ps | +52.2 ps | +50.7 ps | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +28.1, +1.7 ps | +28.1, +1.7 ps | +28.1, +1.6 ps | +28.1, +1.7 ps | sign-off `slack` |
+| Scan shift setup at SS, 100 MHz | slack >= 0 | +204.4 ps | +206.2 ps | +205.8 ps | +204.4 ps | sign-off `slack`, shift mode |
+| Port budgets, uncertainty, derates, drivers, loads | as locked | held | held | held | held | sign-off `sdc`, `constrained`, `exceptions` |
+| Clock insertion delay, every sink with macro clock pins | 350 ps | 280.5 ps | 280.5 ps | 280.5 ps | 280.5 ps | `scripts/clock_report.tcl` |
+| Clock skew, every sink with macro clock pins | 80 ps | 33.2 ps | 33.2 ps | 33.2 ps | 33.2 ps | `scripts/clock_report.tcl` |
+| Port registers about the mean clock arrival, SS | 40 ps | 16.3 ps | 16.3 ps | 16.3 ps | 16.3 ps | `scripts/clock_report.tcl` |
+| Clock pin slew at TT | 60 ps | 31.6 ps | 31.8 ps | 31.6 ps | 31.7 ps | `scripts/clock_report.tcl` |
+| SLVT share of standard cells | 28% | 3.2% | 3.2% | 3.2% | 3.2% | `scripts/check_targets.py` |
+| Die, fixed at RTL freeze | 24,360 to 24,362 um2, 1.5:1 | 191.16 x 127.44 um | same | same | same | sign-off `goals`, `frozen` |
+| Starting utilization | 46% | 46.29% | 46.29% | 46.29% | 46.29% | `scripts/check_floorplan.tcl` |
+| Signal layers | M1 to M7 | held | held | held | held | sign-off `routing`, `scripts/check_floorplan.tcl` |
+| Static IR drop per rail | 2% | 1.51% | 1.51% | 1.51% | 1.51% | sign-off `ir` |
+| Loads predicted, verified a cycle | 1.98 | 2.0000, 2.0000 | 2.0000, 2.0000 | 2.0000, 2.0000 | 2.0000, 2.0000 | sign-off `bench` |
+| Stores drained a cycle | 0.99 | 1.0000 | 1.0000 | 1.0000 | 1.0000 | sign-off `bench` |
+| Synthesized cells, planned about 31,000 | 62,000 | 31,716 | 31,511 | 31,536 | 31,511 | sign-off `size` |
+| DRC (kit deck, default draw) and LVS | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`; runs 13, 16 and 18 |
+| Equivalence with the RTL | proved | proved | proved | proved | proved | sign-off `equiv`, `make equiv`, `make revision` |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| Mutants, all and control | 85% of 30, 70% of 20 | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 | sign-off `mutants` |
+| ECO cells added plus resized | 300 | n/a | 174 | 54 | 0 | sign-off `goals` |
+| ECO cells moved, 2% of 41,087 | 821 | n/a | 0 | 0 | 0 | sign-off `goals` |
+| ECO paths, setup slack at SS | 60 ps | +215.0, +152.8 ps | n/a | n/a | n/a | `scripts/eco_paths.tcl` |
+| Metal-only: cells added, removed, resized, moved | 0 each | n/a | n/a | n/a | 0, 0, 0, 0 | sign-off `goals`, `frozen` |
+| Metal-only: nets rerouted, the stage's changed nets (run 18) | 20 | n/a | n/a | n/a | 20 | sign-off `goals` |
+| Metal-only: placement, base layers, V4 and up | unchanged | n/a | n/a | n/a | unchanged | sign-off `frozen` |
 
 The stated workload runs groups of a store and two loads, each load
 bypassed from a store that covers it, on a core that commits 29 cycles
 after rename; no load is re-executed. Power on the workload is about
-176.7 mW at TT on every revision. Figures that rest on the register files'
+176.7 mW at TT on every revision (176.8 mW on ECO (b)). Figures that rest on the register files'
 typical-only Liberty are estimates. [doc/closure.rst](doc/closure.rst)
 gives the closure by violation class and what was not checked.
+
+## Two forms of ECO (a)
+
+Both forms are proved equivalent to the same patched RTL and run the same
+testbench. Change figures are sign-off's frozen check against the base's
+final DEF; layers were counted from the final DEF files (run 18); slack is
+the worst into the registers that ECO (a) changes, from
+`flow/changed_paths.tcl` (runs 17 and 18, whose layouts run 19 rebuilt).
+
+| Figure | `stlf_eco_a` | `stlf_eco_a_metal` |
+|---|---|---|
+| Cells added, removed, resized, moved | 174, 154, 0, 0 | 0, 0, 0, 0 |
+| Spare gates used | 0 | 6 (OAI21, OAI22, NAND2 in groups fwd0 and fwd1) |
+| Nets routed by the ECO stage | 416 | 20 |
+| Nets rerouted (sign-off) | 2,846 | 20 |
+| Layers with changed wires | M1 to M7, V1 to V6 | M1 to M4, V1 to V3 |
+| Setup slack at SS into F4 status, pipes 0 and 1 (base 586.2, 593.7 ps) | 582.0, 600.7 ps | 586.3, 593.9 ps |
+| Setup slack at SS into F4 data, pipes 0 and 1 (base 372.0, 356.9 ps) | 404.7, 324.2 ps | 347.9, 259.6 ps |
+| Hold slack at FF into F4 status and data, worst (base 23.8 ps) | 23.2 ps | 23.8 ps |
+| Worst setup and FF hold of the block | +52.6, +1.7 ps | +50.7, +1.7 ps |
+
+The edit, line by line with its reasons, is `eco/stlf_eco_a_metal.edits`:
+in each load pipe an OAI21 and an OAI22 spare drive the two nets that
+carried the F3 status bits, now s0 or replay and s1 or replay, so that the
+F4 status gates and the OR2 that gates the 64 data bits see the replay
+condition with no pin of theirs moved; the two inverters that drove those
+nets feed the spares instead; and a NAND2 spare gives the
+`NARROW_FORWARDS` event gate the old condition. Each load pipe's spare
+group keeps 13 of its 16 gates and the predictor's all 16. The base has no
+spare flop and spares only at the load pipes and the predictor, so a change
+that needs state, such as ECO (b), or lies in another unit cannot be made
+in metal on this base.
 
 ## State
 
@@ -81,7 +121,8 @@ load's re-execution, coverage and mutants, the constraints, the flow to
 GDS with its clock tree, routing and ECO stages, DRC, LVS, static IR drop,
 equivalence, gate-level simulation, crossings, the throughput goals, the
 project's own scripts, both ECO revisions with their reviewed changes, the
-hand-off views of all three revisions and the closure report.
+metal-only form of ECO (a) on the spare gates, the hand-off views of all
+four revisions and the closure report.
 
 Open and weak points:
 
@@ -89,9 +130,16 @@ Open and weak points:
   draws reached 198 windows of the base, with 93.3% of the signal wire
   (run 13). The draws of run 16 covered every window with new cells of
   ECO (a), and 11 of the 13 of ECO (b); two windows beside the predictor's
-  register files, with 6 of its new cells, are unchecked.
-- Hold at FF keeps only 1.7 ps on the base and ECO (a), and 1.6 ps on
-  ECO (b), at the scan input of `u_verifier.in_flight[1]`.
+  register files, with 6 of its new cells, are unchecked. The draws of run
+  18 covered all six windows with changed wires of the metal-only form.
+- Hold at FF keeps only 1.7 ps on the base and both forms of ECO (a), and
+  1.6 ps on ECO (b), at the scan input of `u_verifier.in_flight[1]`.
+- The metal-only form costs the data of load pipe 1 97 ps of setup slack
+  (259.6 ps left), since a spare gate now stands before the data gate.
+- The metal-only stage's global route does not count the held wires; its
+  detailed route went round them with no marker, but a larger metal change
+  may need guides that allow for them. The pin-jumper search was not run on
+  it; the DRC draws over its changed windows found no marker.
 - Sign-off counts 2,846 and 1,099 nets rerouted by the two ECOs, because
   the router moves neighbouring wires around the new cells. The ECO stage
   itself routes only the changed nets.
@@ -128,8 +176,10 @@ testbench run in the four-state simulator and in Verilator.
 | `make scan-shift` | scan shift simulation through every chain, and its bad input |
 | `make xcheck` | four-state check that no control output is unknown after reset |
 | `make views` | hand-off views of the base and their check |
-| `make revision REV=stlf_eco_a` | one ECO revision from the base's routed database, its own scripts and views (also `REV=stlf_eco_b`) |
-| `make signoff` | every result from a clean checkout: the base and both ECO revisions, the sign-off command on each and the own scripts on each layout |
+| `make revision REV=stlf_eco_a` | one ECO revision from the base's routed database, its own scripts and views (also `REV=stlf_eco_b` and `REV=stlf_eco_a_metal`) |
+| `make check-eco-metal` | the metal-only stage's edit check, splice and DRC window listing on broken inputs |
+| `make changed-paths` | slack into the registers that ECO (a) changes, on the base (`eco-changed-paths` on a revision) |
+| `make signoff` | every result from a clean checkout: the base and the three ECO revisions, the sign-off command on each and the own scripts on each layout |
 
 Each stage saves its database under `build/` and runs again only when the
 content of its inputs changes. Synthesis and the layout stages run at four
