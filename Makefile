@@ -306,7 +306,7 @@ eco-patch:
 eco-change: $(REV_PLACE)/eco.odb
 
 $(REV_PLACE)/eco.inputs: $(PLACE_DIR)/final.odb FORCE
-	$(call inputs,$(REV_PLACE)/eco,eco/$(REV).edits $(PLACE_DIR)/final.odb flow/eco_metal.tcl \
+	$(call inputs,$(REV_PLACE)/eco,eco/$(REV).edits $(PLACE_DIR)/final.odb flow/eco_metal.tcl flow/pin_jumpers.tcl \
 	    flow/def_splice.py flow/eco.mk $(STAGE_COMMON),$(LAYOUT_THREADS))
 
 $(REV_PLACE)/eco.odb: $(REV_PLACE)/eco.inputs

@@ -249,6 +249,13 @@ proc step_route {} {
         foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
     }
     write_def [stage_file routed def]
+
+    # No cell may move, so a pin jumper (flow/pin_jumpers.tcl) cannot be
+    # mended by mirroring its cell here: the stage stops on one.
+    source [file join [file dirname [info script]] pin_jumpers.tcl]
+    set jumpers [pin_jumpers [stage_file routed def]]
+    if {[llength $jumpers]} { error "eco_metal: the router used cell pins as jumpers: $jumpers" }
+    puts "eco_metal: no pin jumper on the changed nets"
 }
 
 # ----------------------------------------------------------------------------
