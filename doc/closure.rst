@@ -252,8 +252,10 @@ The following were not checked, or rest on an estimate:
   nets alone. The detailed router routed them around the held wires with
   no marker, and the router's check of the final layout found none, but a
   larger metal change might need guides that allow for the held wires.
-- The pin-jumper search was not run on the metal-only route; the DRC draws
-  over its six changed windows, which would show V0.M1.AUX.3, found none.
+- The pin-jumper search runs in the metal-only stage's route step from
+  commit ``6fb2955``, after the release run; it found no jumper on the same
+  route, whose final DEF and GDS stayed byte for byte those of run 18. The DRC draws over the six changed windows, which would
+  show V0.M1.AUX.3, found none either.
 - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins and extracts no device.
 - The kit has no antenna rules.

@@ -115,7 +115,8 @@ sessions:
               special net, its wires and vias copied shape by shape, so that
               the router holds them; the changed nets are routed on M1 to M4
               (``ECO_METAL_LAYERS`` in ``flow/eco.mk``) and must end with no
-              marker
+              marker and no pin jumper (``flow/pin_jumpers.tcl``), since no
+              cell may be mirrored
    splice     ``flow/def_splice.py`` writes ``eco.def``: ``edited.def`` with
               the changed nets' entries of the routed DEF, after checking that
               their connections agree, so every other line is the base's

@@ -40,7 +40,8 @@ SIGNOFF_ARGS=--release` on a clean checkout of commit `a2ee0b7`, which
 rebuilt the four revisions from synthesis and ran the sign-off command on
 each with the release bars, and the project's own scripts on each layout,
 unless another run is named. Later commits change only the documents and
-run records. The records are in [runs/](runs/runs.rst).
+run records, and in `6fb2955` add the pin-jumper search to the metal-only
+stage's route step, which leaves its layout byte for byte as it was. The records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
@@ -138,8 +139,9 @@ Open and weak points:
   (259.6 ps left), since a spare gate now stands before the data gate.
 - The metal-only stage's global route does not count the held wires; its
   detailed route went round them with no marker, but a larger metal change
-  may need guides that allow for them. The pin-jumper search was not run on
-  it; the DRC draws over its changed windows found no marker.
+  may need guides that allow for them. The pin-jumper search was added to
+  its route step in commit `6fb2955`, after the release run; it finds no
+  jumper, and the layout stays byte for byte that of run 18.
 - Sign-off counts 2,846 and 1,099 nets rerouted by the two ECOs, because
   the router moves neighbouring wires around the new cells. The ECO stage
   itself routes only the changed nets.
