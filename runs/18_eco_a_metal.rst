@@ -46,6 +46,17 @@ The stage printed:
    eco_metal: 20 nets routed on M1-M4, no marker
    def_splice: 20 nets spliced into build/stlf_eco_a_metal/place/eco.def
 
+Two first tries of the stage stopped before this one, and each gave a
+fix in ``flow/eco_metal.tcl``:
+
+- The edit step could not move a spare's pin, because the spares are
+  dont_touch (ODB-0370). The step now lifts the mark for each move and sets
+  it again.
+- The route step routed the changed nets with no marker, but could not
+  write its DEF, because a copied special wire of net ``_0132_`` was odd in
+  both directions (ODB-0465). Only the changed nets' wiring is taken from
+  that DEF, so the copies are now dropped before it is written.
+
 The whole stage took 11 s. The flow's own final timing equals the base's:
 +46.1 ps setup and +28.2 ps hold at the slow corner, +6.4 ps hold at the
 fast one.
