@@ -247,15 +247,16 @@ The following were not checked, or rest on an estimate:
   unchecked, as are windows that hold only neighbouring wires that the
   router moved. On the metal-only form, the default draw and seeds 3, 8
   and 9 checked all six windows that hold a changed wire (run 18).
-- The metal-only stage's global route saw the held wiring only as far as
-  the detailed router does; its congestion report counts the 20 changed
-  nets alone. The detailed router routed them around the held wires with
-  no marker, and the router's check of the final layout found none, but a
-  larger metal change might need guides that allow for the held wires.
+- The metal-only stage's global route did not count the held wires: its
+  congestion report shows only the 20 changed nets' demand on M1 to M4.
+  The detailed router routed them around the held wires with no marker,
+  and the router's check of the final layout found none, but a larger
+  metal change might need guides that allow for the held wires.
 - The pin-jumper search runs in the metal-only stage's route step from
-  commit ``6fb2955``, after the release run; it found no jumper on the same
-  route, whose final DEF and GDS stayed byte for byte those of run 18. The DRC draws over the six changed windows, which would
-  show V0.M1.AUX.3, found none either.
+  commit ``6fb2955``, after the release run. It found no jumper on the
+  same route, whose final DEF stayed byte for byte that of run 18. The DRC
+  draws over the six changed windows, which would show V0.M1.AUX.3, found
+  none either.
 - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins and extracts no device.
 - The kit has no antenna rules.

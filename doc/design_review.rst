@@ -129,8 +129,9 @@ covers each.
      - Moderate
      - Each ECO is a script on the frozen base database (sections 1 and
        11).
-     - Runs 15 and 17: ``make signoff`` builds each ECO revision from the
-       base database of the same checkout, and signs it off on its own.
+     - Runs 15, 17, 18 and 19: ``make signoff`` builds each ECO revision,
+       the metal-only form of ECO (a) too, from the base database of the
+       same checkout, and signs it off on its own.
    * - R11
      - The locked ceiling of 100,000 cells lets synthesis reach 150,000
        cells, far beyond the 50,000 planned.

@@ -11,7 +11,7 @@ record. ``signoff.csv`` holds the main figures of the base from run 12,
 written by ``make signoff SIGNOFF_ARGS=--record``, and of both ECO
 revisions from run 15 and of the metal-only revision from run 18, written
 by ``signoff run --record``. The release run 17 compared its figures with
-those of the first three. Slacks are in ps at the corner named,
+those of the first three, and the release run 19 with those of all four. Slacks are in ps at the corner named,
 with TNS 0 unless given. ``layout.png`` is drawn by ``flow/picture.tcl``
 from the final DEF of run 12, which run 17 rebuilt byte for byte, and
 reduced to 640 pixels with ImageMagick.
@@ -39,6 +39,7 @@ reduced to 640 pixels with ImageMagick.
    16   16_eco_drc_windows.rst      9b799df     DRC seeds      n/a         n/a         n/a       0      n/a
    17   17_release.rst              e450126     sign-off       +50.7       +1.7        0         0      7,377
    18   18_eco_a_metal.rst          3193749     sign-off       +50.7       +1.7        0         0      7,377
+   19   19_release_1_1.rst          a2ee0b7     sign-off       +50.7       +1.7        0         0      7,377
    ===  ==========================  ==========  =============  ==========  ==========  ========  =====  ===========
 
 Area is that of the standard cells, except in run 01, where it includes the
@@ -56,4 +57,7 @@ ECO (a), at the start of that record, failed DRC with one marker. Run 16
 is the kit deck over the windows of both ECOs' new cells. Run 17 is the
 release run of all three revisions and gives the base's figures; its
 record gives those of each revision. Run 18 is the metal-only form of
-ECO (a), with its DRC draws over the changed wires.
+ECO (a), with its DRC draws over the changed wires. Run 19 is the release
+run of all four revisions; its record gives the figures of each. The
+release runs 17 and 19 rebuilt the final DEF of every revision byte for
+byte.

@@ -41,7 +41,8 @@ rebuilt the four revisions from synthesis and ran the sign-off command on
 each with the release bars, and the project's own scripts on each layout,
 unless another run is named. Later commits change only the documents and
 run records, and in `6fb2955` add the pin-jumper search to the metal-only
-stage's route step, which leaves its layout byte for byte as it was. The records are in [runs/](runs/runs.rst).
+stage's route step, which leaves its layout byte for byte as it was.
+The records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
