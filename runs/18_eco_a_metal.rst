@@ -42,7 +42,6 @@ The stage printed:
    eco_metal: 20 nets change their connections:
    eco_metal: 43064 nets held as special wiring, 961458 shapes
    [INFO GRT-0014] Routed nets: 20
-   [INFO LPN-0001] detailed_route: wall 5.41 s, cpu 10.02 s, peak 625 MB
    eco_metal: 20 nets routed on M1-M4, no marker
    def_splice: 20 nets spliced into build/stlf_eco_a_metal/place/eco.def
 
@@ -57,7 +56,7 @@ fix in ``flow/eco_metal.tcl``:
   both directions (ODB-0465). Only the changed nets' wiring is taken from
   that DEF, so the copies are now dropped before it is written.
 
-The whole stage took 11 s. The flow's own final timing equals the base's:
+The detailed route of the 20 nets took 5.4 s, and the whole stage 11 s. The flow's own final timing equals the base's:
 +46.1 ps setup and +28.2 ps hold at the slow corner, +6.4 ps hold at the
 fast one.
 
@@ -109,10 +108,10 @@ too:
 
 ``make revision`` passed the clock report at SS, TT and FF (280.5 ps
 insertion, 33.2 ps skew, 16.3 ps port registers at SS, 31.7 ps slew at TT),
-the outline and SLVT check, the floorplan and scan check, ``eqcheck`` of the
-routed netlist against the patched RTL (EQUIVALENT), scan shift through all
-8 chains (11,213 flops), the four-state reset check on the patched RTL and
-the views with their check. ``make check-eco-metal`` passed its 7 cases.
+the outline and SLVT check, the floorplan and scan check, the equivalence
+proof of the routed netlist against the patched RTL (equivalent), scan
+shift through all 8 chains (11,213 flops), the four-state reset check on
+the patched RTL and the views with their check. ``make check-eco-metal`` passed its 7 cases.
 
 6. Changed paths
 ================

@@ -41,7 +41,7 @@ rerouted, at most the 20 changed nets of its stage.
 
 The own scripts passed on all four layouts: the clock report at SS, TT
 and FF, the outline and SLVT check, the floorplan and scan check,
-equivalence of the routed netlist with its RTL (EQUIVALENT four times),
+equivalence of the routed netlist with its RTL (proved on all four),
 scan shift through every chain, the four-state reset check, and the views
 with their check. On both forms of ECO (a) and on the base the
 changed-path report ran. On the base the ECO path check, the patch
