@@ -143,7 +143,7 @@ Open and weak points:
   may need guides that allow for them. The pin-jumper search was added to
   its route step in commit `6fb2955`, after the release run; it finds no
   jumper, and the layout stays byte for byte that of run 18.
-- Sign-off counts 2,846 and 1,099 nets rerouted by ECO (a) and (b), because
+- Sign-off counts 2,846 and 1,099 nets rerouted on `stlf_eco_a` and `stlf_eco_b`, because
   the router moves neighbouring wires around the new cells. The ECO stage
   itself routes only the changed nets.
 - The base's own ECO stage keeps a copy of the pin-jumper search with a
