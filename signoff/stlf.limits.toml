@@ -5,10 +5,10 @@
 kind  = "block"
 kit   = "asap7"
 
-# Ceiling on synthesized logic cells, set at twice the planned size.
-# The plan was 50,000. The frozen netlist has 31,070 cells with the store
-# queue at its full 64 entries, so the planned size is now 31,000, and
-# synthesis settings alone move the count by half.
+# Planned size for the cell check, set at twice the planned size. The plan
+# was 50,000. The frozen netlist has 31,070 cells with the store queue at
+# its full 64 entries, so the planned size is now 31,000, and synthesis
+# settings alone move the count by half. Sign-off allows 1.5 times this.
 cells = 62000
 
 [limits]
