@@ -15,7 +15,22 @@ include flow/config.mk
 include flow/eco.mk
 include tools/tools.mk
 
-BUILD      := build
+# A speed grade is the same RTL built for another clock: make GRADE=NAME
+# TARGET builds it into build/NAME with the settings of flow/NAME.mk over
+# those of flow/config.mk, and its sign-off configuration is
+# signoff/NAME.toml. Without GRADE, make builds the base into build/.
+GRADES     := stlf_1066
+GRADE      ?=
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of $(GRADES))
+endif
+include flow/$(GRADE).mk
+GRADE_SETTINGS := flow/$(GRADE).mk
+endif
+CONFIG     := $(or $(GRADE),$(DESIGN_TOP))
+
+BUILD      := $(if $(GRADE),build/$(GRADE),build)
 SYNTH_DIR  := $(BUILD)/synth
 PLACE_DIR  := $(BUILD)/place
 export SYNTH_DIR
@@ -41,7 +56,7 @@ define inputs
 	@if cmp -s $1.inputs.new $1.inputs; then rm $1.inputs.new; else mv $1.inputs.new $1.inputs; fi
 endef
 
-STAGE_COMMON := flow/config.mk tools/tools.mk flow/setup.tcl
+STAGE_COMMON := flow/config.mk tools/tools.mk flow/setup.tcl $(GRADE_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -51,7 +66,7 @@ synth: $(NETLIST)
 
 $(SYNTH_DIR)/synth.inputs: FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
-	$(call inputs,$(SYNTH_DIR)/synth,design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/config.mk tools/tools.mk,$(SQ_ENTRIES))
+	$(call inputs,$(SYNTH_DIR)/synth,design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/config.mk tools/tools.mk $(GRADE_SETTINGS),$(SQ_ENTRIES))
 
 $(NETLIST): $(SYNTH_DIR)/synth.inputs
 	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
@@ -146,7 +161,7 @@ equiv: $(PLACE_DIR)/place.odb
 	$(EQUIV)
 
 early: $(PLACE_DIR)/place.odb
-	signoff run signoff/stlf.toml --early $(PLACE_DIR)/place.def
+	signoff run signoff/$(CONFIG).toml --early $(PLACE_DIR)/place.def
 
 check-floorplan: $(PLACE_DIR)/place.odb
 	CHECK_DEF=$(PLACE_DIR)/place.def CHECK_START_DEF=$(PLACE_DIR)/floorplan.def \
@@ -154,9 +169,17 @@ check-floorplan: $(PLACE_DIR)/place.odb
 	PNR="$(PNR)" tests/cases/bad_floorplan.sh $(PLACE_DIR)
 
 .PHONY: scan-shift
+ifeq ($(GRADE),)
 scan-shift: $(PLACE_DIR)/place.odb
 	THREADS=$(THREADS) scripts/scan_shift.sh
 	tests/cases/bad_scan_chain.sh $(BUILD)/scan
+else
+# A grade flushes the chains of its routed netlist.
+scan-shift: $(PLACE_DIR)/final.odb
+	SCAN_BUILD=$(BUILD)/scan SCAN_CHAIN_REPORT=$(PLACE_DIR)/stitch.chains THREADS=$(THREADS) \
+	    scripts/scan_shift.sh $(PLACE_DIR)/final.v
+	tests/cases/bad_scan_chain.sh $(BUILD)/scan
+endif
 
 .PHONY: check-targets
 check-targets: $(PLACE_DIR)/final.odb
@@ -171,7 +194,7 @@ eco-paths: $(PLACE_DIR)/final.odb scripts/eco_paths.tcl
 
 .PHONY: xcheck
 xcheck:
-	THREADS=$(THREADS) tools/xcheck.sh
+	XCHECK_BUILD=$(BUILD)/xcheck THREADS=$(THREADS) tools/xcheck.sh
 	tests/cases/bad_xcheck.sh
 
 # ----------------------------------------------------------------------------
@@ -200,12 +223,45 @@ crossing:
 SIGNOFF_ARGS ?=
 
 # The base is signed off first, then each ECO revision is built from the
-# base's routed database and signed off in turn.
+# base's routed database and signed off in turn, and last each speed grade is
+# built from its own synthesis and signed off. GRADE_SIGNOFF_ARGS, which
+# defaults to SIGNOFF_ARGS, gives the grades other arguments.
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths check-eco-patch \
          check-eco-metal check-pin-jumpers views
 	signoff run signoff/stlf.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(foreach rev,$(ECO_REVISIONS),$(MAKE) --no-print-directory revision REV=$(rev) && \
 	    signoff run signoff/$(rev).toml -j $(THREADS) $(SIGNOFF_ARGS) &&) true
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade GRADE=$(grade) && \
+	    signoff run signoff/$(grade).toml -j $(THREADS) $(GRADE_SIGNOFF_ARGS) &&) true
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+# make grade GRADE=NAME: the grade's layout from its own synthesis, the
+# project's own scripts on it and its views. Its routed netlist is proved
+# equal to the RTL by the revisions' proof script, and its supply pins are
+# compared with the base's.
+.PHONY: grade grade-equiv grade-paths check-supply-pins
+grade: final check-floorplan check-targets grade-equiv scan-shift xcheck check-supply-pins grade-paths
+	$(MAKE) --no-print-directory views GRADE=$(GRADE) VIEW_NAME=$(GRADE)
+
+grade-equiv: $(PLACE_DIR)/final.odb $(NETLIST)
+	ECO_RTL_FILES="$(RTL_FILES)" ECO_SYNTH_DIR=$(SYNTH_DIR) ECO_LAYOUT=$(PLACE_DIR)/final.odb \
+	    ECO_EQUIV_DIR=$(BUILD)/equiv $(ECO_EQUIV)
+
+# Failing setup endpoints by group at a stage (PATHS_STAGE, default final)
+PATHS_STAGE ?= final
+grade-paths: $(PLACE_DIR)/$(PATHS_STAGE).odb flow/path_groups.tcl
+	PATHS_STAGE=$(PATHS_STAGE) BUILD_DIR=$(PLACE_DIR) $(PNR) flow/path_groups.tcl 2>&1 \
+	    | tee $(PLACE_DIR)/$(PATHS_STAGE)_paths.log
+
+# The supply pins of a grade must be the base's, as the cluster feeds them.
+check-supply-pins: $(PLACE_DIR)/final.odb
+	python3 scripts/check_supply_pins.py --base build/place/final.def --layout $(PLACE_DIR)/final.def
+	tests/cases/bad_supply_pins.sh build/place/final.def $(PLACE_DIR)/final.def $(BUILD)/supply_pin_cases
 
 # ----------------------------------------------------------------------------
 # ECO revisions on the frozen, routed base layout
