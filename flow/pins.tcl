@@ -73,6 +73,63 @@ proc region {side from to} {
 }
 
 # ----------------------------------------------------------------------------
+# Pins of another layout
+# ----------------------------------------------------------------------------
+
+# A layout that must drop in where another stands (PINS_FROM names that
+# one's DEF) takes every signal pin's layer, shape, place and status from it,
+# and places none of its own. Supply pins come with the grid.
+proc copy_pins {def_file} {
+    global block
+    set tech [[ord::get_db] getTech]
+    set channel [open $def_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> section]} {
+        error "$def_file has no PINS section"
+    }
+    set copied 0
+    foreach entry [split [string map [list " ;\n" "\x01"] $section] "\x01"] {
+        set entry [string trim [regsub {\s*;\s*$} [regsub -all {\s+} $entry " "] ""]]
+        if {$entry eq ""} continue
+        if {![regexp {^- (\S+) \+ NET \S+} $entry -> name]} {
+            error "PINS_FROM: unread entry '[string range $entry 0 60]'"
+        }
+        if {[regexp {\+ USE (POWER|GROUND)} $entry]} continue
+        if {![regexp {\+ PORT \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$} \
+                $entry -> layer_name x1 y1 x2 y2 status x y]} {
+            error "PINS_FROM: pin $name is not one shape at orientation N"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "PINS_FROM: $def_file has pin $name, which this design lacks" }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} { error "PINS_FROM: pin $name is on unknown layer $layer_name" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        # the database's FIRM is written as FIXED
+        $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+        incr copied
+    }
+    set missing {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        if {![llength [$bterm getBPins]]} { lappend missing [$bterm getName] }
+    }
+    if {[llength $missing]} {
+        error "PINS_FROM: [llength $missing] ports have no pin in $def_file, such as [lrange $missing 0 4]"
+    }
+    puts "pins: $copied signal pins copied from $def_file"
+}
+
+if {[info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne ""} {
+    if {![file exists $::env(PINS_FROM)]} { error "PINS_FROM: $::env(PINS_FROM) is missing" }
+    copy_pins $::env(PINS_FROM)
+    write_stage pins
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 

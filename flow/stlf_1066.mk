@@ -7,3 +7,7 @@
 # implementation differs from the base's.
 
 export SDC_FUNC         = constraints/stlf_1066_func.sdc
+
+# The grade drops in where the base stands: its signal pins are the base's,
+# taken from the base's final DEF, which must be built first.
+export PINS_FROM        = build/place/final.def
