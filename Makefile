@@ -107,7 +107,7 @@ LATE_COMMON := $(SDC_FUNC) flow/corners.tcl
 $(eval $(call stage,cts,$(PLACE_DIR)/place.odb,$(LATE_COMMON)))
 $(eval $(call stage,grt,$(PLACE_DIR)/cts.odb,$(LATE_COMMON)))
 $(eval $(call stage,route,$(PLACE_DIR)/grt.odb,$(LATE_COMMON)))
-$(eval $(call stage,eco,$(PLACE_DIR)/route.odb,$(LATE_COMMON) $(PLACE_DIR)/route.spef))
+$(eval $(call stage,eco,$(PLACE_DIR)/route.odb,$(LATE_COMMON) $(PLACE_DIR)/route.spef $(if $(PIN_JUMPERS),flow/pin_jumpers.tcl)))
 $(eval $(call stage,final,$(PLACE_DIR)/eco.odb,$(LATE_COMMON)))
 
 cts: $(PLACE_DIR)/cts.odb
@@ -245,7 +245,8 @@ signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths c
 # equal to the RTL by the revisions' proof script, and its supply pins are
 # compared with the base's.
 .PHONY: grade grade-equiv grade-paths check-supply-pins
-grade: final check-floorplan check-targets grade-equiv scan-shift xcheck check-supply-pins grade-paths
+grade: final check-floorplan check-targets grade-equiv scan-shift xcheck check-supply-pins
+	$(MAKE) --no-print-directory grade-paths GRADE=$(GRADE)
 	$(MAKE) --no-print-directory views GRADE=$(GRADE) VIEW_NAME=$(GRADE)
 
 grade-equiv: $(PLACE_DIR)/final.odb $(NETLIST)
@@ -253,10 +254,14 @@ grade-equiv: $(PLACE_DIR)/final.odb $(NETLIST)
 	    ECO_EQUIV_DIR=$(BUILD)/equiv $(ECO_EQUIV)
 
 # Failing setup endpoints by group at a stage (PATHS_STAGE, default final)
+# of the grade's layout, or of another (PATHS_DIR=build/place times the
+# base's layout with the grade's constraints)
 PATHS_STAGE ?= final
-grade-paths: $(PLACE_DIR)/$(PATHS_STAGE).odb flow/path_groups.tcl
-	PATHS_STAGE=$(PATHS_STAGE) BUILD_DIR=$(PLACE_DIR) $(PNR) flow/path_groups.tcl 2>&1 \
-	    | tee $(PLACE_DIR)/$(PATHS_STAGE)_paths.log
+PATHS_DIR   ?= $(PLACE_DIR)
+grade-paths: flow/path_groups.tcl
+	test -r $(PATHS_DIR)/$(PATHS_STAGE).odb
+	PATHS_STAGE=$(PATHS_STAGE) BUILD_DIR=$(PATHS_DIR) $(PNR) flow/path_groups.tcl 2>&1 \
+	    | tee $(PATHS_DIR)/$(PATHS_STAGE)_paths.log
 
 # The supply pins of a grade must be the base's, as the cluster feeds them.
 check-supply-pins: $(PLACE_DIR)/final.odb

@@ -108,9 +108,17 @@ proc run_jumpers {net run joints vias} {
     return $found
 }
 
+# A layout that is not frozen with the base (PIN_JUMPERS=corrected) takes
+# the corrected search of flow/pin_jumpers.tcl in place of the copy above.
+if {[info exists ::env(PIN_JUMPERS)] && $::env(PIN_JUMPERS) ne ""} {
+    if {$::env(PIN_JUMPERS) ne "corrected"} { error "PIN_JUMPERS is '$::env(PIN_JUMPERS)'; name corrected" }
+    source [file join [file dirname [info script]] pin_jumpers.tcl]
+}
+
 # The cell is mirrored about its vertical axis in place, which moves its
 # pins without moving a neighbour. A jumper that comes back in a later round
-# moves its cell by SHIFT sites as well, and the placer legalizes it.
+# moves its cell by SHIFT sites as well, and the placer legalizes it. A
+# spare gate keeps its dont_touch mark, which is lifted for the move.
 proc move_jumper_cells {jumpers {shift 0}} {
     set block [ord::get_db_block]
     set mirror {R0 MY MY R0 MX R180 R180 MX}
@@ -127,8 +135,11 @@ proc move_jumper_cells {jumpers {shift 0}} {
             set site [[[lindex [$block getRows] 0] getSite] getWidth]
             set left [expr {[$box xMin] + $shift * $site}]
             set bottom [$box yMin]
+            set keep [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             $inst setOrient [dict get $mirror [$inst getOrient]]
             $inst setLocation $left $bottom
+            $inst setDoNotTouch $keep
             dict set moved [$inst getName] 1
         }
     }
@@ -136,6 +147,29 @@ proc move_jumper_cells {jumpers {shift 0}} {
 }
 
 set jumpers [pin_jumpers [stage_file route def]]
+
+# Markers that the kit's deck found at sign-off and the router cannot see
+# (ECO_MARKERS, a net and a point in database units each) are mended as
+# jumpers are: the cell of that net under the point is mirrored and its
+# nets are routed again.
+if {[info exists ::env(ECO_MARKERS)] && [string trim $::env(ECO_MARKERS)] ne ""} {
+    set given [string trim $::env(ECO_MARKERS)]
+    if {[llength $given] % 3} { error "ECO_MARKERS is not a list of net, x and y: $given" }
+    foreach {name x y} $given {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "ECO_MARKERS names unknown net $name" }
+        set under {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                lappend under [[$iterm getInst] getName]
+            }
+        }
+        if {![llength $under]} { error "ECO_MARKERS: no cell of $name lies under ($x, $y)" }
+        lappend jumpers [list $name $x $y]
+    }
+    puts "eco: [expr {[llength $given] / 3}] markers of the kit's deck given to mend"
+}
 
 set worst_setup [worst_of max]
 set worst_hold  [worst_of min]
