@@ -258,9 +258,10 @@ grade-equiv: $(PLACE_DIR)/final.odb $(NETLIST)
 # base's layout with the grade's constraints)
 PATHS_STAGE ?= final
 PATHS_DIR   ?= $(PLACE_DIR)
+PATHS_SLACK_MAX ?= 0
 grade-paths: flow/path_groups.tcl
 	test -r $(PATHS_DIR)/$(PATHS_STAGE).odb
-	PATHS_STAGE=$(PATHS_STAGE) BUILD_DIR=$(PATHS_DIR) $(PNR) flow/path_groups.tcl 2>&1 \
+	PATHS_STAGE=$(PATHS_STAGE) PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) BUILD_DIR=$(PATHS_DIR) $(PNR) flow/path_groups.tcl 2>&1 \
 	    | tee $(PATHS_DIR)/$(PATHS_STAGE)_paths.log
 
 # The supply pins of a grade must be the base's, as the cluster feeds them.

@@ -6,7 +6,8 @@
 # it exists, else from the global route for the stages from grt on, else from
 # placement. Before the clock tree the clocks are ideal.
 #
-# Every endpoint with negative setup slack goes into one group:
+# Every endpoint with negative setup slack (or less than PATHS_SLACK_MAX)
+# goes into one group:
 #   in <interface>, out <interface>  paths from or to a port, by the port's
 #                                    interface (rename, load pipes and store
 #                                    execute, L1, commit, APB, other)
@@ -194,8 +195,14 @@ proc path_figures {endpoint} {
 # Report
 # ----------------------------------------------------------------------------
 
+# PATHS_SLACK_MAX (ps, default 0) widens the report to endpoints with less
+# than that much slack, for a layout that meets timing.
+set slack_max 0.0
+if {[info exists ::env(PATHS_SLACK_MAX)] && $::env(PATHS_SLACK_MAX) ne ""} {
+    set slack_max $::env(PATHS_SLACK_MAX)
+}
 set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack]
 set groups {}
 foreach path_end $ends {
     set group [group_of $path_end]
@@ -207,8 +214,9 @@ foreach path_end $ends {
     dict set groups $group [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}] $endpoint]
 }
 
-set lines [list "setup at the slow corner, stage $stage, parasitics from $parasitics, clk period [get_property [get_clocks clk] period] ps" \
-    [format "%-34s %5s %8s %10s %5s %5s %6s %6s  %s" group ends "WNS ps" "TNS ps" depth wire% length skew "worst path: start -> end (um), endpoint"]]
+set lines [list "setup at the slow corner, stage $stage, parasitics from $parasitics, clk period [get_property [get_clocks clk] period] ps, endpoints under $slack_max ps" \
+    [format "%-34s %5s %8s %10s %5s %5s %6s %6s  %s" group ends "WNS ps" [expr {$slack_max > 0 ? "sum ps" : "TNS ps"}] \
+        depth wire% length skew "worst path: start -> end (um), endpoint"]]
 set order {}
 dict for {group figures} $groups { lappend order [list $group [lindex $figures 1]] }
 set all_count 0
