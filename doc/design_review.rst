@@ -657,3 +657,94 @@ with the part that kills each.
      - Needless re-executions of loads of the matching hash, and status 1
        for the two oldest stores of a full queue.
      - Run ``full``, part ``queue_lw``
+
+8. Review of the speed grade stlf_1066
+======================================
+
+The plan of the speed grade ``stlf_1066`` (its locked limits and the work
+items) was reviewed against the requirements by one reviewer with no part
+in it, hunting faults against the budgets and at limits and mode changes.
+The findings are listed in the table below with the test or run that
+covers each. Row S6 was found by the grade's first sign-off, not by the
+review. Sections refer to the specification, section 15 to its grade.
+
+.. list-table:: Review of the speed grade
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - Port budgets scaled with the clock (rename 474.6 ps of 540) would
+       move part of the path outside the block into it, where the wire
+       across the core to rename does not shorten. The released commit path
+       went from +50.7 ps to -10.7 ps under the scaled budget, but to
+       -78.5 ps under the specification's.
+     - Serious
+     - The grade's limits and constraints keep the specification's delays
+       outside the block (540, 380, 420 and 560 ps, APB 4 ns), so the
+       block's part of each port path is 129.2 ps shorter (section 15.1).
+     - Run 20, the base layout timed at 0.9375 ns by port group (commit
+       inputs -81.2 ps, L1 inputs -62.4 ps); sign-off ``sdc`` and ``slack``
+       on the grade, run 21.
+   * - S2
+     - A grade patch applied to a copy could edit the copied testbench, and
+       the grade's design file could run that copy; a bench failure could
+       also be parked as a pending row.
+     - Serious
+     - The grade has no patch. Its design file ``designs/stlf_1066.json``
+       runs the testbench from the root ``tb/`` files, and only timing,
+       power and IR figures may stand as its misses.
+     - Sign-off ``lock`` and ``bench`` on the grade, run 21. The bench
+       fails one run on a check of the locked testbench (S6), which stands
+       open.
+   * - S3
+     - The drop-in check keeps ports, pins, pin order and outline, but the
+       supply pins are the M9 straps; a grade with its own grid could move
+       them, and it was not known whether the frozen pins item covers
+       supply pins.
+     - Serious
+     - The grade keeps the base's supply pins. Sign-off's frozen check
+       passed a copy of the base's DEF with one VDD strap moved by 1 um, so
+       the pins item does not cover them, and ``scripts/check_supply_pins.py``
+       compares every supply pin with the base's final DEF.
+     - ``make check-supply-pins``, which fails on a strap moved by 1 um
+       (``tests/cases/bad_supply_pins.sh``); run 21, both supply pins as in
+       the base.
+   * - S4
+     - After missed attempts the grade has pending rows, and the release
+       bars fail on any open item, so a release run with the bars on all
+       five configurations cannot pass.
+     - Moderate
+     - ``make signoff`` gives the grades ``GRADE_SIGNOFF_ARGS``, which
+       defaults to ``SIGNOFF_ARGS``. Release 1.2 runs the bars on the four
+       released configurations and a plain run on the grade, which stands
+       open with its rows, and the README says so.
+     - The release run, run 23.
+   * - S5
+     - The comment on ``cells = 62000`` called it a ceiling, but sign-off
+       reads it as the planned size and allows 1.5 times it, 93,000 cells.
+     - Moderate
+     - Not changed in value: the setting stays twice the planned 31,000,
+       because synthesis settings alone move the count by half, and the
+       locked comments now say what sign-off does with it. The fixed die at
+       46% starting utilization bounds the size.
+     - Sign-off ``size`` on the grade, run 21 (31,587 cells).
+   * - S6
+     - The locked testbench's APB reset run checks ``apb_pready`` at the
+       third ``apb_pclk`` edge after ``apb_presetn`` falls. At 0.9375 ns the
+       core end's acknowledge of an abandoned counter read lands in the
+       cycle before that edge, so ``apb_pready`` is high in that cycle with
+       ``apb_psel`` low. The interface allows that one cycle, and no
+       transfer completes, but the run fails, and with it coverage, mutants
+       and the gate-level runs of that test.
+     - Serious
+     - None in the project: the testbench is locked and the RTL is frozen,
+       and a change of the RTL to pass the check would change the APB
+       port's cycle behaviour. The grade's rows stand in the pending list,
+       and the check's edge is for the lead of the lock to decide.
+     - Run 21, bench run ``test=reset_apb,seed=6`` in both simulators (it
+       passes at the base's clock).

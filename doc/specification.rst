@@ -1964,7 +1964,79 @@ and FF. The results and the items still open are kept in the runs table of
 the project and on the pending list of sign-off. The ECO revisions have not
 been built.
 
-15. References
+15. Speed grade stlf_1066
+=========================
+
+15.1 Clock and port budgets
+---------------------------
+
+The speed grade ``stlf_1066`` is the same design for the LPDDR5X-8533
+memory grade, whose command clock of 1066.67 MHz the cluster stays
+synchronous to. Its core clock has a period of 0.9375 ns, 129.2 ps shorter
+than the base's 1.066667 ns, with the same 32 ps setup and 8 ps hold
+uncertainty and 5% derates. Scan shift stays at 100 MHz and the APB clock
+at 10 ns.
+
+The delays outside the block stay as section 10.2 gives them, because the
+wires and logic beyond each port do not shorten with the clock. The block's
+part of every core-clock port path is therefore 129.2 ps shorter, as the
+table below gives, with setup and OCV taken as in section 10.2.
+
+.. table:: Port budgets of the grade
+
+   ======  ===========================  ===============  ===============  ===============
+   Edge    Ports                        Outside (limit)  Inside, base     Inside, grade
+   ======  ===========================  ===============  ===============  ===============
+   North   ``rn_``                      540 ps           467 ps           338 ps
+   East    ``ld0_``, ``ld1_``, ``st_``  380 ps           627 ps           498 ps
+   South   ``l1_``                      420 ps           587 ps           458 ps
+   West    ``cm_``                      560 ps           447 ps           318 ps
+   West    ``apb_`` (10 ns clock)       4 ns             about 5.9 ns     about 5.9 ns
+   West    ``scan_``, ``rst_n``         40% of the       about 55% of     about 55% of
+                                        clock            the clock        the clock
+   ======  ===========================  ===============  ===============  ===============
+
+A register-to-register path has about 866 ps in place of the 995 ps of
+section 10.1. The reset wire bound of the constraints stays half the core
+period.
+
+15.2 Macro power
+----------------
+
+Each register file draws 4 mW at 937.5 MHz (section 8), which scales with
+the clock to 4.55 mW. The grade's IR drop analysis takes 4.56 mW each,
+82.1 mW for the 18, with the same 2% limit on each rail and the same feed
+through the block's M9 pins.
+
+15.3 What differs from the base
+-------------------------------
+
+The grade has the base's RTL, and its pipeline is the base's: forwarded
+data returns 5 cycles after issue, and a rename group's stores are numbered
+in one cycle. No stage, port timing or register differs, and the testbench
+runs unchanged on it.
+
+It drops in where the base stands in the core's floorplan. Its outline,
+ports, signal pins with their shapes and order, and supply pins (the M9
+straps that the cluster feeds) are the base's. The flow takes the signal
+pins from the base's layout and compares the supply pins with the base's.
+
+Its implementation is its own: synthesis for the 0.9375 ns clock, and the
+placement, repair and clock tree that follow from it. The macro placement
+and the power grid below M9 are built by the base's rules, and the grade
+keeps the base's spare gate groups at the load pipes and the predictor, so
+it can take the same ECOs.
+
+The testbench's APB reset run checks ``apb_pready`` at the third rising
+edge of ``apb_pclk`` after ``apb_presetn`` falls. At the grade's clock the
+core end's acknowledge of an access that the master has already abandoned
+can arrive in the cycle before that edge, and ``apb_pready`` is then high
+in that one cycle, with ``apb_psel`` low. The interface specification
+allows that cycle (section 8 of the interface, APB access during an APB
+reset), and no transfer completes, but the check fails. The base's clock
+never puts the acknowledge in that cycle.
+
+16. References
 ==============
 
 T. Sha, M. M. K. Martin and A. Roth, NoSQ: Store-Load Communication without
