@@ -5,6 +5,9 @@
 # ============================================================================
 """List the windows that hold a changed net's wiring, before or after the
 change, and the windows that each DRC draw of the sign-off command cut.
+With --all-nets every net of the DEF files counts, for a layout of its own
+(a speed grade), and the unchecked windows are listed with the length of
+signal wire that each holds.
 
 The die splits into COLUMNS x ROWS windows. A draw's folder holds one cut
 GDS a window; its window is the one that holds the centre of the common
@@ -28,8 +31,10 @@ def fail(message):
     sys.exit(1)
 
 
-def net_points(def_path, names):
-    """Wire and via points of each named net in a DEF's NETS section."""
+def net_points(def_path, names, pieces=None):
+    """Wire and via points of each named net in a DEF's NETS section. With a
+    dict as PIECES, also the straight pieces of wire of each net, as point
+    pairs."""
     with open(def_path) as handle:
         text = handle.read()
     start, end = text.find("\nNETS "), text.find("\nEND NETS")
@@ -41,20 +46,25 @@ def net_points(def_path, names):
     dbu = float(units.group(1))
     points = {}
     for match in re.finditer(r"^\s+- (\S+)(.*?);\s*$", text[start:end], re.S | re.M):
-        if match.group(1) not in names:
+        if names is not None and match.group(1) not in names:
             continue
         body = re.sub(r"RECT \([^)]*\)", "", match.group(2))
         found = []
-        last = None
-        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", body):
-            if x == "*" and last:
-                x = last[0]
-            if y == "*" and last:
-                y = last[1]
-            if not re.fullmatch(r"-?\d+", str(x)) or not re.fullmatch(r"-?\d+", str(y)):
-                continue
-            last = (x, y)
-            found.append((int(x) / dbu, int(y) / dbu))
+        for piece in re.split(r"\b(?:ROUTED|NEW)\b", body):
+            last = None
+            run = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece):
+                if x == "*" and last:
+                    x = last[0]
+                if y == "*" and last:
+                    y = last[1]
+                if not re.fullmatch(r"-?\d+", str(x)) or not re.fullmatch(r"-?\d+", str(y)):
+                    continue
+                last = (x, y)
+                run.append((int(x) / dbu, int(y) / dbu))
+            found.extend(run)
+            if pieces is not None:
+                pieces.setdefault(match.group(1), []).extend(zip(run, run[1:]))
         points[match.group(1)] = found
     return points
 
@@ -92,7 +102,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="defs", nargs="+", required=True,
                         help="the revision's final DEF and its start DEF")
-    parser.add_argument("--nets", required=True, help="file of the changed nets, one a line")
+    parser.add_argument("--nets", help="file of the changed nets, one a line")
+    parser.add_argument("--all-nets", action="store_true", help="every net of the DEF files counts")
     parser.add_argument("--draws", nargs="+", required=True, help="sign-off output folders of DRC draws")
     parser.add_argument("--die-width", type=float, required=True)
     parser.add_argument("--die-height", type=float, required=True)
@@ -100,28 +111,47 @@ def main():
     parser.add_argument("--rows", type=int, default=13)
     args = parser.parse_args()
 
-    with open(args.nets) as handle:
-        names = {line.strip() for line in handle if line.strip()}
-    if not names:
-        fail(f"{args.nets} names no net")
+    if args.all_nets == bool(args.nets):
+        fail("give either --nets or --all-nets")
+    if args.all_nets:
+        names = None
+        what = "wires"
+    else:
+        with open(args.nets) as handle:
+            names = {line.strip() for line in handle if line.strip()}
+        if not names:
+            fail(f"{args.nets} names no net")
+        what = "changed wires"
     changed = set()
+    wire = {}
     for def_path in args.defs:
-        for name, points in net_points(def_path, names).items():
+        pieces = {}
+        for name, points in net_points(def_path, names, pieces).items():
             changed |= {window_of(x, y, args) for x, y in points}
+        # each straight piece of wire counts in the window of its midpoint
+        for name, pairs in pieces.items():
+            for (x1, y1), (x2, y2) in pairs:
+                key = window_of((x1 + x2) / 2, (y1 + y2) / 2, args)
+                wire[key] = wire.get(key, 0.0) + abs(x2 - x1) + abs(y2 - y1)
     if not changed:
-        fail("no changed net has wiring in the DEF files")
+        fail(f"no net has wiring in the DEF files" if args.all_nets else "no changed net has wiring in the DEF files")
 
     checked = set()
     for folder in args.draws:
         windows = draw_windows(folder, args)
         hits = sorted(windows & changed)
         checked |= windows
-        print(f"{folder}: {len(windows)} windows, with changed wires: "
+        print(f"{folder}: {len(windows)} windows, with {what}: "
               + (", ".join(f"({c}, {r})" for c, r in hits) or "none"))
     left = sorted(changed - checked)
-    print(f"windows with changed wires: {len(changed)}; checked: {len(changed) - len(left)}")
+    print(f"windows with {what}: {len(changed)}; checked: {len(changed) - len(left)}")
+    if args.all_nets:
+        total = sum(wire.values())
+        in_checked = sum(length for key, length in wire.items() if key in checked)
+        print(f"wire in checked windows: {in_checked:.0f} of {total:.0f} um ({100.0 * in_checked / max(total, 1e-9):.1f}%)")
     if left:
-        print("unchecked: " + ", ".join(f"({c}, {r})" for c, r in left))
+        print("unchecked: " + ", ".join(
+            f"({c}, {r})" + (f" {wire.get((c, r), 0.0):.0f} um" if args.all_nets else "") for c, r in left))
         sys.exit(1)
 
 
