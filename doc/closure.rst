@@ -231,7 +231,117 @@ the two load pipes and the predictor: a change that needs state, such as
 ECO (b), or that lies in another unit cannot be made in metal alone on
 this base.
 
-5. What was not checked
+5. Speed grade stlf_1066
+========================
+
+The speed grade ``stlf_1066`` is the base's RTL closed at a core clock of
+0.9375 ns (Aarau-STLF Specification, section 15), in the base's outline,
+ports, pins and supply pins, signed off by ``signoff/stlf_1066.toml`` on
+the locked ``signoff/stlf_1066.limits.toml``. Its figures stand beside the
+base's in the table below, from run 21 (the grade) and run 19 (the base).
+The grade is not signed off: its sign-off is SIGNOFF OPEN, because one run
+of the locked testbench fails a check at its clock (section 5.3).
+
+.. table:: The grade beside the base
+
+   ==========================  ====================  ==============  ==============  ==========================
+   Target                      Limit                 ``stlf``        ``stlf_1066``   Check
+   ==========================  ====================  ==============  ==============  ==========================
+   Core clock                  as locked             1.066667 ns     0.9375 ns       sign-off sdc
+   Setup, SS, 5% OCV           slack >= 0            +50.7 ps        +5.0 ps         sign-off slack
+   Hold, SS                    slack >= 0            +28.1 ps        +28.2 ps        sign-off slack
+   Hold, FF                    slack >= 0            +1.7 ps         +5.1 ps         sign-off slack
+   Scan shift setup, SS        slack >= 0            +204.4 ps       +225.5 ps       sign-off slack, shift
+   Clock insertion, SS         350 ps                280.5 ps        268.8 ps        own clock report
+   Clock skew, SS              80 ps                 33.2 ps         28.1 ps         own clock report
+   Port registers about the    40 ps                 16.3 ps         12.8 ps         own clock report
+   mean, SS
+   Clock slew at sinks, TT     60 ps                 31.6 ps         30.4 ps         own clock report
+   SLVT share                  28%                   3.2%            7.4%            own target check
+   Die                         191.16 x 127.44 um    as locked       the base's      sign-off goals, frozen
+   Starting utilization        46%                   46.29%          46.16%          own floorplan check
+   Ports, pins, pin order      the base's            n/a             unchanged       sign-off frozen
+   Supply pins                 the base's            n/a             unchanged       own supply pin check
+   Static IR drop, worse rail  2%                    1.51%           1.72%           sign-off ir
+   Macro power for IR drop     as locked             4 mW each       4.56 mW each    sign-off ir
+   Power on the workload, TT   none                  176.7 mW        201.1 mW        sign-off power
+   Loads predicted, verified   1.98                  2.0000          1.9995          sign-off bench
+   a cycle
+   Stores drained a cycle      0.99                  1.0000          0.9998          sign-off bench
+   Synthesized cells           62,000 planned,       31,716          31,587          sign-off size
+                               93,000 allowed
+   DRC, kit deck, default      no marker             0               0               sign-off drc
+   draw
+   LVS                         clean                 clean           clean           sign-off lvs
+   Equivalence to the RTL      proved                proved          proved          sign-off equiv, own proof
+   Scan shift, every chain     passes                11,213 flops    11,213 flops    own scan shift
+   Testbench, twelve runs      pass                  12 of 12        11 of 12        sign-off bench
+   Coverage, mutants,          as the base           pass            open on the     sign-off coverage,
+   gate-level runs                                                   testbench       mutants, gatesim
+   ==========================  ====================  ==============  ==============  ==========================
+
+The bench rates of the grade meet the goals of 1.98 and 0.99. The SLVT
+share rose from 3.2% to 7.4% with the grade's own synthesis and repair.
+
+5.1 Worst paths and what limits the grade
+-----------------------------------------
+
+Timed at 0.9375 ns, the released base layout failed 346 endpoints by up to
+83.1 ps (run 20): the last writer's read into the verifier's training
+registers, the commit and L1 inputs, the verifier's C2 to C3 compare, the
+load record's read to the store queue's check across the die, and the APB
+event counters. Wire was under 5% of each worst path's delay: the groups
+failed by gate delay, with 12 to 23 levels, and by the skew of the 5%
+derates on a tree of about 270 ps. The grade's own synthesis for its clock
+closed them all, with the base's floorplan and flow, at the first attempt
+(run 21).
+
+The grade's worst endpoints are commit inputs: 29 endpoints keep less than
+25 ps, the worst +6.0 ps by the flow's extraction (+5.0 ps at sign-off).
+Their registers stand 8 um from the west pins, behind 7 levels of the
+commit load's address hash, in an inside budget of 318 ps, and they are
+clocked before the mean arrival that the budget counts from. A later clock
+on them is bounded by the 40 ps port-register target. Next come one rename
+input (+7.8 ps), the verifier's C3 compare (+18.8 ps, 27 levels) and the L1
+inputs (+19.7 ps).
+
+5.2 The attempt
+---------------
+
+.. table:: Attempts on the grade
+
+   =======  ==============================  ==========  ==========  ===============================
+   Attempt  Change                          Setup, SS   Hold, FF    Decided
+   =======  ==============================  ==========  ==========  ===============================
+   Run 20   none: the base at 0.9375 ns     -83.1 ps    n/a         346 endpoints short, by gate
+                                                                    delay (plan of the grade)
+   Run 21   the grade's own synthesis,      +5.0 ps     +5.1 ps     timing met; the base's pins,
+            the base's flow                                         corrected jumper search and
+                                                                    one mended marker (frozen,
+                                                                    DRC)
+   =======  ==============================  ==========  ==========  ===============================
+
+No second attempt was needed for timing, so the later levers of the plan
+(moving the load record pair, useful skew, more SLVT) were not used, and no
+RTL differs from the base's.
+
+5.3 What stands open
+--------------------
+
+One run of the locked testbench, ``test=reset_apb,seed=6``, fails at the
+grade's clock. It checks ``apb_pready`` at the third ``apb_pclk`` edge after
+``apb_presetn`` falls, and at 0.9375 ns the core end's acknowledge of a
+counter read that the master has already abandoned lands in the cycle
+before that edge, with ``apb_psel`` low. The interface allows that one
+cycle (Aarau-STLF Interface, section 9), and no transfer completes, but the
+check fails, and coverage, mutants and the gate-level runs of that test
+need the run to pass. The testbench is locked and the RTL frozen, so the
+five items stand in ``signoff/pending`` and the grade is not signed off
+(design review S6).
+
+DRC on the grade is covered in run 22.
+
+6. What was not checked
 =======================
 
 The following were not checked, or rest on an estimate:

@@ -2032,9 +2032,9 @@ edge of ``apb_pclk`` after ``apb_presetn`` falls. At the grade's clock the
 core end's acknowledge of an access that the master has already abandoned
 can arrive in the cycle before that edge, and ``apb_pready`` is then high
 in that one cycle, with ``apb_psel`` low. The interface specification
-allows that cycle (section 8 of the interface, APB access during an APB
-reset), and no transfer completes, but the check fails. The base's clock
-never puts the acknowledge in that cycle.
+allows that cycle (Aarau-STLF Interface, section 9, APB access during an APB
+reset), and no transfer completes, but the check fails. At the base's
+clock the acknowledge of that run arrives in another cycle, and it passes.
 
 16. References
 ==============

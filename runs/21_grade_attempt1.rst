@@ -108,7 +108,7 @@ gives (times in ns):
 
 The synchronizer and its register raise the APB reset three edges after
 ``apb_presetn`` falls, and ``apb_pready`` is low from the fourth, as the
-interface specification states (section 8, APB access during an APB reset:
+interface specification states (Aarau-STLF Interface, section 9, APB access during an APB reset:
 from the assertion to that edge it is high in one cycle at most, which ends
 an access that the master has already abandoned). ``apb_psel`` is low in
 that cycle, so no transfer completes. The check fails in both simulators

@@ -6,7 +6,9 @@ is paired with its source store at rename by a distance predictor, reads
 that store-queue entry by index, and is checked at commit against a
 last-writer table of store sequence numbers, with re-execution at the L1
 and a flush when the value was wrong. It is one flat block, `stlf`, in
-ASAP7 at 937.5 MHz, with 18 two-port register-file macros.
+ASAP7 at 937.5 MHz, with 18 two-port register-file macros. The speed grade
+`stlf_1066` is the same design closed at 1066.67 MHz in the same outline,
+ports, pins and supply pins.
 
 ![Routed layout of stlf](runs/layout.png)
 
@@ -44,6 +46,57 @@ run records, and in `6fb2955` add the pin-jumper search to the metal-only
 stage's route step, which leaves its layout byte for byte as it was.
 The records are in [runs/](runs/runs.rst).
 
+## Speed grade stlf_1066
+
+`stlf_1066` is the base's RTL at a core clock of 0.9375 ns, for the
+LPDDR5X-8533 command clock, signed off by `signoff/stlf_1066.toml` on the
+locked `signoff/stlf_1066.limits.toml`. `make grade GRADE=stlf_1066` builds
+it into `build/stlf_1066` from its own synthesis, with the settings of
+`flow/stlf_1066.mk` over the base's; `make signoff` builds and signs it off
+after the four released revisions. Its figures come from run 21, at commit
+`6e7e05a` for the layout and `d8589fb` for its sign-off row.
+
+**The grade is not signed off.** Its sign-off gives SIGNOFF OPEN: timing,
+power, IR, DRC, LVS, equivalence, frozen and every other check pass, but
+one run of the locked testbench, `test=reset_apb,seed=6`, fails at the
+grade's clock, and coverage, mutants and the gate-level runs of that test
+fail with it. The run checks `apb_pready` at the third `apb_pclk` edge
+after `apb_presetn` falls; at 0.9375 ns the core's acknowledge of a read
+that the master has already abandoned lands in the cycle before, with
+`apb_psel` low. The interface allows that one cycle and no transfer
+completes, but the testbench is locked and the RTL frozen, so the five
+items stand in `signoff/pending` (design review S6).
+
+| Target | Limit | `stlf` (run 19) | `stlf_1066` (run 21) | Check |
+|---|---|---|---|---|
+| Core clock | as locked | 1.066667 ns | 0.9375 ns | sign-off `sdc` |
+| Setup at SS with 5% OCV | slack >= 0 | +50.7 ps | +5.0 ps | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +28.1, +1.7 ps | +28.2, +5.1 ps | sign-off `slack` |
+| Scan shift setup at SS, 100 MHz | slack >= 0 | +204.4 ps | +225.5 ps | sign-off `slack`, shift mode |
+| Clock insertion, skew, port registers at SS | 350, 80, 40 ps | 280.5, 33.2, 16.3 ps | 268.8, 28.1, 12.8 ps | `scripts/clock_report.tcl` |
+| Clock pin slew at TT | 60 ps | 31.6 ps | 30.4 ps | `scripts/clock_report.tcl` |
+| SLVT share | 28% | 3.2% | 7.4% | `scripts/check_targets.py` |
+| Outline, ports, pins, pin order | the base's | 191.16 x 127.44 um | unchanged | sign-off `frozen` |
+| Supply pins (M9 straps) | the base's | 2 pins, 17 straps each | unchanged | `scripts/check_supply_pins.py` |
+| Static IR drop per rail | 2% | 1.51% (4 mW a macro) | 1.72% (4.56 mW a macro) | sign-off `ir` |
+| Power on the workload at TT | none | 176.7 mW | 201.1 mW | sign-off `power` |
+| Synthesized cells, setting 62,000 | 93,000 | 31,716 | 31,587 | sign-off `size` |
+| DRC (default draw), LVS, equivalence | clean, proved | clean, proved | clean, proved | sign-off `drc`, `lvs`, `equiv` |
+| Testbench runs | 12 of 12 | 12 of 12 | 11 of 12 | sign-off `bench` |
+| Coverage, mutants, gate-level runs | as locked | pass | open on the testbench | sign-off `coverage`, `mutants`, `gatesim` |
+
+The base's layout timed at 0.9375 ns failed 346 endpoints by up to 83.1 ps,
+by gate delay more than wire (run 20). The grade's own synthesis for its
+clock, with the base's floorplan and flow, closed them at the first
+attempt. Its worst endpoints are commit inputs (+5.0 ps at sign-off): 7
+levels of the commit address hash right behind the west pins, in the
+318 ps that the shorter clock leaves inside the block, clocked before the
+mean arrival that the budget counts from. [doc/closure.rst](doc/closure.rst)
+section 5 gives the grade's closure and
+[runs/21_grade_attempt1.rst](runs/21_grade_attempt1.rst) the attempt.
+
+![Routed layout of stlf_1066](runs/layout_stlf_1066.png)
+
 ## Targets and results
 
 | Target (specification) | Limit | `stlf` | `stlf_eco_a` | `stlf_eco_b` | `stlf_eco_a_metal` | Check |
@@ -63,7 +116,7 @@ The records are in [runs/](runs/runs.rst).
 | Static IR drop per rail | 2% | 1.51% | 1.51% | 1.51% | 1.51% | sign-off `ir` |
 | Loads predicted, verified a cycle | 1.98 | 2.0000, 2.0000 | 2.0000, 2.0000 | 2.0000, 2.0000 | 2.0000, 2.0000 | sign-off `bench` |
 | Stores drained a cycle | 0.99 | 1.0000 | 1.0000 | 1.0000 | 1.0000 | sign-off `bench` |
-| Synthesized cells, planned about 31,000 | 62,000 | 31,716 | 31,511 | 31,536 | 31,511 | sign-off `size` |
+| Synthesized cells: setting 62,000, twice the planned about 31,000; sign-off allows 1.5 times it | 93,000 | 31,716 | 31,511 | 31,536 | 31,511 | sign-off `size` |
 | DRC (kit deck, default draw) and LVS | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`; runs 13, 16 and 18 |
 | Equivalence with the RTL | proved | proved | proved | proved | proved | sign-off `equiv`, `make equiv`, `make revision` |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
@@ -124,9 +177,21 @@ GDS with its clock tree, routing and ECO stages, DRC, LVS, static IR drop,
 equivalence, gate-level simulation, crossings, the throughput goals, the
 project's own scripts, both ECO revisions with their reviewed changes, the
 metal-only form of ECO (a) on the spare gates, the hand-off views of all
-four revisions and the closure report.
+four revisions and the closure report. For the speed grade `stlf_1066`:
+its limits and configuration, the measurement of the base at its clock,
+its layout with timing met at 0.9375 ns, its frozen drop-in items and
+supply pins, its own scripts and views.
 
 Open and weak points:
+
+- The speed grade is not signed off: one run of the locked testbench fails
+  its APB reset check at the grade's clock, with coverage, mutants and the
+  gate-level runs of that test (five rows in `signoff/pending`, design
+  review S6). The check's edge is one cycle stricter than the interface.
+- The grade keeps +5.0 ps of setup at SS on its commit inputs, and +5.1 ps
+  of hold at FF.
+- DRC on the grade: the default draw and the draws of run 22 (in progress)
+  cover part of its windows.
 
 - The kit's DRC deck checks 52 of the die's 260 windows a draw. Nineteen
   draws reached 198 windows of the base, with 93.3% of the signal wire
@@ -182,7 +247,10 @@ testbench run in the four-state simulator and in Verilator.
 | `make revision REV=stlf_eco_a` | one ECO revision from the base's routed database, its own scripts and views (also `REV=stlf_eco_b` and `REV=stlf_eco_a_metal`) |
 | `make check-eco-metal` | the metal-only stage's edit check, splice and DRC window listing on broken inputs |
 | `make changed-paths` | slack into the registers that ECO (a) changes, on the base (`eco-changed-paths` on a revision) |
-| `make signoff` | every result from a clean checkout: the base and the three ECO revisions, the sign-off command on each and the own scripts on each layout |
+| `make grade GRADE=stlf_1066` | the speed grade from its own synthesis to GDS, its own scripts, supply pin check and views, into `build/stlf_1066` |
+| `make GRADE=stlf_1066 grade-paths` | failing setup endpoints of a stage by group (`PATHS_STAGE`, `PATHS_DIR=build/place` for the base's layout at the grade's clock, `PATHS_SLACK_MAX`) |
+| `make GRADE=stlf_1066 check-supply-pins` | the grade's supply pins against the base's final DEF, and its bad input |
+| `make signoff` | every result from a clean checkout: the base, the three ECO revisions and the speed grade, the sign-off command on each and the own scripts on each layout (`GRADE_SIGNOFF_ARGS` gives the grade its own arguments) |
 
 Each stage saves its database under `build/` and runs again only when the
 content of its inputs changes. Synthesis and the layout stages run at four
@@ -196,8 +264,10 @@ steps.
 The project needs these tools on the path:
 
 - `signoff`, the sign-off command, configured in `signoff/stlf.toml`,
-  `signoff/stlf_eco_a.toml` and `signoff/stlf_eco_b.toml`, each with the
-  locked limits in `signoff/stlf.limits.toml`;
+  `signoff/stlf_eco_a.toml`, `signoff/stlf_eco_b.toml` and
+  `signoff/stlf_eco_a_metal.toml`, each with the locked limits in
+  `signoff/stlf.limits.toml`, and in `signoff/stlf_1066.toml` with the
+  grade's locked limits in `signoff/stlf_1066.limits.toml`;
 - the synthesis, place-and-route, simulation and equivalence tools named
   in [tools/README.rst](tools/README.rst), with their versions and the
   step each one runs;
