@@ -10,7 +10,7 @@ Every run that decided something is listed in the table below, with its
 record. ``signoff.csv`` holds the main figures of the base from run 12,
 written by ``make signoff SIGNOFF_ARGS=--record``, and of both ECO
 revisions from run 15 and of the metal-only revision from run 18, written
-by ``signoff run --record``. The release run 17 compared its figures with
+by ``signoff run --record``, and of the speed grade from run 21. The release run 17 compared its figures with
 those of the first three, and the release run 19 with those of all four. Slacks are in ps at the corner named,
 with TNS 0 unless given. ``layout.png`` is drawn by ``flow/picture.tcl``
 from the final DEF of run 12, which run 17 rebuilt byte for byte, and
@@ -40,6 +40,8 @@ reduced to 640 pixels with ImageMagick.
    17   17_release.rst              e450126     sign-off       +50.7       +1.7        0         0      7,377
    18   18_eco_a_metal.rst          3193749     sign-off       +50.7       +1.7        0         0      7,377
    19   19_release_1_1.rst          a2ee0b7     sign-off       +50.7       +1.7        0         0      7,377
+   20   20_grade_measure.rst        931ae01     timing         -83.1       n/a         n/a       n/a    7,377
+   21   21_grade_attempt1.rst       6e7e05a     sign-off       +5.0        +5.1        0         0      7,361
    ===  ==========================  ==========  =============  ==========  ==========  ========  =====  ===========
 
 Area is that of the standard cells, except in run 01, where it includes the
@@ -60,4 +62,9 @@ record gives those of each revision. Run 18 is the metal-only form of
 ECO (a), with its DRC draws over the changed wires. Run 19 is the release
 run of all four revisions; its record gives the figures of each. The
 release runs 17 and 19 rebuilt the final DEF of every revision byte for
-byte.
+byte. Run 20 timed the base's final layout of run 19 at the speed grade's
+clock of 0.9375 ns, with TNS -11,422 ps over 346 endpoints. Run 21 is the
+speed grade ``stlf_1066``, whose sign-off stands open on the locked
+testbench's APB reset check; its record gives its three layouts, and
+``signoff.csv`` holds its row from that run. ``layout_stlf_1066.png`` is
+the grade's final layout of run 21, drawn and reduced in the same way.
