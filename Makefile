@@ -107,7 +107,7 @@ LATE_COMMON := $(SDC_FUNC) flow/corners.tcl
 $(eval $(call stage,cts,$(PLACE_DIR)/place.odb,$(LATE_COMMON)))
 $(eval $(call stage,grt,$(PLACE_DIR)/cts.odb,$(LATE_COMMON)))
 $(eval $(call stage,route,$(PLACE_DIR)/grt.odb,$(LATE_COMMON)))
-$(eval $(call stage,eco,$(PLACE_DIR)/route.odb,$(LATE_COMMON) $(PLACE_DIR)/route.spef $(if $(PIN_JUMPERS),flow/pin_jumpers.tcl)))
+$(eval $(call stage,eco,$(PLACE_DIR)/route.odb,$(LATE_COMMON) $(PLACE_DIR)/route.spef $(if $(PIN_JUMPERS),flow/pin_jumpers.tcl flow/patch_pairs.tcl)))
 $(eval $(call stage,final,$(PLACE_DIR)/eco.odb,$(LATE_COMMON)))
 
 cts: $(PLACE_DIR)/cts.odb

@@ -109,10 +109,16 @@ proc run_jumpers {net run joints vias} {
 }
 
 # A layout that is not frozen with the base (PIN_JUMPERS=corrected) takes
-# the corrected search of flow/pin_jumpers.tcl in place of the copy above.
+# the corrected search of flow/pin_jumpers.tcl in place of the copy above,
+# and mends the router's patch pairs of flow/patch_pairs.tcl as jumpers.
 if {[info exists ::env(PIN_JUMPERS)] && $::env(PIN_JUMPERS) ne ""} {
     if {$::env(PIN_JUMPERS) ne "corrected"} { error "PIN_JUMPERS is '$::env(PIN_JUMPERS)'; name corrected" }
     source [file join [file dirname [info script]] pin_jumpers.tcl]
+    source [file join [file dirname [info script]] patch_pairs.tcl]
+    rename pin_jumpers corrected_pin_jumpers
+    proc pin_jumpers {def_file} {
+        concat [corrected_pin_jumpers $def_file] [patch_pairs $def_file]
+    }
 }
 
 # The cell is mirrored about its vertical axis in place, which moves its

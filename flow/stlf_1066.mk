@@ -14,10 +14,11 @@ export SDC_FUNC         = constraints/stlf_1066_func.sdc
 export PINS_FROM        = build/place/pins.def
 
 # The grade's layout is not frozen with the base, so its ECO stage takes the
-# corrected pin-jumper search of flow/pin_jumpers.tcl.
+# corrected pin-jumper search of flow/pin_jumpers.tcl, and mends the router's
+# patch pairs of flow/patch_pairs.tcl, at which the kit's deck found both of
+# its V0.M1.AUX.3 markers (run 21).
 export PIN_JUMPERS      = corrected
 
-# Markers of the kit's deck at sign-off, each a net and a point in database
-# units, mended by the ECO stage (run 21): the spare OAI21 spare_fwd1_10 under
-# a router patch on its tied inputs (V0.M1.AUX.3).
-export ECO_MARKERS      = spare_fwd1_low 177417 61424
+# Markers of the kit's deck that the searches above miss, each a net and a
+# point in database units, for the ECO stage to mend: none
+export ECO_MARKERS      =
