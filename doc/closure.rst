@@ -346,6 +346,15 @@ DRC on the grade is covered in run 22.
 
 The following were not checked, or rest on an estimate:
 
+- The base and the three ECO revisions carry one V0.M1.AUX.3 violation at
+  (89.50, 91.40), in window (9, 9), which no DRC draw reached: a pair of
+  router M1 patches on the tie net of the predictor's spare gates widens
+  the wire over a V0 of the spare OAI21 ``spare_predict_10``. It was found after
+  release 1.1, when the speed grade's draws showed two markers at the same
+  shape, and the kit's deck run by hand on a 6 um clip of each of the
+  four GDS files shows it (run 22). The four layouts are frozen,
+  so it stands; the grade's ECO stage finds and mends such pairs.
+
 - The register files have typical timing only, so every path through them
   is timed with typical delays at SS and FF, and their power (4 mW each) is
   an estimate, which the IR drop figure rests on.

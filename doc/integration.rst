@@ -46,6 +46,17 @@ M4 and the vias between them, for a chip whose base layers are made.
                          gates, with the same function
    ====================  ============================================================
 
+The speed grade ``stlf_1066`` is the base's design closed at a core clock
+of 0.9375 ns (1066.67 MHz), for the LPDDR5X-8533 command clock
+(Aarau-STLF Specification, section 15). It has the base's function, die,
+ports, signal pins with their shapes and order, and supply pins, so it
+takes the base's slot in the core's floorplan; its macros sit where the
+base's do, and its placement and clock tree are its own. The delays that
+the core's logic and wires take outside each port stay those of section 3;
+the grade's part of each core-clock port path is 129.2 ps shorter. The
+grade is not signed off: one run of the testbench fails a check of the APB
+reset at its clock (Aarau-STLF Closure Report, section 5.3).
+
 2. Clocks and resets
 ====================
 
@@ -183,7 +194,9 @@ IR drop inside the block is limited to 2% of the supply on each rail,
 counting 4 mW for each of the 18 SRAMs (estimate) and the cells at the
 activity of the sustained workload. That 2% is the block's share only. The
 drop of the levels above adds to it and must fit the rest of the chip's
-budget.
+budget. The speed grade counts 4.56 mW for each SRAM, the 4 mW scaled to
+its clock, and draws about 201 mW on the workload at TT against the base's
+177 mW (run 21).
 
 9. Views
 ========
@@ -229,7 +242,10 @@ folders, for example::
    make views VIEW_NAME=stlf_eco_a VIEW_LAYOUT=build/stlf_eco_a/place \
               VIEW_GDS=build/stlf_eco_a/gds/stlf.gds
 
-``make signoff`` builds the views of all four revisions.
+``make signoff`` builds the views of all four revisions. The speed grade's
+views are built by ``make grade GRADE=stlf_1066`` into
+``build/stlf_1066/views/stlf_1066/``, named ``stlf_1066`` and with the cell
+``stlf``, from its own layout and its constraints at 0.9375 ns.
 
 The GDS, the netlist and both SDC files are copies. The abstract is written
 in one session of the layout tool. Each corner's model and parasitics are

@@ -88,6 +88,18 @@ setup, +5.1 ps FF hold at the flow's last stage). Both changes of the flow
 leave the base's final DEF byte for byte that of run 19; the base was
 rebuilt from the pins stage on after each.
 
+A fourth layout followed the DRC draws of run 22 on the third: seed 6
+found a second V0.M1.AUX.3, at (72.55, 89.51) on the spare AOI21
+``spare_predict_09``. Both markers stood at the same router shape: two M1
+patches on one side of a wire, above and below one point, that reach past
+the wire's 18 nm, on the tied inputs of a spare gate.
+``flow/patch_pairs.tcl`` lists every such point, and the grade's ECO stage
+now mends them as it mends jumpers (commit ``6e489f7``), in place of the
+marker list: it mirrored 12 cells and routed 25 nets again, and the final
+DEF has neither a jumper nor a patch pair. Its flow timing is +6.0 ps setup
+and +5.2 ps FF hold. The release run 23 rebuilt and signed off this
+layout.
+
 3. The APB reset check of the testbench
 =======================================
 

@@ -184,6 +184,15 @@ supply pins, its own scripts and views.
 
 Open and weak points:
 
+- All four released revisions carry one V0.M1.AUX.3 violation of the kit's
+  deck at (89.50, 91.40), in window (9, 9) beside the north row, which no
+  DRC draw of sign-off reached. It stands at a pair of router M1 patches on
+  the tie net of the predictor's spare gates, the shape at which the draws
+  of the speed grade found both of its markers; the kit's deck run by hand
+  on a 6 um clip of each of the four GDS files shows it
+  (run 22). The released layouts are frozen, so it is not mended there; the
+  grade's ECO stage now finds and mends such pairs.
+
 - The speed grade is not signed off: one run of the locked testbench fails
   its APB reset check at the grade's clock, with coverage, mutants and the
   gate-level runs of that test (five rows in `signoff/pending`, design
