@@ -12,7 +12,8 @@ signal wire that each holds.
 The die splits into COLUMNS x ROWS windows. A draw's folder holds one cut
 GDS a window; its window is the one that holds the centre of the common
 extent of the V1, V2 and V3 shapes that it holds (a window over a register
-file may lack some), which the command cuts with a margin.
+file may lack some), or of its M2 to M5 shapes where it holds no such cut,
+which the command cuts with a margin.
 Exits 1 when a window with a changed wire is in no draw, and on any GDS,
 DEF or folder that cannot be read.
 """
@@ -22,8 +23,11 @@ import os
 import re
 import sys
 
-# GDS layers of the cut layers V1, V2 and V3 in the kit's layer map
+# GDS layers of the cut layers V1, V2 and V3 in the kit's layer map, and of
+# the metals M2 to M5, which stand in for a window that holds no cut of V1
+# to V3 (one over a register file, which the deck takes as its pins)
 CUT_LAYERS = [(21, 0), (25, 0), (35, 0)]
+METAL_LAYERS = [(20, 0), (30, 0), (40, 0), (50, 0)]
 
 
 def fail(message):
@@ -84,16 +88,20 @@ def draw_windows(folder, args):
         layout.read(path)
         top = layout.top_cell()
         box = None
-        for number, datatype in CUT_LAYERS:
-            index = layout.find_layer(number, datatype)
-            if index is None:
-                continue
-            extent = top.dbbox_per_layer(index)
-            if extent.empty():
-                continue
-            box = extent if box is None else box & extent
+        for layers in (CUT_LAYERS, METAL_LAYERS):
+            for number, datatype in layers:
+                index = layout.find_layer(number, datatype)
+                if index is None:
+                    continue
+                extent = top.dbbox_per_layer(index)
+                if extent.empty():
+                    continue
+                box = extent if box is None else box & extent
+            if box is not None and not box.empty():
+                break
+            box = None
         if box is None or box.empty():
-            fail(f"{path}: no cut layer of V1 to V3, or no common extent of them")
+            fail(f"{path}: no cut layer of V1 to V3 nor metal of M2 to M5, or no common extent of them")
         windows.add(window_of(box.center().x, box.center().y, args))
     return windows
 
