@@ -9,14 +9,15 @@ Aarau-STLF Closure Report
 1. Revisions
 ============
 
-Aarau-STLF is released as version 1.1 in four revisions of the one flat
-level ``stlf``, listed in the table below. The three ECO revisions are built
-on the routed base database, each on its own, and keep its die, pins, macros
-and clock tree. ``stlf_eco_a_metal`` makes the change of ``stlf_eco_a`` again
-in metal alone, on the base's spare gates, for a chip whose base layers are
-made.
+Aarau-STLF is released as version 1.2 in four revisions of the one flat
+level ``stlf``, listed in the table below, unchanged since release 1.1, and
+the speed grade ``stlf_1066`` (section 5), which is not signed off. The
+three ECO revisions are built on the routed base database, each on its own,
+and keep its die, pins, macros and clock tree. ``stlf_eco_a_metal`` makes
+the change of ``stlf_eco_a`` again in metal alone, on the base's spare
+gates, for a chip whose base layers are made.
 
-.. table:: Revisions of release 1.1
+.. table:: Revisions of release 1.2
 
    ====================  ===============================  ==================================
    Revision              Change                           Sign-off configuration
@@ -28,13 +29,17 @@ made.
                          threshold (ECO (b))
    ``stlf_eco_a_metal``  ECO (a) in metal alone, on the   ``signoff/stlf_eco_a_metal.toml``
                          spare gates
+   ``stlf_1066``         Speed grade: the base at         ``signoff/stlf_1066.toml``
+                         0.9375 ns, not signed off
    ====================  ===============================  ==================================
 
-Every figure below comes from run 19, unless another run is named: the
-release run ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
-commit ``a2ee0b7``, which rebuilt all four revisions from synthesis and ran
-the sign-off command on each, with the project's own scripts on each
-layout. The run records are in ``runs/``.
+Every figure below comes from run 23, unless another run is named: the
+release run ``make signoff SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=`` on a
+clean checkout of commit ``6e489f7``, which rebuilt all four revisions and
+the speed grade from synthesis and ran the sign-off command on each, with
+the release bars on the four and without them on the grade, and the
+project's own scripts on each layout. The four final DEF files are byte for
+byte those of release 1.1 (run 19). The run records are in ``runs/``.
 
 2. Targets
 ==========
@@ -238,7 +243,7 @@ The speed grade ``stlf_1066`` is the base's RTL closed at a core clock of
 0.9375 ns (Aarau-STLF Specification, section 15), in the base's outline,
 ports, pins and supply pins, signed off by ``signoff/stlf_1066.toml`` on
 the locked ``signoff/stlf_1066.limits.toml``. Its figures stand beside the
-base's in the table below, from run 21 (the grade) and run 19 (the base).
+base's in the table below, from run 23.
 The grade is not signed off: its sign-off is SIGNOFF OPEN, because one run
 of the locked testbench fails a check at its clock (section 5.3).
 
@@ -317,7 +322,7 @@ inputs (+19.7 ps).
                                                                     delay (plan of the grade)
    Run 21   the grade's own synthesis,      +5.0 ps     +5.1 ps     timing met; the base's pins,
             the base's flow                                         corrected jumper search and
-                                                                    one mended marker (frozen,
+                                                                    mended patch pairs (frozen,
                                                                     DRC)
    =======  ==============================  ==========  ==========  ===============================
 
@@ -339,7 +344,10 @@ need the run to pass. The testbench is locked and the RTL frozen, so the
 five items stand in ``signoff/pending`` and the grade is not signed off
 (design review S6).
 
-DRC on the grade is covered in run 22.
+The kit's deck ran on the grade's final layout in 19 draws (run 22),
+which covered 191 of the 248 windows that hold signal wire, with 93.2% of
+the wire, and found no marker. The 57 windows left, mostly sparse ones
+along the edges, are listed there.
 
 6. What was not checked
 =======================

@@ -42,6 +42,8 @@ reduced to 640 pixels with ImageMagick.
    19   19_release_1_1.rst          a2ee0b7     sign-off       +50.7       +1.7        0         0      7,377
    20   20_grade_measure.rst        931ae01     timing         -83.1       n/a         n/a       n/a    7,377
    21   21_grade_attempt1.rst       6e7e05a     sign-off       +5.0        +5.1        0         0      7,361
+   22   22_grade_drc_windows.rst    6e489f7     DRC seeds      n/a         n/a         n/a       1      n/a
+   23   23_release_1_2.rst          6e489f7     sign-off       +5.0        +5.1        0         0      7,361
    ===  ==========================  ==========  =============  ==========  ==========  ========  =====  ===========
 
 Area is that of the standard cells, except in run 01, where it includes the
@@ -67,4 +69,9 @@ clock of 0.9375 ns, with TNS -11,422 ps over 346 endpoints. Run 21 is the
 speed grade ``stlf_1066``, whose sign-off stands open on the locked
 testbench's APB reset check; its record gives its three layouts, and
 ``signoff.csv`` holds its row from that run. ``layout_stlf_1066.png`` is
-the grade's final layout of run 21, drawn and reduced in the same way.
+the grade's final layout (the fourth of run 21, which run 23 rebuilt),
+drawn and reduced in the same way. Run
+22 is the kit deck's draws over the grade; its DRC count is the one marker
+of seed 6 on the third layout, and its final layout had none. Run 23 is
+the release run of the four revisions and the grade, and gives the grade's
+figures (SIGNOFF OPEN); the four released revisions gave those of run 19.

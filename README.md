@@ -7,8 +7,9 @@ that store-queue entry by index, and is checked at commit against a
 last-writer table of store sequence numbers, with re-execution at the L1
 and a flush when the value was wrong. It is one flat block, `stlf`, in
 ASAP7 at 937.5 MHz, with 18 two-port register-file macros. The speed grade
-`stlf_1066` is the same design closed at 1066.67 MHz in the same outline,
-ports, pins and supply pins.
+`stlf_1066` is the same design built for 1066.67 MHz in the same outline,
+ports, pins and supply pins, with timing met; it is not signed off, because
+a check of the locked testbench fails at its clock (see below).
 
 ![Routed layout of stlf](runs/layout.png)
 
@@ -20,15 +21,16 @@ integration notes and hand-off views are in
 every revision is [doc/closure.rst](doc/closure.rst). The runs and their
 records are in [runs/](runs/runs.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 holds four revisions of the block. The three ECO revisions are
-built by scripts on the routed base database, each on its own, so any one
-can ship on its own approval. `stlf_eco_a_metal` is ECO (a) again, for a
-chip whose base layers are made: it only moves 28 pins on 12 cells that the
-base holds, six of them spare gates, and routes its 20 changed nets on M1
-to M4 with every other wire held. Release 1.0 (run 17) held the first
-three.
+Release 1.2 holds the four revisions of release 1.1, unchanged, and adds
+the speed grade `stlf_1066`, which is not signed off. The three ECO
+revisions are built by scripts on the routed base database, each on its
+own, so any one can ship on its own approval. `stlf_eco_a_metal` is ECO (a)
+again, for a chip whose base layers are made: it only moves 28 pins on 12
+cells that the base holds, six of them spare gates, and routes its 20
+changed nets on M1 to M4 with every other wire held. Release 1.0 (run 17)
+held the first three, and release 1.1 (run 19) the four.
 
 | Revision | Change | Sign-off configuration | Verdict |
 |---|---|---|---|
@@ -36,15 +38,19 @@ three.
 | `stlf_eco_a` | ECO (a), replay code for a load predicted on a narrower store | `signoff/stlf_eco_a.toml`, patch `eco/stlf_eco_a.patch` | SIGNOFF PASS |
 | `stlf_eco_b` | ECO (b), forwarding threshold in `CONTROL` bits 3:2 | `signoff/stlf_eco_b.toml`, patch `eco/stlf_eco_b.patch` | SIGNOFF PASS |
 | `stlf_eco_a_metal` | ECO (a) in metal alone on the spare gates | `signoff/stlf_eco_a_metal.toml`, edit `eco/stlf_eco_a_metal.edits` | SIGNOFF PASS |
+| `stlf_1066` | speed grade, the base at 0.9375 ns (1066.67 MHz) | `signoff/stlf_1066.toml`, settings `flow/stlf_1066.mk` | SIGNOFF OPEN: five rows of `signoff/pending` on the locked testbench |
 
-Every figure below comes from run 19, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of commit `a2ee0b7`, which
-rebuilt the four revisions from synthesis and ran the sign-off command on
-each with the release bars, and the project's own scripts on each layout,
-unless another run is named. Later commits change only the documents and
-run records, and in `6fb2955` add the pin-jumper search to the metal-only
-stage's route step, which leaves its layout byte for byte as it was.
-The records are in [runs/](runs/runs.rst).
+Every figure below comes from run 23, `make signoff THREADS=8
+SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=` on a clean checkout of commit
+`6e489f7`, unless another run is named. It rebuilt all five from
+synthesis, ran the sign-off command with the release bars on the four
+released revisions and without them on the grade, whose pending rows would
+fail them, and ran the project's own scripts on each layout. The four
+released final DEF files are byte for byte those of run 19. The checkout
+lay outside the project's folder, so the lock check had nothing to compare
+there; `signoff lock` passes on the project. Later commits change only the
+documents and run records, and the DRC window listing. The records are in
+[runs/](runs/runs.rst).
 
 ## Speed grade stlf_1066
 
@@ -53,8 +59,9 @@ LPDDR5X-8533 command clock, signed off by `signoff/stlf_1066.toml` on the
 locked `signoff/stlf_1066.limits.toml`. `make grade GRADE=stlf_1066` builds
 it into `build/stlf_1066` from its own synthesis, with the settings of
 `flow/stlf_1066.mk` over the base's; `make signoff` builds and signs it off
-after the four released revisions. Its figures come from run 21, at commit
-`6e7e05a` for the layout and `d8589fb` for its sign-off row.
+after the four released revisions. Its figures come from run 23, which
+rebuilt the layout of run 21 (the fourth, whose ECO stage mends the
+router's patch pairs); its row of `runs/signoff.csv` is from run 21.
 
 **The grade is not signed off.** Its sign-off gives SIGNOFF OPEN: timing,
 power, IR, DRC, LVS, equivalence, frozen and every other check pass, but
@@ -67,7 +74,7 @@ that the master has already abandoned lands in the cycle before, with
 completes, but the testbench is locked and the RTL frozen, so the five
 items stand in `signoff/pending` (design review S6).
 
-| Target | Limit | `stlf` (run 19) | `stlf_1066` (run 21) | Check |
+| Target | Limit | `stlf` | `stlf_1066` | Check |
 |---|---|---|---|---|
 | Core clock | as locked | 1.066667 ns | 0.9375 ns | sign-off `sdc` |
 | Setup at SS with 5% OCV | slack >= 0 | +50.7 ps | +5.0 ps | sign-off `slack` |
@@ -82,6 +89,7 @@ items stand in `signoff/pending` (design review S6).
 | Power on the workload at TT | none | 176.7 mW | 201.1 mW | sign-off `power` |
 | Synthesized cells, setting 62,000 | 93,000 | 31,716 | 31,587 | sign-off `size` |
 | DRC (default draw), LVS, equivalence | clean, proved | clean, proved | clean, proved | sign-off `drc`, `lvs`, `equiv` |
+| DRC draws over the windows with wire | every window covered or listed | 198 of 260 windows, 19 draws (run 13) | 191 of 248, 19 draws, 57 listed (run 22) | sign-off `drc --seed` |
 | Testbench runs | 12 of 12 | 12 of 12 | 11 of 12 | sign-off `bench` |
 | Coverage, mutants, gate-level runs | as locked | pass | open on the testbench | sign-off `coverage`, `mutants`, `gatesim` |
 
@@ -199,8 +207,10 @@ Open and weak points:
   review S6). The check's edge is one cycle stricter than the interface.
 - The grade keeps +5.0 ps of setup at SS on its commit inputs, and +5.1 ps
   of hold at FF.
-- DRC on the grade: the default draw and the draws of run 22 (in progress)
-  cover part of its windows.
+- DRC on the grade: 19 draws covered 191 of the 248 windows that hold
+  signal wire, with 93.2% of the wire, and found no marker on the final
+  layout; the 57 windows left, mostly sparse ones along the edges, are
+  listed in run 22.
 
 - The kit's DRC deck checks 52 of the die's 260 windows a draw. Nineteen
   draws reached 198 windows of the base, with 93.3% of the signal wire
