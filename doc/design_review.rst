@@ -744,7 +744,8 @@ review. Sections refer to the specification, section 15 to its grade.
      - Serious
      - None in the project: the testbench is locked and the RTL is frozen,
        and a change of the RTL to pass the check would change the APB
-       port's cycle behaviour. The grade's rows stand in the pending list,
-       and the check's edge is for the lead of the lock to decide.
+       port's cycle behaviour. The grade's rows stand in the pending list
+       until the locked testbench's check is changed to the fourth edge or
+       a change of the APB port's reset behaviour is approved.
      - Run 21, bench run ``test=reset_apb,seed=6`` in both simulators (it
        passes at the base's clock).
