@@ -110,3 +110,13 @@ reason = "the occupancy count is the distance from the drain pointer to the queu
 start  = "build/place/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade takes the base's place in the core's floorplan, so it keeps the base's ports, pin shapes, pin order and outline; its macros, grid below M9, placement and clock tree are its own"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The APB reset check of run reset_apb samples every apb_pclk edge of the
+# reset; a ready held high in two of its cycles must fail it.
+[[fault]]
+patch = "tests/cases/fault_apb_pready_held.patch"
+fails = "bench:run/test=reset_apb,seed=6"

@@ -3200,6 +3200,8 @@ module stlf_tb;
   // compiled bench of the coverage and gate-level builds.
   int  side_request = 0;
   int  side_cycles;
+  int  side_hold;
+  int  side_high;
   real side_delay;
   bit  side_done;
 
@@ -3210,10 +3212,23 @@ module stlf_tb;
         repeat (side_cycles) @(posedge apb_pclk);
         #2.0;
         apb_presetn = 1'b0;
-        repeat (3) @(posedge apb_pclk);
-        // nothing completes while the APB domain is in reset
-        if (apb_pready === 1'b1)
-          fail("apb_pready high during APB reset");
+        // Every rising edge of apb_pclk in the reset is sampled. An access
+        // caught in flight may still end in one cycle before the fourth
+        // edge, and nothing completes from the fourth edge on (Aarau-STLF
+        // Interface, section 9, APB access during an APB reset).
+        side_high = 0;
+        for (int k = 1; k <= side_hold; k++) begin
+          @(posedge apb_pclk);
+          if (apb_pready === 1'b1) begin
+            side_high++;
+            if (k >= 4)
+              fail($sformatf("apb_pready high at edge %0d of the APB reset", k));
+          end
+        end
+        if (side_high > 1)
+          fail($sformatf("apb_pready high in %0d cycles of the APB reset", side_high));
+        note($sformatf("reset_apb: APB reset held over %0d edges, apb_pready high in %0d cycles of it",
+                       side_hold, side_high));
         #2.0;
         apb_presetn = 1'b1;
         repeat (3) @(posedge apb_pclk);
@@ -3229,11 +3244,12 @@ module stlf_tb;
   end
 
   task automatic apb_reset_during(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
-                                  input int at_cycles);
+                                  input int at_cycles, input int hold = 3);
     bit [31:0] value;
     bit        err;
     side_done = 1'b0;
     side_cycles = at_cycles;
+    side_hold = hold;
     side_request = 1;
     apb_access(write, addr, wdata, value, err);
     wait (side_done);
@@ -3422,6 +3438,11 @@ module stlf_tb;
     random_body(10);
     k_gen = GEN_RANDOM;
     run_for(1500);
+
+    // an APB reset held past its fourth edge, in the wait states of a
+    // counter read in mid-traffic
+    apb_reset_during(1'b0, R_VERIFIED, 32'd0, 2, 6);
+    run_for(300);
     stop_traffic("reset_apb end");
     check_counters("reset_apb after core resets");
   endtask
