@@ -43,83 +43,11 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# Pins used as jumpers: the router sometimes runs its own M1 along a cell's
-# M1 pin between two V1 vias, in pieces that meet at the pin's access point.
-# Over the cell's V0 that breaks the kit's rule V0.M1.AUX.3, which the
-# router does not know. Every such run of two or more pieces is taken as a
-# jumper at each inner joint without a via, and its cell is mirrored, so
-# that its nets are routed again from other access points.
-proc pin_jumpers {def_file} {
-    set channel [open $def_file]
-    set in_nets 0
-    set net ""
-    set segments {}
-    set vias {}
-    set found {}
-    while {[gets $channel line] >= 0} {
-        if {!$in_nets} {
-            if {[string match "NETS *" $line]} { set in_nets 1 }
-            continue
-        }
-        if {[string match "END NETS*" $line]} break
-        if {[regexp {^\s+- (\S+)} $line -> name]} {
-            lappend found {*}[jumpers_of $net $segments $vias]
-            set net $name
-            set segments {}
-            set vias {}
-        } elseif {[regexp {(?:ROUTED|NEW) M1 \( (\d+) (\d+) \) \( \* (\d+) \)} $line -> x y1 y2]} {
-            lappend segments [list $x [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
-        } elseif {[regexp {(?:ROUTED|NEW) M1 \( (\d+) (\d+) \) VIA12} $line -> x y]} {
-            dict set vias "$x $y" 1
-        }
-    }
-    lappend found {*}[jumpers_of $net $segments $vias]
-    close $channel
-    return $found
-}
-
-proc jumpers_of {net segments vias} {
-    set found {}
-    foreach segment [lsort -integer -index 1 [lsort -integer -index 0 $segments]] {
-        lassign $segment x low high
-        if {[info exists run] && [lindex $run 0] == $x && $low <= [lindex $run 2]} {
-            lset run 2 [expr {max([lindex $run 2], $high)}]
-            lappend joints $low
-            continue
-        }
-        if {[info exists run]} { lappend found {*}[run_jumpers $net $run $joints $vias] }
-        set run [list $x $low $high]
-        set joints {}
-    }
-    if {[info exists run]} { lappend found {*}[run_jumpers $net $run $joints $vias] }
-    return $found
-}
-
-proc run_jumpers {net run joints vias} {
-    lassign $run x low high
-    if {![llength $joints]} { return {} }
-    if {![dict exists $vias "$x $low"] || ![dict exists $vias "$x $high"]} { return {} }
-    set found {}
-    foreach y [lsort -integer -unique $joints] {
-        if {$y > $low && $y < $high && ![dict exists $vias "$x $y"]} {
-            lappend found [list $net $x $y]
-        }
-    }
-    return $found
-}
-
-# A layout that is not frozen with the base (PIN_JUMPERS=corrected) takes
-# the corrected search of flow/pin_jumpers.tcl in place of the copy above,
-# and mends the router's patch pairs of flow/patch_pairs.tcl as jumpers.
-if {[info exists ::env(PIN_JUMPERS)] && $::env(PIN_JUMPERS) ne ""} {
-    if {$::env(PIN_JUMPERS) ne "corrected"} { error "PIN_JUMPERS is '$::env(PIN_JUMPERS)'; name corrected" }
-    source [file join [file dirname [info script]] pin_jumpers.tcl]
-    source [file join [file dirname [info script]] patch_pairs.tcl]
-    rename pin_jumpers corrected_pin_jumpers
-    proc pin_jumpers {def_file} {
-        concat [corrected_pin_jumpers $def_file] [patch_pairs $def_file]
-    }
-}
+# Router shapes that break the kit's rule V0.M1.AUX.3, which the router does
+# not know: cell M1 pins used as jumpers (flow/pin_jumpers.tcl) and one-sided
+# M1 patch pairs over a cell's V0 (flow/patch_pairs.tcl). Each is a net and
+# a point, and the cell of that net under the point is mended below.
+source [file join [file dirname [info script]] patch_pairs.tcl]
 
 # The cell is mirrored about its vertical axis in place, which moves its
 # pins without moving a neighbour. A jumper that comes back in a later round
@@ -152,7 +80,7 @@ proc move_jumper_cells {jumpers {shift 0}} {
     return [dict size $moved]
 }
 
-set jumpers [pin_jumpers [stage_file route def]]
+set jumpers [mend_points [stage_file route def]]
 
 # Markers that the kit's deck found at sign-off and the router cannot see
 # (ECO_MARKERS, a net and a point in database units each) are mended as
@@ -271,7 +199,7 @@ if {$timing_work || [dict size $marker_nets] || [llength $jumpers]} {
 # since the layout would break the kit's rule.
 set repaired [stage_file eco repaired.def]
 write_def $repaired
-set left [pin_jumpers $repaired]
+set left [mend_points $repaired]
 foreach shift {2 -4} {
     if {![llength $left]} break
     puts "eco: [llength $left] pin jumpers after the repair, round with a shift of $shift sites"
@@ -288,7 +216,7 @@ foreach shift {2 -4} {
     filler_placement [setting FILL_CELLS]
     check_placement -verbose
     write_def $repaired
-    set left [pin_jumpers $repaired]
+    set left [mend_points $repaired]
 }
 if {[llength $left]} {
     error "[llength $left] pin jumpers left after the repair: [lrange $left 0 4]"

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] pin_jumpers.tcl]
+source [file join [file dirname [info script]] patch_pairs.tcl]
 
 set started [clock seconds]
 set base      [setting ECO_BASE]
@@ -388,13 +388,14 @@ proc mirror {inst} {
     return $names
 }
 
-# Markers and jumpers are mended incrementally. Each round clears the wires
-# of the nets that a marker names, and of every net with a pin within 1 um
-# of it, and routes them again. A jumper's cell is
-# mirrored, so that the router enters its pins from other access points, and
-# so is a cell under a marker that came back after its nets were routed
-# again. A jumper on a cell that was already mirrored gets a V1 blockage
-# over its upper via instead. The blockages go once routing is done.
+# Markers, pin jumpers and patch pairs (flow/patch_pairs.tcl) are mended
+# incrementally. Each round clears the wires of the nets that a marker
+# names, and of every net with a pin within 1 um of it, and routes them
+# again. The cell under a jumper or a pair is mirrored, so that the router
+# enters its pins from other access points, and so is a cell under a marker
+# that came back after its nets were routed again. A jumper or a pair on a
+# cell that was already mirrored gets a V1 blockage over its upper via
+# instead. The blockages go once routing is done.
 set v1       [[[ord::get_db] getTech] findLayer V1]
 set blocked  {}
 set mirrored {}
@@ -403,9 +404,9 @@ set rounds   0
 set scratch  [stage_file eco routed.def]
 while {1} {
     write_def $scratch
-    set jumpers [pin_jumpers $scratch]
+    set jumpers [mend_points $scratch]
     set left    [router_violations $drc]
-    puts "eco_change: round [expr {$rounds + 1}] leaves $left violations and [llength $jumpers] pin jumpers $jumpers"
+    puts "eco_change: round [expr {$rounds + 1}] leaves $left violations and [llength $jumpers] pin jumpers or patch pairs $jumpers"
     if {(!$left && ![llength $jumpers]) || $rounds == 8} break
 
     global_route -start_incremental
@@ -460,7 +461,7 @@ if {$antenna_nets} {
     repair_antennas -jumper_only
     detailed_route -output_drc $drc -verbose 1
     write_def $scratch
-    set jumpers [pin_jumpers $scratch]
+    set jumpers [mend_points $scratch]
     set antenna_nets [check_antennas -report_file [stage_file eco antenna]]
     if {$antenna_nets} { error "$antenna_nets nets break the antenna rules after repair" }
 }
@@ -475,7 +476,7 @@ close $channel
 set violations [router_violations $drc]
 if {$violations || [llength $jumpers]} {
     write_db [stage_file eco failed.odb]
-    error "the router left $violations violations, listed in [file tail $drc], and [llength $jumpers] pin jumpers"
+    error "the router left $violations violations, listed in [file tail $drc], and [llength $jumpers] pin jumpers or patch pairs"
 }
 
 # ----------------------------------------------------------------------------
@@ -526,7 +527,7 @@ lappend lines [format "%-24s %10d" "cells resized" $resized]
 lappend lines [format "%-24s %10d" "cells moved" $moved]
 lappend lines [format "%-24s %10d" "nets rerouted" [dict size $rerouted]]
 lappend lines [format "%-24s %10d" "router violations" $violations]
-lappend lines [format "%-24s %10d" "pin jumpers" [llength $jumpers]]
+lappend lines [format "%-24s %10d" "jumpers and patch pairs" [llength $jumpers]]
 lappend lines [format "%-24s %10d" "mending rounds" $rounds]
 lappend lines [format "%-24s %10d" "cells mirrored" [dict size $mirrored]]
 lappend lines [format "%-24s %10d" "V1 blockages used" [llength $blocked]]

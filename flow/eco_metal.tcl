@@ -220,17 +220,52 @@ proc step_route {} {
     set layers [setting ECO_METAL_LAYERS]
     lassign [split $layers -] low high
     set_routing_layers -signal $layers
-    global_route -allow_congestion -verbose
     set drc [stage_file routed drc]
-    detailed_route -bottom_routing_layer $low -top_routing_layer $high -output_drc $drc -verbose 1
+    set scratch [stage_file routed scratch.def]
+    set v1 [[[ord::get_db] getTech] findLayer V1]
 
-    set markers 0
-    set channel [open $drc]
-    foreach line [split [read $channel] \n] {
-        if {[string match "violation type:*" $line]} { incr markers }
+    # Pin jumpers and patch pairs (flow/patch_pairs.tcl) break the kit's
+    # rule V0.M1.AUX.3, which the router does not know. No cell may move
+    # here, so they are mended by rerouting alone: the changed nets are
+    # routed again with a V1 blockage over each point found, up to three
+    # times, and the stage stops if one is still left.
+    source [file join [file dirname [info script]] patch_pairs.tcl]
+    set blocked {}
+    set rounds 0
+    while {1} {
+        global_route -allow_congestion -verbose
+        detailed_route -bottom_routing_layer $low -top_routing_layer $high -output_drc $drc -verbose 1
+
+        set markers 0
+        set channel [open $drc]
+        foreach line [split [read $channel] \n] {
+            if {[string match "violation type:*" $line]} { incr markers }
+        }
+        close $channel
+        if {$markers} { error "eco_metal: the router left $markers markers, see [file tail $drc]" }
+
+        write_def $scratch
+        set points [mend_points $scratch]
+        puts "eco_metal: routing round [expr {$rounds + 1}] leaves [llength $points] pin jumpers or patch pairs $points"
+        if {![llength $points]} break
+        if {$rounds == 3} {
+            error "eco_metal: [llength $points] pin jumpers or patch pairs left after $rounds rounds of rerouting,\
+                and a metal-only change may not move a cell to mend them: $points"
+        }
+        foreach point $points {
+            lassign $point name x y
+            lappend blocked [odb::dbObstruction_create $block $v1 \
+                [expr {$x - 9}] [expr {$y - 9}] [expr {$x + 9}] [expr {$y + 9}]]
+        }
+        foreach name [dict keys $changed] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        incr rounds
     }
-    close $channel
-    if {$markers} { error "eco_metal: the router left $markers markers, see [file tail $drc]" }
+    foreach blockage $blocked { odb::dbObstruction_destroy $blockage }
+    file delete $scratch
+    puts "eco_metal: [llength $blocked] V1 blockages used in $rounds rerouting rounds"
 
     set allowed [change_layers]
     foreach name [dict keys $changed] {
@@ -240,7 +275,7 @@ proc step_route {} {
             if {$layer ni $allowed} { error "eco_metal: net $name was routed on $layer" }
         }
     }
-    puts "eco_metal: [dict size $changed] nets routed on $layers, no marker"
+    puts "eco_metal: [dict size $changed] nets routed on $layers, no marker, no pin jumper or patch pair"
 
     # Only the changed nets' wiring is taken from here. The copies of the
     # held wiring are dropped, since DEF cannot write every one of them.
@@ -249,13 +284,6 @@ proc step_route {} {
         foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
     }
     write_def [stage_file routed def]
-
-    # No cell may move, so a pin jumper (flow/pin_jumpers.tcl) cannot be
-    # mended by mirroring its cell here: the stage stops on one.
-    source [file join [file dirname [info script]] pin_jumpers.tcl]
-    set jumpers [pin_jumpers [stage_file routed def]]
-    if {[llength $jumpers]} { error "eco_metal: the router used cell pins as jumpers: $jumpers" }
-    puts "eco_metal: no pin jumper on the changed nets"
 }
 
 # ----------------------------------------------------------------------------

@@ -9,6 +9,8 @@
 # stood at such a pair, on the tied inputs of a spare gate. Every point of a
 # net with two or more such patches is returned as {net x y}, in database
 # units, for the ECO stage to mend as it mends a pin jumper.
+source [file join [file dirname [info script]] pin_jumpers.tcl]
+
 proc patch_pairs {def_file} {
     set half_width 9
     set channel [open $def_file]
@@ -45,4 +47,10 @@ proc pairs_of {net patch_list} {
         lappend found [list $net $x $y]
     }
     return [lsort -unique $found]
+}
+
+# Every point that a routed stage mends and that a final layout must not
+# hold: the pin jumpers and the patch pairs of a DEF, as {net x y} each.
+proc mend_points {def_file} {
+    concat [pin_jumpers $def_file] [patch_pairs $def_file]
 }

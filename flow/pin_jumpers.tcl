@@ -6,10 +6,9 @@
 # vias, in pieces that meet at the pin's access point. Over the cell's V0
 # that breaks the kit's rule V0.M1.AUX.3, which the router does not know.
 # Every such run of two or more pieces is taken as a jumper at each inner
-# joint without a via. The layout stage eco.tcl keeps its own copy of these
-# procedures, because it is frozen with the base. That copy orders the
-# pieces by their low end before their x, so a piece of another x can split
-# a run there. The base's final layout has no jumper under this search.
+# joint without a via. The pieces are ordered by their x before their low
+# end, so that a piece of another x cannot split a run (the ECO (a) layout's
+# first jumper stood at such a split).
 proc pin_jumpers {def_file} {
     set channel [open $def_file]
     set in_nets 0

@@ -13,12 +13,7 @@ export SDC_FUNC         = constraints/stlf_1066_func.sdc
 # pins of its final DEF.
 export PINS_FROM        = build/place/pins.def
 
-# The grade's layout is not frozen with the base, so its ECO stage takes the
-# corrected pin-jumper search of flow/pin_jumpers.tcl, and mends the router's
-# patch pairs of flow/patch_pairs.tcl, at which the kit's deck found both of
-# its V0.M1.AUX.3 markers (run 21).
-export PIN_JUMPERS      = corrected
-
-# Markers of the kit's deck that the searches above miss, each a net and a
-# point in database units, for the ECO stage to mend: none
+# Markers of the kit's deck that the ECO stage's own searches (pin jumpers
+# and patch pairs) miss, each a net and a point in database units, for the
+# stage to mend: none
 export ECO_MARKERS      =
