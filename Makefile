@@ -107,7 +107,7 @@ LATE_COMMON := $(SDC_FUNC) flow/corners.tcl
 $(eval $(call stage,cts,$(PLACE_DIR)/place.odb,$(LATE_COMMON)))
 $(eval $(call stage,grt,$(PLACE_DIR)/cts.odb,$(LATE_COMMON)))
 $(eval $(call stage,route,$(PLACE_DIR)/grt.odb,$(LATE_COMMON)))
-$(eval $(call stage,eco,$(PLACE_DIR)/route.odb,$(LATE_COMMON) $(PLACE_DIR)/route.spef $(if $(PIN_JUMPERS),flow/pin_jumpers.tcl flow/patch_pairs.tcl)))
+$(eval $(call stage,eco,$(PLACE_DIR)/route.odb,$(LATE_COMMON) $(PLACE_DIR)/route.spef flow/pin_jumpers.tcl flow/patch_pairs.tcl))
 $(eval $(call stage,final,$(PLACE_DIR)/eco.odb,$(LATE_COMMON)))
 
 cts: $(PLACE_DIR)/cts.odb
@@ -229,7 +229,7 @@ SIGNOFF_ARGS ?=
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths check-eco-patch \
-         check-eco-metal check-pin-jumpers views
+         check-eco-metal check-pin-jumpers check-mend-points views
 	signoff run signoff/stlf.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(foreach rev,$(ECO_REVISIONS),$(MAKE) --no-print-directory revision REV=$(rev) && \
 	    signoff run signoff/$(rev).toml -j $(THREADS) $(SIGNOFF_ARGS) &&) true
@@ -245,7 +245,7 @@ signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths c
 # equal to the RTL by the revisions' proof script, and its supply pins are
 # compared with the base's.
 .PHONY: grade grade-equiv grade-paths check-supply-pins
-grade: final check-floorplan check-targets grade-equiv scan-shift xcheck check-supply-pins
+grade: final check-floorplan check-targets grade-equiv scan-shift xcheck check-supply-pins check-mend-points
 	$(MAKE) --no-print-directory grade-paths GRADE=$(GRADE)
 	$(MAKE) --no-print-directory views GRADE=$(GRADE) VIEW_NAME=$(GRADE)
 
@@ -307,7 +307,7 @@ revisions:
 
 # Layout, views and the project's own scripts of one revision
 revision: revision-layout eco-clock-report eco-check-targets eco-check-floorplan eco-equiv \
-          eco-scan-shift eco-xcheck eco-views $(if $(filter stlf_eco_a,$(REV_FROM)),eco-changed-paths)
+          eco-scan-shift eco-xcheck eco-check-mend-points eco-views $(if $(filter stlf_eco_a,$(REV_FROM)),eco-changed-paths)
 
 revision-layout: eco-gds
 
@@ -354,7 +354,7 @@ eco-change: $(REV_PLACE)/eco.odb
 
 $(REV_PLACE)/eco.inputs: $(REV_PLACE)/edits.tcl $(PLACE_DIR)/final.odb FORCE
 	$(call inputs,$(REV_PLACE)/eco,$(REV_PLACE)/edits.tcl $(PLACE_DIR)/final.odb $(PLACE_DIR)/final.spef \
-	    flow/eco_change.tcl flow/pin_jumpers.tcl flow/eco.mk $(STAGE_COMMON) $(LATE_COMMON),$(LAYOUT_THREADS))
+	    flow/eco_change.tcl flow/pin_jumpers.tcl flow/patch_pairs.tcl flow/eco.mk $(STAGE_COMMON) $(LATE_COMMON),$(LAYOUT_THREADS))
 
 $(REV_PLACE)/eco.odb: $(REV_PLACE)/eco.inputs
 	BUILD_DIR=$(REV_PLACE) ECO_BASE=$(PLACE_DIR)/final.odb ECO_BASE_SPEF=$(PLACE_DIR)/final.spef \
@@ -368,7 +368,7 @@ eco-patch:
 eco-change: $(REV_PLACE)/eco.odb
 
 $(REV_PLACE)/eco.inputs: $(PLACE_DIR)/final.odb FORCE
-	$(call inputs,$(REV_PLACE)/eco,eco/$(REV).edits $(PLACE_DIR)/final.odb flow/eco_metal.tcl flow/pin_jumpers.tcl \
+	$(call inputs,$(REV_PLACE)/eco,eco/$(REV).edits $(PLACE_DIR)/final.odb flow/eco_metal.tcl flow/pin_jumpers.tcl flow/patch_pairs.tcl \
 	    flow/def_splice.py flow/eco.mk $(STAGE_COMMON),$(LAYOUT_THREADS))
 
 $(REV_PLACE)/eco.odb: $(REV_PLACE)/eco.inputs
@@ -453,6 +453,16 @@ check-eco-metal: $(PLACE_DIR)/final.odb
 .PHONY: check-pin-jumpers
 check-pin-jumpers:
 	tests/cases/bad_pin_jumpers.sh $(BUILD)/pin_jumper_cases
+
+# No final layout may hold a pin jumper or a patch pair, and the check must
+# fail a layout with a pair, and one that it cannot read.
+.PHONY: check-mend-points eco-check-mend-points
+check-mend-points: $(PLACE_DIR)/final.odb
+	tclsh scripts/check_mend_points.tcl $(PLACE_DIR)/final.def
+	tests/cases/bad_mend_points.sh $(BUILD)/mend_point_cases
+
+eco-check-mend-points: $(REV_PLACE)/final.odb
+	tclsh scripts/check_mend_points.tcl $(REV_PLACE)/final.def
 
 # The patch script must find no change between the base layout and its own
 # synthesis, and must stop on broken netlists.
