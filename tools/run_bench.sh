@@ -4,6 +4,8 @@
 # ============================================================================
 # Runs each entry of design.json's bench plusargs in the four-state
 # simulator (poppy) and in Verilator, the way sign-off builds the bench.
+# BENCH_DESIGN names another design file (a revision's or a grade's, whose
+# sources and clock period it gives) and BENCH_BUILD its own folder.
 # A run passes only when its last line is BENCH PASS. Models of the kit's
 # clock gate and of the register files are added here, since sign-off
 # supplies its own.
@@ -11,6 +13,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
+design_file=${BENCH_DESIGN:-design.json}
+test -r "$design_file" || { echo "run_bench: $design_file is missing"; exit 1; }
 threads=${THREADS:-4}
 mkdir -p "$build"
 
@@ -18,10 +22,10 @@ for tool in poppy verilator python3; do
     command -v "$tool" >/dev/null || { echo "run_bench: $tool not found"; exit 1; }
 done
 
-# Sources and runs from design.json
-python3 - "$build" <<'PY'
+# Sources and runs from the design file
+python3 - "$build" "$design_file" <<'PY'
 import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = design["bench"]
 models = ["tb/cells/ICGx1_ASAP7_75t_R.sv", "tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeregfile_64x64.sv"]
 files = models + design["files"] + bench["files"]
