@@ -177,6 +177,31 @@ proc step_edit {} {
 # route
 # ----------------------------------------------------------------------------
 
+# Special wiring copies of the held nets' wires, from ::held_shapes
+proc make_copies {block} {
+    foreach name [array names ::held_shapes] {
+        set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
+        foreach item $::held_shapes($name) {
+            if {[lindex $item 0] eq "via"} {
+                lassign $item -> via x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                lassign $item -> layer x1 y1 x2 y2
+                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+            }
+        }
+    }
+}
+
+# The copies go before a DEF is written, since DEF cannot write every one
+# of them; supply nets keep their own special wiring.
+proc drop_copies {block} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    }
+}
+
 proc step_route {} {
     read_lef -tech [setting TECH_LEF]
     foreach lef [concat [setting CELL_LEFS] [setting MACRO_LEFS]] { read_lef -library $lef }
@@ -190,31 +215,34 @@ proc step_route {} {
 
     # Every other net is held: its wire becomes special wiring, shape by
     # shape, and the net is marked special, which the routers leave alone.
+    # The shapes are kept, so that the copies can be made again for a
+    # second routing round after they were dropped.
     set iterator [odb::dbWireShapeItr]
     set shape [odb::dbShape]
     set held 0
     set shapes 0
+    array set ::held_shapes {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            set swire [odb::dbSWire_create $net ROUTED]
+            set kept {}
             $iterator begin $wire
             while {[$iterator next $shape]} {
                 if {[$shape isVia]} {
-                    lassign [$shape getViaXY] x y
-                    odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+                    lappend kept [list via [$shape getTechVia] {*}[$shape getViaXY]]
                 } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] \
-                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                    lappend kept [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                 }
                 incr shapes
             }
+            set ::held_shapes([$net getName]) $kept
             odb::dbWire_destroy $wire
         }
         $net setSpecial
         incr held
     }
+    make_copies $block
     puts "eco_metal: $held nets held as special wiring, $shapes shapes"
 
     set layers [setting ECO_METAL_LAYERS]
@@ -244,6 +272,7 @@ proc step_route {} {
         close $channel
         if {$markers} { error "eco_metal: the router left $markers markers, see [file tail $drc]" }
 
+        drop_copies $block
         write_def $scratch
         set points [mend_points $scratch]
         puts "eco_metal: routing round [expr {$rounds + 1}] leaves [llength $points] pin jumpers or patch pairs $points"
@@ -252,6 +281,7 @@ proc step_route {} {
             error "eco_metal: [llength $points] pin jumpers or patch pairs left after $rounds rounds of rerouting,\
                 and a metal-only change may not move a cell to mend them: $points"
         }
+        make_copies $block
         foreach point $points {
             lassign $point name x y
             lappend blocked [odb::dbObstruction_create $block $v1 \
@@ -277,12 +307,8 @@ proc step_route {} {
     }
     puts "eco_metal: [dict size $changed] nets routed on $layers, no marker, no pin jumper or patch pair"
 
-    # Only the changed nets' wiring is taken from here. The copies of the
-    # held wiring are dropped, since DEF cannot write every one of them.
-    foreach net [$block getNets] {
-        if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-    }
+    # Only the changed nets' wiring is taken from here; the copies of the
+    # held wiring were dropped before the last search.
     write_def [stage_file routed def]
 }
 
