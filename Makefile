@@ -207,6 +207,16 @@ model:
 test: crossing
 	$(BENCH)
 
+# Every testbench run of the ECO revisions' patched sources and of the speed
+# grades at their clocks, in both simulators, each from its design file. The
+# metal-only form of ECO (a) has the sources of stlf_eco_a.
+BENCH_REVISIONS := stlf_eco_a stlf_eco_b
+.PHONY: bench-designs
+bench-designs:
+	$(foreach rev,$(BENCH_REVISIONS),$(MAKE) --no-print-directory eco-source REV=$(rev) &&) true
+	$(foreach name,$(BENCH_REVISIONS) $(GRADES),BENCH_DESIGN=designs/$(name).json BENCH_BUILD=$(BUILD)/bench_$(name) \
+	    THREADS=$(THREADS) $(BENCH) &&) true
+
 .PHONY: crossing
 crossing:
 	THREADS=$(THREADS) $(CROSSING)
@@ -229,7 +239,7 @@ SIGNOFF_ARGS ?=
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 signoff: final check-floorplan check-targets equiv scan-shift xcheck eco-paths check-eco-patch \
-         check-eco-metal check-pin-jumpers check-mend-points views
+         check-eco-metal check-pin-jumpers check-mend-points test bench-designs views
 	signoff run signoff/stlf.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(foreach rev,$(ECO_REVISIONS),$(MAKE) --no-print-directory revision REV=$(rev) && \
 	    signoff run signoff/$(rev).toml -j $(THREADS) $(SIGNOFF_ARGS) &&) true
