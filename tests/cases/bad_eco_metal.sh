@@ -8,7 +8,8 @@
 # 2. def_splice.py stops when a changed net has other connections in the
 #    routed DEF, or no wiring there, and splices a good pair.
 # 3. drc_windows.py exits 1 when a window with a changed wire is in no draw,
-#    and 0 when a draw covers it.
+#    and 0 when a draw covers it, with the changed nets given or with the
+#    shapes that differ between two DEF files.
 # Usage: bad_eco_metal.sh BASE_PLACE_DIR EDIT_FILE WORK_DIR; PNR, TECH_LEF,
 # CELL_LEFS, MACRO_LEFS, SLOW_LIBS, MACRO_LIBS and ECO_METAL_LAYERS from make.
 set -uo pipefail
@@ -149,6 +150,44 @@ if windows "$work/draw_far" "$work/draw_near"; then
     verdict windows_checked pass
 else
     verdict windows_checked fail "a covered window failed"
+fi
+
+# The windows of the shapes that differ between two layouts: the second
+# layout adds a patch on net a in window (0, 0) and turns cell u2 in (1, 1)
+shapes_def() {
+    cat > "$1" <<DEF
+VERSION 5.8 ;
+DESIGN case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 20000 ) ;
+COMPONENTS 2 ;
+    - u1 INVx1_ASAP7_75t_R + PLACED ( 2000 2000 ) N ;
+    - u2 INVx1_ASAP7_75t_R + PLACED ( 15000 15000 ) $2 ;
+END COMPONENTS
+NETS 1 ;
+    - a ( u1 Y ) ( u2 A ) + USE SIGNAL
+      + ROUTED M2 ( 1000 1000 ) ( 4000 * )$3 ;
+END NETS
+END DESIGN
+DEF
+}
+shapes_def "$work/shapes_before.def" N ""
+shapes_def "$work/shapes_after.def" FN "
+      NEW M2 ( 4000 1000 ) RECT ( -9 -30 9 30 )"
+shape_windows() {
+    "$python" scripts/drc_windows.py --changed-shapes --def "$work/shapes_before.def" "$work/shapes_after.def" \
+        --die-width 20 --die-height 20 --columns 2 --rows 2 --draws "$@" > "$work/shape_windows.log" 2>&1
+}
+if ! shape_windows "$work/draw_far" && grep -q "unchecked: (0, 0) 1 shapes$" "$work/shape_windows.log" \
+        && grep -q "differing: 1 nets, 1 cells: u2" "$work/shape_windows.log"; then
+    verdict shape_windows_unchecked pass
+else
+    verdict shape_windows_unchecked fail "a window with a changed shape and no draw passed"
+fi
+if shape_windows "$work/draw_far" "$work/draw_near"; then
+    verdict shape_windows_checked pass
+else
+    verdict shape_windows_checked fail "covered windows of changed shapes failed"
 fi
 
 echo "bad_eco_metal: $passed passed, $failed failed"
