@@ -742,10 +742,58 @@ review. Sections refer to the specification, section 15 to its grade.
        transfer completes, but the run fails, and with it coverage, mutants
        and the gate-level runs of that test.
      - Serious
-     - None in the project: the testbench is locked and the RTL is frozen,
-       and a change of the RTL to pass the check would change the APB
-       port's cycle behaviour. The grade's rows stand in the pending list
-       until the locked testbench's check is changed to the fourth edge or
-       a change of the APB port's reset behaviour is approved.
-     - Run 21, bench run ``test=reset_apb,seed=6`` in both simulators (it
-       passes at the base's clock).
+     - Decided for release 1.3: the check is one cycle stricter than the
+       interface (section 9, APB access during an APB reset), which run
+       ``apb_abandon`` already holds the RTL to, so the check is corrected
+       and the RTL stays as released. The check now samples every
+       ``apb_pclk`` edge from the assertion to the release, and fails when
+       ``apb_pready`` is high in more than one cycle or at or after the
+       fourth edge; one more APB reset in the same run, in the wait states
+       of a counter read in mid-traffic, is held over six edges, so that
+       the fourth-edge rule is exercised too. No other line of the
+       testbench changed, and the testbench file was released from the lock
+       for this change alone and is locked again from the corrected file.
+     - Run 21 found it (bench run ``test=reset_apb,seed=6`` in both
+       simulators; it passes at the base's clock). Run 24: the corrected
+       run passes on the grade's and the revisions' sources in both
+       simulators, and fails on a fault that holds ``apb_pready`` high for
+       two cycles (sign-off ``faults`` on the grade). Run 26: bench,
+       gate-level runs, coverage and mutants pass on all five revisions.
+
+9. Release 1.3: the router's M1 patch pair
+==========================================
+
+Row D1 was found by the kit's deck run by hand on the released layouts
+(run 22), after the draws of sign-off had passed them.
+
+.. list-table:: Review of release 1.3
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - D1
+     - The four layouts of release 1.2 carry one V0.M1.AUX.3 marker at
+       (89.50, 91.40), window (9, 9), on the tie net of the predictor's
+       spare gates, where the router left two one-sided M1 patches at one
+       point over the V0 of ``spare_predict_10``. Sign-off's DRC checks a
+       fifth of the windows a draw, and no draw reached this window, so
+       every release passed with it. The same shape gave both markers of
+       the speed grade.
+     - Serious
+     - Every revision's last routed stage searches for patch pairs
+       (``flow/patch_pairs.tcl``) beside pin jumpers and mends them: the
+       base's ECO stage and the cell ECO stage mirror the cell under the
+       point, and the metal-only stage reroutes around it or stops. The
+       base's faulty copy of the pin-jumper search is deleted. The base is
+       rebuilt with only that stage's changes, and the three ECO revisions
+       on it. ``scripts/check_mend_points.tcl`` fails any final layout
+       with a pin jumper or a patch pair, in ``make signoff``.
+     - Run 25: the search reads zero on all five final layouts and one
+       pair on the released base's; the kit's deck on the window's 6 um
+       clip finds no marker; sign-off draws over the windows that the
+       change reached, the rest listed. Run 26: the release run with the
+       bars on all five.
