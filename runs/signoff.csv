@@ -13,14 +13,14 @@ stlf,die_area_um2,24361.4
 stlf,die_aspect,1.5
 stlf,excepted_endpoints,312
 stlf,exceptions,16
-stlf,hold_slack_ns,0.001652
+stlf,hold_slack_ns,0.00165
 stlf,max_delays_ns,6.56
 stlf,period_ns,1.06667
 stlf,power_mw,176.747
-stlf,setup_slack_ns,0.050741
+stlf,setup_slack_ns,0.051675
 stlf,synth_cells,31716
 stlf,timed_endpoints,50492
-stlf,wire_length_um,340519
+stlf,wire_length_um,340520
 stlf_1066,bench_delayed_predict_rate,1.9995
 stlf_1066,bench_delayed_reexec_share,0
 stlf_1066,bench_delayed_store_rate,0.9998
@@ -56,17 +56,17 @@ stlf_eco_a,core_area_um2,22737.8
 stlf_eco_a,die_area_um2,24361.4
 stlf_eco_a,die_aspect,1.5
 stlf_eco_a,eco_cells_changed,174
-stlf_eco_a,eco_cells_moved,0
+stlf_eco_a,eco_cells_moved,1
 stlf_eco_a,excepted_endpoints,312
 stlf_eco_a,exceptions,16
-stlf_eco_a,hold_slack_ns,0.001658
+stlf_eco_a,hold_slack_ns,0.001674
 stlf_eco_a,max_delays_ns,6.56
 stlf_eco_a,period_ns,1.06667
-stlf_eco_a,power_mw,176.748
-stlf_eco_a,setup_slack_ns,0.052557
+stlf_eco_a,power_mw,176.749
+stlf_eco_a,setup_slack_ns,0.052209
 stlf_eco_a,synth_cells,31511
 stlf_eco_a,timed_endpoints,50492
-stlf_eco_a,wire_length_um,340726
+stlf_eco_a,wire_length_um,340730
 stlf_eco_a_metal,bench_delayed_predict_rate,1.9995
 stlf_eco_a_metal,bench_delayed_reexec_share,0
 stlf_eco_a_metal,bench_delayed_store_rate,0.9998
@@ -86,14 +86,14 @@ stlf_eco_a_metal,eco_cells_resized,0
 stlf_eco_a_metal,eco_nets_rerouted,20
 stlf_eco_a_metal,excepted_endpoints,312
 stlf_eco_a_metal,exceptions,16
-stlf_eco_a_metal,hold_slack_ns,0.001652
+stlf_eco_a_metal,hold_slack_ns,0.00165
 stlf_eco_a_metal,max_delays_ns,6.56
 stlf_eco_a_metal,period_ns,1.06667
 stlf_eco_a_metal,power_mw,176.748
-stlf_eco_a_metal,setup_slack_ns,0.050741
+stlf_eco_a_metal,setup_slack_ns,0.051922
 stlf_eco_a_metal,synth_cells,31511
 stlf_eco_a_metal,timed_endpoints,50492
-stlf_eco_a_metal,wire_length_um,340633
+stlf_eco_a_metal,wire_length_um,340634
 stlf_eco_b,bench_delayed_predict_rate,1.9995
 stlf_eco_b,bench_delayed_reexec_share,0
 stlf_eco_b,bench_delayed_store_rate,0.9998
@@ -110,11 +110,11 @@ stlf_eco_b,eco_cells_changed,54
 stlf_eco_b,eco_cells_moved,0
 stlf_eco_b,excepted_endpoints,320
 stlf_eco_b,exceptions,16
-stlf_eco_b,hold_slack_ns,0.001556
+stlf_eco_b,hold_slack_ns,0.001553
 stlf_eco_b,max_delays_ns,6.56
 stlf_eco_b,period_ns,1.06667
 stlf_eco_b,power_mw,176.754
-stlf_eco_b,setup_slack_ns,0.052203
+stlf_eco_b,setup_slack_ns,0.051026
 stlf_eco_b,synth_cells,31536
 stlf_eco_b,timed_endpoints,50508
-stlf_eco_b,wire_length_um,342187
+stlf_eco_b,wire_length_um,342186
