@@ -9,15 +9,20 @@ Aarau-STLF Closure Report
 1. Revisions
 ============
 
-Aarau-STLF is released as version 1.2 in four revisions of the one flat
-level ``stlf``, listed in the table below, unchanged since release 1.1, and
-the speed grade ``stlf_1066`` (section 5), which is not signed off. The
-three ECO revisions are built on the routed base database, each on its own,
-and keep its die, pins, macros and clock tree. ``stlf_eco_a_metal`` makes
-the change of ``stlf_eco_a`` again in metal alone, on the base's spare
-gates, for a chip whose base layers are made.
+Aarau-STLF is released as version 1.3 in five revisions of the one flat
+level ``stlf``, listed in the table below: the base, three ECO revisions
+and the speed grade ``stlf_1066`` (section 5). The three ECO revisions are
+built on the routed base database, each on its own, and keep its die,
+pins, macros and clock tree. ``stlf_eco_a_metal`` makes the change of
+``stlf_eco_a`` again in metal alone, on the base's spare gates, for a chip
+whose base layers are made. Release 1.3 mends a V0.M1.AUX.3 marker of the
+kit's deck that every layout of release 1.2 carried (section 6, design
+review D1), rebuilding the base's last routed stage and the three ECO
+revisions on it, and signs off the speed grade on the corrected APB reset
+check of the testbench (design review S6); the grade's layout is that of
+release 1.2.
 
-.. table:: Revisions of release 1.2
+.. table:: Revisions of release 1.3
 
    ====================  ===============================  ==================================
    Revision              Change                           Sign-off configuration
@@ -30,16 +35,16 @@ gates, for a chip whose base layers are made.
    ``stlf_eco_a_metal``  ECO (a) in metal alone, on the   ``signoff/stlf_eco_a_metal.toml``
                          spare gates
    ``stlf_1066``         Speed grade: the base at         ``signoff/stlf_1066.toml``
-                         0.9375 ns, not signed off
+                         0.9375 ns
    ====================  ===============================  ==================================
 
-Every figure below comes from run 23, unless another run is named: the
-release run ``make signoff SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=`` on a
-clean checkout of commit ``6e489f7``, which rebuilt all four revisions and
-the speed grade from synthesis and ran the sign-off command on each, with
-the release bars on the four and without them on the grade, and the
-project's own scripts on each layout. The four final DEF files are byte for
-byte those of release 1.1 (run 19). The run records are in ``runs/``.
+Every figure below comes from run 26, unless another run is named: the
+release run ``make signoff THREADS=8 SIGNOFF_ARGS=--release
+GRADE_SIGNOFF_ARGS=--release`` on a clean checkout of commit
+``1f10e02`` beside the project, which rebuilt all five revisions
+from synthesis and ran the sign-off command on each with the release bars,
+and the project's own scripts on each layout (its record says how three
+layouts were built beside it). The run records are in ``runs/``.
 
 2. Targets
 ==========
@@ -54,13 +59,13 @@ stated.
    ==========================  ================  ==============  ==============  ==============  ====================  =======================
    Target                      Limit             ``stlf``        ``stlf_eco_a``  ``stlf_eco_b``  ``stlf_eco_a_metal``    Check
    ==========================  ================  ==============  ==============  ==============  ====================  =======================
-   Setup, SS, 5% OCV           slack >= 0        +50.7 ps        +52.6 ps        +52.2 ps        +50.7 ps              sign-off slack
+   Setup, SS, 5% OCV           slack >= 0        +51.7 ps        +52.2 ps        +51.0 ps        +51.9 ps              sign-off slack
    Hold, SS                    slack >= 0        +28.1 ps        +28.1 ps        +28.1 ps        +28.1 ps              sign-off slack
-   Hold, FF                    slack >= 0        +1.7 ps         +1.7 ps         +1.6 ps         +1.7 ps               sign-off slack
-   Scan shift setup, SS        slack >= 0        +204.4 ps       +206.2 ps       +205.8 ps       +204.4 ps             sign-off slack, shift
-   Clock insertion, SS         350 ps            280.5 ps        280.5 ps        280.5 ps        280.5 ps              own clock report
-   Clock skew, SS              80 ps             33.2 ps         33.2 ps         33.2 ps         33.2 ps               own clock report
-   Port registers about the    40 ps             16.3 ps         16.3 ps         16.3 ps         16.3 ps               own clock report
+   Hold, FF                    slack >= 0        +1.65 ps        +1.67 ps        +1.55 ps        +1.65 ps              sign-off slack
+   Scan shift setup, SS        slack >= 0        +205.3 ps       +205.8 ps       +204.6 ps       +205.5 ps             sign-off slack, shift
+   Clock insertion, SS         350 ps            280.5 ps        280.9 ps        280.5 ps        280.5 ps              own clock report
+   Clock skew, SS              80 ps             33.2 ps         33.7 ps         33.2 ps         33.2 ps               own clock report
+   Port registers about the    40 ps             16.3 ps         16.4 ps         16.3 ps         16.3 ps               own clock report
    mean, SS
    Clock slew at sinks, TT     60 ps             31.6 ps         31.8 ps         31.6 ps         31.7 ps               own clock report
    SLVT share                  28%               3.2%            3.2%            3.2%            3.2%                  own target check
@@ -77,13 +82,15 @@ stated.
    Coverage, lines, branches   90%               100%, 100%      100%, 100%      100%, 100%      100%, 100%            sign-off coverage
    Mutants, all and control    85%, 70%          29/30, 20/20    29/30, 20/20    29/30, 20/20    29/30, 20/20          sign-off mutants
    DRC, kit deck               no marker         0               0               0               0                     sign-off drc
+   Pin jumpers, patch pairs    none              0               0               0               0                     own final layout
+                                                                                                                       check
    LVS                         clean             clean           clean           clean           clean                 sign-off lvs
    Equivalence to the RTL      proved            proved          proved          proved          proved                sign-off equiv, own
                                                                                                                        equivalence
    Scan shift, every chain     passes            11,213 flops    11,213 flops    11,217 flops    11,213 flops          own scan shift
    ECO cells added plus        300               n/a             174             54              0                     sign-off goals
    resized
-   ECO cells moved             821               n/a             0               0               0                     sign-off goals
+   ECO cells moved             821               n/a             1               0               0                     sign-off goals
    Metal-only: cells added,    0 each            n/a             n/a             n/a             0, 0, 0, 0            sign-off goals
    removed, resized, moved
    Metal-only: nets            20, the stage's   n/a             n/a             n/a             20                    sign-off goals
@@ -97,7 +104,9 @@ The cells moved limit is 2% of the 41,087 placed cells of the base in run
 changed nets that its ECO stage printed in run 18. Power on the sustained
 workload at TT is 176.7 mW on the base and on both forms of ECO (a), and
 176.8 mW on ECO (b). The 18 register files count 4 mW each in
-it, an estimate.
+it, an estimate. Hold at FF is given to 0.01 ps, since it moved by less
+than 0.1 ps from release 1.2 (+1.65, +1.66, +1.56 and +1.65 ps; section
+6).
 
 3. Closure by violation class
 =============================
@@ -114,27 +123,29 @@ that decided it.
      - Runs
    * - Setup
      - Synthesis for delay with all three flavours, clock wires priced on
-       M5, and repair after the tree. The base keeps +50.7 ps at SS, and
-       both ECO paths keep over 60 ps for their changes. No ECO lowers the
-       worst slack.
-     - 02, 05, 08, 12, 15, 17, 18, 19
+       M5, and repair after the tree. The base keeps +51.7 ps at SS, and
+       both ECO paths keep over 60 ps for their changes. ECO (b) lowers the
+       worst slack by 0.7 ps, to +51.0 ps.
+     - 02, 05, 08, 12, 15, 17, 18, 19, 25, 26
    * - Hold
      - Repair at SS and FF in the flow with a 10 ps margin, and repair of
        missed ends only in each ECO stage, aimed 8 ps past its margin. The
        worst end at FF is the scan input of ``u_verifier.in_flight[1]`` in
-       all four revisions (1.7, 1.7, 1.6 and 1.7 ps), and ECO (b)'s new
-       APB inputs keep 8.3 ps.
-     - 04, 05, 08, 12, 15, 17, 18, 19
+       all four revisions (1.65, 1.67, 1.55 and 1.65 ps), and ECO (b)'s
+       new APB inputs keep 8.3 ps.
+     - 04, 05, 08, 12, 15, 17, 18, 19, 25, 26
    * - IR drop
      - A mesh up to M9 with straps over the register files, fed from the M9
        pins. The drop was 8.27% before the grid was changed, and is 1.51%.
      - 04, 05, 17
    * - DRC
-     - The kit's deck on 52 windows a draw, 19 draws on the base, four or
-       five draws over the new cells of each ECO, and four over the changed
-       wires of the metal-only form. Pin jumpers that break V0.M1.AUX.3 are
-       found and mended in the layout's ECO stages.
-     - 03, 08, 11, 13, 15, 16, 17, 18
+     - The kit's deck on 52 windows a draw; on release 1.3's layouts, draws
+       over the windows that the mend and each ECO changed (run 25). Pin
+       jumpers and the router's one-sided M1 patch pairs, which break
+       V0.M1.AUX.3 and which the router does not know, are found and mended
+       in every revision's last routed stage, and a final layout with one
+       fails ``make signoff``.
+     - 03, 08, 11, 13, 15, 16, 17, 18, 22, 25
    * - Routing
      - No overflow at global route, and 0 router violations at the end of
        every stage. A route loop at one register file was ended by stepping
@@ -165,22 +176,26 @@ are rerouted.
    Cells added                             174                  54                   0
    Cells removed                           154                  18                   0
    Cells resized                           0                    0                    0
-   Cells moved                             0                    0                    0
+   Cells moved                             1                    0                    0
    Spare gates used                        0                    0                    6
    Pins moved                              n/a                  n/a                  28
-   Nets routed by the ECO stage            416                  145                  20
-   Nets rerouted (sign-off)                2,846                1,099                20
+   Nets routed by the ECO stage            578                  145                  20
+   Nets rerouted (sign-off)                3,560                1,044                20
    Layers with changed wires               M1 to M7, V1 to V6   M1 to M7, V1 to V6   M1 to M4, V1 to V3
-   Mending rounds, cells mirrored          2, 1                 0, 0                 0, 0
-   ECO stage run time                      109 s                35 s                 11 s
-   Setup, SS, before and after             +50.7, +52.6 ps      +50.7, +52.2 ps      +50.7, +50.7 ps
+   Points mended: jumpers, patch pairs     2, 1                 0, 0                 0, 0
+   Mending rounds, cells mirrored          2, 2                 0, 0                 0, 0
+   Setup, SS, before and after             +51.7, +52.2 ps      +51.7, +51.0 ps      +51.7, +51.9 ps
    Hold, SS, before and after              +28.1, +28.1 ps      +28.1, +28.1 ps      +28.1, +28.1 ps
-   Hold, FF, before and after              +1.7, +1.7 ps        +1.7, +1.6 ps        +1.7, +1.7 ps
+   Hold, FF, before and after              +1.65, +1.67 ps      +1.65, +1.55 ps      +1.65, +1.65 ps
    ======================================  ===================  ===================  ====================
 
-"Before" is the base of run 19 and "after" the revision of run 19. The
-layers with changed wires were counted from the final DEF files against the
-base's (run 18, section 7). ECO (a) needs no flop, because the base keeps
+"Before" is the base and "after" the revision, both of release 1.3. On
+ECO (a) the first routing left two pin jumpers on a new net and one patch
+pair on a base net; the stage mirrored the new cell and the base cell
+``u_verifier._16377_`` under them, which is the one cell moved, and
+routed 578 nets in three rounds, against 416 on release 1.2's base (run
+25). The layers with changed wires were counted from the final DEF files
+of release 1.1 against its base's (run 18, section 7). ECO (a) needs no flop, because the base keeps
 each store's size and carries the narrower-store bit to F4 (Aarau-STLF
 Specification, section 11). The cells of ``stlf_eco_a`` rebuild the last
 gates of the 128 data bits, which a replay sets to 0, and of the status and
@@ -204,8 +219,7 @@ patched RTL and run the same testbench.
 
 The worst slack into the registers that ECO (a) changes, and into the
 event counters that it must leave as they were, is given in the table
-below, in ps, from ``flow/changed_paths.tcl`` on the layouts of run 17 and
-run 18 (the same layouts as run 19).
+below, in ps, from ``flow/changed_paths.tcl`` on the layouts of run 26.
 
 .. table:: Slack of the changed paths
 
@@ -213,9 +227,9 @@ run 18 (the same layouts as run 19).
    Registers                 Base, setup SS /      ``stlf_eco_a``        ``stlf_eco_a_metal``
                              hold SS / hold FF
    ========================  ====================  ====================  ====================
-   F4 status, load pipe 0    586.2 / 103.9 / 43.7  582.0 / 119.0 / 49.4  586.3 / 114.9 / 47.6
-   F4 data, load pipe 0      372.0 / 69.7 / 23.8   404.7 / 66.7 / 23.2   347.9 / 69.7 / 23.8
-   F4 status, load pipe 1    593.7 / 92.6 / 37.0   600.7 / 113.9 / 44.3  593.9 / 127.6 / 54.6
+   F4 status, load pipe 0    586.2 / 103.9 / 43.7  582.2 / 118.5 / 49.2  586.3 / 114.9 / 47.6
+   F4 data, load pipe 0      372.0 / 69.7 / 23.8   403.9 / 66.7 / 23.3   347.9 / 69.7 / 23.8
+   F4 status, load pipe 1    593.7 / 92.6 / 37.0   600.5 / 113.9 / 44.4  593.9 / 127.6 / 54.6
    F4 data, load pipe 1      356.9 / 72.6 / 28.5   324.2 / 69.3 / 27.6   259.6 / 72.6 / 28.5
    Event counters (u_apb)    453.1 / 88.9 / 38.0   453.2 / 88.9 / 38.0   453.1 / 88.9 / 38.0
    ========================  ====================  ====================  ====================
@@ -229,7 +243,9 @@ path keeps over 250 ps.
 ---------------
 
 The metal-only form used the OAI21, the OAI22 and one NAND2 of each of the
-groups fwd0 and fwd1, and none of the predictor's group. Each load pipe's
+groups fwd0 and fwd1, and none of the predictor's group, whose OAI21
+``spare_predict_10`` the base's ECO stage mirrored in place in release 1.3
+to mend the patch pair on its tie net. Each load pipe's
 group keeps 13 of its 16 gates, and the predictor's all 16 (Aarau-STLF
 Specification, section 11). The base has no spare flop, and spares only at
 the two load pipes and the predictor: a change that needs state, such as
@@ -243,9 +259,8 @@ The speed grade ``stlf_1066`` is the base's RTL closed at a core clock of
 0.9375 ns (Aarau-STLF Specification, section 15), in the base's outline,
 ports, pins and supply pins, signed off by ``signoff/stlf_1066.toml`` on
 the locked ``signoff/stlf_1066.limits.toml``. Its figures stand beside the
-base's in the table below, from run 23.
-The grade is not signed off: its sign-off is SIGNOFF OPEN, because one run
-of the locked testbench fails a check at its clock (section 5.3).
+base's in the table below, from run 26, which signed it off with the
+release bars. Its layout is byte for byte that of release 1.2.
 
 .. table:: The grade beside the base
 
@@ -253,10 +268,10 @@ of the locked testbench fails a check at its clock (section 5.3).
    Target                      Limit                 ``stlf``        ``stlf_1066``   Check
    ==========================  ====================  ==============  ==============  ==========================
    Core clock                  as locked             1.066667 ns     0.9375 ns       sign-off sdc
-   Setup, SS, 5% OCV           slack >= 0            +50.7 ps        +5.0 ps         sign-off slack
+   Setup, SS, 5% OCV           slack >= 0            +51.7 ps        +5.0 ps         sign-off slack
    Hold, SS                    slack >= 0            +28.1 ps        +28.2 ps        sign-off slack
-   Hold, FF                    slack >= 0            +1.7 ps         +5.1 ps         sign-off slack
-   Scan shift setup, SS        slack >= 0            +204.4 ps       +225.5 ps       sign-off slack, shift
+   Hold, FF                    slack >= 0            +1.65 ps        +5.1 ps         sign-off slack
+   Scan shift setup, SS        slack >= 0            +205.3 ps       +225.5 ps       sign-off slack, shift
    Clock insertion, SS         350 ps                280.5 ps        268.8 ps        own clock report
    Clock skew, SS              80 ps                 33.2 ps         28.1 ps         own clock report
    Port registers about the    40 ps                 16.3 ps         12.8 ps         own clock report
@@ -280,9 +295,9 @@ of the locked testbench fails a check at its clock (section 5.3).
    LVS                         clean                 clean           clean           sign-off lvs
    Equivalence to the RTL      proved                proved          proved          sign-off equiv, own proof
    Scan shift, every chain     passes                11,213 flops    11,213 flops    own scan shift
-   Testbench, twelve runs      pass                  12 of 12        11 of 12        sign-off bench
-   Coverage, mutants,          as the base           pass            open on the     sign-off coverage,
-   gate-level runs                                                   testbench       mutants, gatesim
+   Testbench, twelve runs      pass                  12 of 12        12 of 12        sign-off bench
+   Coverage, mutants,          as the base           pass            pass            sign-off coverage,
+   gate-level runs                                                                   mutants, gatesim
    ==========================  ====================  ==============  ==============  ==========================
 
 The bench rates of the grade meet the goals of 1.98 and 0.99. The SLVT
@@ -330,19 +345,22 @@ No second attempt was needed for timing, so the later levers of the plan
 (moving the load record pair, useful skew, more SLVT) were not used, and no
 RTL differs from the base's.
 
-5.3 What stands open
---------------------
+5.3 The APB reset check
+-----------------------
 
-One run of the locked testbench, ``test=reset_apb,seed=6``, fails at the
-grade's clock. It checks ``apb_pready`` at the third ``apb_pclk`` edge after
-``apb_presetn`` falls, and at 0.9375 ns the core end's acknowledge of a
-counter read that the master has already abandoned lands in the cycle
-before that edge, with ``apb_psel`` low. The interface allows that one
-cycle (Aarau-STLF Interface, section 9), and no transfer completes, but the
-check fails, and coverage, mutants and the gate-level runs of that test
-need the run to pass. The testbench is locked and the RTL frozen, so the
-five items stand in ``signoff/pending`` and the grade is not signed off
-(design review S6).
+Release 1.2 left the grade SIGNOFF OPEN on one run of the testbench,
+``test=reset_apb,seed=6``. Its APB reset check sampled ``apb_pready`` at
+the third ``apb_pclk`` edge after ``apb_presetn`` falls, and at 0.9375 ns
+the core end's acknowledge of a counter read that the master has already
+abandoned lands in the cycle before that edge, with ``apb_psel`` low. The
+interface allows that one cycle (Aarau-STLF Interface, section 9), so the
+check was corrected for release 1.3 and the RTL kept (design review S6,
+run 24): every edge of the reset is sampled, a ready in more than one
+cycle or at or after the fourth edge fails, and one more reset in the run
+is held over six edges in mid-traffic. Seed 6's case still occurs at the
+grade's clock and passes; a fault that holds ``apb_pready`` high for two
+cycles fails the run, as the grade's ``[[fault]]``. The grade's bench,
+gate-level runs, coverage and mutants pass, and its pending rows are gone.
 
 The kit's deck ran on the grade's final layout in 19 draws (run 22),
 which covered 191 of the 248 windows that hold signal wire, with 93.2% of
@@ -354,36 +372,41 @@ along the edges, are listed there.
 
 The following were not checked, or rest on an estimate:
 
-- The base and the three ECO revisions carry one V0.M1.AUX.3 violation at
-  (89.50, 91.40), in window (9, 9), which no DRC draw reached: a pair of
-  router M1 patches on the tie net of the predictor's spare gates widens
-  the wire over a V0 of the spare OAI21 ``spare_predict_10``. It was found after
-  release 1.1, when the speed grade's draws showed two markers at the same
-  shape, and the kit's deck run by hand on a 6 um clip of each of the
-  four GDS files shows it (run 22). The four layouts are frozen,
-  so it stands; the grade's ECO stage finds and mends such pairs.
+- Release 1.2's base and ECO revisions carried one V0.M1.AUX.3 violation
+  at (89.50, 91.40), in window (9, 9), which no DRC draw reached: a pair of
+  router M1 patches on the tie net of the predictor's spare gates widened
+  the wire over a V0 of the spare OAI21 ``spare_predict_10``. Release 1.3
+  mends it, and every revision's last routed stage now finds and mends
+  such pairs. No sign-off draw has reached window (9, 9) on the new
+  layouts either; the kit's deck run by hand on the window, on release
+  1.2's base and on the new one, finds the same markers but for the
+  V0.M1.AUX.3, which is gone (run 25, a probe and not a sign-off check).
 
 - The register files have typical timing only, so every path through them
   is timed with typical delays at SS and FF, and their power (4 mW each) is
   an estimate, which the IR drop figure rests on.
-- The kit's DRC deck checks 52 of the die's 260 windows a draw. On the base,
-  19 draws reached 198 windows with 93.3% of the signal wire (run 13). On
-  each ECO, the draws of run 16 covered every window of ECO (a)'s new cells
-  and 11 of the 13 windows of ECO (b)'s. Windows (9, 9) and (10, 9), with 6
-  new cells of ECO (b) beside the predictor's register files, are
-  unchecked, as are windows that hold only neighbouring wires that the
-  router moved. On the metal-only form, the default draw and seeds 3, 8
-  and 9 checked all six windows that hold a changed wire (run 18).
+- The kit's DRC deck checks 52 of the die's 260 windows a draw. On release
+  1.3's base, the draws reached 57 of the 77 windows in which a
+  shape differs from release 1.2, and the kit's deck run by hand on the
+  other 20, on both layouts, found the same markers in each but
+  the mended one (run 25). On ECO (a) the draws reached 32 of the 44
+  windows with new, removed or moved cells or wires of the nets that its
+  ECO stage routed (all 7 with cells), on ECO (b) 21 of 37 (12 of the 16
+  with cells; (9, 9) and (10, 9), beside the predictor's register files,
+  are still unchecked), and on the metal-only form 3 of its 6
+  windows with changed wires. Windows that hold only
+  neighbouring wires that the router moved on the cell ECOs were not
+  drawn one by one. Release 1.1's base had 19 draws over 198 windows with
+  93.3% of the signal wire (run 13).
 - The metal-only stage's global route did not count the held wires: its
   congestion report shows only the 20 changed nets' demand on M1 to M4.
   The detailed router routed them around the held wires with no marker,
   and the router's check of the final layout found none, but a larger
   metal change might need guides that allow for the held wires.
-- The pin-jumper search runs in the metal-only stage's route step from
-  commit ``6fb2955``, after the release run. It found no jumper on the
-  same route, whose final DEF stayed byte for byte that of run 18. The DRC
-  draws over the six changed windows, which would show V0.M1.AUX.3, found
-  none either.
+- The metal-only stage reroutes its nets around a pin jumper or patch pair
+  with V1 blockages, up to three rounds, or stops; its first routing on
+  release 1.3's base found none, so those rounds have not run on a real
+  pair.
 - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins and extracts no device.
 - The kit has no antenna rules.
@@ -392,12 +415,19 @@ The following were not checked, or rest on an estimate:
 - Sign-off's rtl check rests 22 of 36,773 compare points on random cycles,
   on each revision. The equivalence of the routed netlist with the
   synthesized netlist is a full proof.
-- Hold at FF keeps only 1.7 ps (1.6 ps on ECO (b)), at the scan input of
-  ``u_verifier.in_flight[1]``, on all four revisions. No ECO adds a cell on that path, but ECO
-  (b)'s rerouted neighbours took 0.1 ps from it.
+- Hold at FF keeps only 1.65 ps (1.55 ps on ECO (b)), at the scan input of
+  ``u_verifier.in_flight[1]``, on the base and the ECO revisions. The mend
+  took 0.002 ps from it on the base, where the rerouted clock leaf net
+  ``clknet_leaf_2_clk`` on the capture side gained 0.014 fF (run 25). No
+  ECO adds a cell on that path, but ECO (b)'s rerouted neighbours took
+  0.1 ps from it.
 - The timing views are boundary models of functional mode and leave out
   the APB crossing's bounds (Aarau-STLF Integration, section 9.3).
 - One mutant survives the default draw on every revision; seven survive
   over three draws on the base (design review, section 7). The ECO
   revisions were run on the default draw only; both forms of ECO (a) share
   one RTL and testbench, so their mutant runs are the same.
+- The APB reset check's fourth-edge rule has no fault of its own: the
+  grade's fault holds ``apb_pready`` high for two cycles before the fourth
+  edge and fails the one-cycle rule (run 24). The rule is exercised by the
+  reset held over six edges, in which the ready must stay low.

@@ -54,8 +54,18 @@ takes the base's slot in the core's floorplan; its macros sit where the
 base's do, and its placement and clock tree are its own. The delays that
 the core's logic and wires take outside each port stay those of section 3;
 the grade's part of each core-clock port path is 129.2 ps shorter. The
-grade is not signed off: one run of the testbench fails a check of the APB
-reset at its clock (Aarau-STLF Closure Report, section 5.3).
+grade is signed off from release 1.3, whose testbench checks the APB reset
+as the interface states it (Aarau-STLF Closure Report, section 5.3).
+
+Release 1.3 changes the layouts of the base and the three ECO revisions in
+a few places: the base's last routed stage mirrored one spare gate of the
+predictor's group in place, ``spare_predict_10``, and routed again the
+nets around the points that it mended, to remove a V0.M1.AUX.3 violation
+of the kit's rules that release 1.2 carried. The die, ports, pins, pin
+order, supply pins, macros and clock tree are as in release 1.2, and the
+grade's layout is unchanged. The hand-off views of the four changed
+revisions are built again from their new layouts; their timing differs
+from release 1.2's by about 1 ps (Aarau-STLF Closure Report, section 2).
 
 2. Clocks and resets
 ====================
@@ -242,7 +252,7 @@ folders, for example::
    make views VIEW_NAME=stlf_eco_a VIEW_LAYOUT=build/stlf_eco_a/place \
               VIEW_GDS=build/stlf_eco_a/gds/stlf.gds
 
-``make signoff`` builds the views of all four revisions. The speed grade's
+``make signoff`` builds the views of all five revisions. The speed grade's
 views are built by ``make grade GRADE=stlf_1066`` into
 ``build/stlf_1066/views/stlf_1066/``, named ``stlf_1066`` and with the cell
 ``stlf``, from its own layout and its constraints at 0.9375 ns.

@@ -1961,7 +1961,7 @@ is unknown after reset.
 The models of section 12 have run, and the level has been taken to GDS
 and through a whole sign-off run with every check in both modes at SS, TT
 and FF. The results and the items still open are kept in the runs table of
-the project and on the pending list of sign-off. The ECO revisions and the
+the project and in Aarau-STLF Closure Report. The ECO revisions and the
 speed grade of section 15 are built, and Aarau-STLF Closure Report gives
 their sign-off.
 

@@ -7,14 +7,13 @@ Runs table
 ==========
 
 Every run that decided something is listed in the table below, with its
-record. ``signoff.csv`` holds the main figures of the base from run 12,
-written by ``make signoff SIGNOFF_ARGS=--record``, and of both ECO
-revisions from run 15 and of the metal-only revision from run 18, written
-by ``signoff run --record``, and of the speed grade from run 21. The release run 17 compared its figures with
-those of the first three, and the release run 19 with those of all four. Slacks are in ps at the corner named,
+record. ``signoff.csv`` holds the main figures of the base and the three
+ECO revisions from run 25, written by ``signoff run --record`` on the
+layouts of release 1.3, and of the speed grade from run 21. The release
+runs 17, 19, 23 and 26 compared their figures with it. Slacks are in ps at the corner named,
 with TNS 0 unless given. ``layout.png`` is drawn by ``flow/picture.tcl``
-from the final DEF of run 12, which run 17 rebuilt byte for byte, and
-reduced to 640 pixels with ImageMagick.
+from the base's final DEF of release 1.3 (run 25, which run 26 rebuilt),
+and reduced to 640 pixels with ImageMagick.
 
 .. table:: Runs
 
@@ -44,6 +43,9 @@ reduced to 640 pixels with ImageMagick.
    21   21_grade_attempt1.rst       6e7e05a     sign-off       +5.0        +5.1        0         0      7,361
    22   22_grade_drc_windows.rst    6e489f7     DRC seeds      n/a         n/a         n/a       1      n/a
    23   23_release_1_2.rst          6e489f7     sign-off       +5.0        +5.1        0         0      7,361
+   24   24_apb_reset_check.rst      3b07182     bench          n/a         n/a         n/a       n/a    n/a
+   25   25_patch_pair_mend.rst      4620b75     sign-off       +51.7       +1.65       0         0      7,377
+   26   26_release_1_3.rst          1f10e02     sign-off       +51.7       +1.65       0         0      7,377
    ===  ==========================  ==========  =============  ==========  ==========  ========  =====  ===========
 
 Area is that of the standard cells, except in run 01, where it includes the
@@ -74,4 +76,10 @@ drawn and reduced in the same way. Run
 22 is the kit deck's draws over the grade; its DRC count is the one marker
 of seed 6 on the third layout, and its final layout had none. Run 23 is
 the release run of the four revisions and the grade, and gives the grade's
-figures (SIGNOFF OPEN); the four released revisions gave those of run 19.
+figures (SIGNOFF OPEN); the four released revisions gave those of run 19. Run 24 is the corrected APB reset check of the testbench, with its bad
+input. Run 25 is the patch-pair mend: the base's ECO stage with it, the
+three ECO revisions on the new base, the probe of the kit's deck and the
+DRC draws over the changed windows; it wrote the rows of the base and the
+three ECO revisions in ``signoff.csv`` with ``--record``. Run 26 is the
+release run of all five revisions with the release bars; its WNS and hold
+are the base's.

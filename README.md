@@ -8,8 +8,7 @@ last-writer table of store sequence numbers, with re-execution at the L1
 and a flush when the value was wrong. It is one flat block, `stlf`, in
 ASAP7 at 937.5 MHz, with 18 two-port register-file macros. The speed grade
 `stlf_1066` is the same design built for 1066.67 MHz in the same outline,
-ports, pins and supply pins, with timing met; it is not signed off, because
-a check of the locked testbench fails at its clock (see below).
+ports, pins and supply pins.
 
 ![Routed layout of stlf](runs/layout.png)
 
@@ -21,36 +20,70 @@ integration notes and hand-off views are in
 every revision is [doc/closure.rst](doc/closure.rst). The runs and their
 records are in [runs/](runs/runs.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 holds the four revisions of release 1.1, unchanged, and adds
-the speed grade `stlf_1066`, which is not signed off. The three ECO
-revisions are built by scripts on the routed base database, each on its
-own, so any one can ship on its own approval. `stlf_eco_a_metal` is ECO (a)
-again, for a chip whose base layers are made: it only moves 28 pins on 12
-cells that the base holds, six of them spare gates, and routes its 20
-changed nets on M1 to M4 with every other wire held. Release 1.0 (run 17)
-held the first three, and release 1.1 (run 19) the four.
+Release 1.3 ships five revisions, each signed off with the release bars.
+What changed since release 1.2:
 
-| Revision | Change | Sign-off configuration | Verdict |
+- **The V0.M1.AUX.3 marker at (89.50, 91.40) is mended.** Every layout of
+  release 1.2 carried it, at a pair of one-sided router M1 patches on the
+  tie net of the predictor's spare gates, in a window that no DRC draw had
+  reached (design review D1). The base's last routed stage now searches
+  for such patch pairs beside pin jumpers and mends them; its faulty copy
+  of the jumper search is deleted. The base's new layout differs from
+  release 1.2's by one spare gate mirrored in place and the wires of 263
+  nets around the mended points; everything before that stage is byte for
+  byte as before. The kit's deck on the marker's clip finds nothing now
+  (run 25).
+- **The three ECO revisions are rebuilt** by their unchanged patches and
+  edit file on the new base. Each one's route step runs the same search:
+  ECO (a) mended two pin jumpers and one patch pair (one base cell
+  mirrored), ECO (b) and the metal-only form found none.
+- **`stlf_1066` is signed off.** The testbench's APB reset check was one
+  cycle stricter than the interface; it now samples every `apb_pclk` edge
+  of the reset and allows a ready in one cycle before the fourth edge, and
+  one more reset in the run is held past the fourth edge (design review
+  S6, run 24). The RTL is unchanged. The five pending rows are gone.
+- `scripts/check_mend_points.tcl` fails any final layout with a pin jumper
+  or a patch pair, in `make signoff` on all five; `make bench-designs` runs
+  every testbench run of the revisions' sources and of the grade in both
+  simulators.
+
+| Revision | Change | Sign-off configuration | Verdict (run 26) |
 |---|---|---|---|
 | `stlf` | base | `signoff/stlf.toml` | SIGNOFF PASS |
 | `stlf_eco_a` | ECO (a), replay code for a load predicted on a narrower store | `signoff/stlf_eco_a.toml`, patch `eco/stlf_eco_a.patch` | SIGNOFF PASS |
 | `stlf_eco_b` | ECO (b), forwarding threshold in `CONTROL` bits 3:2 | `signoff/stlf_eco_b.toml`, patch `eco/stlf_eco_b.patch` | SIGNOFF PASS |
 | `stlf_eco_a_metal` | ECO (a) in metal alone on the spare gates | `signoff/stlf_eco_a_metal.toml`, edit `eco/stlf_eco_a_metal.edits` | SIGNOFF PASS |
-| `stlf_1066` | speed grade, the base at 0.9375 ns (1066.67 MHz) | `signoff/stlf_1066.toml`, settings `flow/stlf_1066.mk` | SIGNOFF OPEN: five rows of `signoff/pending` on the locked testbench |
+| `stlf_1066` | speed grade, the base at 0.9375 ns (1066.67 MHz) | `signoff/stlf_1066.toml`, settings `flow/stlf_1066.mk` | SIGNOFF PASS |
 
-Every figure below comes from run 23, `make signoff THREADS=8
-SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=` on a clean checkout of commit
-`6e489f7`, unless another run is named. It rebuilt all five from
-synthesis, ran the sign-off command with the release bars on the four
-released revisions and without them on the grade, whose pending rows would
-fail them, and ran the project's own scripts on each layout. The four
-released final DEF files are byte for byte those of run 19. The checkout
-lay outside the project's folder, so the lock check had nothing to compare
-there; `signoff lock` passes on the project. Later commits change only the
-documents and run records, and the DRC window listing. The records are in
-[runs/](runs/runs.rst).
+Every figure below comes from run 26, `make signoff THREADS=8
+SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=--release` on a clean checkout
+beside the project, with `build/` empty at the start, unless another run
+is named. The checkout was cloned at `e8be7bd` and moved forward to
+`1f10e02`, which adds only the records of run 25, before its first
+sign-off. It rebuilt all five from synthesis, ran the project's own
+scripts on each layout, and ran the sign-off command with the release bars
+on each, the lock check included. To shorten the run, the layouts
+of ECO (b), the metal-only form and the grade were built in the same
+checkout by `make revision` and `make grade` while the base was signed
+off, so that `make signoff` found them built and ran their scripts and
+sign-offs. Later commits change only the documents and run records. The
+records are in [runs/](runs/runs.rst).
+
+Open after release 1.3 (details under [State](#state)):
+
+- DRC: sign-off checks 52 of the die's 260 windows a draw. The draws of
+  run 25 covered 57 of the 77 windows in which the base's layout
+  changed, 32 of 44 of ECO (a)'s and 21 of 37 of ECO (b)'s windows, and
+  3 of 6 of the metal-only form's; the windows left, window (9, 9) with
+  the mended spare gate among them, are listed in run 25, where the kit's
+  deck run by hand on each of them is given as a probe.
+- Hold at FF keeps only 1.55 to 1.67 ps on the base and the ECO
+  revisions, at the scan input of `u_verifier.in_flight[1]`, and 5.1 ps on
+  the grade; the grade keeps 5.0 ps of setup at SS.
+- The metal-only stage's rerouting rounds around a pair have not run on a
+  real pair; the other weak points of release 1.2 stand (see State).
 
 ## Speed grade stlf_1066
 
@@ -59,27 +92,16 @@ LPDDR5X-8533 command clock, signed off by `signoff/stlf_1066.toml` on the
 locked `signoff/stlf_1066.limits.toml`. `make grade GRADE=stlf_1066` builds
 it into `build/stlf_1066` from its own synthesis, with the settings of
 `flow/stlf_1066.mk` over the base's; `make signoff` builds and signs it off
-after the four released revisions. Its figures come from run 23, which
-rebuilt the layout of run 21 (the fourth, whose ECO stage mends the
-router's patch pairs); its row of `runs/signoff.csv` is from run 21.
-
-**The grade is not signed off.** Its sign-off gives SIGNOFF OPEN: timing,
-power, IR, DRC, LVS, equivalence, frozen and every other check pass, but
-one run of the locked testbench, `test=reset_apb,seed=6`, fails at the
-grade's clock, and coverage, mutants and the gate-level runs of that test
-fail with it. The run checks `apb_pready` at the third `apb_pclk` edge
-after `apb_presetn` falls; at 0.9375 ns the core's acknowledge of a read
-that the master has already abandoned lands in the cycle before, with
-`apb_psel` low. The interface allows that one cycle and no transfer
-completes, but the testbench is locked and the RTL frozen, so the five
-items stand in `signoff/pending` (design review S6).
+after the four other revisions. Its layout is byte for byte that of
+release 1.2 (run 21's fourth), since nothing of release 1.3 touches it; its
+row of `runs/signoff.csv` is from run 21.
 
 | Target | Limit | `stlf` | `stlf_1066` | Check |
 |---|---|---|---|---|
 | Core clock | as locked | 1.066667 ns | 0.9375 ns | sign-off `sdc` |
-| Setup at SS with 5% OCV | slack >= 0 | +50.7 ps | +5.0 ps | sign-off `slack` |
+| Setup at SS with 5% OCV | slack >= 0 | +51.7 ps | +5.0 ps | sign-off `slack` |
 | Hold at SS and FF | slack >= 0 | +28.1, +1.7 ps | +28.2, +5.1 ps | sign-off `slack` |
-| Scan shift setup at SS, 100 MHz | slack >= 0 | +204.4 ps | +225.5 ps | sign-off `slack`, shift mode |
+| Scan shift setup at SS, 100 MHz | slack >= 0 | +205.3 ps | +225.5 ps | sign-off `slack`, shift mode |
 | Clock insertion, skew, port registers at SS | 350, 80, 40 ps | 280.5, 33.2, 16.3 ps | 268.8, 28.1, 12.8 ps | `scripts/clock_report.tcl` |
 | Clock pin slew at TT | 60 ps | 31.6 ps | 30.4 ps | `scripts/clock_report.tcl` |
 | SLVT share | 28% | 3.2% | 7.4% | `scripts/check_targets.py` |
@@ -89,9 +111,9 @@ items stand in `signoff/pending` (design review S6).
 | Power on the workload at TT | none | 176.7 mW | 201.1 mW | sign-off `power` |
 | Synthesized cells, setting 62,000 | 93,000 | 31,716 | 31,587 | sign-off `size` |
 | DRC (default draw), LVS, equivalence | clean, proved | clean, proved | clean, proved | sign-off `drc`, `lvs`, `equiv` |
-| DRC draws over the windows with wire | every window covered or listed | 198 of 260 windows, 19 draws (run 13) | 191 of 248, 19 draws, 57 listed (run 22) | sign-off `drc --seed` |
-| Testbench runs | 12 of 12 | 12 of 12 | 11 of 12 | sign-off `bench` |
-| Coverage, mutants, gate-level runs | as locked | pass | open on the testbench | sign-off `coverage`, `mutants`, `gatesim` |
+| Pin jumpers and patch pairs on the final layout | none | 0 | 0 | `scripts/check_mend_points.tcl` |
+| Testbench runs | 12 of 12 | 12 of 12 | 12 of 12 | sign-off `bench`, `make test`, `make bench-designs` |
+| Coverage, mutants, gate-level runs, the APB reset fault | as locked | pass | pass | sign-off `coverage`, `mutants`, `gatesim`, `faults` |
 
 The base's layout timed at 0.9375 ns failed 346 endpoints by up to 83.1 ps,
 by gate delay more than wire (run 20). The grade's own synthesis for its
@@ -109,13 +131,13 @@ section 5 gives the grade's closure and
 
 | Target (specification) | Limit | `stlf` | `stlf_eco_a` | `stlf_eco_b` | `stlf_eco_a_metal` | Check |
 |---|---|---|---|---| --- |---|
-| Setup at SS with 5% OCV | 1.066667 ns, slack >= 0 | +50.7 ps | +52.6 ps | +52.2 ps | +50.7 ps | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +28.1, +1.7 ps | +28.1, +1.7 ps | +28.1, +1.6 ps | +28.1, +1.7 ps | sign-off `slack` |
-| Scan shift setup at SS, 100 MHz | slack >= 0 | +204.4 ps | +206.2 ps | +205.8 ps | +204.4 ps | sign-off `slack`, shift mode |
+| Setup at SS with 5% OCV | 1.066667 ns, slack >= 0 | +51.7 ps | +52.2 ps | +51.0 ps | +51.9 ps | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +28.1, +1.65 ps | +28.1, +1.67 ps | +28.1, +1.55 ps | +28.1, +1.65 ps | sign-off `slack` |
+| Scan shift setup at SS, 100 MHz | slack >= 0 | +205.3 ps | +205.8 ps | +204.6 ps | +205.5 ps | sign-off `slack`, shift mode |
 | Port budgets, uncertainty, derates, drivers, loads | as locked | held | held | held | held | sign-off `sdc`, `constrained`, `exceptions` |
-| Clock insertion delay, every sink with macro clock pins | 350 ps | 280.5 ps | 280.5 ps | 280.5 ps | 280.5 ps | `scripts/clock_report.tcl` |
-| Clock skew, every sink with macro clock pins | 80 ps | 33.2 ps | 33.2 ps | 33.2 ps | 33.2 ps | `scripts/clock_report.tcl` |
-| Port registers about the mean clock arrival, SS | 40 ps | 16.3 ps | 16.3 ps | 16.3 ps | 16.3 ps | `scripts/clock_report.tcl` |
+| Clock insertion delay, every sink with macro clock pins | 350 ps | 280.5 ps | 280.9 ps | 280.5 ps | 280.5 ps | `scripts/clock_report.tcl` |
+| Clock skew, every sink with macro clock pins | 80 ps | 33.2 ps | 33.7 ps | 33.2 ps | 33.2 ps | `scripts/clock_report.tcl` |
+| Port registers about the mean clock arrival, SS | 40 ps | 16.3 ps | 16.4 ps | 16.3 ps | 16.3 ps | `scripts/clock_report.tcl` |
 | Clock pin slew at TT | 60 ps | 31.6 ps | 31.8 ps | 31.6 ps | 31.7 ps | `scripts/clock_report.tcl` |
 | SLVT share of standard cells | 28% | 3.2% | 3.2% | 3.2% | 3.2% | `scripts/check_targets.py` |
 | Die, fixed at RTL freeze | 24,360 to 24,362 um2, 1.5:1 | 191.16 x 127.44 um | same | same | same | sign-off `goals`, `frozen` |
@@ -125,13 +147,14 @@ section 5 gives the grade's closure and
 | Loads predicted, verified a cycle | 1.98 | 2.0000, 2.0000 | 2.0000, 2.0000 | 2.0000, 2.0000 | 2.0000, 2.0000 | sign-off `bench` |
 | Stores drained a cycle | 0.99 | 1.0000 | 1.0000 | 1.0000 | 1.0000 | sign-off `bench` |
 | Synthesized cells: setting 62,000, twice the planned about 31,000; sign-off allows 1.5 times it | 93,000 | 31,716 | 31,511 | 31,536 | 31,511 | sign-off `size` |
-| DRC (kit deck, default draw) and LVS | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`; runs 13, 16 and 18 |
+| DRC (kit deck, default draw) and LVS | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`; draws of run 25 |
+| Pin jumpers and patch pairs on the final layout | none | 0 | 0 | 0 | 0 | `scripts/check_mend_points.tcl` |
 | Equivalence with the RTL | proved | proved | proved | proved | proved | sign-off `equiv`, `make equiv`, `make revision` |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Mutants, all and control | 85% of 30, 70% of 20 | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 | sign-off `mutants` |
 | ECO cells added plus resized | 300 | n/a | 174 | 54 | 0 | sign-off `goals` |
-| ECO cells moved, 2% of 41,087 | 821 | n/a | 0 | 0 | 0 | sign-off `goals` |
-| ECO paths, setup slack at SS | 60 ps | +215.0, +152.8 ps | n/a | n/a | n/a | `scripts/eco_paths.tcl` |
+| ECO cells moved, 2% of 41,087 | 821 | n/a | 1 | 0 | 0 | sign-off `goals` |
+| ECO paths, setup slack at SS | 60 ps | +215.0, +152.7 ps | n/a | n/a | n/a | `scripts/eco_paths.tcl` |
 | Metal-only: cells added, removed, resized, moved | 0 each | n/a | n/a | n/a | 0, 0, 0, 0 | sign-off `goals`, `frozen` |
 | Metal-only: nets rerouted, the stage's changed nets (run 18) | 20 | n/a | n/a | n/a | 20 | sign-off `goals` |
 | Metal-only: placement, base layers, V4 and up | unchanged | n/a | n/a | n/a | unchanged | sign-off `frozen` |
@@ -139,7 +162,9 @@ section 5 gives the grade's closure and
 The stated workload runs groups of a store and two loads, each load
 bypassed from a store that covers it, on a core that commits 29 cycles
 after rename; no load is re-executed. Power on the workload is about
-176.7 mW at TT on every revision (176.8 mW on ECO (b)). Figures that rest on the register files'
+176.7 mW at TT on every revision (176.8 mW on ECO (b)). Hold at FF is
+given to 0.01 ps, since it lies within 0.1 ps of the figures of release
+1.2 (+1.65, +1.66, +1.56 and +1.65 ps). Figures that rest on the register files'
 typical-only Liberty are estimates. [doc/closure.rst](doc/closure.rst)
 gives the closure by violation class and what was not checked.
 
@@ -147,21 +172,22 @@ gives the closure by violation class and what was not checked.
 
 Both forms are proved equivalent to the same patched RTL and run the same
 testbench. Change figures are sign-off's frozen check against the base's
-final DEF; layers were counted from the final DEF files (run 18); slack is
+final DEF; layers were counted from the final DEF files of release 1.1
+(run 18), and the metal-only stage holds its wires to M1 to M4; slack is
 the worst into the registers that ECO (a) changes, from
-`flow/changed_paths.tcl` (runs 17 and 18, whose layouts run 19 rebuilt).
+`flow/changed_paths.tcl` (run 26).
 
 | Figure | `stlf_eco_a` | `stlf_eco_a_metal` |
 |---|---|---|
-| Cells added, removed, resized, moved | 174, 154, 0, 0 | 0, 0, 0, 0 |
+| Cells added, removed, resized, moved | 174, 154, 0, 1 | 0, 0, 0, 0 |
 | Spare gates used | 0 | 6 (OAI21, OAI22, NAND2 in groups fwd0 and fwd1) |
-| Nets routed by the ECO stage | 416 | 20 |
-| Nets rerouted (sign-off) | 2,846 | 20 |
+| Nets routed by the ECO stage | 578 | 20 |
+| Nets rerouted (sign-off) | 3,560 | 20 |
 | Layers with changed wires | M1 to M7, V1 to V6 | M1 to M4, V1 to V3 |
-| Setup slack at SS into F4 status, pipes 0 and 1 (base 586.2, 593.7 ps) | 582.0, 600.7 ps | 586.3, 593.9 ps |
-| Setup slack at SS into F4 data, pipes 0 and 1 (base 372.0, 356.9 ps) | 404.7, 324.2 ps | 347.9, 259.6 ps |
-| Hold slack at FF into F4 status and data, worst (base 23.8 ps) | 23.2 ps | 23.8 ps |
-| Worst setup and FF hold of the block | +52.6, +1.7 ps | +50.7, +1.7 ps |
+| Setup slack at SS into F4 status, pipes 0 and 1 (base 586.2, 593.7 ps) | 582.2, 600.5 ps | 586.3, 593.9 ps |
+| Setup slack at SS into F4 data, pipes 0 and 1 (base 372.0, 356.9 ps) | 403.9, 324.2 ps | 347.9, 259.6 ps |
+| Hold slack at FF into F4 status and data, worst (base 23.8 ps) | 23.3 ps | 23.8 ps |
+| Worst setup and FF hold of the block | +52.2, +1.67 ps | +51.9, +1.65 ps |
 
 The edit, line by line with its reasons, is `eco/stlf_eco_a_metal.edits`:
 in each load pipe an OAI21 and an OAI22 spare drive the two nets that
@@ -184,58 +210,55 @@ load's re-execution, coverage and mutants, the constraints, the flow to
 GDS with its clock tree, routing and ECO stages, DRC, LVS, static IR drop,
 equivalence, gate-level simulation, crossings, the throughput goals, the
 project's own scripts, both ECO revisions with their reviewed changes, the
-metal-only form of ECO (a) on the spare gates, the hand-off views of all
-four revisions and the closure report. For the speed grade `stlf_1066`:
-its limits and configuration, the measurement of the base at its clock,
-its layout with timing met at 0.9375 ns, its frozen drop-in items and
-supply pins, its own scripts and views.
+metal-only form of ECO (a) on the spare gates, the speed grade
+`stlf_1066` with its frozen drop-in items and supply pins, the hand-off
+views of all five revisions and the closure report. In release 1.3: the
+patch-pair mend in the base and every revision (design review D1), the
+corrected APB reset check (S6), and the search on every final layout.
 
 Open and weak points:
 
-- All four released revisions carry one V0.M1.AUX.3 violation of the kit's
-  deck at (89.50, 91.40), in window (9, 9) beside the north row, which no
-  DRC draw of sign-off reached. It stands at a pair of router M1 patches on
-  the tie net of the predictor's spare gates, the shape at which the draws
-  of the speed grade found both of its markers; the kit's deck run by hand
-  on a 6 um clip of each of the four GDS files shows it
-  (run 22). The released layouts are frozen, so it is not mended there; the
-  grade's ECO stage now finds and mends such pairs.
-
-- The speed grade is not signed off: one run of the locked testbench fails
-  its APB reset check at the grade's clock, with coverage, mutants and the
-  gate-level runs of that test (five rows in `signoff/pending`, design
-  review S6). The check's edge is one cycle stricter than the interface.
-- The grade keeps +5.0 ps of setup at SS on its commit inputs, and +5.1 ps
-  of hold at FF.
-- DRC on the grade: 19 draws covered 191 of the 248 windows that hold
-  signal wire, with 93.2% of the wire, and found no marker on the final
-  layout; the 57 windows left, mostly sparse ones along the edges, are
-  listed in run 22.
-
-- The kit's DRC deck checks 52 of the die's 260 windows a draw. Nineteen
-  draws reached 198 windows of the base, with 93.3% of the signal wire
-  (run 13). The draws of run 16 covered every window with new cells of
-  ECO (a), and 11 of the 13 of ECO (b); two windows beside the predictor's
-  register files, with 6 of its new cells, are unchecked. The draws of run
-  18 covered all six windows with changed wires of the metal-only form.
-- Hold at FF keeps only 1.7 ps on the base and both forms of ECO (a), and
-  1.6 ps on ECO (b), at the scan input of `u_verifier.in_flight[1]`.
+- DRC sampling. The kit's deck checks 52 of the die's 260 windows a draw,
+  favouring dense ones. On the base's new layout, the default draw and
+  seeds 101 to 106 checked 57 of the 77 windows in which a shape
+  differs from release 1.2; the kit's deck run by hand on the other 20, on
+  both layouts, found the same markers in each but for the V0.M1.AUX.3 in
+  (9, 9), which is gone (run 25, a probe). On ECO (a), the draws
+  checked 32 of the 44 windows with new, removed or moved cells or
+  with wires of the nets that its ECO stage routed, all 7 with cells among
+  them; on ECO (b) 21 of 37, 12 of the 16 with cells, windows (9, 9) and
+  (10, 9) beside the predictor's register files still not among them; and on
+  the metal-only form 3 of its 6 windows with changed wires. Windows that hold only neighbouring wires that the router
+  moved on the cell ECOs (180 and 132 windows hold a differing shape,
+  filler cells included) were not drawn one by one. Every draw found no
+  marker outside the rules that stock blocks break too.
+- The kit's deck on a 6 um clip of the mended point, by hand, finds no
+  marker there (run 25); this is a probe and not a sign-off check.
+- Hold at FF keeps only 1.65, 1.67, 1.55 and 1.65 ps on the base and the
+  three ECO revisions, at the scan input of `u_verifier.in_flight[1]`
+  (1.650 ps on the base, 0.002 ps less than in release 1.2, which a
+  rerouted clock leaf net on the capture side took; run 25). The grade keeps +5.0 ps of setup at SS on its commit inputs,
+  and +5.1 ps of hold at FF.
+- The metal-only stage reroutes around a pin jumper or patch pair with V1
+  blockages, up to three rounds, or stops; on this design its first
+  routing found none, so those rounds have not run on a real pair.
 - The metal-only form costs the data of load pipe 1 97 ps of setup slack
   (259.6 ps left), since a spare gate now stands before the data gate.
 - The metal-only stage's global route does not count the held wires; its
   detailed route went round them with no marker, but a larger metal change
-  may need guides that allow for them. The pin-jumper search was added to
-  its route step in commit `6fb2955`, after the release run; it finds no
-  jumper, and the layout stays byte for byte that of run 18.
-- Sign-off counts 2,846 and 1,099 nets rerouted on `stlf_eco_a` and `stlf_eco_b`, because
-  the router moves neighbouring wires around the new cells. The ECO stage
-  itself routes only the changed nets.
-- The base's own ECO stage keeps a copy of the pin-jumper search with a
-  fault in the order of its pieces, frozen with the base. The base's final
-  layout has no jumper under the corrected search.
+  may need guides that allow for them.
+- Sign-off counts 3,560 and 1,044 nets rerouted on `stlf_eco_a` and
+  `stlf_eco_b`, because the router moves neighbouring wires around the
+  new cells. The ECO stage itself routes only the changed nets (578 and
+  145).
 - Seven mutants of three draws on the base survive, each unreachable by a
   legal input or equivalent to the design (design review, section 7). One
   survives the default draw of each revision.
+- The fourth-edge rule of the APB reset check has no fault of its own; the
+  fault that holds `apb_pready` high for two cycles fails the one-cycle
+  rule (run 24).
+- The timing views leave out the APB crossing's bounds and scan mode
+  (Aarau-STLF Integration, section 9.3).
 - Non-predicted loads whose last writer drained between rename transfer
   and response are left undecided by the reference model, and counted.
 - A loop of a load delayed on a store just before it verifies 0.077 loads
@@ -265,6 +288,8 @@ testbench run in the four-state simulator and in Verilator.
 | `make views` | hand-off views of the base and their check |
 | `make revision REV=stlf_eco_a` | one ECO revision from the base's routed database, its own scripts and views (also `REV=stlf_eco_b` and `REV=stlf_eco_a_metal`) |
 | `make check-eco-metal` | the metal-only stage's edit check, splice and DRC window listing on broken inputs |
+| `make check-mend-points` | no pin jumper or patch pair on the base's final layout, and the check's bad inputs (each revision's in `make revision`, the grade's in `make grade`) |
+| `make bench-designs` | every testbench run of both ECO revisions' sources and of the grade at its clock, in both simulators |
 | `make changed-paths` | slack into the registers that ECO (a) changes, on the base (`eco-changed-paths` on a revision) |
 | `make grade GRADE=stlf_1066` | the speed grade from its own synthesis to GDS, its own scripts, supply pin check and views, into `build/stlf_1066` |
 | `make GRADE=stlf_1066 grade-paths` | failing setup endpoints of a stage by group (`PATHS_STAGE`, `PATHS_DIR=build/place` for the base's layout at the grade's clock, `PATHS_SLACK_MAX`) |
