@@ -146,6 +146,11 @@ module stlf #(
     rst <= ~rst_n_synced;
   end
 
+  // The readies fall at the edge at which rst rises, so that no port takes a
+  // transfer into logic that is entering reset.
+  logic rst_next;
+  assign rst_next = ~rst_n_synced;
+
   stlf_sync apb_reset_sync (
     .clk (apb_pclk),
     .d   (apb_presetn),
@@ -300,6 +305,7 @@ module stlf #(
   ) u_seq_alloc (
     .clk                  (clk),
     .rst                  (rst),
+    .rst_next             (rst_next),
     .scan_en              (scan_en),
     .rn_valid             (rn_valid),
     .rn_ready             (rn_ready),
@@ -389,6 +395,7 @@ module stlf #(
   ) u_store_queue (
     .clk               (clk),
     .rst               (rst),
+    .rst_next          (rst_next),
     .scan_en           (scan_en),
     .st_valid          (st_valid),
     .st_ready          (st_ready),
@@ -451,6 +458,7 @@ module stlf #(
   ) u_verifier (
     .clk                  (clk),
     .rst                  (rst),
+    .rst_next             (rst_next),
     .scan_en              (scan_en),
     .cm_valid             (cm_valid),
     .cm_ready             (cm_ready),

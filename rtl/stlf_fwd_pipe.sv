@@ -7,6 +7,7 @@ module stlf_fwd_pipe #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        scan_en,
 
   // Load port
@@ -49,7 +50,7 @@ module stlf_fwd_pipe #(
   endfunction
 
   always_ff @(posedge clk) begin
-    ld_ready <= !rst;
+    ld_ready <= !rst && !rst_next;
   end
 
   // --------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module stlf_seq_alloc #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_next,
   input  logic         scan_en,
 
   // Rename request
@@ -164,11 +165,13 @@ module stlf_seq_alloc #(
   logic        recovery_clock;
 
   always_ff @(posedge clk) begin
+    rn_recover_ready <= !rst && !rst_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      rn_recover_ready <= 1'b0;
       recovery_pending <= 1'b0;
     end else begin
-      rn_recover_ready <= 1'b1;
       recovery_pending <= recover_accept;
     end
   end
@@ -269,7 +272,7 @@ module stlf_seq_alloc #(
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
       main_second_pass <= !kill && !main_free && (main_second_pass || advance);
-      rn_ready <= !predictor_sweep_busy && !lw_clear_busy && !(main_valid_next && skid_valid_next) && !(accept && (count_ones(rn_load) > 3'd2));
+      rn_ready <= !rst_next && !predictor_sweep_busy && !lw_clear_busy && !(main_valid_next && skid_valid_next) && !(accept && (count_ones(rn_load) > 3'd2));
     end
   end
 

@@ -7,6 +7,7 @@ module stlf_store_queue #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        scan_en,
 
   // Store execute and drain pointer
@@ -166,7 +167,7 @@ module stlf_store_queue #(
   logic [9:0]  s1_hash;
 
   always_ff @(posedge clk) begin
-    st_ready <= !rst;
+    st_ready <= !rst && !rst_next;
   end
 
   stlf_clock_gate u_s0_gate (
@@ -426,6 +427,7 @@ module stlf_store_queue #(
   ) u_load_pipe0 (
     .clk            (clk),
     .rst            (rst),
+    .rst_next       (rst_next),
     .scan_en        (scan_en),
     .ld_valid       (ld0_valid),
     .ld_ready       (ld0_ready),
@@ -452,6 +454,7 @@ module stlf_store_queue #(
   ) u_load_pipe1 (
     .clk            (clk),
     .rst            (rst),
+    .rst_next       (rst_next),
     .scan_en        (scan_en),
     .ld_valid       (ld1_valid),
     .ld_ready       (ld1_ready),

@@ -7,6 +7,7 @@ module stlf_verifier #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_next,
   input  logic         scan_en,
 
   // Commit
@@ -947,7 +948,7 @@ module stlf_verifier #(
       response_ready <= 1'b0;
     end else begin
       in_flight <= in_flight_next;
-      response_ready <= 1'b1;
+      response_ready <= !rst_next;
       if (flush_now) begin
         discard <= in_flight_next;
       end else begin
@@ -1172,7 +1173,7 @@ module stlf_verifier #(
     if (rst) begin
       cm_ready <= 1'b0;
     end else begin
-      cm_ready <= ~predictor_sweep_busy & ~lw_clear_busy
+      cm_ready <= ~rst_next & ~predictor_sweep_busy & ~lw_clear_busy
                 & (groups_held < 5'(GROUPS)) & (stores_held < 5'(STORES))
                 & (bank_held[0] < 4'(ENTRIES)) & (bank_held[1] < 4'(ENTRIES));
     end
