@@ -168,8 +168,12 @@ module stlf_tb;
   int        max_edges;
   bit [63:0] rng_state;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     now_edge = now_edge + 1;
+    reset_edge_count();
+    check_reset_edge();
+    reset_entry_edge();
+  end
 
   function automatic bit [31:0] rnd32();
     rng_state = rng_state ^ (rng_state << 13);
@@ -735,14 +739,37 @@ module stlf_tb;
   bit first_group_check;
   int last_progress;
 
-  function automatic bit unit_in_reset();
-    if (rst_n !== 1'b1)
-      return rst_low >= 5;
-    return rst_last_low >= 3 && rst_high <= 2;
-  endfunction
-
   function automatic bit unit_out_of_reset();
     return rst_n === 1'b1 && rst_high >= 6;
+  endfunction
+
+  // Rising edges of clk numbered from the first one after rst_n falls and
+  // from the first one after it rises, each by the level of rst_n just
+  // before it. The count from the fall runs on after the release.
+  bit edge_rst_n;
+  int edge_after_fall;
+  int edge_after_rise;
+
+  function automatic void reset_edge_count();
+    if (rst_n === 1'b1 && !edge_rst_n)
+      edge_after_rise = 0;
+    if (rst_n !== 1'b1 && edge_rst_n)
+      edge_after_fall = 0;
+    edge_rst_n = rst_n === 1'b1;
+    edge_after_fall++;
+    edge_after_rise++;
+  endfunction
+
+  // This edge lies between edge first after the fall and edge last after
+  // the release, both included
+  function automatic bit reset_span(int first, int last);
+    return edge_after_fall >= first && (!edge_rst_n || edge_after_rise <= last);
+  endfunction
+
+  function automatic string reset_edge_name();
+    if (edge_rst_n)
+      return $sformatf("edge %0d after the release of rst_n", edge_after_rise);
+    return $sformatf("edge %0d after the fall of rst_n", edge_after_fall);
   endfunction
 
   // ==========================================================================
@@ -1090,15 +1117,47 @@ module stlf_tb;
       fail("ld1 status unknown");
   endfunction
 
+  // Readies of the request ports, then the valids of the unit's outputs
+  string reset_port [13] = '{"rn_ready", "rn_recover_ready", "ld0_ready", "ld1_ready", "st_ready", "cm_ready",
+                             "l1_reexec_rsp_ready", "rn_rsp_valid", "cm_rsp_valid", "ld0_rsp_valid",
+                             "ld1_rsp_valid", "l1_drain_valid", "l1_reexec_valid"};
+
+  function automatic bit [12:0] reset_ports_high();
+    return {l1_reexec_valid === 1'b1, l1_drain_valid === 1'b1, ld1_rsp_valid === 1'b1, ld0_rsp_valid === 1'b1,
+            cm_rsp_valid === 1'b1, rn_rsp_valid === 1'b1, l1_reexec_rsp_ready === 1'b1, cm_ready === 1'b1,
+            st_ready === 1'b1, ld1_ready === 1'b1, ld0_ready === 1'b1, rn_recover_ready === 1'b1,
+            rn_ready === 1'b1};
+  endfunction
+
+  // Requests in the order of the readies
+  function automatic bit [6:0] requests_high();
+    return {l1_reexec_rsp_valid === 1'b1, cm_valid === 1'b1, st_valid === 1'b1, ld1_valid === 1'b1,
+            ld0_valid === 1'b1, rn_recover_valid === 1'b1, rn_valid === 1'b1};
+  endfunction
+
+  function automatic string port_names(bit [12:0] ports);
+    string names;
+    names = "";
+    for (int p = 0; p < 13; p++)
+      if (ports[p])
+        names = names == "" ? reset_port[p] : {names, ", ", reset_port[p]};
+    return names;
+  endfunction
+
+  // Outputs as sampled at a rising edge of clk. No request port takes a
+  // transfer from edge 4 after the fall of rst_n to edge 4 after its
+  // release. The valids still hold their old values at edge 4 and are low
+  // from edge 5 on.
+  function automatic void check_reset_edge();
+    bit [12:0] high;
+    high = reset_ports_high();
+    if (reset_span(4, 4) && high[6:0] != '0)
+      fail($sformatf("%s high at %s, within a core reset", port_names({6'd0, high[6:0]}), reset_edge_name()));
+    if (reset_span(5, 4) && high[12:7] != '0)
+      fail($sformatf("%s high at %s, within a core reset", port_names({high[12:7], 7'd0}), reset_edge_name()));
+  endfunction
+
   function automatic void check_reset_ports(int e);
-    if (unit_in_reset()) begin
-      if (rn_ready === 1'b1 || rn_recover_ready === 1'b1 || ld0_ready === 1'b1 || ld1_ready === 1'b1 ||
-          st_ready === 1'b1 || cm_ready === 1'b1 || l1_reexec_rsp_ready === 1'b1)
-        fail("a ready output is high while the core domain is in reset");
-      if (rn_rsp_valid === 1'b1 || cm_rsp_valid === 1'b1 || ld0_rsp_valid === 1'b1 || ld1_rsp_valid === 1'b1 ||
-          l1_drain_valid === 1'b1 || l1_reexec_valid === 1'b1)
-        fail("a valid output is high while the core domain is in reset");
-    end
     if (rst_n === 1'b1 && rst_last_low >= 3) begin
       if (rst_high >= 6 && (ld0_ready !== 1'b1 || ld1_ready !== 1'b1 || st_ready !== 1'b1))
         fail("load or store port not ready out of reset");
@@ -2424,6 +2483,8 @@ module stlf_tb;
     check_reset_ports(e);
     if (reset_rename_step(e))
       return;
+    if (reset_entry_step())
+      return;
 
     if (rst_n !== 1'b1 || rst_high <= 2) begin
       idle_inputs();
@@ -3139,10 +3200,14 @@ module stlf_tb;
     rr_h_offer = 1'b0;
     rn_valid   = 1'b0;
 
-    // G: transferred at E(enter), answered only when its response leaves by E4
-    if (rr_g_edge != first + enter)
+    // G: transferred at E(enter) up to E3 and answered only when its response
+    // leaves by E4; at E4 the core domain is in reset and takes no group
+    if (enter <= 3 && rr_g_edge != first + enter)
       fail($sformatf("%s: G transferred at edge %0d of the assertion, expected %0d", name,
                      rr_g_edge < 0 ? -1 : rr_g_edge - first, enter));
+    if (enter >= 4 && rr_g_edge >= 0)
+      fail($sformatf("%s: G transferred at edge %0d of the assertion, with the core domain in reset", name,
+                     rr_g_edge - first));
     rr_next_ssn = 1;
     rr_next_sq  = 7'd0;
     rr_next_lr  = 8'd0;
@@ -3168,8 +3233,9 @@ module stlf_tb;
       fail($sformatf("%s: response at edge %0d, before H's, which was taken at %0d", name, rr_rsp_edge[0], rr_h_edge));
     else if (((rr_rsp_word[0] ^ h_word) & rr_defined(h_load)) != '0)
       fail($sformatf("%s: H's response %h, expected the first group's %h", name, rr_rsp_word[0], h_word));
-    note($sformatf("%s: G taken at edge %0d, H offered %0d cycles after the release and taken %0d cycles after it",
-                   name, rr_g_edge - first, rr_h_first - first - 8, rr_h_edge - first - 8));
+    note($sformatf("%s: %s, H offered %0d cycles after the release and taken %0d cycles after it", name,
+                   rr_g_edge < 0 ? "G not taken" : $sformatf("G taken at edge %0d", rr_g_edge - first),
+                   rr_h_first - first - 8, rr_h_edge - first - 8));
     rr_next_ssn = int'(h_word[98:83]);
     rr_next_sq  = h_word[74:68];
     rr_next_lr  = h_word[82:75];
@@ -3189,6 +3255,151 @@ module stlf_tb;
     // the unit holds H's entries, which the core model never saw
     core_reset_pulse(4);
     wait_sweep();
+  endtask
+
+  // ==========================================================================
+  // Test: a request on every core port through the entry into a core reset
+  // ==========================================================================
+
+  // From the first cycle after the fall of rst_n to edge 3 after its release
+  // this part owns the core ports. It holds a request on each of them and
+  // takes the rename responses and verdicts, so that rename and commit stay
+  // ready up to the reset. Drains and re-execution reads wait and are lost
+  // in the reset, as the L1 model expects.
+  bit    entry_owned;
+  bit    entry_watch;
+  string entry_name;
+  int    entry_last_ready  [7];
+  int    entry_first_ready [7];
+
+  // Engine hook: returns 1 while this part owns the core ports
+  function automatic bit reset_entry_step();
+    if (!entry_owned)
+      return 1'b0;
+    idle_inputs();
+    if (rst_n === 1'b1 && edge_rst_n && edge_after_rise >= 3) begin
+      entry_owned = 1'b0;
+      return 1'b0;
+    end
+    rn_rsp_ready = 1'b1;
+    cm_rsp_ready = 1'b1;
+
+    // rename group and recovery
+    rn_valid            = 1'b1;
+    rn_epoch            = 1'b0;
+    rn_load             = 4'b0001;
+    rn_store            = 4'b0010;
+    rn_path             = 16'h5A5A;
+    rn_pc_hash          = {12'hE0C, 12'hE08, 12'hE04, 12'hE00};
+    rn_recover_valid    = 1'b1;
+    rn_recover_epoch    = 1'b0;
+    rn_recover_sq_tail  = 7'd0;
+    rn_recover_lr_tail  = 8'd0;
+    rn_recover_ssn_tail = 16'd1;
+
+    // store execute and a load on each pipe
+    st_valid    = 1'b1;
+    st_sq_index = 6'd0;
+    st_addr     = pool_addr(0);
+    st_data     = 64'h0F1E_2D3C_4B5A_6978;
+    st_size     = 2'd3;
+    drive_load_port(0, 1'b1, 6'd0, 1'b0, 3'd0, 2'd3, 1'b0);
+    drive_load_port(1, 1'b1, 6'd1, 1'b0, 3'd4, 2'd2, 1'b1);
+
+    // commit group of a load and a store, and a re-execution response
+    cm_valid            = 1'b1;
+    cm_epoch            = 1'b0;
+    cm_load             = 2'b01;
+    cm_lr_index         = 16'd0;
+    cm_addr             = {48'd0, pool_addr(1)};
+    cm_size             = 4'd3;
+    cm_value            = '0;
+    cm_forwarded        = 2'b00;
+    cm_refetched        = 2'b00;
+    cm_store            = 1'b1;
+    cm_store_order      = 2'd1;
+    l1_reexec_rsp_valid = 1'b1;
+    l1_reexec_rsp_data  = 64'h8796_A5B4_C3D2_E1F0;
+    return 1'b1;
+  endfunction
+
+  // At each rising edge of clk, from the values sampled there
+  function automatic void reset_entry_edge();
+    bit [12:0] high;
+    bit [6:0]  ready;
+    bit [6:0]  taken;
+    if (!entry_watch)
+      return;
+    high  = reset_ports_high();
+    ready = high[6:0];
+    taken = ready & requests_high();
+    if (edge_after_fall == 4 && ready != '0)
+      fail($sformatf("%s: %s high at edge 4 after the fall of rst_n", entry_name, port_names({6'd0, ready})));
+    if (reset_span(4, 3) && taken != '0)
+      fail($sformatf("%s: request taken with %s high at %s", entry_name, port_names({6'd0, taken}),
+                     reset_edge_name()));
+
+    // readies last high at the entry and first high after the release
+    for (int p = 0; p < 7; p++) begin
+      if (ready[p] && edge_after_fall <= 4)
+        entry_last_ready[p] = edge_after_fall;
+      if (ready[p] && edge_rst_n && edge_after_fall > 4 && entry_first_ready[p] < 0)
+        entry_first_ready[p] = edge_after_rise;
+    end
+  endfunction
+
+  task automatic reset_entry_trial(input int low_cycles, input real fall_at, input real rise_at);
+    string last;
+    string first;
+    entry_name = $sformatf("reset_entry, rst_n low over %0d edges, falling %0.2f and rising %0.2f of a period after an edge",
+                           low_cycles, fall_at, rise_at);
+    for (int p = 0; p < 7; p++) begin
+      entry_last_ready[p]  = -1;
+      entry_first_ready[p] = -1;
+    end
+
+    // traffic, then the fall of rst_n with every port held
+    knobs_random(0);
+    random_body(8);
+    k_gen = GEN_RANDOM;
+    run_for(150 + rnd(150));
+    k_gen = GEN_OFF;
+    @(posedge clk);
+    #(period_ns * fall_at);
+    rst_n = 1'b0;
+    entry_owned = 1'b1;
+    entry_watch = 1'b1;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * rise_at);
+    rst_n = 1'b1;
+
+    wait_sweep();
+    cycles(2);
+    entry_watch = 1'b0;
+    last  = "";
+    first = "";
+    for (int p = 0; p < 7; p++) begin
+      last  = {last, $sformatf(" %0d", entry_last_ready[p])};
+      first = {first, $sformatf(" %0d", entry_first_ready[p])};
+    end
+    note($sformatf("%s: readies last high at edges%s after the fall, first high again at edges%s after the release",
+                   entry_name, last, first));
+  endtask
+
+  task automatic test_reset_entry();
+    note({"reset_entry: core resets of 2 to 8 cycles at four phases of clk, a request held on every core port; ",
+          "edges below are of rn_ready, rn_recover_ready, ld0_ready, ld1_ready, st_ready, cm_ready, l1_reexec_rsp_ready"});
+    for (int low = 2; low <= 8 && stop_edge == 0; low++)
+      for (int k = 0; k < 4 && stop_edge == 0; k++)
+        reset_entry_trial(low, 0.05 + 0.25 * ((k + low) % 4), 0.9 - 0.25 * k);
+
+    // traffic again, then counters since the last reset
+    knobs_random(0);
+    random_body(8);
+    k_gen = GEN_RANDOM;
+    run_for(1000);
+    stop_traffic("reset_entry");
+    check_counters("reset_entry");
   endtask
 
   // ==========================================================================
@@ -5631,6 +5842,11 @@ module stlf_tb;
     rst_low = 0;
     rst_high = 0;
     rst_last_low = 0;
+    edge_rst_n = 1'b0;
+    edge_after_fall = 0;
+    edge_after_rise = 0;
+    entry_owned = 1'b0;
+    entry_watch = 1'b0;
     x_armed = 1'b0;
     apb_busy = 1'b0;
     c_stale_rsp = 0;
@@ -5735,6 +5951,8 @@ module stlf_tb;
     test_reset_core();
     next_part("reset_rename");
     test_reset_rename();
+    next_part("reset_entry");
+    test_reset_entry();
     run_finished = 1'b1;
   end
 
