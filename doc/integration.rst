@@ -101,10 +101,12 @@ it. An APB reset alone resets the APB slave and the register crossing, and
 leaves the datapath, the control register and the counters as they are.
 Aarau-STLF Specification, section 4, gives the details.
 
-The two resets need no order between them. After ``rst_n`` rises, the load
-and store ports accept requests once the synchronized reset ends, about
-three cycles later. ``rn_ready`` and ``cm_ready`` follow 128 cycles after
-that. The first APB access after both ends of the crossing have left reset
+The two resets need no order between them. Every core port with a ready
+takes no transfer from the fourth rising edge of ``clk`` after ``rst_n``
+falls. After ``rst_n`` rises, the load, store execute, recovery and
+re-execution response ports take their first transfer at the fifth rising
+edge, and the rename and commit ports at the 133rd, after the sweep
+(Aarau-STLF Interface, section 2). The first APB access after both ends of the crossing have left reset
 is served normally. After a scan test both resets must be asserted, because the
 SRAMs hold random data after shift.
 

@@ -64,30 +64,37 @@ synchronously, so it must be asserted for at least two periods of its own
 clock. A domain enters reset at the third rising edge of its clock after
 the assertion and leaves it at the third rising edge after the release. Its
 registers take their reset values at every edge from the one after it
-enters reset to the one at which it leaves. From the fourth rising edge of
-``clk`` after ``rst_n`` falls to the fourth after it rises, ``rn_ready``,
-``rn_recover_ready``, ``ld0_ready``, ``ld1_ready``, ``st_ready``,
-``cm_ready`` and ``l1_reexec_rsp_ready`` are low, and ``rn_rsp_valid``,
-``cm_rsp_valid``, ``ld0_rsp_valid``, ``ld1_rsp_valid``, ``l1_drain_valid``
-and ``l1_reexec_valid`` are low.
+enters reset to the one at which it leaves. ``apb_pclk`` may start after
+``clk``. The APB domain must be reset once its clock runs.
 
-Because these outputs are registers, in the cycle in which the core domain
-enters reset they still hold the values that the unit gave them before,
-and a transfer can take place at the fourth edge on any port. What the unit
-takes up to that edge is lost with the rest of its state. A rename group
-transferred at or before that edge gets its response only if the response
-was given by that edge, and never after the reset. A rename
-group that the core presents from the first cycle after the release waits,
-because ``rn_ready`` stays low until the sweep ends, and is then renamed as
-the first group after reset: its first store gets SSN 1 and queue position
-0 with color 0, its first load gets load record entry 0, its response
-carries epoch 0 and none of its loads is predicted.
+``rn_ready``, ``rn_recover_ready``, ``ld0_ready``, ``ld1_ready``,
+``st_ready``, ``cm_ready`` and ``l1_reexec_rsp_ready`` fall at the third
+rising edge of ``clk`` after ``rst_n`` falls, as the core domain enters
+reset. They are therefore low at every edge from the fourth after the fall
+to the fourth after the rise, and none of their ports takes a transfer at
+those edges. ``rn_rsp_valid``, ``cm_rsp_valid``, ``ld0_rsp_valid``,
+``ld1_rsp_valid``, ``l1_drain_valid`` and ``l1_reexec_valid`` are low from
+the fourth rising edge of ``clk`` after ``rst_n`` falls to the fourth after
+it rises. A transfer at the third edge after the fall or earlier is taken
+before the reset acts, and what the unit takes up to that edge is lost with
+the rest of its state. A rename group transferred at or before the third
+edge gets its response only if the response was given by the fourth edge,
+and never after the reset.
 
 After the core reset is released, the unit clears the eight predictor
-macros and the four last-writer macros in 128 cycles. ``rn_ready`` and
-``cm_ready`` stay low until the sweep ends. The load ports and the store
-execute port are ready from the first cycle after the synchronized reset
-ends, and every load then gets status 2 because the store queue is empty.
+macros and the four last-writer macros in 128 cycles. ``rn_recover_ready``,
+``ld0_ready``, ``ld1_ready``, ``st_ready`` and ``l1_reexec_rsp_ready`` rise
+at the fourth rising edge of ``clk`` after ``rst_n`` rises, so the first
+transfer on the recovery, load, store execute and re-execution response
+ports is at the fifth. Every load taken during the sweep gets status 2,
+because the store queue is empty. ``rn_ready`` and ``cm_ready`` stay low
+until the sweep ends, and the first rename and commit transfers are at the
+133rd rising edge of ``clk`` after ``rst_n`` rises, for every reset length. A rename
+group that the core presents from the first cycle after the release waits
+for that edge and is renamed as the first group after reset: its first
+store gets SSN 1 and queue position 0 with color 0, its first load gets
+load record entry 0, its response carries epoch 0 and none of its loads is
+predicted.
 
 A core reset alone empties the store queue, the load record, the verify
 window and the training queue, sets the SSN tail to 1 and the epoch to 0,
@@ -230,7 +237,8 @@ names the ports of ``ld0_``.
 
 A request accepted at edge t gives its result in the cycle after edge t + 4,
 so that it is sampled at edge t + 5. The result has no ready, because the
-scheduler assumes this latency. ``ld0_ready`` is low only in core reset.
+scheduler assumes this latency. ``ld0_ready`` is low only around a core
+reset (section 2).
 
 The status is decided in F1, the cycle after the request is accepted, from
 the entry's state at that time.
@@ -278,13 +286,14 @@ the oldest store that has not completed its drain handshake.
 A request accepted at edge t is registered in S0 and written in S1. The
 entry's data-written flag rises at edge t + 2. A load whose F1 falls in S0
 or S1 of a store to the same entry gets status 1. Each store executes once
-between its rename and its commit, and ``st_ready`` is low only in core
-reset.
+between its rename and its commit, and ``st_ready`` is low only around a
+core reset (section 2).
 
 When the queue is empty the drain pointer equals the queue tail. Store X
 has drained when the drain pointer has passed it. The pointer moves only
 after the L1 has accepted the drain, so a delayed load that waits for it
-reads the stored value.
+reads the stored value. After a drain handshake at edge h the pointer has
+moved at edge h + 1.
 
 6. Commit interface (west edge)
 ===============================
@@ -336,7 +345,9 @@ ports are listed below.
 Loads commit in the order of their load record entries, and stores in the
 order of their queue entries. The unit knows which store commits, so the
 commit port carries no store index. Only the low bytes of ``cm_value`` that
-the load's size covers are compared.
+the load's size covers are compared. A group with no load and no store is
+legal and passes. The fields of an unmarked load slot, and
+``cm_store_order`` without ``cm_store``, are ignored.
 
 The verifier takes one group a cycle. Every load is either passed or
 re-executed at the L1 (section 7). A not-predicted or delayed load passes
@@ -432,8 +443,9 @@ once, hit or miss. A flush squashes the re-executions still in flight. The
 unit counts the reads that it has sent and not yet seen answered when the
 flush is decided, and discards that many responses before it matches a
 response to a new re-execution. A request already on ``l1_reexec_*`` at the
-flush is still sent, and its response is discarded as well. ``l1_reexec_rsp_ready`` is low only in core
-reset, because the verify window bounds the reads in flight.
+flush is still sent, and its response is discarded as well.
+``l1_reexec_rsp_ready`` is low only around a core reset (section 2), because
+the verify window bounds the reads in flight.
 
 Two rules order the verifier's requests. A store is sent to the L1 once
 every older load has its verdict, and its last-writer entry is written after
@@ -465,9 +477,11 @@ register is in the core domain and is reached over the crossing, which adds
 three wait states at the clock periods of section 2, or four when a
 synchronizer bit resolves a cycle late. An access completes
 with ``apb_pslverr`` when its address is not in the map, which includes every
-address with bit 1 or 0 set, or when the core domain is in reset. A write to
-a read-only register is ignored without an error. ``apb_prdata`` is 0 for a
-write and for an access that ends with an error.
+address with bit 1 or 0 set, or when the core domain is in reset. An
+unmapped or misaligned address is answered in the APB domain with no wait
+state, as ``ID`` is. A write to a read-only register is ignored without an
+error. ``apb_prdata`` is 0 for a write and for an access that ends with an
+error.
 
 The APB end sees the core reset through a synchronizer, up to four
 ``apb_pclk`` periods after ``rst_n`` changes. An access to a core register
@@ -498,7 +512,9 @@ usual during the handshake.
    0x020    ``REEXECUTIONS``       RO    Re-executions sent to the L1
    0x024    ``FLUSHES``            RO    Verifier flushes
    0x028    ``STORES_DRAINED``     RO    Drain handshakes
-   0x02C    ``TRAININGS``          RO    Table writes by training
+   0x02C    ``TRAININGS``          RO    Training messages that write the
+                                         tables (an allocation in both
+                                         counts once)
    0x030    ``TRAININGS_DROPPED``  RO    Trainings dropped for lack of room
    0x034    ``FORWARD_RETRIES``    RO    Load results with status 1
    0x038    ``NARROW_FORWARDS``    RO    Load results with status 0 whose
@@ -518,6 +534,10 @@ The counters are 32 bits wide and wrap.
    4       ``COUNTER_CLEAR``  Write 1 to clear every counter; reads 0
    31:5    reserved           Reads 0
    ======  =================  ===========================================
+
+Every rename group transferred after a write of ``CONTROL`` has completed
+takes the new values. A group in flight during the write can take either
+value of each field.
 
 .. table:: STATUS fields
 

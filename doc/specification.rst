@@ -531,8 +531,9 @@ cleared last-writer entry reads as SSN 0, no store.
 The load record and store queue macros are not swept. Every load record
 entry is written at rename before commit reads it, and the data of a data
 or address row is used only once the entry's flops show it written. The load and
-store ports accept requests from the first cycle after the synchronized
-reset ends, and every load then gets status 2.
+store ports accept requests during the sweep, and every load then gets
+status 2. Aarau-STLF Interface, section 2, gives the first edge at which
+each port takes a transfer after a core reset.
 
 5. Memories
 ===========
@@ -1091,12 +1092,14 @@ three re-executions in ten loads at the full rate.
 
 Two verdicts a cycle can each give a training, and the tables take one
 training a cycle, because each macro has one write port and a training
-writes both copies of its table. The queue gains one entry in each cycle
-with two trainings. With four entries it rides out four such cycles in a
-row, and the fifth drops one training. Most verdicts give no training, and a
-dropped one costs only prediction accuracy. ``TRAININGS_DROPPED`` shows the
-rate in the sustained workload. An entry holds about 42 bits (PC hash, path
-history, hit information, kind, distance and confidence).
+writes both copies of its table. From an empty queue the first cycle with
+two trainings adds two entries, because a training leaves no earlier than
+the edge after it enters, and each further such cycle adds one. The four
+entries therefore ride out three such cycles in a row, and the fourth drops
+one training. Most verdicts give no training, and a dropped one costs only
+prediction accuracy. ``TRAININGS_DROPPED`` shows the rate in the sustained
+workload. An entry holds about 42 bits (PC hash, path history, hit
+information, kind, distance and confidence).
 
 10.6 Store queue size
 ---------------------
@@ -1160,11 +1163,12 @@ a cycle allows about one re-execution in 2,400 loads.
 A load delayed on a store just before it waits for that store's drain and
 its own L1 read, so commit is serialized behind it. In part
 ``partial_writer`` of the testbench (two 4-byte stores and a 4-byte load of
-the older one, finding R28) each iteration takes about 13 cycles, 0.077
-loads a cycle, with no flush. Before the training rule of section 3.6 the
-same loop verified 0.073 loads a cycle with 42 flushes in 1,000 loads. The
-proof cannot pass such a load, because the younger store is the last writer
-of the doubleword.
+the older one, finding R28), with the delayed load's L1 read answered one
+cycle after the drain pointer passes the store, each iteration takes about
+13 cycles, 0.077 loads a cycle, with no flush. Before the training rule of
+section 3.6 the same loop verified 0.073 loads a cycle with 42 flushes in
+1,000 loads. The proof cannot pass such a load, because the younger store is
+the last writer of the doubleword.
 
 A store holds its queue entry from rename until its drain, about 10 cycles
 after its commit. At one store a cycle the 64 entries therefore cover a
@@ -1615,11 +1619,12 @@ For a load with k older stores in its group, the youngest older store is at
 position ``sq_tail + k - 1`` with SSN ``ssn_tail + k - 1``, and the number
 of undrained older stores is ``sq_used + k``. The tail and the count are
 those at the start of the R3 cycle, so a store whose drain completes in that
-cycle still counts as undrained. A load that is not predicted gets index 0
-and color 0. The load record keeps the hit information, distance and
-confidence of the lookup whether or not the load was predicted, so that
-training can find the entry when ``PREDICT_EN`` is clear or the store has
-drained. Without a hit the hit information is 0.
+cycle still counts as undrained. A store leaves the count at the edge after
+its drain handshake. A load that is not predicted gets index 0 and color 0.
+The load record keeps the hit information, distance and confidence of the
+lookup whether or not the load was predicted, so that training can find the
+entry when ``PREDICT_EN`` is clear or the store has drained. Without a hit
+the hit information is 0.
 
 A group's epoch is compared when the group reaches the head of the input
 buffer, and a stale group is dropped there in one cycle. A recovery is
@@ -1666,11 +1671,12 @@ Timing at the ports, with nothing stalled, is given in the table below.
    transferred at edge t                   transfer at edge t + 4 at the earliest
    Group of three or four loads            One cycle more
    Core reset released                     ``rn_ready`` high in the cycle after the
-                                           128-cycle sweep ends
+                                           128-cycle sweep ends (Aarau-STLF
+                                           Interface, section 2)
    Recovery transferred at edge t          Pipeline emptied at edge t, tails restored at
                                            edge t + 1
-   Flush decided in the cycle before       Pipeline emptied and tails restored at edge t
-   edge t
+   Flush decided at edge t (the epoch      Pipeline emptied and tails restored at
+   toggles)                                edge t + 1
    ======================================  ===============================================
 
 The commit side must keep four rules for the front. The load record head
@@ -1817,8 +1823,10 @@ not.
 
 A flush sets the commit SSN to yo + 1 and the commit position to the flush's
 queue tail, which is the commit position wound back by the stores counted
-after the load's youngest older store. C0 to C3 are emptied. Window groups
-younger than the flushed load's group are removed, and so are the younger
+after the load's youngest older store. C0 to C3 are emptied. The group in C3
+in the cycle in which the flush is decided is dropped with its training.
+Window groups younger than the flushed load's group are removed, and so are
+the younger
 stores in the list, none of which was granted. The older part of the flushed
 group keeps its place, and its store, if older than the load, has already
 drained. Every load entry is freed and the re-execution list is emptied,
@@ -1895,7 +1903,11 @@ run can hold several parts, each later part starting behind a core reset.
    ``reset_core``          Core reset in mid-traffic, the first access after it and after
                            the sweep. Part ``reset_rename``: rename groups presented at
                            the last edge before the reset and at each of the four edges
-                           after it, and one held from the first cycle after the release
+                           after it, and one held from the first cycle after the release.
+                           Part ``reset_entry``: 28 core resets of 2 to 8 cycles at four
+                           phases of the fall and of the release, with a request held on
+                           every port with a ready from the fall to the third edge after
+                           the release, and no ready high at the fourth edge
    ``reset_apb``           APB reset in mid-transfer, and a short core reset during an APB
                            write. Part ``apb_abandon``: an access that the master drops as
                            the APB reset is asserted

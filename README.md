@@ -262,7 +262,8 @@ Open and weak points:
 - Non-predicted loads whose last writer drained between rename transfer
   and response are left undecided by the reference model, and counted.
 - A loop of a load delayed on a store just before it verifies 0.077 loads
-  a cycle (R32); this is the best the proof allows.
+  a cycle, with the delayed load's L1 read answered one cycle after the
+  drain pointer passes the store (R32); this is the best the proof allows.
 - The models leave out byte masks and sizes, so the cover term of the
   proof is checked by the testbench alone.
 
