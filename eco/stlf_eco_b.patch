@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -509,15 +509,39 @@
+@@ -525,15 +525,37 @@
  
  .. table:: CONTROL fields
  
@@ -29,9 +29,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +hit is at least the threshold and ``BYPASS_EN`` is set. The field resets to
 +0, so software written for the base, which writes 0 there, keeps a
 +threshold of 1. A core reset returns it to 0 with the other fields, and an
-+APB reset alone keeps it. Every rename group transferred after a write of
-+``CONTROL`` has completed uses the new value. A group in flight during the
-+write can use the old or the new value of each field.
++APB reset alone keeps it.
 +
 +.. table:: THRESHOLD_SELECT
 +
@@ -48,8 +46,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +too, although training never confirms it, and such a load is re-executed
 +and flushes whenever the forwarded bytes are wrong.
  
- .. table:: STATUS fields
- 
+ Every rename group transferred after a write of ``CONTROL`` has completed
+ takes the new values. A group in flight during the write can take either
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
@@ -74,7 +72,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Rename takes at most two loads a cycle, because each table copy and each
  load record bank has one port. A group with three or four loads is taken in
-@@ -1532,8 +1540,9 @@
+@@ -1560,8 +1568,9 @@
  (20, of which the PC table uses the low 4) and 3 reserved bits written 0. A
  lookup takes the path table before the PC table and way 0 before way 1. The
  threshold compare (confidence at least the threshold) is made for every way
@@ -89,7 +87,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 diff -ruN a/rtl/stlf.sv b/rtl/stlf.sv
 --- a/rtl/stlf.sv
 +++ b/rtl/stlf.sv
-@@ -247,6 +247,7 @@
+@@ -252,6 +252,7 @@
    // configuration and events
    logic           cfg_predict_en;
    logic           cfg_bypass_en;
@@ -97,7 +95,7 @@ diff -ruN a/rtl/stlf.sv b/rtl/stlf.sv
    logic [1:0]     ev_predicted;
    logic [1:0]     ev_bypassed;
    logic [1:0]     ev_delayed;
-@@ -276,6 +277,7 @@
+@@ -281,6 +282,7 @@
      .lookup_path          (lookup_path),
      .compare_pc_hash      (compare_pc_hash),
      .compare_path         (compare_path),
@@ -105,7 +103,7 @@ diff -ruN a/rtl/stlf.sv b/rtl/stlf.sv
      .result_hit           (result_hit),
      .result_table         (result_table),
      .result_way           (result_way),
-@@ -572,6 +574,7 @@
+@@ -580,6 +582,7 @@
      .apb_pslverr          (apb_pslverr),
      .cfg_predict_en       (cfg_predict_en),
      .cfg_bypass_en        (cfg_bypass_en),
@@ -287,7 +285,7 @@ diff -ruN a/tb/stlf_ref_model.sv b/tb/stlf_ref_model.sv
 diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
 --- a/tb/stlf_tb.sv
 +++ b/tb/stlf_tb.sv
-@@ -378,6 +378,8 @@
+@@ -382,6 +382,8 @@
    bit        in_cm_fwd     [RING];
    bit        in_l1_after_2 [RING];
    bit        in_cm_refetch [RING];
@@ -296,7 +294,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
    string     in_why        [RING];
    string     in_rule_why   [RING];
  
-@@ -647,8 +649,20 @@
+@@ -651,8 +653,20 @@
    // Control register as the bench knows it, and event counts
    // ==========================================================================
  
@@ -318,7 +316,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
  
    int c_pred;
    int c_byp;
-@@ -682,6 +696,9 @@
+@@ -686,6 +700,9 @@
    int w_cm_wait;
    int w_cm_empty;
  
@@ -328,7 +326,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
    int stat_groups;
    int stat_wide;
    int stat_status [4];
-@@ -702,6 +719,8 @@
+@@ -706,6 +723,8 @@
      c_narrow    = 0;
      c_forward   = 0;
      c_cm_loads  = 0;
@@ -337,7 +335,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
    endfunction
  
    function automatic void window_start();
-@@ -722,6 +741,99 @@
+@@ -726,6 +745,99 @@
    endfunction
  
    // ==========================================================================
@@ -437,7 +435,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
    // Reset bookkeeping
    // ==========================================================================
  
-@@ -795,7 +907,8 @@
+@@ -822,7 +934,8 @@
      model.core_reset();
      counts_clear();
      ctrl_value = 32'h3;
@@ -447,7 +445,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
      first_group_check = 1'b1;
      sweep_rise = -1;
      cm_rise = -1;
-@@ -1512,6 +1625,9 @@
+@@ -1571,6 +1684,9 @@
          bit [7:0] lr;
          bit       byp;
          bit       dly;
@@ -457,7 +455,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
          lr  = rn_rsp_lr_index[8*k +: 8];
          byp = rn_rsp_bypass[k];
          dly = rn_rsp_delay[k];
-@@ -1532,10 +1648,21 @@
+@@ -1591,10 +1707,21 @@
            fail($sformatf("load seq %0d is both bypassed and delayed", s));
          if (first_group_check && (byp || dly))
            fail($sformatf("load seq %0d predicted in the first group after the sweep", s));
@@ -481,7 +479,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
          if (byp || dly) begin
            bit [6:0] pred;
            int       ps;
-@@ -1881,6 +2008,7 @@
+@@ -1940,6 +2067,7 @@
      end
      for (int k = 0; k < rn_offer_n; k++) begin
        pend_seq[t][k] = rn_offer_seq[k];
@@ -489,7 +487,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
        in_state[ri(rn_offer_seq[k])]  = S_SENT;
        in_accept[ri(rn_offer_seq[k])] = e;
      end
-@@ -2220,6 +2348,12 @@
+@@ -2279,6 +2407,12 @@
            w_fwd++;
          arch = model.arch_load(in_addr[r], in_size[r], in_sign[r]);
          lr_busy[in_lr[r]] = 1'b0;
@@ -502,7 +500,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
          reexec_expect(s, behind_flush || flush);
          if (!flush && !model.same_value(committed_value(r), arch, in_size[r])) begin
            flush = 1'b1;
-@@ -2533,6 +2667,46 @@
+@@ -2594,6 +2728,46 @@
      apb_busy    = 1'b0;
    endtask
  
@@ -549,7 +547,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
    task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
      bit err;
      apb_access(1'b0, addr, 32'd0, data, err);
-@@ -2545,25 +2719,21 @@
+@@ -2606,25 +2780,21 @@
    task automatic reg_write(input bit [11:0] addr, input bit [31:0] data);
      bit [31:0] rdata;
      bit        err;
@@ -579,7 +577,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2627,6 +2797,7 @@
+@@ -2688,6 +2858,7 @@
  
    task automatic check_counter(input bit [11:0] addr, input string name, input int lo, input int hi);
      bit [31:0] value;
@@ -587,7 +585,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
      reg_read(addr, value);
      if (int'(value) < lo || int'(value) > hi) begin
        if (lo == hi)
-@@ -2845,8 +3016,13 @@
+@@ -2906,8 +3077,13 @@
          if (apb_waits != 0)
            fail($sformatf("ID read took %0d wait states", apb_waits));
        end
@@ -603,7 +601,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
        else if (pick == 2) begin
          apb_access(1'b0, 12'h0F0, 32'd0, value, err);
          if (!err)
-@@ -2895,8 +3071,8 @@
+@@ -2956,8 +3132,8 @@
      bit [31:0] value;
      bit        err;
      int        first;
@@ -614,7 +612,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
      knobs_random(0);
      random_body(8);
      k_gen = GEN_RANDOM;
-@@ -2945,6 +3121,7 @@
+@@ -3006,6 +3182,7 @@
      apb_access(1'b0, R_CONTROL, 32'd0, value, err);
      if (!err && value !== 32'h3)
        fail($sformatf("CONTROL reads %h after core reset, expected 3", value));
@@ -622,7 +620,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
      wait_sweep();
      k_reset_probe = 1'b0;
      note($sformatf("reset_core: load accepted at cycle %0d after reset release, rename and commit ready at %0d",
-@@ -2953,6 +3130,27 @@
+@@ -3014,6 +3191,27 @@
        fail("load held across the reset was not accepted within 7 cycles of its release");
      wait_quiet(2000, "reset_core first group");
  
@@ -650,7 +648,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
      // traffic again, then counters since the reset
      knobs_random(0);
      random_body(8);
-@@ -3333,8 +3531,7 @@
+@@ -3560,8 +3758,7 @@
      else
        note($sformatf("reset_apb: core resets %0d cycles apart, CONTROL read completed %0.1f ns after the release",
                       gap, apb_done_ns - release_ns));
@@ -660,7 +658,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
      wait_sweep();
    endtask
  
-@@ -3342,43 +3539,54 @@
+@@ -3569,43 +3766,54 @@
      bit [31:0] value;
      bit [31:0] again;
      bit        err;
@@ -726,7 +724,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
      run_for(200);
      reg_read(R_CONTROL, again);
      if (again !== value)
-@@ -3397,7 +3605,7 @@
+@@ -3624,7 +3832,7 @@
        side_done = 1'b0;
        side_delay = 1.0 + 3.0 * trial;
        side_request = 2;
@@ -735,7 +733,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
        wait (side_done);
        if (apb_abandoned)
          fail("APB write during a short core reset never completed");
-@@ -3405,15 +3613,14 @@
+@@ -3632,15 +3840,14 @@
        wait_sweep();
        reg_read(R_CONTROL, value);
        if (value !== 32'h3)
@@ -754,7 +752,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
      for (int gap = 12; gap <= 60 && stop_edge == 0; gap += 6)
        core_reset_pair(gap);
  
-@@ -4678,6 +4885,435 @@
+@@ -4910,6 +5117,435 @@
    endtask
  
    // ==========================================================================
@@ -1190,7 +1188,7 @@ diff -ruN a/tb/stlf_tb.sv b/tb/stlf_tb.sv
    // Test: R7 flush and recovery in the same and adjacent cycles
    // ==========================================================================
  
-@@ -5761,6 +6397,10 @@
+@@ -6000,6 +6636,10 @@
      test_train_rules();
      next_part("reset_tables");
      test_reset_tables();
