@@ -92,11 +92,18 @@ from one net to another and gives its reason; a line names the pin's net
 in the base, and the stage stops if the base differs.
 
 The edit forms the replay code once after the F3 status registers of each
-load pipe, with three spare gates of the pipe's group: an OAI21 and an
-OAI22 drive the two nets that carried the status bits, so that the F4
-status gates and the data gate's OR2 see the new condition with no pin of
-theirs moved, and a NAND2 gives the ``NARROW_FORWARDS`` event gate the old
-condition. No cell is added, removed, moved or resized, and fill stays.
+load pipe, with spare gates of the pipe's group. A spare AO22 in front of
+the status bit 0 inverter makes that inverter drive the new bit 0, which
+also reaches the data gate, and a spare inverter and OAI21 drive the new
+bit 1. The ``NARROW_FORWARDS`` event keeps the old condition: in pipe 0
+its gate's inputs move, and in pipe 1, whose data gate net runs on M5 and
+keeps its pins, a spare NAND3 drives the event in place of the old gate,
+whose output then loads only a spare inverter. No cell is added, removed,
+moved or resized, and fill stays.
+
+The edit file written for the base layout of release 1.3 stands in
+``eco/release_1_3/``. It matches the netlist of that base, built at commit
+``98068a4``, and no target uses it.
 
 ``make revision REV=stlf_eco_a_metal`` runs the same targets as the other
 revisions, with ``eco-change`` done by ``flow/eco_metal.tcl`` in three

@@ -142,7 +142,7 @@ value  = "cells_moved"
 max    = 0
 
 # Nets rerouted: at most the 20 nets whose connections the edit changes, as
-# the ECO stage printed them in run 18 (eco/stlf_eco_a_metal.edits)
+# the ECO stage printed them in run 27 (eco/stlf_eco_a_metal.edits)
 [[goal]]
 figure = "eco_nets_rerouted"
 value  = "nets_rerouted"
