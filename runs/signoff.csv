@@ -29,20 +29,20 @@ stlf_1066,bench_predict_rate,1.9995
 stlf_1066,bench_reexec_share,0
 stlf_1066,bench_store_rate,0.9998
 stlf_1066,bench_verify_rate,1.9995
-stlf_1066,cell_area_um2,7360.87
+stlf_1066,cell_area_um2,7294.18
 stlf_1066,core_area_um2,22737.8
 stlf_1066,die_area_um2,24361.4
 stlf_1066,die_aspect,1.5
 stlf_1066,excepted_endpoints,312
 stlf_1066,exceptions,16
-stlf_1066,hold_slack_ns,0.005124
+stlf_1066,hold_slack_ns,0.00478
 stlf_1066,max_delays_ns,11.85
 stlf_1066,period_ns,0.9375
-stlf_1066,power_mw,201.12
-stlf_1066,setup_slack_ns,0.005004
-stlf_1066,synth_cells,31587
+stlf_1066,power_mw,200.898
+stlf_1066,setup_slack_ns,0.02008
+stlf_1066,synth_cells,31584
 stlf_1066,timed_endpoints,50492
-stlf_1066,wire_length_um,338080
+stlf_1066,wire_length_um,332195
 stlf_eco_a,bench_delayed_predict_rate,1.9995
 stlf_eco_a,bench_delayed_reexec_share,0
 stlf_eco_a,bench_delayed_store_rate,0.9998
