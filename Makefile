@@ -85,7 +85,7 @@ $(PLACE_DIR)/$1.odb: $(PLACE_DIR)/$1.inputs
 endef
 
 $(eval $(call stage,floorplan,$(NETLIST),))
-$(eval $(call stage,pins,$(PLACE_DIR)/floorplan.odb,$(PINS_FROM)))
+$(eval $(call stage,pins,$(PLACE_DIR)/floorplan.odb,$(PINS_FROM) $(PIN_TABLE)))
 $(eval $(call stage,pdn,$(PLACE_DIR)/pins.odb,))
 $(eval $(call stage,scan,$(PLACE_DIR)/pdn.odb,))
 $(eval $(call stage,stitch,$(PLACE_DIR)/scan.odb,$(SDC_FUNC)))

@@ -66,6 +66,9 @@ export SIGNAL_LAYERS    = M1-M7
 export CLOCK_LAYERS     = M5-M7
 export PIN_LAYER_HOR    = M4
 export PIN_LAYER_VER    = M5
+# Signal pins stay where the regions of flow/pins.tcl placed them in
+# release 1.3, so that every later layout drops into the same slot.
+export PIN_TABLE        = flow/stlf_pins.txt
 export PLACE_DENSITY    = 0.62
 export SCAN_CHAINS      = 8
 

@@ -76,12 +76,36 @@ proc region {side from to} {
 # Pins of another layout
 # ----------------------------------------------------------------------------
 
-# A layout that must drop in where another stands (PINS_FROM names that
-# one's DEF) takes every signal pin's layer, shape, place and status from it,
-# and places none of its own. Supply pins come with the grid.
-proc copy_pins {def_file} {
+# A layout that must drop in where another stands takes every signal pin's
+# layer, shape, place and status from it, and places none of its own:
+# PINS_FROM names that layout's DEF, and PIN_TABLE a table of its pins
+# written by scripts/pin_table.py. Supply pins come with the grid.
+proc make_pin {source name layer_name x1 y1 x2 y2 status x y} {
     global block
-    set tech [[ord::get_db] getTech]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "$source has pin $name, which this design lacks" }
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {$layer eq "NULL"} { error "$source: pin $name is on unknown layer $layer_name" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    # the database's FIRM is written as FIXED
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+}
+
+proc check_every_pin {source} {
+    global block
+    set missing {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        if {![llength [$bterm getBPins]]} { lappend missing [$bterm getName] }
+    }
+    if {[llength $missing]} {
+        error "$source: [llength $missing] ports have no pin, such as [lrange $missing 0 4]"
+    }
+}
+
+proc copy_pins {def_file} {
     set channel [open $def_file]
     set text [read $channel]
     close $channel
@@ -100,31 +124,39 @@ proc copy_pins {def_file} {
                 $entry -> layer_name x1 y1 x2 y2 status x y]} {
             error "PINS_FROM: pin $name is not one shape at orientation N"
         }
-        set bterm [$block findBTerm $name]
-        if {$bterm eq "NULL"} { error "PINS_FROM: $def_file has pin $name, which this design lacks" }
-        set layer [$tech findLayer $layer_name]
-        if {$layer eq "NULL"} { error "PINS_FROM: pin $name is on unknown layer $layer_name" }
-        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-        # the database's FIRM is written as FIXED
-        $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+        make_pin "PINS_FROM $def_file" $name $layer_name $x1 $y1 $x2 $y2 $status $x $y
         incr copied
     }
-    set missing {}
-    foreach bterm [$block getBTerms] {
-        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-        if {![llength [$bterm getBPins]]} { lappend missing [$bterm getName] }
-    }
-    if {[llength $missing]} {
-        error "PINS_FROM: [llength $missing] ports have no pin in $def_file, such as [lrange $missing 0 4]"
-    }
+    check_every_pin "PINS_FROM $def_file"
     puts "pins: $copied signal pins copied from $def_file"
+}
+
+proc read_pin_table {table_file} {
+    set channel [open $table_file]
+    set placed 0
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        if {[llength $line] != 9 || [lindex $line 6] ni {PLACED FIXED}} {
+            error "PIN_TABLE: unread line '[string range $line 0 60]'"
+        }
+        make_pin "PIN_TABLE $table_file" {*}$line
+        incr placed
+    }
+    close $channel
+    check_every_pin "PIN_TABLE $table_file"
+    puts "pins: $placed signal pins placed from $table_file"
 }
 
 if {[info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne ""} {
     if {![file exists $::env(PINS_FROM)]} { error "PINS_FROM: $::env(PINS_FROM) is missing" }
     copy_pins $::env(PINS_FROM)
+    write_stage pins
+    exit 0
+}
+
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+    if {![file exists $::env(PIN_TABLE)]} { error "PIN_TABLE: $::env(PIN_TABLE) is missing" }
+    read_pin_table $::env(PIN_TABLE)
     write_stage pins
     exit 0
 }
