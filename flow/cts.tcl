@@ -21,6 +21,19 @@ set block [ord::get_db_block]
 buffer_ports -buffer_cell [setting PORT_BUFFER]
 detailed_placement
 
+# Repair must not take a port buffer out for speed, or logic meets the
+# port again. The grade's setup repair did so on one commit input.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq [setting PORT_BUFFER]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
