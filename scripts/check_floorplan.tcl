@@ -230,6 +230,39 @@ if {[llength $wrong]} {
     pass "pins: rename north, load and store east, L1 south, commit, APB and scan west, clock southwest"
 }
 
+# Every signal pin where the pin table puts it, when the flow holds them
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+    if {![file readable $::env(PIN_TABLE)]} { error "$::env(PIN_TABLE) is missing" }
+    set channel [open $::env(PIN_TABLE)]
+    set listed 0
+    set moved {}
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        if {[llength $line] != 9} { error "PIN_TABLE: unread line '[string range $line 0 60]'" }
+        lassign $line name layer x1 y1 x2 y2 status x y
+        incr listed
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} { lappend moved $name; continue }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        if {[[$box getTechLayer] getName] ne $layer
+                || [$box xMin] != $x + $x1 || [$box yMin] != $y + $y1
+                || [$box xMax] != $x + $x2 || [$box yMax] != $y + $y2} {
+            lappend moved $name
+        }
+    }
+    close $channel
+    set signal_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+    }
+    if {!$listed} { error "PIN_TABLE: $::env(PIN_TABLE) lists no pin" }
+    if {[llength $moved] || $listed != $signal_pins} {
+        miss "[llength $moved] of $listed listed pins off their place in $::env(PIN_TABLE), $signal_pins signal pins, such as [lrange $moved 0 4]"
+    } else {
+        pass "pins: all $listed signal pins where $::env(PIN_TABLE) puts them"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------

@@ -34,6 +34,30 @@ fi
 grep MISS "$place_dir/bad_floorplan.log"
 echo "bad_floorplan: the check failed on the turned macro, as it must"
 
+# A pin off the place that the pin table gives it
+if [[ -n ${PIN_TABLE:-} ]]; then
+    moved_def=$place_dir/bad_pin_place.def
+    python3 - "$good_def" "$moved_def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+pin = re.compile(r'(- apb_paddr\[0\] \+ NET .*?\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)( \))', re.S)
+match = pin.search(text)
+if not match:
+    sys.exit("bad_floorplan: no pin apb_paddr[0] in " + sys.argv[1])
+moved = text[:match.start(2)] + str(int(match.group(2)) + 192) + text[match.end(2):]
+open(sys.argv[2], 'w').write(moved)
+PY
+    if CHECK_DEF=$moved_def CHECK_START_DEF=$place_dir/floorplan.def $PNR scripts/check_floorplan.tcl \
+            > "$place_dir/bad_pin_place.log" 2>&1; then
+        echo "bad_floorplan: the check passed a pin moved off its place in $PIN_TABLE"
+        exit 1
+    fi
+    grep -q "1 of [0-9]* listed pins off their place" "$place_dir/bad_pin_place.log" || {
+        echo "bad_floorplan: the moved pin was not named"; cat "$place_dir/bad_pin_place.log"; exit 1; }
+    grep MISS "$place_dir/bad_pin_place.log"
+    echo "bad_floorplan: the check failed on the moved pin, as it must"
+fi
+
 # Signal wire above M7
 [[ -n $routed_def ]] || exit 0
 test -r "$routed_def" || { echo "bad_floorplan: $routed_def is missing"; exit 1; }
