@@ -812,6 +812,12 @@ spine arrives. The scan ports and ``rst_n`` take the south end of the west
 edge, commit the middle, and APB with its clock and reset the north end
 below the load record.
 
+The pin placer chose each pin's place in these stretches once, for
+release 1.3. Every later layout takes the signal pins from that placement
+(``flow/stlf_pins.txt``), so that the block stays a drop-in for the core's
+floorplan, and the floorplan check fails a layout in which any pin
+differs from it.
+
 7. Clocking
 ===========
 

@@ -72,7 +72,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Rename takes at most two loads a cycle, because each table copy and each
  load record bank has one port. A group with three or four loads is taken in
-@@ -1560,8 +1568,9 @@
+@@ -1566,8 +1574,9 @@
  (20, of which the PC table uses the low 4) and 3 reserved bits written 0. A
  lookup takes the path table before the PC table and way 0 before way 1. The
  threshold compare (confidence at least the threshold) is made for every way
