@@ -352,7 +352,18 @@ proc nets_near {x y reach} {
     return [dict keys $names]
 }
 
-# Cells of the given nets whose box holds the point, standard cells only
+# The clock tree stays as the base built it, so no cell that drives a clock
+# net is mirrored: the router clears its markers by rerouting alone.
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+# Cells of the given nets whose box holds the point, standard cells only,
+# clock drivers left out
 proc cells_at {names x y} {
     set block [ord::get_db_block]
     set cells {}
@@ -362,6 +373,7 @@ proc cells_at {names x y} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[[$inst getMaster] getType] ne "CORE"} continue
+            if {[drives_clock $inst]} continue
             set box [$inst getBBox]
             if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
             dict set cells [$inst getName] $inst
