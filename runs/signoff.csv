@@ -51,22 +51,22 @@ stlf_eco_a,bench_predict_rate,2
 stlf_eco_a,bench_reexec_share,0
 stlf_eco_a,bench_store_rate,1
 stlf_eco_a,bench_verify_rate,2
-stlf_eco_a,cell_area_um2,7295
+stlf_eco_a,cell_area_um2,7354.92
 stlf_eco_a,core_area_um2,22737.8
 stlf_eco_a,die_area_um2,24361.4
 stlf_eco_a,die_aspect,1.5
 stlf_eco_a,eco_cells_changed,154
-stlf_eco_a,eco_cells_moved,1
+stlf_eco_a,eco_cells_moved,0
 stlf_eco_a,excepted_endpoints,312
 stlf_eco_a,exceptions,16
-stlf_eco_a,hold_slack_ns,0.006054
+stlf_eco_a,hold_slack_ns,0.008499
 stlf_eco_a,max_delays_ns,6.56
 stlf_eco_a,period_ns,1.06667
-stlf_eco_a,power_mw,176.68
-stlf_eco_a,setup_slack_ns,0.047283
+stlf_eco_a,power_mw,176.886
+stlf_eco_a,setup_slack_ns,0.042622
 stlf_eco_a,synth_cells,31524
 stlf_eco_a,timed_endpoints,50492
-stlf_eco_a,wire_length_um,340865
+stlf_eco_a,wire_length_um,338406
 stlf_eco_a_metal,bench_delayed_predict_rate,1.9995
 stlf_eco_a_metal,bench_delayed_reexec_share,0
 stlf_eco_a_metal,bench_delayed_store_rate,0.9998
