@@ -121,8 +121,8 @@ figure = "eco_cells_changed"
 value  = "cells_added + cells_resized"
 max    = 300
 
-# Cells moved, at most 2% of the base's 39,932 placed cells (run 27)
+# Cells moved, at most 2% of the base's 40,649 placed cells (run 28)
 [[goal]]
 figure = "eco_cells_moved"
 value  = "cells_moved"
-max    = 798
+max    = 812
