@@ -102,19 +102,19 @@ stlf_eco_b,bench_predict_rate,2
 stlf_eco_b,bench_reexec_share,0
 stlf_eco_b,bench_store_rate,1
 stlf_eco_b,bench_verify_rate,2
-stlf_eco_b,cell_area_um2,7299.42
+stlf_eco_b,cell_area_um2,7359.4
 stlf_eco_b,core_area_um2,22737.8
 stlf_eco_b,die_area_um2,24361.4
 stlf_eco_b,die_aspect,1.5
-stlf_eco_b,eco_cells_changed,56
-stlf_eco_b,eco_cells_moved,1
+stlf_eco_b,eco_cells_changed,55
+stlf_eco_b,eco_cells_moved,551
 stlf_eco_b,excepted_endpoints,320
 stlf_eco_b,exceptions,16
-stlf_eco_b,hold_slack_ns,0.006424
+stlf_eco_b,hold_slack_ns,0.006539
 stlf_eco_b,max_delays_ns,6.56
 stlf_eco_b,period_ns,1.06667
-stlf_eco_b,power_mw,176.686
-stlf_eco_b,setup_slack_ns,0.045993
+stlf_eco_b,power_mw,176.896
+stlf_eco_b,setup_slack_ns,0.047172
 stlf_eco_b,synth_cells,31561
 stlf_eco_b,timed_endpoints,50508
-stlf_eco_b,wire_length_um,342580
+stlf_eco_b,wire_length_um,340426
