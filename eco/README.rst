@@ -96,8 +96,8 @@ load pipe, with spare gates of the pipe's group. A spare AO22 in front of
 the status bit 0 inverter makes that inverter drive the new bit 0, which
 also reaches the data gate, and a spare inverter and OAI21 drive the new
 bit 1. The ``NARROW_FORWARDS`` event keeps the old condition: in pipe 0
-its gate's inputs move, and in pipe 1, whose data gate net runs on M5 and
-keeps its pins, a spare NAND3 drives the event in place of the old gate,
+its gate's inputs move, and in pipe 1, whose data gate net keeps its pins,
+a spare NAND3 drives the event in place of the old gate,
 whose output then loads only a spare inverter. No cell is added, removed,
 moved or resized, and fill stays.
 

@@ -17,7 +17,7 @@
 #   bits of ld_rsp_data and is input A of the NARROW_FORWARDS event gate in
 #   u_apb, OR3(~fwd, ~n, ~valid). Pipe 0 forms ~fwd with an OR2 of s0 and
 #   s1. Pipe 1 forms it with a NAND2 of ~s0 and ~s1 and a buffer, whose
-#   output net1310 reaches the data gates and the event gate on M5.
+#   output net1310 reaches the data gates and the event gate.
 #
 # ECO (a) wants, with replay = fwd & n:
 #   status bit 0:  s0' = s0 | replay = s0 | (~s1 & n)
@@ -33,9 +33,9 @@
 # its other input that gate gives ~fwd'. A spare inverter and OAI21 form s1'
 # for the status bit 1 gate alone.
 # Pipe 0: the event gate reads s0 and ~s0' in place of ~fwd and ~n.
-# Pipe 1: net1310 keeps its M5 wiring and so its pins, and the event gate
-# on it would see ~fwd'. The gate's output goes to a spare's input, and a
-# spare NAND3 of valid, ~s1 and s1' drives the event net in its place.
+# Pipe 1: net1310 keeps its pins, so the event gate on it would see ~fwd'.
+# The gate's output goes to a spare's input, and a spare NAND3 of valid,
+# ~s1 and s1' drives the event net in its place.
 #
 # Spares used:
 #   spare_fwdP_08 AO22x1:   ~s0' = (~s0 & s1) | (~s0 & ~n)
