@@ -75,7 +75,7 @@ stlf_eco_a_metal,bench_predict_rate,2
 stlf_eco_a_metal,bench_reexec_share,0
 stlf_eco_a_metal,bench_store_rate,1
 stlf_eco_a_metal,bench_verify_rate,2
-stlf_eco_a_metal,cell_area_um2,7294.97
+stlf_eco_a_metal,cell_area_um2,7354.95
 stlf_eco_a_metal,core_area_um2,22737.8
 stlf_eco_a_metal,die_area_um2,24361.4
 stlf_eco_a_metal,die_aspect,1.5
@@ -86,14 +86,14 @@ stlf_eco_a_metal,eco_cells_resized,0
 stlf_eco_a_metal,eco_nets_rerouted,20
 stlf_eco_a_metal,excepted_endpoints,312
 stlf_eco_a_metal,exceptions,16
-stlf_eco_a_metal,hold_slack_ns,0.006054
+stlf_eco_a_metal,hold_slack_ns,0.008499
 stlf_eco_a_metal,max_delays_ns,6.56
 stlf_eco_a_metal,period_ns,1.06667
-stlf_eco_a_metal,power_mw,176.679
-stlf_eco_a_metal,setup_slack_ns,0.04601
+stlf_eco_a_metal,power_mw,176.884
+stlf_eco_a_metal,setup_slack_ns,0.043354
 stlf_eco_a_metal,synth_cells,31524
 stlf_eco_a_metal,timed_endpoints,50492
-stlf_eco_a_metal,wire_length_um,340732
+stlf_eco_a_metal,wire_length_um,338332
 stlf_eco_b,bench_delayed_predict_rate,1.9995
 stlf_eco_b,bench_delayed_reexec_share,0
 stlf_eco_b,bench_delayed_store_rate,0.9998
