@@ -29,20 +29,20 @@ stlf_1066,bench_predict_rate,1.9995
 stlf_1066,bench_reexec_share,0
 stlf_1066,bench_store_rate,0.9998
 stlf_1066,bench_verify_rate,1.9995
-stlf_1066,cell_area_um2,7294.18
+stlf_1066,cell_area_um2,7394.71
 stlf_1066,core_area_um2,22737.8
 stlf_1066,die_area_um2,24361.4
 stlf_1066,die_aspect,1.5
 stlf_1066,excepted_endpoints,312
 stlf_1066,exceptions,16
-stlf_1066,hold_slack_ns,0.00478
+stlf_1066,hold_slack_ns,0.007015
 stlf_1066,max_delays_ns,11.85
 stlf_1066,period_ns,0.9375
-stlf_1066,power_mw,200.898
-stlf_1066,setup_slack_ns,0.02008
+stlf_1066,power_mw,201.194
+stlf_1066,setup_slack_ns,0.019164
 stlf_1066,synth_cells,31584
 stlf_1066,timed_endpoints,50492
-stlf_1066,wire_length_um,332195
+stlf_1066,wire_length_um,331132
 stlf_eco_a,bench_delayed_predict_rate,1.9995
 stlf_eco_a,bench_delayed_reexec_share,0
 stlf_eco_a,bench_delayed_store_rate,0.9998
