@@ -7,13 +7,13 @@ Runs table
 ==========
 
 Every run that decided something is listed in the table below, with its
-record. ``signoff.csv`` holds the main figures of the base and the three
-ECO revisions from run 25, written by ``signoff run --record`` on the
-layouts of release 1.3, and of the speed grade from run 21. The release
-runs 17, 19, 23 and 26 compared their figures with it. Slacks are in ps at the corner named,
+record. ``signoff.csv`` holds the main figures of all five revisions
+from run 28, written by ``signoff run --record`` on the layouts of release
+1.4. The release runs 17, 19, 23, 26, 27 and 28 compared their figures
+with it. Slacks are in ps at the corner named,
 with TNS 0 unless given. ``layout.png`` is drawn by ``flow/picture.tcl``
-from the base's final DEF of release 1.3 (run 25, which run 26 rebuilt),
-and reduced to 640 pixels with ImageMagick.
+from the base's final DEF of release 1.4 (run 28), and reduced to 640
+pixels with ImageMagick.
 
 .. table:: Runs
 
@@ -46,6 +46,8 @@ and reduced to 640 pixels with ImageMagick.
    24   24_apb_reset_check.rst      3b07182     bench          n/a         n/a         n/a       n/a    n/a
    25   25_patch_pair_mend.rst      4620b75     sign-off       +51.7       +1.65       0         0      7,377
    26   26_release_1_3.rst          1f10e02     sign-off       +51.7       +1.65       0         0      7,377
+   27   27_core_reset_entry.rst     366dc68     sign-off       +47.3       +6.05       0         0      7,295
+   28   28_release_1_4.rst          eae4859     sign-off       +45.1       +8.50       0         0      7,355
    ===  ==========================  ==========  =============  ==========  ==========  ========  =====  ===========
 
 Area is that of the standard cells, except in run 01, where it includes the
@@ -69,10 +71,9 @@ release runs 17 and 19 rebuilt the final DEF of every revision byte for
 byte. Run 20 timed the base's final layout of run 19 at the speed grade's
 clock of 0.9375 ns, with TNS -11,422 ps over 346 endpoints. Run 21 is the
 speed grade ``stlf_1066``, whose sign-off stands open on the locked
-testbench's APB reset check; its record gives its three layouts, and
-``signoff.csv`` holds its row from that run. ``layout_stlf_1066.png`` is
-the grade's final layout (the fourth of run 21, which run 23 rebuilt),
-drawn and reduced in the same way. Run
+testbench's APB reset check; its record gives its three layouts.
+``layout_stlf_1066.png`` is the grade's final layout of release 1.4
+(run 28), drawn and reduced in the same way. Run
 22 is the kit deck's draws over the grade; its DRC count is the one marker
 of seed 6 on the third layout, and its final layout had none. Run 23 is
 the release run of the four revisions and the grade, and gives the grade's
@@ -82,4 +83,10 @@ three ECO revisions on the new base, the probe of the kit's deck and the
 DRC draws over the changed windows; it wrote the rows of the base and the
 three ECO revisions in ``signoff.csv`` with ``--record``. Run 26 is the
 release run of all five revisions with the release bars; its WNS and hold
-are the base's.
+are the base's. Run 27 is the core reset's entry edge: the testbench before and
+after the RTL change, and first new layouts of all five revisions, each
+signed off with the release bars; the grade failed on one port buffer, and
+the signal pins had moved from release 1.3's. Run 28 holds the pins and
+the port buffers and is the release run of release 1.4. The WNS and hold
+of runs 27 and 28 are the base's, and their commit is that of their last
+sign-off.
