@@ -1,5 +1,5 @@
 .. ============================================================================
-.. closure.rst : closure datasheet of the four revisions
+.. closure.rst : closure datasheet of the five revisions
 .. ============================================================================
 
 ===========================
@@ -9,20 +9,18 @@ Aarau-STLF Closure Report
 1. Revisions
 ============
 
-Aarau-STLF is released as version 1.3 in five revisions of the one flat
+Aarau-STLF is released as version 1.4 in five revisions of the one flat
 level ``stlf``, listed in the table below: the base, three ECO revisions
 and the speed grade ``stlf_1066`` (section 5). The three ECO revisions are
 built on the routed base database, each on its own, and keep its die,
 pins, macros and clock tree. ``stlf_eco_a_metal`` makes the change of
 ``stlf_eco_a`` again in metal alone, on the base's spare gates, for a chip
-whose base layers are made. Release 1.3 mends a V0.M1.AUX.3 marker of the
-kit's deck that every layout of release 1.2 carried (section 6, design
-review D1), rebuilding the base's last routed stage and the three ECO
-revisions on it, and signs off the speed grade on the corrected APB reset
-check of the testbench (design review S6); the grade's layout is that of
-release 1.2.
+whose base layers are made. In release 1.4 every ready of the core domain
+falls at the edge at which the domain enters reset (Aarau-STLF Interface,
+section 2), and all five layouts are new: the base and the grade from
+synthesis, and the three ECO revisions on the new base.
 
-.. table:: Revisions of release 1.3
+.. table:: Revisions of release 1.4
 
    ====================  ===============================  ==================================
    Revision              Change                           Sign-off configuration
@@ -38,13 +36,17 @@ release 1.2.
                          0.9375 ns
    ====================  ===============================  ==================================
 
-Every figure below comes from run 26, unless another run is named: the
-release run ``make signoff THREADS=8 SIGNOFF_ARGS=--release
-GRADE_SIGNOFF_ARGS=--release`` on a clean checkout of commit
-``1f10e02`` beside the project, which rebuilt all five revisions
-from synthesis and ran the sign-off command on each with the release bars,
-and the project's own scripts on each layout (its record says how three
-layouts were built beside it). The run records are in ``runs/``.
+Every figure below comes from run 28, unless another run is named. Run 28
+ran the steps of ``make signoff`` one by one in one checkout: all five
+layouts from the RTL of commit ``651d0de`` and the flow of ``49630d9``,
+with every signal pin at release 1.3's place, the project's own scripts
+on each layout, a ``--record`` run of the sign-off command on each, and
+the whole sign-off command with the release bars on each, the lock check
+included, at commits that differ from each other only in records,
+comments, one ECO goal and the ECO stage's rule on clock drivers (the
+run's record gives them). Run 27 built the first layouts of the release,
+whose pins had moved and whose grade failed; its record is kept. The run
+records are in ``runs/``.
 
 2. Targets
 ==========
@@ -59,26 +61,26 @@ stated.
    ==========================  ================  ==============  ==============  ==============  ====================  =======================
    Target                      Limit             ``stlf``        ``stlf_eco_a``  ``stlf_eco_b``  ``stlf_eco_a_metal``    Check
    ==========================  ================  ==============  ==============  ==============  ====================  =======================
-   Setup, SS, 5% OCV           slack >= 0        +51.7 ps        +52.2 ps        +51.0 ps        +51.9 ps              sign-off slack
-   Hold, SS                    slack >= 0        +28.1 ps        +28.1 ps        +28.1 ps        +28.1 ps              sign-off slack
-   Hold, FF                    slack >= 0        +1.65 ps        +1.67 ps        +1.55 ps        +1.65 ps              sign-off slack
-   Scan shift setup, SS        slack >= 0        +205.3 ps       +205.8 ps       +204.6 ps       +205.5 ps             sign-off slack, shift
-   Clock insertion, SS         350 ps            280.5 ps        280.9 ps        280.5 ps        280.5 ps              own clock report
-   Clock skew, SS              80 ps             33.2 ps         33.7 ps         33.2 ps         33.2 ps               own clock report
-   Port registers about the    40 ps             16.3 ps         16.4 ps         16.3 ps         16.3 ps               own clock report
+   Setup, SS, 5% OCV           slack >= 0        +45.1 ps        +42.6 ps        +47.2 ps        +43.4 ps              sign-off slack
+   Hold, SS                    slack >= 0        +26.2 ps        +26.2 ps        +26.7 ps        +26.2 ps              sign-off slack
+   Hold, FF                    slack >= 0        +8.5 ps         +8.5 ps         +6.5 ps         +8.5 ps               sign-off slack
+   Scan shift setup, SS        slack >= 0        +219.4 ps       +216.9 ps       +217.1 ps       +217.7 ps             sign-off slack, shift
+   Clock insertion, SS         350 ps            270.8 ps        270.8 ps        269.3 ps        270.8 ps              own clock report
+   Clock skew, SS              80 ps             27.8 ps         27.8 ps         29.8 ps         27.8 ps               own clock report
+   Port registers about the    40 ps             11.4 ps         11.4 ps         14.2 ps         11.4 ps               own clock report
    mean, SS
-   Clock slew at sinks, TT     60 ps             31.6 ps         31.8 ps         31.6 ps         31.7 ps               own clock report
-   SLVT share                  28%               3.2%            3.2%            3.2%            3.2%                  own target check
+   Clock slew at sinks, TT     60 ps             33.0 ps         33.0 ps         38.4 ps         33.0 ps               own clock report
+   SLVT share                  28%               3.5%            3.5%            3.5%            3.5%                  own target check
    Die area                    24,360 to         24,361.4 um2    24,361.4 um2    24,361.4 um2    24,361.4 um2          sign-off goals
                                24,362 um2
    Die aspect                  1.499 to 1.501    1.500           1.500           1.500           1.500                 sign-off goals
-   Starting utilization        46%               46.29%          46.29%          46.29%          46.29%                own floorplan check
+   Starting utilization        46%               46.13%          46.13%          46.13%          46.13%                own floorplan check
    Signal layers               M1 to M7          held            held            held            held                  sign-off routing
    Static IR drop, worse rail  2%                1.51%           1.51%           1.51%           1.51%                 sign-off ir
    Loads predicted a cycle     1.98              2.0000          2.0000          2.0000          2.0000                sign-off bench
    Loads verified a cycle      1.98              2.0000          2.0000          2.0000          2.0000                sign-off bench
    Stores drained a cycle      0.99              1.0000          1.0000          1.0000          1.0000                sign-off bench
-   Synthesized cells           62,000            31,716          31,511          31,536          31,511                sign-off size
+   Synthesized cells           62,000            31,415          31,524          31,561          31,524                sign-off size
    Coverage, lines, branches   90%               100%, 100%      100%, 100%      100%, 100%      100%, 100%            sign-off coverage
    Mutants, all and control    85%, 70%          29/30, 20/20    29/30, 20/20    29/30, 20/20    29/30, 20/20          sign-off mutants
    DRC, kit deck               no marker         0               0               0               0                     sign-off drc
@@ -88,9 +90,9 @@ stated.
    Equivalence to the RTL      proved            proved          proved          proved          proved                sign-off equiv, own
                                                                                                                        equivalence
    Scan shift, every chain     passes            11,213 flops    11,213 flops    11,217 flops    11,213 flops          own scan shift
-   ECO cells added plus        300               n/a             174             54              0                     sign-off goals
+   ECO cells added plus        300               n/a             154             55              0                     sign-off goals
    resized
-   ECO cells moved             821               n/a             1               0               0                     sign-off goals
+   ECO cells moved             812               n/a             0               551             0                     sign-off goals
    Metal-only: cells added,    0 each            n/a             n/a             n/a             0, 0, 0, 0            sign-off goals
    removed, resized, moved
    Metal-only: nets            20, the stage's   n/a             n/a             n/a             20                    sign-off goals
@@ -99,14 +101,13 @@ stated.
    base and held layers
    ==========================  ================  ==============  ==============  ==============  ====================  =======================
 
-The cells moved limit is 2% of the 41,087 placed cells of the base in run
-12, and the metal-only revision's limit of nets rerouted is the count of
-changed nets that its ECO stage printed in run 18. Power on the sustained
-workload at TT is 176.7 mW on the base and on both forms of ECO (a), and
-176.8 mW on ECO (b). The 18 register files count 4 mW each in
-it, an estimate. Hold at FF is given to 0.01 ps, since it moved by less
-than 0.1 ps from release 1.2 (+1.65, +1.66, +1.56 and +1.65 ps; section
-6).
+The cells moved limit is 2% of the 40,649 placed cells of the base in run
+28, and the metal-only revision's limit of nets rerouted is the count of
+changed nets that its ECO stage printed in run 27 and again in run 28.
+Every signal pin of every revision lies where release 1.3 placed it
+(``flow/stlf_pins.txt``), which the floorplan check holds. Power on the sustained
+workload at TT is 176.7 mW on every revision. The 18 register files count
+4 mW each in it, an estimate.
 
 3. Closure by violation class
 =============================
@@ -123,36 +124,39 @@ that decided it.
      - Runs
    * - Setup
      - Synthesis for delay with all three flavours, clock wires priced on
-       M5, and repair after the tree. The base keeps +51.7 ps at SS, and
-       both ECO paths keep over 60 ps for their changes. ECO (b) lowers the
-       worst slack by 0.7 ps, to +51.0 ps.
-     - 02, 05, 08, 12, 15, 17, 18, 19, 25, 26
+       M5, and repair after the tree. The base keeps +45.1 ps at SS, and
+       the three ECO paths keep over 60 ps for their changes. ECO (a)
+       lowers the worst slack to +42.6 ps and the metal-only form to
+       +43.4 ps. Port buffers stay under dont_touch through repair.
+     - 02, 05, 08, 12, 15, 17, 18, 19, 25, 26, 27, 28
    * - Hold
      - Repair at SS and FF in the flow with a 10 ps margin, and repair of
        missed ends only in each ECO stage, aimed 8 ps past its margin. The
-       worst end at FF is the scan input of ``u_verifier.in_flight[1]`` in
-       all four revisions (1.65, 1.67, 1.55 and 1.65 ps), and ECO (b)'s
-       new APB inputs keep 8.3 ps.
-     - 04, 05, 08, 12, 15, 17, 18, 19, 25, 26
+       worst end at FF is a load record register file's input from
+       ``u_seq_alloc.p3_path[7]`` on the base, ECO (a) and the metal-only
+       form (8.5 ps, on the file's typical-only timing), and
+       ``u_verifier.train_pc_hash[11]`` on ECO (b) (6.5 ps).
+     - 04, 05, 08, 12, 15, 17, 18, 19, 25, 26, 27, 28
    * - IR drop
      - A mesh up to M9 with straps over the register files, fed from the M9
        pins. The drop was 8.27% before the grid was changed, and is 1.51%.
-     - 04, 05, 17
+     - 04, 05, 17, 28
    * - DRC
-     - The kit's deck on 52 windows a draw; on release 1.3's layouts, draws
-       over the windows that the mend and each ECO changed (run 25). Pin
-       jumpers and the router's one-sided M1 patch pairs, which break
-       V0.M1.AUX.3 and which the router does not know, are found and mended
-       in every revision's last routed stage, and a final layout with one
-       fails ``make signoff``.
-     - 03, 08, 11, 13, 15, 16, 17, 18, 22, 25
+     - The kit's deck on 52 windows a draw, the default draw of each
+       revision's sign-off (section 6). Pin jumpers and the router's
+       one-sided M1 patch pairs, which break V0.M1.AUX.3 and which the
+       router does not know, are found and mended in every revision's last
+       routed stage, and a final layout with one fails ``make signoff``.
+     - 03, 08, 11, 13, 15, 16, 17, 18, 22, 25, 28
    * - Routing
      - No overflow at global route, and 0 router violations at the end of
        every stage. A route loop at one register file was ended by stepping
        the north row on the track period. The metal-only ECO routed its 20
        changed nets on M1 to M4 around the held wiring of every other net
-       at the first attempt.
-     - 03, 07, 12, 15, 17, 18, 19
+       at the first attempt. ECO (b)'s first routing on the base of release
+       1.4 left 2,218 markers on nets that it had not routed, which its
+       mending rounds cleared (section 4).
+     - 03, 07, 12, 15, 17, 18, 19, 27, 28
 
 4. ECO changes
 ==============
@@ -171,55 +175,62 @@ are rerouted.
    ======================================  ===================  ===================  ====================
    Figure                                  ``stlf_eco_a``       ``stlf_eco_b``       ``stlf_eco_a_metal``
    ======================================  ===================  ===================  ====================
-   Registers whose next state changed      132                  4                    132
-   Flops added                             0                    4                    0
-   Cells added                             174                  54                   0
-   Cells removed                           154                  18                   0
-   Cells resized                           0                    0                    0
-   Cells moved                             1                    0                    0
-   Spare gates used                        0                    0                    6
-   Pins moved                              n/a                  n/a                  28
-   Nets routed by the ECO stage            578                  145                  20
-   Nets rerouted (sign-off)                3,560                1,044                20
+   Cells added                             154                  54                   0
+   Cells removed                           151                  19                   0
+   Cells resized                           0                    1                    0
+   Cells moved                             0                    551                  0
+   Spare gates used                        0                    0                    8
+   Pins moved                              n/a                  n/a                  35
+   Nets routed by the ECO stage            316                  10,375               20
+   Nets rerouted (sign-off)                956                  8,035                20
    Layers with changed wires               M1 to M7, V1 to V6   M1 to M7, V1 to V6   M1 to M4, V1 to V3
-   Points mended: jumpers, patch pairs     2, 1                 0, 0                 0, 0
-   Mending rounds, cells mirrored          2, 2                 0, 0                 0, 0
-   Setup, SS, before and after             +51.7, +52.2 ps      +51.7, +51.0 ps      +51.7, +51.9 ps
-   Hold, SS, before and after              +28.1, +28.1 ps      +28.1, +28.1 ps      +28.1, +28.1 ps
-   Hold, FF, before and after              +1.65, +1.67 ps      +1.65, +1.55 ps      +1.65, +1.65 ps
+   Jumpers and patch pairs mended          0                    1                    0
+   Mending rounds, cells mirrored          0, 0                 3, 550               0, 0
+   Setup, SS, before and after             +45.1, +42.6 ps      +45.1, +47.2 ps      +45.1, +43.4 ps
+   Hold, SS, before and after              +26.2, +26.2 ps      +26.2, +26.7 ps      +26.2, +26.2 ps
+   Hold, FF, before and after              +8.5, +8.5 ps        +8.5, +6.5 ps        +8.5, +8.5 ps
    ======================================  ===================  ===================  ====================
 
-"Before" is the base and "after" the revision, both of release 1.3. On
-ECO (a) the first routing left two pin jumpers on a new net and one patch
-pair on a base net; the stage mirrored the new cell and the base cell
-``u_verifier._16377_`` under them, which is the one cell moved, and
-routed 578 nets in three rounds, against 416 on release 1.2's base (run
-25). The layers with changed wires were counted from the final DEF files
-of release 1.1 against its base's (run 18, section 7). ECO (a) needs no flop, because the base keeps
-each store's size and carries the narrower-store bit to F4 (Aarau-STLF
-Specification, section 11). The cells of ``stlf_eco_a`` rebuild the last
-gates of the 128 data bits, which a replay sets to 0, and of the status and
-counter terms. ECO (b) adds the two ``CONTROL`` flops and two request word
-flops of the APB crossing, which the base's synthesis had removed as
-unread, with the threshold compare. ``stlf_eco_a`` and ``stlf_eco_b`` use
-no spare gate, because the free sites at 46% utilization held every new
-cell.
+"Before" is the base and "after" the revision, both of release 1.4. ECO
+(a)'s stage routed its 316 nets with no marker at the first attempt.
+ECO (b)'s stage routed its 145 changed nets, and the router then reported
+2,218 markers (metal and corner spacing, mostly on M1 and M2) on 715 nets
+that it had not routed, and 40 rename pins on the north edge walled in.
+The router's own check of the base finds no marker, and the cause was not
+found. The mending rounds routed those nets again and mirrored in place
+the cells under repeated markers, 550 of them, and mended one pin jumper
+or patch pair on ``u_verifier._03589_``; cells that drive a clock net are never
+mirrored, so the clock tree stays the base's. Layers with changed wires
+were counted from the nets whose wiring differs between the base's and
+the revision's final DEF files. ECO (a) needs no flop, because the base
+keeps each store's size and carries the narrower-store bit to F4
+(Aarau-STLF Specification, section 11). The cells of ``stlf_eco_a``
+rebuild the last gates of the 128 data bits, which a replay sets to 0, and
+of the status and counter terms. ECO (b) adds the two ``CONTROL`` flops and
+two request word flops of the APB crossing, which the base's synthesis had
+removed as unread, with the threshold compare. ``stlf_eco_a`` and
+``stlf_eco_b`` use no spare gate, because the free sites at 46%
+utilization held every new cell.
 
 4.1 The two forms of ECO (a)
 ----------------------------
 
 ``stlf_eco_a`` copies the changed registers' cones from a new synthesis
 into the database and routes them with the router free to move other
-wires. ``stlf_eco_a_metal`` moves 28 pins on 12 cells that the base already
-holds (``eco/stlf_eco_a_metal.edits``): in each load pipe an OAI21 and an
-OAI22 spare drive the two nets that carried the F3 status bits, with the
-replay condition formed in, and a NAND2 spare gives the ``NARROW_FORWARDS``
-event gate the old condition. Both are proved equivalent to the same
-patched RTL and run the same testbench.
+wires. ``stlf_eco_a_metal`` moves 35 pins on 15 cells that the base already
+holds (``eco/stlf_eco_a_metal.edits``). In each load pipe a spare AO22 in
+front of the inverter that gave status bit 0 makes that inverter give the
+new bit 0, which also reaches the gate of the 64 data bits, and a spare
+inverter and OAI21 give the new bit 1. The ``NARROW_FORWARDS`` event keeps
+the old condition: in pipe 0 its gate's inputs move, and in pipe 1, whose
+data gate net keeps its pins, a spare NAND3 drives the event in place of
+the old OR3, whose output then loads only a spare
+inverter. Both forms are proved equivalent to the same patched RTL and run
+the same testbench.
 
 The worst slack into the registers that ECO (a) changes, and into the
 event counters that it must leave as they were, is given in the table
-below, in ps, from ``flow/changed_paths.tcl`` on the layouts of run 26.
+below, in ps, from ``flow/changed_paths.tcl`` on the layouts of run 28.
 
 .. table:: Slack of the changed paths
 
@@ -227,30 +238,28 @@ below, in ps, from ``flow/changed_paths.tcl`` on the layouts of run 26.
    Registers                 Base, setup SS /      ``stlf_eco_a``        ``stlf_eco_a_metal``
                              hold SS / hold FF
    ========================  ====================  ====================  ====================
-   F4 status, load pipe 0    586.2 / 103.9 / 43.7  582.2 / 118.5 / 49.2  586.3 / 114.9 / 47.6
-   F4 data, load pipe 0      372.0 / 69.7 / 23.8   403.9 / 66.7 / 23.3   347.9 / 69.7 / 23.8
-   F4 status, load pipe 1    593.7 / 92.6 / 37.0   600.5 / 113.9 / 44.4  593.9 / 127.6 / 54.6
-   F4 data, load pipe 1      356.9 / 72.6 / 28.5   324.2 / 69.3 / 27.6   259.6 / 72.6 / 28.5
-   Event counters (u_apb)    453.1 / 88.9 / 38.0   453.2 / 88.9 / 38.0   453.1 / 88.9 / 38.0
+   F4 status, load pipe 0    421.2 / 97.4 / 38.2   420.9 / 114.8 / 46.6  421.5 / 121.2 / 48.0
+   F4 data, load pipe 0      339.9 / 71.4 / 25.4   377.4 / 64.8 / 23.4   324.7 / 71.5 / 25.4
+   F4 status, load pipe 1    426.7 / 92.8 / 35.7   428.2 / 112.9 / 45.8  427.0 / 126.0 / 52.3
+   F4 data, load pipe 1      374.2 / 62.1 / 22.4   397.1 / 59.0 / 21.5   374.1 / 62.1 / 22.4
+   Event counters (u_apb)    436.8 / 88.4 / 36.2   438.0 / 88.4 / 36.2   437.0 / 88.4 / 36.2
    ========================  ====================  ====================  ====================
 
-The metal-only form puts a spare gate between the F3 status flops and the
-OR2 that gates the data, and its wires run to the spare group and back,
-which costs the data of load pipe 1 97 ps of setup slack. Every changed
-path keeps over 250 ps.
+The metal-only form puts the spare AO22 between the F3 status flops and
+the gate of the data bits, and its wires run to the spare group and back,
+which costs the data of pipe 0 15 ps of setup slack; pipe 1's is
+unchanged. Every changed path keeps over 300 ps.
 
 4.2 Spares left
 ---------------
 
-The metal-only form used the OAI21, the OAI22 and one NAND2 of each of the
-groups fwd0 and fwd1, and none of the predictor's group, whose OAI21
-``spare_predict_10`` the base's ECO stage mirrored in place in release 1.3
-to mend the patch pair on its tie net. Each load pipe's
-group keeps 13 of its 16 gates, and the predictor's all 16 (Aarau-STLF
-Specification, section 11). The base has no spare flop, and spares only at
-the two load pipes and the predictor: a change that needs state, such as
-ECO (b), or that lies in another unit cannot be made in metal alone on
-this base.
+The metal-only form used an AO22, an inverter and an OAI21 of group fwd0,
+the same and a NAND3 and a second inverter of group fwd1, and none of the
+predictor's group. Group fwd0 keeps 13 of its 16 gates, fwd1 11, and the
+predictor's all 16 (Aarau-STLF Specification, section 11). The base has
+no spare flop, and spares only at the two load pipes and the predictor: a
+change that needs state, such as ECO (b), or that lies in another unit
+cannot be made in metal alone on this base.
 
 5. Speed grade stlf_1066
 ========================
@@ -259,8 +268,8 @@ The speed grade ``stlf_1066`` is the base's RTL closed at a core clock of
 0.9375 ns (Aarau-STLF Specification, section 15), in the base's outline,
 ports, pins and supply pins, signed off by ``signoff/stlf_1066.toml`` on
 the locked ``signoff/stlf_1066.limits.toml``. Its figures stand beside the
-base's in the table below, from run 26, which signed it off with the
-release bars. Its layout is byte for byte that of release 1.2.
+base's in the table below, from run 28, which signed it off with the
+release bars.
 
 .. table:: The grade beside the base
 
@@ -268,27 +277,27 @@ release bars. Its layout is byte for byte that of release 1.2.
    Target                      Limit                 ``stlf``        ``stlf_1066``   Check
    ==========================  ====================  ==============  ==============  ==========================
    Core clock                  as locked             1.066667 ns     0.9375 ns       sign-off sdc
-   Setup, SS, 5% OCV           slack >= 0            +51.7 ps        +5.0 ps         sign-off slack
-   Hold, SS                    slack >= 0            +28.1 ps        +28.2 ps        sign-off slack
-   Hold, FF                    slack >= 0            +1.65 ps        +5.1 ps         sign-off slack
-   Scan shift setup, SS        slack >= 0            +205.3 ps       +225.5 ps       sign-off slack, shift
-   Clock insertion, SS         350 ps                280.5 ps        268.8 ps        own clock report
-   Clock skew, SS              80 ps                 33.2 ps         28.1 ps         own clock report
-   Port registers about the    40 ps                 16.3 ps         12.8 ps         own clock report
+   Setup, SS, 5% OCV           slack >= 0            +45.1 ps        +19.2 ps        sign-off slack
+   Hold, SS                    slack >= 0            +26.2 ps        +26.1 ps        sign-off slack
+   Hold, FF                    slack >= 0            +8.5 ps         +7.0 ps         sign-off slack
+   Scan shift setup, SS        slack >= 0            +219.4 ps       +233.7 ps       sign-off slack, shift
+   Clock insertion, SS         350 ps                270.8 ps        259.8 ps        own clock report
+   Clock skew, SS              80 ps                 27.8 ps         30.3 ps         own clock report
+   Port registers about the    40 ps                 11.4 ps         13.9 ps         own clock report
    mean, SS
-   Clock slew at sinks, TT     60 ps                 31.6 ps         30.4 ps         own clock report
-   SLVT share                  28%                   3.2%            7.4%            own target check
+   Clock slew at sinks, TT     60 ps                 33.0 ps         30.2 ps         own clock report
+   SLVT share                  28%                   3.5%            9.7%            own target check
    Die                         191.16 x 127.44 um    as locked       the base's      sign-off goals, frozen
-   Starting utilization        46%                   46.29%          46.16%          own floorplan check
+   Starting utilization        46%                   46.13%          46.17%          own floorplan check
    Ports, pins, pin order      the base's            n/a             unchanged       sign-off frozen
    Supply pins                 the base's            n/a             unchanged       own supply pin check
    Static IR drop, worse rail  2%                    1.51%           1.72%           sign-off ir
    Macro power for IR drop     as locked             4 mW each       4.56 mW each    sign-off ir
-   Power on the workload, TT   none                  176.7 mW        201.1 mW        sign-off power
+   Power on the workload, TT   none                  176.9 mW        201.2 mW        sign-off power
    Loads predicted, verified   1.98                  2.0000          1.9995          sign-off bench
    a cycle
    Stores drained a cycle      0.99                  1.0000          0.9998          sign-off bench
-   Synthesized cells           62,000 planned,       31,716          31,587          sign-off size
+   Synthesized cells           62,000 planned,       31,415          31,584          sign-off size
                                93,000 allowed
    DRC, kit deck, default      no marker             0               0               sign-off drc
    draw
@@ -301,7 +310,7 @@ release bars. Its layout is byte for byte that of release 1.2.
    ==========================  ====================  ==============  ==============  ==========================
 
 The bench rates of the grade meet the goals of 1.98 and 0.99. The SLVT
-share rose from 3.2% to 7.4% with the grade's own synthesis and repair.
+share is 9.7% with the grade's own synthesis and repair.
 
 5.1 Worst paths and what limits the grade
 -----------------------------------------
@@ -316,14 +325,14 @@ derates on a tree of about 270 ps. The grade's own synthesis for its clock
 closed them all, with the base's floorplan and flow, at the first attempt
 (run 21).
 
-The grade's worst endpoints are commit inputs: 29 endpoints keep less than
-25 ps, the worst +6.0 ps by the flow's extraction (+5.0 ps at sign-off).
-Their registers stand 8 um from the west pins, behind 7 levels of the
-commit load's address hash, in an inside budget of 318 ps, and they are
-clocked before the mean arrival that the budget counts from. A later clock
-on them is bounded by the 40 ps port-register target. Next come one rename
-input (+7.8 ps), the verifier's C3 compare (+18.8 ps, 27 levels) and the L1
-inputs (+19.7 ps).
+In run 28 the grade's worst endpoints are commit inputs, ``cm_value[94]``
+into a verifier commit word at +19.2 ps, then the recovery epoch into
+``u_seq_alloc.spare_valid`` (+20.7 ps) and the commit address into
+``u_verifier.c0[32]`` (+21.6 ps), in the inside budget of 318 ps that
+the shorter clock leaves. In run 27 the grade's setup repair had taken
+the port buffer of ``cm_addr[80]`` out for speed, which sign-off's
+electrical check failed; every port buffer is now kept under dont_touch
+through repair, and the grade met timing with it.
 
 5.2 The attempt
 ---------------
@@ -339,9 +348,13 @@ inputs (+19.7 ps).
             the base's flow                                         corrected jumper search and
                                                                     mended patch pairs (frozen,
                                                                     DRC)
+   Run 27   the mended core reset           +20.1 ps    +4.8 ps     one port buffer removed by
+                                                                    repair (electrical)
+   Run 28   pins of release 1.3, port       +19.2 ps    +7.0 ps     signed off
+            buffers kept
    =======  ==============================  ==========  ==========  ===============================
 
-No second attempt was needed for timing, so the later levers of the plan
+No further attempt was needed for timing, so the later levers of the plan
 (moving the load record pair, useful skew, more SLVT) were not used, and no
 RTL differs from the base's.
 
@@ -362,42 +375,29 @@ grade's clock and passes; a fault that holds ``apb_pready`` high for two
 cycles fails the run, as the grade's ``[[fault]]``. The grade's bench,
 gate-level runs, coverage and mutants pass, and its pending rows are gone.
 
-The kit's deck ran on the grade's final layout in 19 draws (run 22),
-which covered 191 of the 248 windows that hold signal wire, with 93.2% of
-the wire, and found no marker. The 57 windows left, mostly sparse ones
-along the edges, are listed there.
+The kit's deck ran on the grade's layout of release 1.2 in 19 draws (run
+22); the layout of release 1.4 was drawn once, with the default draw of
+its sign-off, which found no marker.
 
 6. What was not checked
 =======================
 
 The following were not checked, or rest on an estimate:
 
-- Release 1.2's base and ECO revisions carried one V0.M1.AUX.3 violation
-  at (89.50, 91.40), in window (9, 9), which no DRC draw reached: a pair of
-  router M1 patches on the tie net of the predictor's spare gates widened
-  the wire over a V0 of the spare OAI21 ``spare_predict_10``. Release 1.3
-  mends it, and every revision's last routed stage now finds and mends
-  such pairs. No sign-off draw has reached window (9, 9) on the new
-  layouts either; the kit's deck run by hand on the window, on release
-  1.2's base and on the new one, finds the same markers but for the
-  V0.M1.AUX.3, which is gone (run 25, a probe and not a sign-off check).
-
+- The kit's DRC deck checks 52 of the die's 260 windows a draw, favouring
+  dense ones. Every layout of release 1.4 is new, and each was drawn once,
+  with the default draw of its sign-off, which found no marker outside the
+  rules that stock blocks break too. The further draws and the probes of
+  earlier releases (runs 13, 16, 18, 22 and 25) were made on layouts that
+  are no longer shipped, so the other windows of release 1.4's layouts
+  have not been checked.
+- The cause of the 2,218 router markers that ECO (b)'s first routing left
+  on nets it had not routed was not found (section 4). The mending rounds
+  cleared them, and sign-off's routing, DRC and frozen checks pass, but
+  ECO (b) moves 551 cells where ECO (a) moves none.
 - The register files have typical timing only, so every path through them
   is timed with typical delays at SS and FF, and their power (4 mW each) is
   an estimate, which the IR drop figure rests on.
-- The kit's DRC deck checks 52 of the die's 260 windows a draw. On release
-  1.3's base, the draws reached 57 of the 77 windows in which a
-  shape differs from release 1.2, and the kit's deck run by hand on the
-  other 20, on both layouts, found the same markers in each but
-  the mended one (run 25). On ECO (a) the draws reached 32 of the 44
-  windows with new, removed or moved cells or wires of the nets that its
-  ECO stage routed (all 7 with cells), on ECO (b) 21 of 37 (12 of the 16
-  with cells; (9, 9) and (10, 9), beside the predictor's register files,
-  are still unchecked), and on the metal-only form 3 of its 6
-  windows with changed wires. Windows that hold only
-  neighbouring wires that the router moved on the cell ECOs were not
-  drawn one by one. Release 1.1's base had 19 draws over 198 windows with
-  93.3% of the signal wire (run 13).
 - The metal-only stage's global route did not count the held wires: its
   congestion report shows only the 20 changed nets' demand on M1 to M4.
   The detailed router routed them around the held wires with no marker,
@@ -405,26 +405,23 @@ The following were not checked, or rest on an estimate:
   metal change might need guides that allow for the held wires.
 - The metal-only stage reroutes its nets around a pin jumper or patch pair
   with V1 blockages, up to three rounds, or stops; its first routing on
-  release 1.3's base found none, so those rounds have not run on a real
-  pair.
+  the base found none, so those rounds have not run on a real pair.
+- In load pipe 1 of the metal-only form the old ``NARROW_FORWARDS`` gate
+  ``u_apb._2967_`` stays on the data gate's net, and its output drives
+  only a spare inverter, so its faults cannot be tested. The form uses all
+  20 nets that its goal allows, since the goal is the count of nets that
+  its stage changes.
 - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins and extracts no device.
 - The kit has no antenna rules.
 - One set of RC rules serves every corner, so the SPEF of each corner is
   one extraction.
-- Sign-off's rtl check rests 22 of 36,773 compare points on random cycles,
-  on each revision. The equivalence of the routed netlist with the
+- Sign-off's rtl check rests 22 of 36,767 compare points on random cycles
+  (36,776 on ECO (b)). The equivalence of the routed netlist with the
   synthesized netlist is a full proof.
-- Hold at FF keeps only 1.65 ps (1.55 ps on ECO (b)), at the scan input of
-  ``u_verifier.in_flight[1]``, on the base and the ECO revisions. The mend
-  took 0.002 ps from it on the base, where the rerouted clock leaf net
-  ``clknet_leaf_2_clk`` on the capture side gained 0.014 fF (run 25). No
-  ECO adds a cell on that path, but ECO (b)'s rerouted neighbours took
-  0.1 ps from it.
 - The timing views are boundary models of functional mode and leave out
   the APB crossing's bounds (Aarau-STLF Integration, section 9.3).
-- One mutant survives the default draw on every revision; seven survive
-  over three draws on the base (design review, section 7). The ECO
+- One mutant survives the default draw on every revision. The ECO
   revisions were run on the default draw only; both forms of ECO (a) share
   one RTL and testbench, so their mutant runs are the same.
 - The APB reset check's fourth-edge rule has no fault of its own: the

@@ -53,19 +53,15 @@ ports, signal pins with their shapes and order, and supply pins, so it
 takes the base's slot in the core's floorplan; its macros sit where the
 base's do, and its placement and clock tree are its own. The delays that
 the core's logic and wires take outside each port stay those of section 3;
-the grade's part of each core-clock port path is 129.2 ps shorter. The
-grade is signed off from release 1.3, whose testbench checks the APB reset
-as the interface states it (Aarau-STLF Closure Report, section 5.3).
+the grade's part of each core-clock port path is 129.2 ps shorter.
 
-Release 1.3 changes the layouts of the base and the three ECO revisions in
-a few places: the base's last routed stage mirrored one spare gate of the
-predictor's group in place, ``spare_predict_10``, and routed again the
-nets around the points that it mended, to remove a V0.M1.AUX.3 violation
-of the kit's rules that release 1.2 carried. The die, ports, pins, pin
-order, supply pins, macros and clock tree are as in release 1.2, and the
-grade's layout is unchanged. The hand-off views of the four changed
-revisions are built again from their new layouts; their timing differs
-from release 1.2's by about 1 ps (Aarau-STLF Closure Report, section 2).
+Release 1.4 changes the core reset at the ports: every port with a ready
+takes no transfer from the fourth rising edge of ``clk`` after ``rst_n``
+falls (section 2). All five layouts are new. The die, ports, pins, pin
+order, supply pins and macro places are as in release 1.3; placement, the
+clock tree and routing are the new layouts' own, and so are the hand-off
+views, which are built again from them (Aarau-STLF Closure Report,
+section 2).
 
 2. Clocks and resets
 ====================

@@ -20,36 +20,43 @@ integration notes and hand-off views are in
 every revision is [doc/closure.rst](doc/closure.rst). The runs and their
 records are in [runs/](runs/runs.rst).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 ships five revisions, each signed off with the release bars.
-What changed since release 1.2:
+Release 1.4 ships five revisions, each signed off with the release bars.
+What changed since release 1.3:
 
-- **The V0.M1.AUX.3 marker at (89.50, 91.40) is mended.** Every layout of
-  release 1.2 carried it, at a pair of one-sided router M1 patches on the
-  tie net of the predictor's spare gates, in a window that no DRC draw had
-  reached (design review D1). The base's last routed stage now searches
-  for such patch pairs beside pin jumpers and mends them; its faulty copy
-  of the jumper search is deleted. The base's new layout differs from
-  release 1.2's by one spare gate mirrored in place and the wires of 263
-  nets around the mended points; everything before that stage is byte for
-  byte as before. The kit's deck on the marker's clip finds nothing now
-  (run 25).
-- **The three ECO revisions are rebuilt** by their unchanged patches and
-  edit file on the new base. Each one's route step runs the same search:
-  ECO (a) mended two pin jumpers and one patch pair (one base cell
-  mirrored), ECO (b) and the metal-only form found none.
-- **`stlf_1066` is signed off.** The testbench's APB reset check was one
-  cycle stricter than the interface; it now samples every `apb_pclk` edge
-  of the reset and allows a ready in one cycle before the fourth edge, and
-  one more reset in the run is held past the fourth edge (design review
-  S6, run 24). The RTL is unchanged. The five pending rows are gone.
-- `scripts/check_mend_points.tcl` fails any final layout with a pin jumper
-  or a patch pair, in `make signoff` on all five; `make bench-designs` runs
-  every testbench run of the revisions' sources and of the grade in both
-  simulators.
+- **No core port takes a transfer into logic that is entering reset.**
+  Every ready of the core domain was a register loading `!rst`, so it fell
+  one edge after the domain entered reset, and a request held on any port
+  was acknowledged at the fourth `clk` edge after `rst_n` fell and lost.
+  Each ready now also clears on the synchronizer's output, so it falls at
+  the third edge with `rst`; the release side is as before (Aarau-STLF
+  Interface, section 2).
+- **The testbench checks every edge of a core reset.** The readies must be
+  low as sampled at every edge from the fourth after `rst_n` falls to the
+  fourth after it rises, at any phase, in every run with a core reset, and
+  part `reset_entry` of run `reset_core` holds a request on every port
+  through 28 resets of 2 to 8 cycles. On the RTL before the mend 19 of the
+  24 runs fail; after it all 24 pass (run 27, and again in run 28).
+- **Every revision has a new layout, in the same slot.** The base and the
+  grade were built again from synthesis, and the three ECO revisions from
+  the new base with their unchanged patches. The signal pins stay exactly
+  where release 1.3 put them: the pins stage now takes them from
+  `flow/stlf_pins.txt`, a table written by `scripts/pin_table.py` from
+  release 1.3's layout, and the floorplan check fails any pin off its
+  place. The clock tree stage keeps every port buffer under dont_touch, so
+  that repair cannot take one out (the grade's repair had, on
+  `cm_addr[80]`). Synthesis renamed the cells around the load pipes'
+  status registers, so the metal-only form's edit file was written again
+  for the new netlist (35 pins on 15 cells, 8 spare gates, 20 nets); the
+  edit file of release 1.3 stands in `eco/release_1_3/`, outside the build
+  and CI, and runs at commit `98068a4`.
+- **Documents.** Interface section 2 gives the edges of the core reset
+  that the testbench checks and the first transfer on each port, and
+  thirteen statements of the specification and interface are corrected or
+  completed.
 
-| Revision | Change | Sign-off configuration | Verdict (run 26) |
+| Revision | Change | Sign-off configuration | Verdict (run 28) |
 |---|---|---|---|
 | `stlf` | base | `signoff/stlf.toml` | SIGNOFF PASS |
 | `stlf_eco_a` | ECO (a), replay code for a load predicted on a narrower store | `signoff/stlf_eco_a.toml`, patch `eco/stlf_eco_a.patch` | SIGNOFF PASS |
@@ -57,33 +64,38 @@ What changed since release 1.2:
 | `stlf_eco_a_metal` | ECO (a) in metal alone on the spare gates | `signoff/stlf_eco_a_metal.toml`, edit `eco/stlf_eco_a_metal.edits` | SIGNOFF PASS |
 | `stlf_1066` | speed grade, the base at 0.9375 ns (1066.67 MHz) | `signoff/stlf_1066.toml`, settings `flow/stlf_1066.mk` | SIGNOFF PASS |
 
-Every figure below comes from run 26, `make signoff THREADS=8
-SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=--release` on a clean checkout
-beside the project, with `build/` empty at the start, unless another run
-is named. The checkout was cloned at `e8be7bd` and moved forward to
-`1f10e02`, which adds only the records of run 25, before its first
-sign-off. It rebuilt all five from synthesis, ran the project's own
-scripts on each layout, and ran the sign-off command with the release bars
-on each, the lock check included. To shorten the run, the layouts
-of ECO (b), the metal-only form and the grade were built in the same
-checkout by `make revision` and `make grade` while the base was signed
-off, so that `make signoff` found them built and ran their scripts and
-sign-offs. Later commits change only the documents and run records. The
-records are in [runs/](runs/runs.rst).
+Every figure below comes from run 28 unless another run is named. Run 28
+ran the steps of `make signoff` one by one in the project's checkout: the
+layouts of all five revisions from the RTL of commit `651d0de` and the flow
+of `49630d9`, the project's own scripts on each (the base's scripts, `make
+revision` for each ECO revision, `make grade`, `make test` and `make
+bench-designs`), a `--record` run of the sign-off command on each
+revision's size, timing and power checks, and then the whole sign-off
+command with the release bars on each, one at a time, the lock check
+included. The release sign-offs started at commits `9d4804b` (base),
+`d875dc0` (ECO (a)), `1899eb1` (ECO (b)), `e341496` (metal-only) and
+`eae4859` (grade). They differ from each other only in records, the ECO
+stage's rule on clock drivers (`49630d9`, which no base stage uses), the
+ECO goals' bound of cells moved, comments of the metal-only edit file and
+documents. Run 27, the first layouts of this release, is kept as a
+record: four revisions passed, the grade failed on a port buffer that its
+repair had removed, and the pins had moved. The records are in
+[runs/](runs/runs.rst).
 
-Open after release 1.3 (details under [State](#state)):
+Open after release 1.4 (details under [State](#state)):
 
-- DRC: sign-off checks 52 of the die's 260 windows a draw. The draws of
-  run 25 covered 57 of the 77 windows in which the base's layout
-  changed, 32 of 44 of ECO (a)'s and 21 of 37 of ECO (b)'s windows, and
-  3 of 6 of the metal-only form's; the windows left, window (9, 9) with
-  the mended spare gate among them, are listed in run 25, where the kit's
-  deck run by hand on each of them is given as a probe.
-- Hold at FF keeps only 1.55 to 1.67 ps on the base and the ECO
-  revisions, at the scan input of `u_verifier.in_flight[1]`, and 5.1 ps on
-  the grade; the grade keeps 5.0 ps of setup at SS.
-- The metal-only stage's rerouting rounds around a pair have not run on a
-  real pair; the other weak points of release 1.2 stand (see State).
+- DRC: sign-off checks 52 of the die's 260 windows a draw, and every
+  layout is new, so the other windows of each revision have not been
+  drawn by the kit's deck in this release.
+- ECO (b)'s first routing on the new base left 2,218 router markers on
+  nets that it did not route; its mending rounds cleared them by routing
+  10,375 nets in all and mirroring 550 cells in place (551 cells moved of
+  the 812 allowed). The cause was not found (run 28).
+- Hold at FF keeps 8.5 ps on the base, 6.5 ps on ECO (b) and 7.0 ps on the
+  grade.
+- The metal-only form leaves the output of one OR3 in pipe 1 with no load
+  but a spare inverter, and uses all 20 of its allowed nets; its stage's
+  rerouting rounds around a pair have not run on a real pair.
 
 ## Speed grade stlf_1066
 
@@ -91,25 +103,23 @@ Open after release 1.3 (details under [State](#state)):
 LPDDR5X-8533 command clock, signed off by `signoff/stlf_1066.toml` on the
 locked `signoff/stlf_1066.limits.toml`. `make grade GRADE=stlf_1066` builds
 it into `build/stlf_1066` from its own synthesis, with the settings of
-`flow/stlf_1066.mk` over the base's; `make signoff` builds and signs it off
-after the four other revisions. Its layout is byte for byte that of
-release 1.2 (run 21's fourth), since nothing of release 1.3 touches it; its
-row of `runs/signoff.csv` is from run 21.
+`flow/stlf_1066.mk` over the base's and the base's pins; `make signoff`
+builds and signs it off after the four other revisions.
 
 | Target | Limit | `stlf` | `stlf_1066` | Check |
 |---|---|---|---|---|
 | Core clock | as locked | 1.066667 ns | 0.9375 ns | sign-off `sdc` |
-| Setup at SS with 5% OCV | slack >= 0 | +51.7 ps | +5.0 ps | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +28.1, +1.7 ps | +28.2, +5.1 ps | sign-off `slack` |
-| Scan shift setup at SS, 100 MHz | slack >= 0 | +205.3 ps | +225.5 ps | sign-off `slack`, shift mode |
-| Clock insertion, skew, port registers at SS | 350, 80, 40 ps | 280.5, 33.2, 16.3 ps | 268.8, 28.1, 12.8 ps | `scripts/clock_report.tcl` |
-| Clock pin slew at TT | 60 ps | 31.6 ps | 30.4 ps | `scripts/clock_report.tcl` |
-| SLVT share | 28% | 3.2% | 7.4% | `scripts/check_targets.py` |
+| Setup at SS with 5% OCV | slack >= 0 | +45.1 ps | +19.2 ps | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +26.2, +8.5 ps | +26.1, +7.0 ps | sign-off `slack` |
+| Scan shift setup at SS, 100 MHz | slack >= 0 | +219.4 ps | +233.7 ps | sign-off `slack`, shift mode |
+| Clock insertion, skew, port registers at SS | 350, 80, 40 ps | 270.8, 27.8, 11.4 ps | 259.8, 30.3, 13.9 ps | `scripts/clock_report.tcl` |
+| Clock pin slew at TT | 60 ps | 33.0 ps | 30.2 ps | `scripts/clock_report.tcl` |
+| SLVT share | 28% | 3.5% | 9.7% | `scripts/check_targets.py` |
 | Outline, ports, pins, pin order | the base's | 191.16 x 127.44 um | unchanged | sign-off `frozen` |
 | Supply pins (M9 straps) | the base's | 2 pins, 17 straps each | unchanged | `scripts/check_supply_pins.py` |
 | Static IR drop per rail | 2% | 1.51% (4 mW a macro) | 1.72% (4.56 mW a macro) | sign-off `ir` |
-| Power on the workload at TT | none | 176.7 mW | 201.1 mW | sign-off `power` |
-| Synthesized cells, setting 62,000 | 93,000 | 31,716 | 31,587 | sign-off `size` |
+| Power on the workload at TT | none | 176.9 mW | 201.2 mW | sign-off `power` |
+| Synthesized cells, setting 62,000 | 93,000 | 31,415 | 31,584 | sign-off `size` |
 | DRC (default draw), LVS, equivalence | clean, proved | clean, proved | clean, proved | sign-off `drc`, `lvs`, `equiv` |
 | Pin jumpers and patch pairs on the final layout | none | 0 | 0 | `scripts/check_mend_points.tcl` |
 | Testbench runs | 12 of 12 | 12 of 12 | 12 of 12 | sign-off `bench`, `make test`, `make bench-designs` |
@@ -117,89 +127,92 @@ row of `runs/signoff.csv` is from run 21.
 
 The base's layout timed at 0.9375 ns failed 346 endpoints by up to 83.1 ps,
 by gate delay more than wire (run 20). The grade's own synthesis for its
-clock, with the base's floorplan and flow, closed them at the first
-attempt. Its worst endpoints are commit inputs (+5.0 ps at sign-off): 7
-levels of the commit address hash right behind the west pins, in the
-318 ps that the shorter clock leaves inside the block, clocked before the
-mean arrival that the budget counts from. [doc/closure.rst](doc/closure.rst)
-section 5 gives the grade's closure and
-[runs/21_grade_attempt1.rst](runs/21_grade_attempt1.rst) the attempt.
+clock, with the base's floorplan and flow, closes them. Its worst endpoints
+are commit inputs (+19.2 ps at sign-off, `cm_value[94]` into a verifier
+commit word), then the recovery epoch (+20.7 ps) and the commit address
+hash (+21.6 ps), behind the west and north pins in the 318 ps that the
+shorter clock leaves inside the block. Every buffer on a port is kept
+through repair, since the grade's setup repair of run 27 took the one on
+`cm_addr[80]` out. [doc/closure.rst](doc/closure.rst) section 5 gives the
+grade's closure.
 
 ![Routed layout of stlf_1066](runs/layout_stlf_1066.png)
 
 ## Targets and results
 
 | Target (specification) | Limit | `stlf` | `stlf_eco_a` | `stlf_eco_b` | `stlf_eco_a_metal` | Check |
-|---|---|---|---|---| --- |---|
-| Setup at SS with 5% OCV | 1.066667 ns, slack >= 0 | +51.7 ps | +52.2 ps | +51.0 ps | +51.9 ps | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +28.1, +1.65 ps | +28.1, +1.67 ps | +28.1, +1.55 ps | +28.1, +1.65 ps | sign-off `slack` |
-| Scan shift setup at SS, 100 MHz | slack >= 0 | +205.3 ps | +205.8 ps | +204.6 ps | +205.5 ps | sign-off `slack`, shift mode |
+|---|---|---|---|---|---|---|
+| Setup at SS with 5% OCV | 1.066667 ns, slack >= 0 | +45.1 ps | +42.6 ps | +47.2 ps | +43.4 ps | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +26.2, +8.5 ps | +26.2, +8.5 ps | +26.7, +6.5 ps | +26.2, +8.5 ps | sign-off `slack` |
+| Scan shift setup at SS, 100 MHz | slack >= 0 | +219.4 ps | +216.9 ps | +217.1 ps | +217.7 ps | sign-off `slack`, shift mode |
 | Port budgets, uncertainty, derates, drivers, loads | as locked | held | held | held | held | sign-off `sdc`, `constrained`, `exceptions` |
-| Clock insertion delay, every sink with macro clock pins | 350 ps | 280.5 ps | 280.9 ps | 280.5 ps | 280.5 ps | `scripts/clock_report.tcl` |
-| Clock skew, every sink with macro clock pins | 80 ps | 33.2 ps | 33.7 ps | 33.2 ps | 33.2 ps | `scripts/clock_report.tcl` |
-| Port registers about the mean clock arrival, SS | 40 ps | 16.3 ps | 16.4 ps | 16.3 ps | 16.3 ps | `scripts/clock_report.tcl` |
-| Clock pin slew at TT | 60 ps | 31.6 ps | 31.8 ps | 31.6 ps | 31.7 ps | `scripts/clock_report.tcl` |
-| SLVT share of standard cells | 28% | 3.2% | 3.2% | 3.2% | 3.2% | `scripts/check_targets.py` |
+| Clock insertion delay, every sink with macro clock pins | 350 ps | 270.8 ps | 270.8 ps | 269.3 ps | 270.8 ps | `scripts/clock_report.tcl` |
+| Clock skew, every sink with macro clock pins | 80 ps | 27.8 ps | 27.8 ps | 29.8 ps | 27.8 ps | `scripts/clock_report.tcl` |
+| Port registers about the mean clock arrival, SS | 40 ps | 11.4 ps | 11.4 ps | 14.2 ps | 11.4 ps | `scripts/clock_report.tcl` |
+| Clock pin slew at TT | 60 ps | 33.0 ps | 33.0 ps | 38.4 ps | 33.0 ps | `scripts/clock_report.tcl` |
+| SLVT share of standard cells | 28% | 3.5% | 3.5% | 3.5% | 3.5% | `scripts/check_targets.py` |
 | Die, fixed at RTL freeze | 24,360 to 24,362 um2, 1.5:1 | 191.16 x 127.44 um | same | same | same | sign-off `goals`, `frozen` |
-| Starting utilization | 46% | 46.29% | 46.29% | 46.29% | 46.29% | `scripts/check_floorplan.tcl` |
+| Signal pins, release 1.3's places | 1,112 in place | 1,112 | same | same | same | `scripts/check_floorplan.tcl`, sign-off `frozen` |
+| Starting utilization | 46% | 46.13% | 46.13% | 46.13% | 46.13% | `scripts/check_floorplan.tcl` |
 | Signal layers | M1 to M7 | held | held | held | held | sign-off `routing`, `scripts/check_floorplan.tcl` |
 | Static IR drop per rail | 2% | 1.51% | 1.51% | 1.51% | 1.51% | sign-off `ir` |
 | Loads predicted, verified a cycle | 1.98 | 2.0000, 2.0000 | 2.0000, 2.0000 | 2.0000, 2.0000 | 2.0000, 2.0000 | sign-off `bench` |
 | Stores drained a cycle | 0.99 | 1.0000 | 1.0000 | 1.0000 | 1.0000 | sign-off `bench` |
-| Synthesized cells: setting 62,000, twice the planned about 31,000; sign-off allows 1.5 times it | 93,000 | 31,716 | 31,511 | 31,536 | 31,511 | sign-off `size` |
-| DRC (kit deck, default draw) and LVS | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`; draws of run 25 |
+| Synthesized cells: setting 62,000, twice the planned about 31,000; sign-off allows 1.5 times it | 93,000 | 31,415 | 31,524 | 31,561 | 31,524 | sign-off `size` |
+| DRC (kit deck, default draw) and LVS | clean | clean | clean | clean | clean | sign-off `drc`, `lvs` |
 | Pin jumpers and patch pairs on the final layout | none | 0 | 0 | 0 | 0 | `scripts/check_mend_points.tcl` |
 | Equivalence with the RTL | proved | proved | proved | proved | proved | sign-off `equiv`, `make equiv`, `make revision` |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Mutants, all and control | 85% of 30, 70% of 20 | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 | sign-off `mutants` |
-| ECO cells added plus resized | 300 | n/a | 174 | 54 | 0 | sign-off `goals` |
-| ECO cells moved, 2% of 41,087 | 821 | n/a | 1 | 0 | 0 | sign-off `goals` |
-| ECO paths, setup slack at SS | 60 ps | +215.0, +152.7 ps | n/a | n/a | n/a | `scripts/eco_paths.tcl` |
+| ECO cells added plus resized | 300 | n/a | 154 | 55 | 0 | sign-off `goals` |
+| ECO cells moved, 2% of the base's 40,649 | 812 | n/a | 0 | 551 | 0 | sign-off `goals` |
+| ECO paths, setup slack at SS | 60 ps | +202.1, +147.7, +276.6 ps | n/a | n/a | n/a | `scripts/eco_paths.tcl` |
 | Metal-only: cells added, removed, resized, moved | 0 each | n/a | n/a | n/a | 0, 0, 0, 0 | sign-off `goals`, `frozen` |
-| Metal-only: nets rerouted, the stage's changed nets (run 18) | 20 | n/a | n/a | n/a | 20 | sign-off `goals` |
+| Metal-only: nets rerouted, the stage's changed nets | 20 | n/a | n/a | n/a | 20 | sign-off `goals` |
 | Metal-only: placement, base layers, V4 and up | unchanged | n/a | n/a | n/a | unchanged | sign-off `frozen` |
 
 The stated workload runs groups of a store and two loads, each load
 bypassed from a store that covers it, on a core that commits 29 cycles
 after rename; no load is re-executed. Power on the workload is about
-176.7 mW at TT on every revision (176.8 mW on ECO (b)). Hold at FF is
-given to 0.01 ps, since it lies within 0.1 ps of the figures of release
-1.2 (+1.65, +1.66, +1.56 and +1.65 ps). Figures that rest on the register files'
-typical-only Liberty are estimates. [doc/closure.rst](doc/closure.rst)
-gives the closure by violation class and what was not checked.
+176.7 mW at TT on every revision. The ECO paths are those of ECO (a) in
+load pipes 0 and 1 and of ECO (b) in the predictor's R2 select. Figures
+that rest on the register files' typical-only Liberty are estimates.
+[doc/closure.rst](doc/closure.rst) gives the closure by violation class
+and what was not checked.
 
 ## Two forms of ECO (a)
 
 Both forms are proved equivalent to the same patched RTL and run the same
 testbench. Change figures are sign-off's frozen check against the base's
-final DEF; layers were counted from the final DEF files of release 1.1
-(run 18), and the metal-only stage holds its wires to M1 to M4; slack is
-the worst into the registers that ECO (a) changes, from
-`flow/changed_paths.tcl` (run 26).
+final DEF; layers were counted from the nets whose wiring differs between
+the final DEF files, and the metal-only stage holds its wires to M1 to M4;
+slack is the worst into the registers that ECO (a) changes, from
+`flow/changed_paths.tcl` (run 28).
 
 | Figure | `stlf_eco_a` | `stlf_eco_a_metal` |
 |---|---|---|
-| Cells added, removed, resized, moved | 174, 154, 0, 1 | 0, 0, 0, 0 |
-| Spare gates used | 0 | 6 (OAI21, OAI22, NAND2 in groups fwd0 and fwd1) |
-| Nets routed by the ECO stage | 578 | 20 |
-| Nets rerouted (sign-off) | 3,560 | 20 |
+| Cells added, removed, resized, moved | 154, 151, 0, 0 | 0, 0, 0, 0 |
+| Spare gates used | 0 | 8 (AO22, INV, OAI21 in groups fwd0 and fwd1, NAND3 and INV in fwd1) |
+| Pins moved | n/a | 35 on 15 cells |
+| Nets routed by the ECO stage | 316 | 20 |
+| Nets rerouted (sign-off) | 956 | 20 |
 | Layers with changed wires | M1 to M7, V1 to V6 | M1 to M4, V1 to V3 |
-| Setup slack at SS into F4 status, pipes 0 and 1 (base 586.2, 593.7 ps) | 582.2, 600.5 ps | 586.3, 593.9 ps |
-| Setup slack at SS into F4 data, pipes 0 and 1 (base 372.0, 356.9 ps) | 403.9, 324.2 ps | 347.9, 259.6 ps |
-| Hold slack at FF into F4 status and data, worst (base 23.8 ps) | 23.3 ps | 23.8 ps |
-| Worst setup and FF hold of the block | +52.2, +1.67 ps | +51.9, +1.65 ps |
+| Setup slack at SS into F4 status, pipes 0 and 1 (base 421.2, 426.7 ps) | 420.9, 428.2 ps | 421.5, 427.0 ps |
+| Setup slack at SS into F4 data, pipes 0 and 1 (base 339.9, 374.2 ps) | 377.4, 397.1 ps | 324.7, 374.1 ps |
+| Hold slack at FF into F4 status and data, worst (base 22.4 ps) | 21.5 ps | 22.4 ps |
+| Worst setup and FF hold of the block | +42.6, +8.5 ps | +43.4, +8.5 ps |
 
-The edit, line by line with its reasons, is `eco/stlf_eco_a_metal.edits`:
-in each load pipe an OAI21 and an OAI22 spare drive the two nets that
-carried the F3 status bits, now s0 or replay and s1 or replay, so that the
-F4 status gates and the OR2 that gates the 64 data bits see the replay
-condition with no pin of theirs moved; the two inverters that drove those
-nets feed the spares instead; and a NAND2 spare gives the
-`NARROW_FORWARDS` event gate the old condition. Each load pipe's spare
-group keeps 13 of its 16 gates and the predictor's all 16. The base has no
-spare flop and spares only at the load pipes and the predictor, so a change
-that needs state, such as ECO (b), or lies in another unit cannot be made
-in metal on this base.
+The edit, line by line with its reasons, is `eco/stlf_eco_a_metal.edits`.
+In each load pipe a spare AO22 in front of the inverter that gave status
+bit 0 makes it give the new bit 0, which also reaches the gate of the 64
+data bits, and a spare inverter and OAI21 give the new bit 1. The
+`NARROW_FORWARDS` event keeps the old condition: in pipe 0 its gate's
+inputs move, and in pipe 1, where the data gate's net keeps its pins, a
+spare NAND3 drives the event instead. Group fwd0 keeps 13 of
+its 16 spare gates, fwd1 11 and the predictor's all 16. The base has no
+spare flop and spares only at the load pipes and the predictor, so a
+change that needs state, such as ECO (b), or lies in another unit cannot
+be made in metal on this base.
 
 ## State
 
@@ -212,48 +225,50 @@ equivalence, gate-level simulation, crossings, the throughput goals, the
 project's own scripts, both ECO revisions with their reviewed changes, the
 metal-only form of ECO (a) on the spare gates, the speed grade
 `stlf_1066` with its frozen drop-in items and supply pins, the hand-off
-views of all five revisions and the closure report. In release 1.3: the
-patch-pair mend in the base and every revision (design review D1), the
-corrected APB reset check (S6), and the search on every final layout.
+views of all five revisions and the closure report. In release 1.4: the
+core reset's entry edge on every port with a ready, the testbench's check
+of every edge of a core reset, new layouts of all five revisions, and the
+corrected and completed statements of the specification and interface.
 
 Open and weak points:
 
 - DRC sampling. The kit's deck checks 52 of the die's 260 windows a draw,
-  favouring dense ones. On the base's new layout, the default draw and
-  seeds 101 to 106 checked 57 of the 77 windows in which a shape
-  differs from release 1.2; the kit's deck run by hand on the other 20, on
-  both layouts, found the same markers in each but for the V0.M1.AUX.3 in
-  (9, 9), which is gone (run 25, a probe). On ECO (a), the draws
-  checked 32 of the 44 windows with new, removed or moved cells or
-  with wires of the nets that its ECO stage routed, all 7 with cells among
-  them; on ECO (b) 21 of 37, 12 of the 16 with cells, windows (9, 9) and
-  (10, 9) beside the predictor's register files still not among them; and on
-  the metal-only form 3 of its 6 windows with changed wires. Windows that hold only neighbouring wires that the router
-  moved on the cell ECOs (180 and 132 windows hold a differing shape,
-  filler cells included) were not drawn one by one. Every draw found no
-  marker outside the rules that stock blocks break too.
-- The kit's deck on a 6 um clip of the mended point, by hand, finds no
-  marker there (run 25); this is a probe and not a sign-off check.
-- Hold at FF keeps only 1.65, 1.67, 1.55 and 1.65 ps on the base and the
-  three ECO revisions, at the scan input of `u_verifier.in_flight[1]`
-  (1.650 ps on the base, 0.002 ps less than in release 1.2, which a
-  rerouted clock leaf net on the capture side took; run 25). The grade keeps +5.0 ps of setup at SS on its commit inputs,
-  and +5.1 ps of hold at FF.
+  favouring dense ones. Every layout of release 1.4 is new, and each was
+  drawn once, with the default draw of its sign-off, which found no marker
+  outside the rules that stock blocks break too. The extra draws and the
+  probes of release 1.3 (run 25) were made on layouts that are no longer
+  shipped, so the other windows have not been checked in this release.
+- Hold at FF keeps 8.5 ps on the base, ECO (a) and the metal-only form,
+  from `u_seq_alloc.p3_path[7]` into a load record register file, whose
+  timing is typical only, and 6.5 ps on ECO (b), from
+  `u_verifier.train_path[17]` to `u_verifier.train_pc_hash[11]`; the grade
+  keeps 7.0 ps.
+- ECO (b)'s first routing on the new base left 2,218 router markers on
+  715 nets that it had not routed, and reported 40 rename pins on the
+  north edge as walled in, although the router's own check finds no
+  marker on the base. Its mending rounds cleared them by routing 10,375
+  nets in all and mirroring 550 cells in place, so it moves 551 cells of
+  the 812 allowed where ECO (a) moves none. The cause was not found
+  (run 28).
+- The metal-only form uses all 20 nets that its goal allows, since the
+  goal is the count of nets that its stage changes. In load pipe 1 the old
+  `NARROW_FORWARDS` gate (`u_apb._2967_`) stays in place on the data gate's
+  net, and its output now drives only a spare inverter, so its faults
+  cannot be tested.
 - The metal-only stage reroutes around a pin jumper or patch pair with V1
   blockages, up to three rounds, or stops; on this design its first
   routing found none, so those rounds have not run on a real pair.
-- The metal-only form costs the data of load pipe 1 97 ps of setup slack
-  (259.6 ps left), since a spare gate now stands before the data gate.
 - The metal-only stage's global route does not count the held wires; its
   detailed route went round them with no marker, but a larger metal change
   may need guides that allow for them.
-- Sign-off counts 3,560 and 1,044 nets rerouted on `stlf_eco_a` and
+- Sign-off counts 956 and 8,035 nets rerouted on `stlf_eco_a` and
   `stlf_eco_b`, because the router moves neighbouring wires around the
-  new cells. The ECO stage itself routes only the changed nets (578 and
-  145).
-- Seven mutants of three draws on the base survive, each unreachable by a
-  legal input or equivalent to the design (design review, section 7). One
-  survives the default draw of each revision.
+  new cells, and on ECO (b) also its mending rounds. ECO (a)'s stage
+  itself routes only its 316 changed nets.
+- Seven mutants of three draws on the base of release 1.3 survived, each
+  unreachable by a legal input or equivalent to the design (design review,
+  section 7). One survives the default draw of each revision of release
+  1.4 (run 28).
 - The fourth-edge rule of the APB reset check has no fault of its own; the
   fault that holds `apb_pready` high for two cycles fails the one-cycle
   rule (run 24).
