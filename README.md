@@ -96,6 +96,9 @@ Open after release 1.4 (details under [State](#state)):
 - The metal-only form leaves the output of one OR3 in pipe 1 with no load
   but a spare inverter, and uses all 20 of its allowed nets; its stage's
   rerouting rounds around a pair have not run on a real pair.
+- Run 28 ran the steps of `make signoff` one by one in the project's
+  checkout; no single `make signoff` in a clean checkout has rebuilt
+  these layouts yet.
 
 ## Speed grade stlf_1066
 
